@@ -1,0 +1,26 @@
+// Two-port 128 x 64 register file macro with one write and one read clock.
+module dpin_sram_128x64 (
+  input  logic        wr_clk,
+  input  logic        wr_enable,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic        rd_clk,
+  input  logic        rd_enable,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data       // valid about 220 ps after rd_clk
+);
+
+  // Whole words only, so every mask bit is tied high.
+  fakeregfile_128x64 u_macro (
+    .wclk      (wr_clk),
+    .wen_in    (wr_enable),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (rd_clk),
+    .ren_in    (rd_enable),
+    .raddr_in  (rd_addr),
+    .rdata_out (rd_data)
+  );
+
+endmodule
