@@ -1,0 +1,63 @@
+source /opt/signoff/sdc.tcl
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT GROUPS
+set dp_inputs [get_ports dp_lane*]
+set tl_inputs [get_ports {tl_lane*_ready tl_credit_*}]
+set tl_outputs [get_ports {tl_lane*_data* tl_lane*_valid}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+if {$mode ne "shift"} {
+  # DISPLAY LANES
+  set ls_edge [at_mean_arrival ls_clk]
+  set_input_delay {*}$ls_edge -max [expr {0.45 * $link_period}] $dp_inputs
+  set_input_delay {*}$ls_edge -min 0 $dp_inputs
+
+  # TRANSPORT LANES AND CREDITS
+  set tp_edge [at_mean_arrival tp_clk]
+  set_input_delay {*}$tp_edge -max [expr {0.40 * $link_period}] $tl_inputs
+  set_input_delay {*}$tp_edge -min 0 $tl_inputs
+  set_output_delay {*}$tp_edge -max [expr {0.40 * $link_period}] $tl_outputs
+  set_output_delay {*}$tp_edge -min 0 $tl_outputs
+
+  # AHB
+  set ahb_edge [at_mean_arrival hclk]
+  set_input_delay {*}$ahb_edge -max 1250 $ahb_inputs
+  set_input_delay {*}$ahb_edge -min 0 $ahb_inputs
+  set_output_delay {*}$ahb_edge -max 1250 $ahb_outputs
+  set_output_delay {*}$ahb_edge -min 0 $ahb_outputs
+}
+
+# SCAN
+if {$mode in {shift flow}} {
+  set scan_edge [at_mean_arrival scan_clk]
+  set_input_delay {*}$scan_edge -max [expr {0.40 * $scan_period}] $scan_inputs
+  set_input_delay {*}$scan_edge -min 0 $scan_inputs
+  set_output_delay {*}$scan_edge -max [expr {0.40 * $scan_period}] $scan_outputs
+  set_output_delay {*}$scan_edge -min 0 $scan_outputs
+}
+
+if {$mode eq "flow"} {
+  # The flow leaves the test controls free, so shift paths from them are repaired too.
+  set test_controls [get_ports {scan_mode scan_en}]
+  set_input_delay {*}$scan_edge -max [expr {0.40 * $scan_period}] $test_controls
+  set_input_delay {*}$scan_edge -min 0 $test_controls
+}
+
+# FUNCTIONAL PORTS IN SHIFT
+# The tester drives and strobes every functional port on scan_clk during
+# shift, with the scan budget.
+if {$mode eq "shift"} {
+  set functional_inputs [concat $dp_inputs $tl_inputs $ahb_inputs]
+  set functional_outputs [concat $tl_outputs $ahb_outputs]
+  set_input_delay {*}$scan_edge -max [expr {0.40 * $scan_period}] $functional_inputs
+  set_input_delay {*}$scan_edge -min 0 $functional_inputs
+  set_output_delay {*}$scan_edge -max [expr {0.40 * $scan_period}] $functional_outputs
+  set_output_delay {*}$scan_edge -min 0 $functional_outputs
+}
