@@ -196,14 +196,10 @@ entry is marked planned.
 Open points
 ===========
 
-These were found by reasoning after the table was settled and have no failing
-run yet.
+The point below was found by reasoning after the table was settled and has no
+failing run yet.
 
 - The second packet of a two-packet burst at Gen4 is granted in cycle 17 only
   if the lane FIFO's read pointer has come back by then. Our estimate leaves
   about two cycles of margin (the specification, section Core pipeline and
   latency). The workload run's ``packet_cycles`` figure will show it.
-- A COMMIT or SNAPSHOT issued while a receiving domain is held in reset stays
-  in progress until that domain leaves reset, and the writes held behind it
-  stalls the bus as long. Software avoids this by polling the in-progress
-  bit. No fix is planned.

@@ -113,10 +113,9 @@ Credits.
   and is at least 17 on a path that carries stream packets (5 on a path that
   carries only SDPs). It is changed only while the path is idle.
 
-A COMMIT or SNAPSHOT toward a domain that is held in reset stays in progress
-until that domain leaves reset, and writes held behind it stall the bus as
-long. Software polls the in-progress bit before writing when a link may be in
-reset. Reads are never held.
+A COMMIT toward a domain that is held in reset completes for that domain
+when it leaves reset, and COMMIT reads 1 until then. Writes are not held by a
+domain in reset, so software can go on programming the registers.
 
 
 Transport layer

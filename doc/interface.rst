@@ -562,21 +562,23 @@ order.
    * - Case
      - Outcome
    * - A register write while a configuration transfer is in progress
-     - The write is held with wait states until both receivers have
-       acknowledged, then performed. Reads are not held.
+     - The write is held with wait states until each receiver that is out of
+       reset has acknowledged, then performed. Reads are not held.
    * - COMMIT while a configuration transfer is in progress
      - Held like any other write. When performed it starts a new transfer
        from the working registers as they are then.
    * - COMMIT or SNAPSHOT while a receiving domain (core or ls) is in reset
-     - The transfer or snapshot stays in progress until that domain has left
-       reset. A snapshot then returns that domain's counters as 0. Writes
-       held behind it wait as long.
+     - The part for that domain waits until it leaves reset, and COMMIT or
+       SNAPSHOT reads 1 until then. Writes are not held by it. That domain
+       then gets the latest committed copy, and its counters as they are
+       after its reset.
    * - SNAPSHOT while a snapshot is in progress
-     - The write is held with wait states until the running snapshot has
-       completed, then starts a new one. A snapshot holds no other write.
+     - The write is ignored, and the running snapshot completes. A snapshot
+       holds no write.
    * - A counter read while a snapshot is in progress
-     - Returns the previous snapshot. All readable copies change in the same
-       hclk cycle when the snapshot completes.
+     - The core counters and the ls counters each change when their domain
+       answers. A counter read while SNAPSHOT reads 1 returns the previous
+       or the new value.
    * - A W1C write to an IRQ_STATUS bit in the cycle in which a new event
        sets that bit
      - The event wins. The bit stays 1, and ``ahb_irq`` stays high if the

@@ -442,17 +442,20 @@ request and acknowledge transfer to the receivers.
 - The core receiver takes the stream and SDP configuration, the weights, the
   initial credits and ``sched_enable``.
 
-The committed copy stays frozen until both receivers have acknowledged. A
-register write that arrives while a transfer is in progress is held with wait
-states until it completes. When a receiving domain is in reset, the transfer
-to it completes when it leaves reset.
+The committed copy stays frozen until the receivers have acknowledged. A
+register write that arrives while a request is outstanding is held with wait
+states until it is acknowledged. When a receiving domain is in reset, the
+request to it is withdrawn and the transfer to that domain waits until it
+leaves reset. Writes are not held meanwhile, and a later COMMIT replaces the
+committed copy that the domain will get.
 
 A reset of either side clears the handshake without a capture, and the
 receiver keeps what it had. When a receiving domain leaves reset, the
 committed copy is sent to it again without a COMMIT. The ls receiver then loads
 the slot table into both its pending and its active copy, because no ACT will
-follow. The committed copy is kept through an hclk reset alone and takes its
-reset values only when hresetn, core_rst_n and ls_rst_n are asserted together.
+follow. The committed copy of each receiver is kept through an hclk reset
+alone. It takes its reset values only when ``hresetn`` and that receiver's
+domain reset are asserted together.
 
 The rate selects (CTRL bits 0 and 1) do not go through the transfer. They
 drive the clock muxes directly.
@@ -460,8 +463,8 @@ drive the clock muxes directly.
 Counters are 32 bits wide. The packet counts and PACKET_GAP count in core_clk,
 and the drop counts and the alignment errors in ls_clk. A counter clears on the
 reset of the domain that counts it. A write of 1 to SNAPSHOT asks both
-domains to copy their counters, and the readable copies in hclk are all updated
-together once both have answered.
+domains to copy their counters, and the readable copies of each domain are
+updated in hclk when that domain answers.
 
 Interrupt events arrive from the ls domain as pulses and set IRQ_STATUS bits
 through a synchronizer. ``ahb_irq`` is the OR of the status bits that are
