@@ -10,6 +10,7 @@ module dpin_fifo_reset_link (
   output logic clear,                // clear own pointers this cycle
   output logic ready,                // both sides out of reset, pointers in step
   output logic peer_reset,           // peer in reset or handshake open
+  output logic grace,                // peer in reset, work may still start
   output logic finishing             // peer in reset, finish the packet in flight
 );
 
@@ -81,9 +82,11 @@ module dpin_fifo_reset_link (
   end
 
   // PEER RESET
-  // The first two cycles after the flag let our copy of the peer pointer
-  // settle, because the flag and the pointer pass separate synchronizers.
-  assign finishing  = (peer_state == PEER_FINISH) & (peer_count == 2'd2);
+  // The first three cycles after the flag let our copy of the peer pointer
+  // settle, because the flag and the pointer pass separate synchronizers,
+  // and give a grant made on an older view of this side time to arrive.
+  assign grace      = (peer_state == PEER_FINISH) & (peer_count != 2'd3);
+  assign finishing  = (peer_state == PEER_FINISH) & (peer_count == 2'd3);
   assign peer_clear = finishing & finished;
 
   always_comb begin
@@ -112,7 +115,7 @@ module dpin_fifo_reset_link (
       ack        <= (peer_next == PEER_ACK);
       if (peer_next != peer_state) begin
         peer_count <= 2'd0;
-      end else if (peer_count != 2'd2) begin
+      end else if (peer_count != 2'd3) begin
         peer_count <= peer_count + 2'd1;
       end
     end

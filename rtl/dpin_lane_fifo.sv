@@ -74,6 +74,7 @@ module dpin_lane_fifo (
     .clear               (core_clear),
     .ready               (wr_ready),
     .peer_reset          (wr_peer_reset),
+    .grace               (),
     .finishing           ()
   );
 
@@ -137,9 +138,13 @@ module dpin_lane_fifo (
       .gclk    (entry_clk[i])
     );
 
+    logic [ENTRY_WIDTH-1:0] stored;
+
     always_ff @(posedge entry_clk[i]) begin
-      entry[i] <= write_word;
+      stored <= write_word;
     end
+
+    assign entry[i] = stored;
   end
 
   // TRANSPORT SIDE
@@ -169,6 +174,7 @@ module dpin_lane_fifo (
     .clear               (tp_clear),
     .ready               (rd_ready),
     .peer_reset          (rd_peer_reset),
+    .grace               (),
     .finishing           (finishing)
   );
 

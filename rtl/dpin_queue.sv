@@ -50,11 +50,11 @@ module dpin_queue #(
     return value;
   endfunction
 
-  function automatic logic [3:0] desc_to_gray(input logic [3:0] value);
+  function automatic logic [3:0] to_desc_gray(input logic [3:0] value);
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [3:0] desc_from_gray(input logic [3:0] gray);
+  function automatic logic [3:0] from_desc_gray(input logic [3:0] gray);
     return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
   endfunction
 
@@ -96,6 +96,7 @@ module dpin_queue #(
     .clear               (wr_clear),
     .ready               (wr_ready),
     .peer_reset          (wr_peer_reset),
+    .grace               (),
     .finishing           ()
   );
 
@@ -153,7 +154,7 @@ module dpin_queue #(
       desc_write_gray <= 4'd0;
     end else if (commit_accept) begin
       desc_write_ptr  <= desc_write_ptr + 4'd1;
-      desc_write_gray <= desc_to_gray(desc_write_ptr + 4'd1);
+      desc_write_gray <= to_desc_gray(desc_write_ptr + 4'd1);
     end
   end
 
@@ -174,7 +175,7 @@ module dpin_queue #(
       desc_read_ptr_seen <= 4'd0;
     end else if (wr_ready) begin
       read_ptr_seen      <= from_gray(read_gray_sync);
-      desc_read_ptr_seen <= desc_from_gray(desc_read_gray_sync);
+      desc_read_ptr_seen <= from_desc_gray(desc_read_gray_sync);
     end
   end
 
@@ -186,15 +187,21 @@ module dpin_queue #(
 
   // READ SIDE
   logic                   rd_clear;
+  logic                   rd_grace;
+  logic                   read_open;
   logic                   pop;
+  logic                   start;
   logic                   fetch;
   logic                   fetch_last;
   logic                   streaming;
+  logic                   pending;
   logic                   head_valid;
   logic                   head_next_valid;
   logic                   data_due;
   logic                   last_due;
   logic [4:0]             fetch_left;
+  logic [4:0]             start_beats;
+  logic [4:0]             pending_beats;
   logic [PTR_WIDTH-1:0]   read_ptr;
   logic [3:0]             desc_read_ptr;
   logic [3:0]             desc_read_next;
@@ -211,12 +218,13 @@ module dpin_queue #(
     .rst                 (rd_rst),
     .peer_in_reset_async (wr_in_reset),
     .peer_ack_async      (wr_ack),
-    .finished            (~streaming),
+    .finished            (~streaming & ~pending),
     .in_reset            (rd_in_reset),
     .ack                 (rd_ack),
     .clear               (rd_clear),
     .ready               (rd_ready),
     .peer_reset          (rd_peer_reset),
+    .grace               (rd_grace),
     .finishing           ()
   );
 
@@ -230,15 +238,18 @@ module dpin_queue #(
     if (rd_clear) begin
       desc_write_ptr_seen <= 4'd0;
     end else if (rd_ready) begin
-      desc_write_ptr_seen <= desc_from_gray(desc_write_gray_sync);
+      desc_write_ptr_seen <= from_desc_gray(desc_write_gray_sync);
     end
   end
 
   // head descriptor
-  assign rd_desc_valid   = head_valid & ~streaming & rd_ready;
-  assign pop             = rd_start & rd_desc_valid;
+  // A start that was decided on an older view is still taken in the first
+  // cycles after the write side entered reset, since its data stays put.
+  assign read_open       = rd_ready | rd_grace;
+  assign rd_desc_valid   = head_valid & ~pending & rd_ready;
+  assign pop             = rd_start & head_valid & ~pending & read_open;
   assign desc_read_next  = desc_read_ptr + {3'd0, pop};
-  assign head_next_valid = rd_ready & (desc_write_ptr_seen != desc_read_next);
+  assign head_next_valid = read_open & (desc_write_ptr_seen != desc_read_next);
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
@@ -246,7 +257,7 @@ module dpin_queue #(
       desc_read_gray <= 4'd0;
     end else if (pop) begin
       desc_read_ptr  <= desc_read_next;
-      desc_read_gray <= desc_to_gray(desc_read_next);
+      desc_read_gray <= to_desc_gray(desc_read_next);
     end
   end
 
@@ -268,20 +279,35 @@ module dpin_queue #(
   assign rd_desc_beats = head_beats;
 
   // beat fetch
-  // The macros take the address in the edge after the fetch cycle. The head
+  // The macros take the address in the edge after the fetch cycle. The next
   // packet's first beat is always at read_ptr, so the read enable comes from
-  // registers alone and the first fetch needs no path from rd_start.
-  assign streaming  = (fetch_left != 5'd0);
-  assign fetch      = pop | streaming;
-  assign fetch_last = (pop & (head_beats == 5'd1)) | (streaming & (fetch_left == 5'd1));
+  // registers alone and the first fetch needs no path from rd_start. A start
+  // that comes while a packet streams waits and follows its last beat.
+  assign streaming   = (fetch_left != 5'd0);
+  assign start       = ~streaming & (pending | pop);
+  assign start_beats = pending ? pending_beats : head_beats;
+  assign fetch       = start | streaming;
+  assign fetch_last  = (start & (start_beats == 5'd1)) | (streaming & (fetch_left == 5'd1));
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
       fetch_left <= 5'd0;
-    end else if (pop) begin
-      fetch_left <= head_beats - 5'd1;
+    end else if (start) begin
+      fetch_left <= start_beats - 5'd1;
     end else if (streaming) begin
       fetch_left <= fetch_left - 5'd1;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      pending       <= 1'b0;
+      pending_beats <= 5'd0;
+    end else if (pop & streaming) begin
+      pending       <= 1'b1;
+      pending_beats <= head_beats;
+    end else if (start) begin
+      pending       <= 1'b0;
     end
   end
 
@@ -317,7 +343,7 @@ module dpin_queue #(
       .wr_addr   (write_ptr[ADDR_WIDTH-1:0]),
       .wr_data   (wr_beat_data[63:0]),
       .rd_clk    (rd_clk),
-      .rd_enable (head_valid | streaming),
+      .rd_enable (head_valid | streaming | pending),
       .rd_addr   (read_ptr[ADDR_WIDTH-1:0]),
       .rd_data   (macro_low)
     );
@@ -328,7 +354,7 @@ module dpin_queue #(
       .wr_addr   (write_ptr[ADDR_WIDTH-1:0]),
       .wr_data   (wr_beat_data[127:64]),
       .rd_clk    (rd_clk),
-      .rd_enable (head_valid | streaming),
+      .rd_enable (head_valid | streaming | pending),
       .rd_addr   (read_ptr[ADDR_WIDTH-1:0]),
       .rd_data   (macro_high)
     );
@@ -339,7 +365,7 @@ module dpin_queue #(
       .wr_addr   (write_ptr[ADDR_WIDTH-1:0]),
       .wr_data   (wr_beat_data[63:0]),
       .rd_clk    (rd_clk),
-      .rd_enable (head_valid | streaming),
+      .rd_enable (head_valid | streaming | pending),
       .rd_addr   (read_ptr[ADDR_WIDTH-1:0]),
       .rd_data   (macro_low)
     );
@@ -350,7 +376,7 @@ module dpin_queue #(
       .wr_addr   (write_ptr[ADDR_WIDTH-1:0]),
       .wr_data   (wr_beat_data[127:64]),
       .rd_clk    (rd_clk),
-      .rd_enable (head_valid | streaming),
+      .rd_enable (head_valid | streaming | pending),
       .rd_addr   (read_ptr[ADDR_WIDTH-1:0]),
       .rd_data   (macro_high)
     );
