@@ -1,0 +1,275 @@
+// Display lane ingress with deskew, MTP alignment, slot routing and word classification.
+module dpin_ingress #(
+  parameter int NUM_STREAMS = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  logic [31:0]              dp_lane0_data,
+  input  logic                     dp_lane0_ctrl,
+  input  logic                     dp_lane0_valid,
+  input  logic [31:0]              dp_lane1_data,
+  input  logic                     dp_lane1_ctrl,
+  input  logic                     dp_lane1_valid,
+  input  logic [31:0]              dp_lane2_data,
+  input  logic                     dp_lane2_ctrl,
+  input  logic                     dp_lane2_valid,
+  input  logic [31:0]              dp_lane3_data,
+  input  logic                     dp_lane3_ctrl,
+  input  logic                     dp_lane3_valid,
+
+  input  logic                     ingress_enable,
+  input  logic [191:0]             slot_table_pending,
+  input  logic                     slot_table_load,
+
+  output logic [127:0]             word_data,
+  output logic [3:0]               word_kind,       // 1 for control words
+  output logic [4*NUM_STREAMS-1:0] word_valid,      // data or control word of the stream
+  output logic [4*NUM_STREAMS-1:0] word_sdp,        // SDP payload word
+  output logic [4*NUM_STREAMS-1:0] word_sdp_start,  // SS marker
+  output logic [4*NUM_STREAMS-1:0] word_sdp_end,    // SE marker
+  output logic                     mtp_start,
+  output logic                     align_lost,
+  output logic                     align_error
+);
+
+  localparam logic [7:0] CODE_FILL = 8'h02;
+  localparam logic [7:0] CODE_SS = 8'h05;
+  localparam logic [7:0] CODE_SE = 8'h06;
+
+  // PIN REGISTERS
+  logic [31:0] pin_data [4];
+  logic [3:0]  pin_ctrl;
+  logic [3:0]  pin_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < 4; l++) begin
+        pin_data[l] <= '0;
+      end
+      pin_ctrl <= '0;
+      pin_valid <= '0;
+    end else begin
+      pin_data[0] <= dp_lane0_data;
+      pin_data[1] <= dp_lane1_data;
+      pin_data[2] <= dp_lane2_data;
+      pin_data[3] <= dp_lane3_data;
+      pin_ctrl <= {dp_lane3_ctrl, dp_lane2_ctrl, dp_lane1_ctrl, dp_lane0_ctrl};
+      pin_valid <= {dp_lane3_valid, dp_lane2_valid, dp_lane1_valid, dp_lane0_valid};
+    end
+  end
+
+  // DESKEW FIFOS
+  logic [31:0] head_data [4];
+  logic [3:0]  head_ctrl;
+  logic [3:0]  head_header;
+  logic [3:0]  not_empty;
+  logic [3:0]  full;
+  logic [3:0]  write;
+  logic [3:0]  pop;
+  logic        flush;
+
+  assign write = pin_valid & {4{ingress_enable}};
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    dpin_deskew_fifo u_deskew (
+      .clk         (clk),
+      .rst         (rst),
+      .flush       (flush),
+      .write       (write[l]),
+      .write_data  (pin_data[l]),
+      .write_ctrl  (pin_ctrl[l]),
+      .pop         (pop[l]),
+      .head_data   (head_data[l]),
+      .head_ctrl   (head_ctrl[l]),
+      .head_header (head_header[l]),
+      .not_empty   (not_empty[l]),
+      .full        (full[l])
+    );
+  end
+
+  // ALIGNMENT
+  logic       aligned;
+  logic [5:0] slot;
+  logic       lock;
+  logic       advance;
+  logic       header_error;
+  logic       overflow_error;
+  logic       error;
+  logic       header_slot;
+  logic       payload_slot;
+  logic       lost;
+  logic       search_overflow;
+
+  always_comb begin
+    lock = ~aligned & ingress_enable & (&not_empty) & (&head_header);
+    advance = aligned & ingress_enable & (&not_empty);
+    if (slot == 6'd0) begin
+      header_error = advance & ~(&head_header);
+    end else begin
+      header_error = advance & (|head_header);
+    end
+    overflow_error = aligned & ingress_enable & ~advance & (|(write & full));
+    error = header_error | overflow_error;
+    header_slot = lock | (advance & ~error & (slot == 6'd0));
+    payload_slot = advance & ~error & (slot != 6'd0);
+    lost = aligned & (error | ~ingress_enable);
+    search_overflow = ~aligned & ingress_enable & ~lock & (|(write & full & head_header));
+
+    // All lanes restart the search from empty FIFOs. Lanes that waited on a header
+    // while others discarded would otherwise hold more words than the skew allows.
+    flush = ~ingress_enable | error | search_overflow;
+
+    for (int l = 0; l < 4; l++) begin
+      pop[l] = lock | (advance & ~error) | (~aligned & ingress_enable & not_empty[l] & ~head_header[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aligned <= 1'b0;
+      slot <= '0;
+    end else begin
+      if (lost) begin
+        aligned <= 1'b0;
+      end else if (lock) begin
+        aligned <= 1'b1;
+      end
+      if (lock) begin
+        slot <= 6'd1;
+      end else if (advance & ~error) begin
+        slot <= slot + 6'd1;
+      end
+    end
+  end
+
+  // SLOT TABLE
+  logic [191:0] table_pending;
+  logic [191:0] table_active;
+  logic         change_armed;
+  logic [2:0]   slot_entry;
+  logic [NUM_STREAMS-1:0] slot_route;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_pending <= '0;
+      table_active <= '0;
+      change_armed <= 1'b0;
+    end else begin
+      if (slot_table_load) begin
+        table_pending <= slot_table_pending;
+      end
+      if (header_slot & change_armed) begin
+        table_active <= table_pending;
+      end
+      if (header_slot) begin
+        change_armed <= head_data[0][8];
+      end
+    end
+  end
+
+  assign slot_entry = table_active[3*slot +: 3];
+
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      slot_route[s] = (slot_entry == 3'(s + 1));
+    end
+  end
+
+  // SLOT REGISTER
+  logic [127:0] slot_data;
+  logic [3:0]   slot_ctrl;
+  logic         slot_valid;
+  logic         slot_header;
+  logic         slot_lost;
+  logic [NUM_STREAMS-1:0] slot_stream;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_data <= '0;
+      slot_ctrl <= '0;
+      slot_valid <= 1'b0;
+      slot_header <= 1'b0;
+      slot_lost <= 1'b0;
+      slot_stream <= '0;
+      align_error <= 1'b0;
+    end else begin
+      if (payload_slot) begin
+        slot_data <= {head_data[3], head_data[2], head_data[1], head_data[0]};
+        slot_ctrl <= head_ctrl;
+        slot_stream <= slot_route;
+      end
+      slot_valid <= payload_slot & (|slot_route);
+      slot_header <= header_slot;
+      slot_lost <= lost;
+      align_error <= error;
+    end
+  end
+
+  // CLASSIFICATION
+  logic [NUM_STREAMS-1:0] sdp_open;
+  logic [3:0] is_fill;
+  logic [3:0] is_start;
+  logic [3:0] is_end;
+  logic [3:0] is_payload;
+  logic [3:0] is_packet;
+  logic       open_now;
+
+  always_comb begin
+    open_now = |(sdp_open & slot_stream);
+    for (int l = 0; l < 4; l++) begin
+      is_fill[l] = slot_ctrl[l] & (slot_data[32*l +: 8] == CODE_FILL);
+      is_start[l] = slot_ctrl[l] & (slot_data[32*l +: 8] == CODE_SS);
+      is_end[l] = slot_ctrl[l] & (slot_data[32*l +: 8] == CODE_SE);
+      is_payload[l] = open_now & ~is_fill[l] & ~is_start[l] & ~is_end[l];
+      is_packet[l] = ~open_now & ~is_fill[l] & ~is_start[l] & ~is_end[l];
+      if (is_start[l]) begin
+        open_now = 1'b1;
+      end else if (is_end[l]) begin
+        open_now = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sdp_open <= '0;
+    end else if (slot_lost) begin
+      sdp_open <= '0;
+    end else if (slot_valid) begin
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        if (slot_stream[s]) begin
+          sdp_open[s] <= open_now;
+        end
+      end
+    end
+  end
+
+  // STREAM OUTPUTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_data <= '0;
+      word_kind <= '0;
+      word_valid <= '0;
+      word_sdp <= '0;
+      word_sdp_start <= '0;
+      word_sdp_end <= '0;
+      mtp_start <= 1'b0;
+      align_lost <= 1'b0;
+    end else begin
+      if (slot_valid) begin
+        word_data <= slot_data;
+        word_kind <= slot_ctrl;
+      end
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        word_valid[4*s +: 4] <= {4{slot_valid & slot_stream[s]}} & is_packet;
+        word_sdp[4*s +: 4] <= {4{slot_valid & slot_stream[s]}} & is_payload;
+        word_sdp_start[4*s +: 4] <= {4{slot_valid & slot_stream[s]}} & is_start;
+        word_sdp_end[4*s +: 4] <= {4{slot_valid & slot_stream[s]}} & is_end;
+      end
+      mtp_start <= slot_header;
+      align_lost <= slot_lost;
+    end
+  end
+
+endmodule
