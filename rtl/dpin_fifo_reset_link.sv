@@ -35,6 +35,7 @@ module dpin_fifo_reset_link (
   peer_state_t peer_next;
   logic [1:0]  own_count;
   logic [1:0]  peer_count;
+  logic [1:0]  peer_count_next;
   logic        peer_in_reset_seen;
   logic        peer_ack_seen;
   logic        own_clear;
@@ -85,8 +86,6 @@ module dpin_fifo_reset_link (
   // The first three cycles after the flag let our copy of the peer pointer
   // settle, because the flag and the pointer pass separate synchronizers,
   // and give a grant made on an older view of this side time to arrive.
-  assign grace      = (peer_state == PEER_FINISH) & (peer_count != 2'd3);
-  assign finishing  = (peer_state == PEER_FINISH) & (peer_count == 2'd3);
   assign peer_clear = finishing & finished;
 
   always_comb begin
@@ -105,6 +104,16 @@ module dpin_fifo_reset_link (
     endcase
   end
 
+  always_comb begin
+    if (peer_next != peer_state) begin
+      peer_count_next = 2'd0;
+    end else if (peer_count != 2'd3) begin
+      peer_count_next = peer_count + 2'd1;
+    end else begin
+      peer_count_next = peer_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       peer_state <= PEER_RUN;
@@ -112,18 +121,26 @@ module dpin_fifo_reset_link (
       ack        <= 1'b0;
     end else begin
       peer_state <= peer_next;
+      peer_count <= peer_count_next;
       ack        <= (peer_next == PEER_ACK);
-      if (peer_next != peer_state) begin
-        peer_count <= 2'd0;
-      end else if (peer_count != 2'd3) begin
-        peer_count <= peer_count + 2'd1;
-      end
     end
   end
 
   // STATUS
-  assign clear      = own_clear | peer_clear;
-  assign ready      = (own_state == OWN_RUN) & (peer_state == PEER_RUN);
-  assign peer_reset = (peer_state != PEER_RUN);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready      <= 1'b0;
+      peer_reset <= 1'b0;
+      grace      <= 1'b0;
+      finishing  <= 1'b0;
+    end else begin
+      ready      <= (own_next == OWN_RUN) & (peer_next == PEER_RUN);
+      peer_reset <= (peer_next != PEER_RUN);
+      grace      <= (peer_next == PEER_FINISH) & (peer_count_next != 2'd3);
+      finishing  <= (peer_next == PEER_FINISH) & (peer_count_next == 2'd3);
+    end
+  end
+
+  assign clear = own_clear | peer_clear;
 
 endmodule

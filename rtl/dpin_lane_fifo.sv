@@ -56,10 +56,10 @@ module dpin_lane_fifo (
   logic                   accept;
   logic                   discard;
   logic [5:0]             write_ptr;
-  logic [5:0]             write_next;
   logic [5:0]             read_gray_sync;
   logic [5:0]             read_ptr_seen;
-  logic [5:0]             entries_used;
+  logic [5:0]             free_now;
+  logic [5:0]             free_less;
   logic [ENTRY_WIDTH-1:0] write_word;
   logic [31:0]            entry_clk;
 
@@ -86,8 +86,7 @@ module dpin_lane_fifo (
 
   // Beats that meet a reset are dropped up to the next first beat, so no
   // packet tail is ever written without its head.
-  assign accept     = wr_valid & wr_ready & (~discard | wr_first);
-  assign write_next = write_ptr + {5'd0, accept};
+  assign accept = wr_valid & wr_ready & (~discard | wr_first);
 
   always_ff @(posedge core_clk) begin
     if (core_rst | core_clear | (wr_valid & ~wr_ready)) begin
@@ -102,8 +101,8 @@ module dpin_lane_fifo (
       write_ptr  <= 6'd0;
       write_gray <= 6'd0;
     end else if (accept) begin
-      write_ptr  <= write_next;
-      write_gray <= to_gray(write_next);
+      write_ptr  <= write_ptr + 6'd1;
+      write_gray <= to_gray(write_ptr + 6'd1);
     end
   end
 
@@ -115,13 +114,16 @@ module dpin_lane_fifo (
     end
   end
 
-  assign entries_used = write_next - read_ptr_seen;
+  // The count includes a write of this cycle. Both results are formed from
+  // registers, so the late accept only selects between them.
+  assign free_now  = 6'd32 - (write_ptr - read_ptr_seen);
+  assign free_less = free_now - 6'd1;
 
   always_ff @(posedge core_clk) begin
     if (core_rst | core_clear | ~wr_ready) begin
       wr_free <= 6'd0;
     end else begin
-      wr_free <= 6'd32 - entries_used;
+      wr_free <= accept ? free_less : free_now;
     end
   end
 

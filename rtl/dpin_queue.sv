@@ -116,8 +116,8 @@ module dpin_queue #(
   // are ignored up to its commit, which is not published.
   assign wr_packet_open = (packet_beats != 5'd0);
   assign beat_accept    = wr_beat_valid & wr_ready & ~discard & ~wr_abort;
-  assign packet_total   = packet_beats + {4'd0, beat_accept};
-  assign commit_accept  = wr_commit & wr_ready & ~discard & ~wr_abort & (packet_total != 5'd0);
+  assign packet_total   = beat_accept ? packet_beats + 5'd1 : packet_beats;
+  assign commit_accept  = wr_commit & wr_ready & ~discard & ~wr_abort & (wr_packet_open | beat_accept);
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
@@ -205,6 +205,8 @@ module dpin_queue #(
   logic [PTR_WIDTH-1:0]   read_ptr;
   logic [3:0]             desc_read_ptr;
   logic [3:0]             desc_read_next;
+  logic [3:0]             desc_read_step;
+  logic [ENTRY_WIDTH-1:0] head_entry;
   logic [3:0]             desc_write_gray_sync;
   logic [3:0]             desc_write_ptr_seen;
   logic [DESC_WIDTH-1:0]  head_desc;
@@ -248,8 +250,11 @@ module dpin_queue #(
   assign read_open       = rd_ready | rd_grace;
   assign rd_desc_valid   = head_valid & ~pending & rd_ready;
   assign pop             = rd_start & head_valid & ~pending & read_open;
-  assign desc_read_next  = desc_read_ptr + {3'd0, pop};
-  assign head_next_valid = read_open & (desc_write_ptr_seen != desc_read_next);
+  assign desc_read_step  = desc_read_ptr + 4'd1;
+  assign desc_read_next  = pop ? desc_read_step : desc_read_ptr;
+  assign head_next_valid = pop ? read_open & (desc_write_ptr_seen != desc_read_step) :
+                                 read_open & (desc_write_ptr_seen != desc_read_ptr);
+  assign head_entry      = pop ? desc_entry[desc_read_step[2:0]] : desc_entry[desc_read_ptr[2:0]];
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
@@ -262,6 +267,7 @@ module dpin_queue #(
   end
 
   // The head copy loads only from an entry that the write side has published.
+  // Both candidates are formed from registers, so the late start only selects.
   always_ff @(posedge rd_clk) begin
     if (rd_rst | rd_clear) begin
       head_valid <= 1'b0;
@@ -270,7 +276,7 @@ module dpin_queue #(
     end else begin
       head_valid <= head_next_valid;
       if (head_next_valid) begin
-        {head_beats, head_desc} <= desc_entry[desc_read_next[2:0]];
+        {head_beats, head_desc} <= head_entry;
       end
     end
   end
