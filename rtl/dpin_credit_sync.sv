@@ -38,9 +38,11 @@ module dpin_credit_sync (
   end
 
   // TRANSPORT COUNTS
+  // Idle is taken only once it has held for two cycles, so a beat_sent that
+  // trails the lanes by a cycle is already in sent when idle is captured.
   logic [7:0][15:0] returned;
   logic [7:0][15:0] sent;
-  logic             idle;
+  logic [1:0]       idle;
   logic             restarted;   // no capture since the last transport reset
   logic             capture;
 
@@ -48,7 +50,7 @@ module dpin_credit_sync (
     if (tp_rst) begin
       returned <= '0;
       sent     <= '0;
-      idle     <= 1'b0;
+      idle     <= '0;
     end else begin
       for (int p = 0; p < 8; p++) begin
         if (credit_valid && credit_path == 3'(p)) begin
@@ -58,7 +60,7 @@ module dpin_credit_sync (
           sent[p] <= sent[p] + 16'd1;
         end
       end
-      idle <= tp_idle;
+      idle <= {idle[0], tp_idle};
     end
   end
 
@@ -101,7 +103,7 @@ module dpin_credit_sync (
       request       <= 1'b1;
       held_returned <= returned;
       held_sent     <= sent;
-      held_idle     <= idle;
+      held_idle     <= idle == 2'b11;
       held_restart  <= restarted;
     end else if (request && ack_seen) begin
       request <= 1'b0;
