@@ -24,7 +24,9 @@ module dpin_lane_dist (
   logic              lane1_sent;
   logic [2:0]        lane0_sent_path;
   logic [2:0]        lane1_sent_path;
-  logic signed [2:0] lane0_lead;       // beats sent on lane 0 less lane 1, -2..2
+  logic [2:0]        lane0_lead;       // beats sent on lane 0 less lane 1, two's complement -2..2
+  logic              lane0_ahead;
+  logic              lane1_ahead;
 
   // Both lanes take the same beat in the same cycle.
   assign fifo_pop = fifo_valid & lane0_room & lane1_room;
@@ -74,17 +76,20 @@ module dpin_lane_dist (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane0_lead <= 3'sd0;
+      lane0_lead <= 3'd0;
     end else begin
-      lane0_lead <= lane0_lead + $signed({2'b00, lane0_sent}) - $signed({2'b00, lane1_sent});
+      lane0_lead <= lane0_lead + {2'd0, lane0_sent} - {2'd0, lane1_sent};
     end
   end
 
+  assign lane0_ahead = ~lane0_lead[2] & (lane0_lead != 3'd0);
+  assign lane1_ahead = lane0_lead[2];
+
   always_comb begin
-    if (lane0_lead > 3'sd0) begin
+    if (lane0_ahead) begin
       beat_sent = lane1_sent;
       beat_path = lane1_sent_path;
-    end else if (lane0_lead < 3'sd0) begin
+    end else if (lane1_ahead) begin
       beat_sent = lane0_sent;
       beat_path = lane0_sent_path;
     end else begin

@@ -42,7 +42,7 @@ module dpin_lane_fifo (
     return value;
   endfunction
 
-  // Crossing registers, named per side.
+  // crossing registers
   logic                   core_in_reset;
   logic                   core_ack;
   logic                   tp_in_reset;

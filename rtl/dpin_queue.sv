@@ -58,7 +58,7 @@ module dpin_queue #(
     return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
   endfunction
 
-  // Crossing registers, named per side.
+  // crossing registers
   logic                   wr_in_reset;
   logic                   wr_ack;
   logic                   rd_in_reset;
