@@ -150,10 +150,10 @@ module dpin_scheduler #(
     for (int q = 0; q < QUEUES; q++) begin
       logic credit_ok;
       logic deficit_ok;
-      credit_ok   = avail_wide[head_path[q]] ||
-                    (!avail_negative[head_path[q]] && avail_low[head_path[q]] > head_extra[q]);
-      deficit_ok  = deficit[q] > {4'b0000, head_extra[q]};
-      present[q]  = head_valid[q] && (block[q] == 2'd0);
+      credit_ok     = avail_wide[head_path[q]] ||
+                      (!avail_negative[head_path[q]] && avail_low[head_path[q]] > head_extra[q]);
+      deficit_ok    = deficit[q] > {4'b0000, head_extra[q]};
+      present[q]    = head_valid[q] && (block[q] == 2'd0);
       cand_next[q]  = present[q] && sched_enable && (weight[q] != '0) && credit_ok;
       ready_next[q] = cand_next[q] && deficit_ok;
     end
@@ -194,7 +194,8 @@ module dpin_scheduler #(
   logic              pick_any;
   logic              replenish;
 
-  assign go      = !settle && run && pkt_ready;
+  assign go = !settle && run && pkt_ready;
+
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       room[q] = {1'b0, wr_free} > need[q];
