@@ -2,9 +2,9 @@ include = "signoff/dpin.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/dpin/synth/dpin_synth.v"
-def = "build/dpin/final/dpin_final.def"
-gds = "build/dpin/final/dpin_final.gds"
+synth = "build/dpin/synth/dpin.v"
+def = "build/dpin/route/route.def"
+gds = "build/dpin/gds/dpin.gds"
 
 # MODES
 [[mode]]
@@ -35,3 +35,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after the first global placement"
+
+# POWER
+[power]
+workload = "test=workload"
