@@ -73,4 +73,4 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
-write_netlist $out_dir/${top}_synth.v
+write_netlist $out_dir/$top.v
