@@ -1,0 +1,145 @@
+DESIGN       := dpin
+BUILD        := build/$(DESIGN)
+THREADS      ?= 8
+NUM_STREAMS  ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= python3
+MACROS       := fakeregfile_128x64 fakeregfile_64x64
+
+RTL_FILES    := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC     ?= constraints/dpin_flow.sdc
+SIGNOFF      ?= signoff
+SIGNOFF_TARGETS ?= check early
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place-global place cts route gds eqcheck fpcheck fpcheck-bad \
+        ci-flow ci check early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# STAGE KEYS
+# A stage reruns only when its key changes. The key is a hash of its input
+# files, its settings and the key of the stage before it, so a touched but
+# unchanged file reruns nothing.
+# $(call stage_key,KEY_FILE,FILES,UPSTREAM_KEY,WORDS)
+define stage_key
+$(1): $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(3) /dev/null; sha256sum $(2); echo "$(4)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/hooks.tcl
+
+$(eval $(call stage_key,$(BUILD)/synth/.key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,,NUM_STREAMS=$(NUM_STREAMS)))
+$(eval $(call stage_key,$(BUILD)/floorplan/.floorplan.key,$(FLOW_COMMON) flow/floorplan.tcl,$(BUILD)/synth/.key))
+$(eval $(call stage_key,$(BUILD)/floorplan/.pdn.key,flow/pdn.tcl,$(BUILD)/floorplan/.floorplan.key))
+$(eval $(call stage_key,$(BUILD)/floorplan/.scan.key,flow/scan_swap.tcl,$(BUILD)/floorplan/.pdn.key))
+$(eval $(call stage_key,$(BUILD)/place/.global.key,flow/place.tcl,$(BUILD)/floorplan/.scan.key))
+$(eval $(call stage_key,$(BUILD)/place/.stitched.key,flow/scan_stitch.tcl,$(BUILD)/place/.global.key))
+$(eval $(call stage_key,$(BUILD)/place/.placed.key,flow/detail_place.tcl,$(BUILD)/place/.stitched.key))
+$(eval $(call stage_key,$(BUILD)/cts/.key,flow/cts.tcl,$(BUILD)/place/.placed.key))
+$(eval $(call stage_key,$(BUILD)/route/.key,flow/route.tcl,$(BUILD)/cts/.key))
+$(eval $(call stage_key,$(BUILD)/gds/.key,scripts/gds_merge.py,$(BUILD)/route/.key))
+
+# SYNTHESIS
+synth: $(BUILD)/synth/$(DESIGN).v
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/.key
+	$(call synthesize,$(BUILD)/synth,$(FLOW_SDC),NUM_STREAMS=$(NUM_STREAMS))
+
+# FLOORPLAN, POWER GRID AND SCAN SWAP
+floorplan: $(BUILD)/floorplan/scan.odb
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/.floorplan.key $(BUILD)/synth/$(DESIGN).v
+	$(call layout,flow/floorplan.tcl,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/floorplan,floorplan)
+
+$(BUILD)/floorplan/pdn.odb: $(BUILD)/floorplan/.pdn.key $(BUILD)/floorplan/floorplan.odb
+	$(call layout,flow/pdn.tcl,$(BUILD)/floorplan/floorplan.odb,$(BUILD)/floorplan,pdn)
+
+$(BUILD)/floorplan/scan.odb: $(BUILD)/floorplan/.scan.key $(BUILD)/floorplan/pdn.odb
+	$(call layout,flow/scan_swap.tcl,$(BUILD)/floorplan/pdn.odb,$(BUILD)/floorplan,scan)
+
+# PLACEMENT
+place-global: $(BUILD)/place/stitched.odb
+
+place: $(BUILD)/place/placed.png
+
+$(BUILD)/place/global.odb: $(BUILD)/place/.global.key $(BUILD)/floorplan/scan.odb
+	$(call layout,flow/place.tcl,$(BUILD)/floorplan/scan.odb,$(BUILD)/place,global)
+
+$(BUILD)/place/stitched.odb: $(BUILD)/place/.stitched.key $(BUILD)/place/global.odb
+	$(call layout,flow/scan_stitch.tcl,$(BUILD)/place/global.odb,$(BUILD)/place,stitched)
+
+$(BUILD)/place/placed.odb: $(BUILD)/place/.placed.key $(BUILD)/place/stitched.odb
+	$(call layout,flow/detail_place.tcl,$(BUILD)/place/stitched.odb,$(BUILD)/place,placed)
+
+$(BUILD)/place/placed.png: $(BUILD)/place/placed.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/place/placed.def IMAGE_PNG=$@ \
+		openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/place/image.log 2>&1
+
+# CLOCK TREE, ROUTING AND GDS
+cts: $(BUILD)/cts/cts.odb
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/.key $(BUILD)/place/placed.odb
+	$(call layout,flow/cts.tcl,$(BUILD)/place/placed.odb,$(BUILD)/cts,cts)
+
+route: $(BUILD)/route/route.odb
+
+$(BUILD)/route/route.odb: $(BUILD)/route/.key $(BUILD)/cts/cts.odb
+	$(call layout,flow/route.tcl,$(BUILD)/cts/cts.odb,$(BUILD)/route,route)
+
+gds: $(BUILD)/gds/$(DESIGN).gds
+
+$(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/.key $(BUILD)/route/route.odb
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/gds_merge.py $(BUILD)/route/route.def $@ > $(@D)/gds.log 2>&1
+
+# EQUIVALENCE
+# The stitched netlist of global placement against the RTL.
+EQ_NETLIST ?= $(BUILD)/place/stitched.v
+
+eqcheck: $(BUILD)/place/stitched.odb $(BUILD)/synth/$(DESIGN).v
+	$(call equivalence,$(realpath build)/$(DESIGN)/eqcheck,$(abspath $(EQ_NETLIST)),$(abspath $(BUILD)/synth/stages),NUM_STREAMS=$(NUM_STREAMS))
+
+# FLOORPLAN AND SCAN TARGETS
+# Keep-outs and halos are read on the legal placement, since global
+# placement still lets cells overlap the macros.
+FPCHECK_DEF ?= $(BUILD)/place/placed.def
+
+fpcheck: $(BUILD)/place/placed.odb
+	$(PYTHON) scripts/fpcheck.py --def $(FPCHECK_DEF) --floorplan $(BUILD)/floorplan/floorplan.def \
+		--size $(BUILD)/floorplan/size.txt --chains $(BUILD)/place/chains.txt \
+		--settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
+
+# The same check on a copy with one macro rotated must fail.
+fpcheck-bad: $(BUILD)/place/placed.odb
+	mkdir -p $(BUILD)/fpcheck_bad
+	$(PYTHON) tests/cases/fpcheck_rotated_macro/make_case.py $(FPCHECK_DEF) $(BUILD)/fpcheck_bad/rotated.def
+	! $(PYTHON) scripts/fpcheck.py --def $(BUILD)/fpcheck_bad/rotated.def --floorplan $(BUILD)/floorplan/floorplan.def \
+		--size $(BUILD)/floorplan/size.txt --chains $(BUILD)/place/chains.txt \
+		--settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef > $(BUILD)/fpcheck_bad/fpcheck.log
+	grep "only R0 (N) and MY (FN) are allowed" $(BUILD)/fpcheck_bad/fpcheck.log
+
+# CONTINUOUS INTEGRATION
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) place-global
+	$(MAKE) eqcheck
+	$(MAKE) fpcheck
+
+check:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).check
+
+early: $(BUILD)/place/stitched.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/stitched.def
+
+ci:
+	$(MAKE) check
+	$(MAKE) ci-flow
+	$(MAKE) early
+
+clean:
+	rm -rf $(BUILD)

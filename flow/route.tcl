@@ -1,0 +1,41 @@
+source flow/setup.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-$max_routing_layer 0.25
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $out_dir/route_drc.rpt -verbose 0
+
+# FILL AND CHECKS
+filler_placement $filler_masters
+global_connect
+check_placement
+
+# The layout is written before extraction, which drops the router's patches.
+save_stage -netlist
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set reports $out_dir/$out_name
+report_checks -path_delay max -group_path_count 1 -format end > $reports.clocks.txt
+report_checks -path_delay min -group_path_count 1 -format end > $reports.hold.txt
+report_tns > $reports.tns.txt
+report_worst_slack -max >> $reports.tns.txt
+report_worst_slack -min >> $reports.tns.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.drv.txt
+
+flow_hook after_route

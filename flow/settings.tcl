@@ -1,0 +1,70 @@
+set design        dpin
+set platform      $::env(PLATFORM_DIR)
+set threads       $::env(THREADS)
+
+# LIBRARIES
+set vt_tags       {R L SL}
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set lib_kinds     {SEQ INVBUF SIMPLE AO OA}
+
+# FLOORPLAN
+set start_utilization 0.53
+set aspect_ratio      1.6              ;# bounding box, east-west over north-south
+set core_margin       1.08             ;# four rows
+set notch_clearance   0.10             ;# rail overhang into the notch
+set row_height        0.270
+set site_width        0.054
+set macro_halo        {2.16 1.08 1.08 1.08}  ;# west south east north, um
+set channel_utilization 0.60           ;# target fill of a queue channel
+set channel_width_min   6.48
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      24.0             ;# under the 30 um rule, with room for legalization
+
+# Units that sit in the channel west of their queue's column, by column.
+# A column is found by its macros; these patterns only size its channel.
+set channel_cell_patterns {
+  {*queue*0*  *packer*0*}
+  {*queue*1*  *packer*1*}
+  {*queue*2*  *packer*2*}
+  {*queue*3*  *packer*3*}
+  {*sdp_queue* *sdp*}
+}
+
+# PINS
+set pin_layer_vertical_edge   M4
+set pin_layer_horizontal_edge M5
+set pin_depth                 0.192
+
+# POWER
+set pdn_strap_pitch_m5   5.4
+set pdn_strap_pitch_m6   5.4
+set pdn_strap_pitch_top  16.2
+set rail_m8_resistance   8.4e-3
+set rail_m9_resistance   8.9e-3
+
+# SCAN
+set scan_chain_count     8
+set scan_first_split     {core 4 ls 2 tp 1 hclk 1}
+set scan_domain_roots    {core u_core_scan_mux ls u_ls_scan_mux tp u_tp_scan_mux hclk u_hclk_scan_mux}
+set scan_flop_map        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage     {\.stage\[0\]}
+
+# PLACEMENT
+set place_density        0.62
+set min_routing_layer    M2
+set max_routing_layer    M7
+set clock_min_layer      M4
+
+# CLOCK TREE
+set cts_buffer           BUFx12_ASAP7_75t_R
+set cts_root_buffer      BUFx16f_ASAP7_75t_R
+set cts_max_skew         0.030
+set cts_clock_layer      M5
+
+# ROUTING
+set hold_margin          0.010
+set filler_masters       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# Flops that stay plain and off the chains: reset synchronizers and the clock
+# mux select logic, whose clocks are the mux inputs.
+set scan_exclude         {u_*_rst_sync.* u_ls_mux.* u_tp_mux.*}
