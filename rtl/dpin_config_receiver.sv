@@ -11,6 +11,7 @@ module dpin_config_receiver #(
   output logic             armed,
   output logic [WIDTH-1:0] config_data,
   output logic             load,
+  output logic             first_load,  // first load since this domain's reset
   output logic             config_valid
 );
 
@@ -31,9 +32,11 @@ module dpin_config_receiver #(
     if (rst) begin
       config_data <= RESET_VALUE;
       load <= 1'b0;
+      first_load <= 1'b0;
       config_valid <= 1'b0;
     end else begin
       load <= capture;
+      first_load <= capture & ~config_valid;
       if (capture) begin
         config_data <= committed;
         config_valid <= 1'b1;

@@ -1,14 +1,19 @@
 // Event counters of one domain with a held copy for hclk.
 module dpin_counter_snapshot #(
-  parameter int COUNT = 1
+  parameter int COUNT        = 1,
+  parameter int AMOUNT_WIDTH = 1,  // events per cycle, as a count
+  parameter int LEVELS       = 0,  // plain values held alongside the counters
+  parameter int LEVEL_WIDTH  = 8
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic [COUNT-1:0]      increment,
-  input  logic                  req,
-  output logic                  ack,
-  output logic                  armed,
-  output logic [COUNT-1:0][31:0] held
+  input  logic                                  clk,
+  input  logic                                  rst,
+  input  logic [COUNT-1:0][AMOUNT_WIDTH-1:0]    increment,
+  input  logic [(LEVELS > 0 ? LEVELS : 1)-1:0][LEVEL_WIDTH-1:0] level,
+  input  logic                                  req,
+  output logic                                  ack,
+  output logic                                  armed,
+  output logic [COUNT-1:0][31:0]                held,
+  output logic [(LEVELS > 0 ? LEVELS : 1)-1:0][LEVEL_WIDTH-1:0] held_level
 );
 
   logic                   capture;
@@ -29,8 +34,8 @@ module dpin_counter_snapshot #(
     for (int i = 0; i < COUNT; i++) begin
       if (rst) begin
         count[i] <= '0;
-      end else if (increment[i]) begin
-        count[i] <= count[i] + 32'd1;
+      end else if (increment[i] != '0) begin
+        count[i] <= count[i] + 32'(increment[i]);
       end
     end
   end
@@ -44,6 +49,16 @@ module dpin_counter_snapshot #(
     if (capture) begin
       held <= count;
     end
+  end
+
+  if (LEVELS > 0) begin : g_levels
+    always_ff @(posedge clk) begin
+      if (capture) begin
+        held_level <= level;
+      end
+    end
+  end else begin : g_no_levels
+    assign held_level = '0;
   end
 
 endmodule

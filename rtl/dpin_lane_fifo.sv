@@ -190,13 +190,11 @@ module dpin_lane_fifo (
   // rest of a packet already started is read from what is present.
   assign use_entries = rd_ready | (rd_peer_reset & (remaining != 5'd0));
 
-  always_ff @(posedge tp_clk) begin
-    if (tp_clear) begin
-      write_ptr_seen <= 6'd0;
-    end else if (use_entries) begin
-      write_ptr_seen <= from_gray(write_gray_sync);
-    end
-  end
+  // The synchronized pointer is decoded without a further register, so a
+  // two-packet burst at Gen4 finds room for its second packet in time.
+  // Entries are used only while use_entries holds, so a stale or cleared
+  // value outside that window is never acted on.
+  assign write_ptr_seen = from_gray(write_gray_sync);
 
   assign head        = entry[read_ptr[4:0]];
   assign entry_valid = (write_ptr_seen != read_ptr);

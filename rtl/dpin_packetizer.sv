@@ -31,7 +31,10 @@ module dpin_packetizer #(
   output logic [127:0]                lf_wr_data,
   output logic [2:0]                  lf_wr_path,
   output logic                        lf_wr_first,
-  output logic [4:0]                  lf_wr_beats
+  output logic [4:0]                  lf_wr_beats,
+
+  // core cycles between the last two first beats written, for PACKET_GAP
+  output logic [7:0]                  packet_gap
 );
 
   localparam int SDP = 4;
@@ -261,5 +264,44 @@ module dpin_packetizer #(
       end
     end
   end
+
+  // PACKET SPACING
+  logic [7:0] gap_count;
+  logic       gap_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gap_count  <= '0;
+      gap_armed  <= 1'b0;
+      packet_gap <= '0;
+    end else if (lf_wr_valid && lf_wr_first) begin
+      gap_count  <= 8'd1;
+      gap_armed  <= 1'b1;
+      packet_gap <= gap_armed ? gap_count : 8'd0;
+    end else if (gap_count != 8'hFF) begin
+      gap_count  <= gap_count + 8'd1;
+    end
+  end
+
+  // GRANT TO LANE FIFO
+  // The first beat of a granted packet must be written within 6 cycles of the
+  // grant register, so it stands in the lane FIFO at most 7 cycles after it.
+  // A packet granted into a lane FIFO that is not ready is dropped whole.
+  // Ranged delays are written out with $past for the simulator that signoff uses.
+  logic first_write;
+
+  assign first_write = lf_wr_valid && lf_wr_first;
+
+  grant_to_first_beat : assert property (
+    @(posedge clk) disable iff (rst || !lf_wr_ready)
+    $past(grant, 6) |-> (first_write || $past(first_write, 1) || $past(first_write, 2) ||
+                         $past(first_write, 3) || $past(first_write, 4) || $past(first_write, 5))
+  );
+
+  first_beat_after_grant : assert property (
+    @(posedge clk) disable iff (rst || !lf_wr_ready)
+    first_write |-> ($past(grant, 1) || $past(grant, 2) || $past(grant, 3) ||
+                     $past(grant, 4) || $past(grant, 5) || $past(grant, 6))
+  );
 
 endmodule

@@ -29,8 +29,9 @@ module dpin_regs #(
   output logic                          ls_slot_table_load,
   output logic                          ls_ingress_enable,
   output logic                          ls_config_valid,
-  input  logic [4:0]                    ls_queue_drop,
-  input  logic                          ls_sdp_drop,
+  output logic                          ls_slot_table_load_first,
+  input  logic [4:0][2:0]               ls_queue_drop_count,  // whole packets dropped this cycle, 4 = SDP queue full
+  input  logic [4:0]                    ls_sdp_drop_count,    // SDPs dropped this cycle, every cause
   input  logic                          ls_align_error,
 
   input  logic                          core_clk,
@@ -44,7 +45,8 @@ module dpin_regs #(
   output logic [7:0][9:0]               core_credit_init,
   output logic                          core_sched_enable,
   output logic                          core_config_valid,
-  input  logic [4:0]                    core_packet_granted
+  input  logic [4:0]                    core_packet_granted,
+  input  logic [7:0]                    core_packet_gap
 );
 
   // Word addresses (byte offset / 4)
@@ -62,6 +64,7 @@ module dpin_regs #(
   localparam logic [9:0] ADDR_PKT_COUNT     = 10'h080;
   localparam logic [9:0] ADDR_DROP_COUNT    = 10'h088;
   localparam logic [9:0] ADDR_ALIGN_ERRORS  = 10'h090;
+  localparam logic [9:0] ADDR_PACKET_GAP    = 10'h091;
   localparam logic [31:0] ID_VALUE          = 32'h4450_0100;
 
   localparam int SDP_QUEUE   = 4;
@@ -214,6 +217,7 @@ module dpin_regs #(
   logic [7:0][9:0]             credit_init;
   logic [63:0][2:0]            slot_table;
   logic [CORE_COUNT-1:0][31:0] packet_snapshot;
+  logic [7:0]                  packet_gap;
   logic [LS_COUNT-1:0][31:0]   ls_snapshot;
 
   logic                        ls_rate_high_next;
@@ -231,6 +235,7 @@ module dpin_regs #(
   logic [7:0][9:0]             credit_init_next;
   logic [63:0][2:0]            slot_table_next;
   logic [CORE_COUNT-1:0][31:0] packet_snapshot_next;
+  logic [7:0]                  packet_gap_next;
   logic [LS_COUNT-1:0][31:0]   ls_snapshot_next;
 
   logic [6:0]                  irq_event;
@@ -264,6 +269,7 @@ module dpin_regs #(
     credit_init_next = credit_init;
     slot_table_next = slot_table;
     packet_snapshot_next = packet_snapshot;
+    packet_gap_next = packet_gap;
     ls_snapshot_next = ls_snapshot;
 
     if (wr_go) begin
@@ -312,6 +318,7 @@ module dpin_regs #(
 
     if (core_snapshot_done) begin
       packet_snapshot_next = core_held;
+      packet_gap_next = core_gap_held;
     end
     if (ls_snapshot_done) begin
       ls_snapshot_next = ls_held;
@@ -343,6 +350,7 @@ module dpin_regs #(
       sdp_queue_weight <= 8'd17;
       slot_table <= '0;
       packet_snapshot <= '0;
+      packet_gap <= '0;
       ls_snapshot <= '0;
       for (int s = 0; s < NUM_STREAMS; s++) begin
         stream_hop_id[s] <= 7'(s + 8);
@@ -368,6 +376,7 @@ module dpin_regs #(
       credit_init <= credit_init_next;
       slot_table <= slot_table_next;
       packet_snapshot <= packet_snapshot_next;
+      packet_gap <= packet_gap_next;
       ls_snapshot <= ls_snapshot_next;
     end
   end
@@ -385,6 +394,7 @@ module dpin_regs #(
       ADDR_SNAPSHOT: read_value = {31'd0, snapshot_active | snapshot_start};
       ADDR_SDP_QUEUE_CFG: read_value = {8'd0, sdp_queue_weight_next, 16'd0};
       ADDR_ALIGN_ERRORS: read_value = ls_snapshot_next[LS_COUNT-1];
+      ADDR_PACKET_GAP: read_value = {24'd0, packet_gap_next};
       default: read_value = '0;
     endcase
     for (int s = 0; s < NUM_STREAMS; s++) begin
@@ -434,7 +444,14 @@ module dpin_regs #(
   logic [EVENT_COUNT-1:0] ls_event;
   logic [EVENT_COUNT-1:0] hclk_event;
 
-  assign ls_event = {ls_align_error, ls_sdp_drop, ls_queue_drop[SDP_QUEUE], ls_queue_drop[NUM_STREAMS-1:0]};
+  always_comb begin
+    ls_event[EVENT_COUNT-1] = ls_align_error;
+    ls_event[EVENT_COUNT-2] = |ls_sdp_drop_count;
+    ls_event[EVENT_COUNT-3] = |ls_queue_drop_count[SDP_QUEUE];
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      ls_event[s] = |ls_queue_drop_count[s];
+    end
+  end
 
   dpin_event_sync #(.WIDTH(EVENT_COUNT)) u_event_sync (
     .src_clk   (ls_clk),
@@ -544,6 +561,7 @@ module dpin_regs #(
     .armed        (ls_armed),
     .config_data  (ls_config),
     .load         (ls_slot_table_load),
+    .first_load   (ls_slot_table_load_first),
     .config_valid (ls_config_valid)
   );
 
@@ -559,6 +577,7 @@ module dpin_regs #(
     .armed        (core_armed),
     .config_data  (core_config),
     .load         (),
+    .first_load   (),
     .config_valid (core_config_valid)
   );
 
@@ -576,11 +595,18 @@ module dpin_regs #(
   logic                  core_snapshot_ack;
   logic                  core_snapshot_armed;
   logic                  core_snapshot_pending;
-  logic [LS_COUNT-1:0]   ls_increment;
-  logic [CORE_COUNT-1:0] core_increment;
+  logic [LS_COUNT-1:0][4:0] ls_increment;
+  logic [CORE_COUNT-1:0]    core_increment;
+  logic [7:0]               core_gap_held;
 
   assign snapshot_active = ls_snapshot_pending | ls_snapshot_req | core_snapshot_pending | core_snapshot_req;
-  assign ls_increment = {ls_align_error, ls_sdp_drop, ls_queue_drop[NUM_STREAMS-1:0]};
+  always_comb begin
+    ls_increment[LS_COUNT-1] = {4'd0, ls_align_error};
+    ls_increment[LS_COUNT-2] = ls_sdp_drop_count;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      ls_increment[s] = {2'd0, ls_queue_drop_count[s]};
+    end
+  end
   assign core_increment = {core_packet_granted[SDP_QUEUE], core_packet_granted[NUM_STREAMS-1:0]};
 
   dpin_transfer_sender u_ls_snapshot_sender (
@@ -613,24 +639,34 @@ module dpin_regs #(
     .done    (core_snapshot_done)
   );
 
-  dpin_counter_snapshot #(.COUNT(LS_COUNT)) u_ls_counters (
-    .clk       (ls_clk),
-    .rst       (ls_rst),
-    .increment (ls_increment),
-    .req       (ls_snapshot_req),
-    .ack       (ls_snapshot_ack),
-    .armed     (ls_snapshot_armed),
-    .held      (ls_held)
+  dpin_counter_snapshot #(
+    .COUNT        (LS_COUNT),
+    .AMOUNT_WIDTH (5)
+  ) u_ls_counters (
+    .clk        (ls_clk),
+    .rst        (ls_rst),
+    .increment  (ls_increment),
+    .level      ('0),
+    .req        (ls_snapshot_req),
+    .ack        (ls_snapshot_ack),
+    .armed      (ls_snapshot_armed),
+    .held       (ls_held),
+    .held_level ()
   );
 
-  dpin_counter_snapshot #(.COUNT(CORE_COUNT)) u_core_counters (
-    .clk       (core_clk),
-    .rst       (core_rst),
-    .increment (core_increment),
-    .req       (core_snapshot_req),
-    .ack       (core_snapshot_ack),
-    .armed     (core_snapshot_armed),
-    .held      (core_held)
+  dpin_counter_snapshot #(
+    .COUNT  (CORE_COUNT),
+    .LEVELS (1)
+  ) u_core_counters (
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .increment  (core_increment),
+    .level      (core_packet_gap),
+    .req        (core_snapshot_req),
+    .ack        (core_snapshot_ack),
+    .armed      (core_snapshot_armed),
+    .held       (core_held),
+    .held_level (core_gap_held)
   );
 
 endmodule
