@@ -6,7 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
 MACROS       := fakeregfile_128x64 fakeregfile_64x64
 
-RTL_FILES    := $(sort $(wildcard rtl/*.sv))
+RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_SDC     ?= constraints/dpin_flow.sdc
 SIGNOFF      ?= signoff
 SIGNOFF_TARGETS ?= check early
@@ -49,6 +49,8 @@ synth: $(BUILD)/synth/$(DESIGN).v
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/.key
 	$(call synthesize,$(BUILD)/synth,$(FLOW_SDC),NUM_STREAMS=$(NUM_STREAMS))
+	$(PYTHON) scripts/vt_share.py $@ > $(BUILD)/synth/vt_share.txt || { cat $(BUILD)/synth/vt_share.txt; exit 1; }
+	cat $(BUILD)/synth/vt_share.txt
 
 # FLOORPLAN, POWER GRID AND SCAN SWAP
 floorplan: $(BUILD)/floorplan/scan.odb
@@ -75,6 +77,7 @@ $(BUILD)/place/stitched.odb: $(BUILD)/place/.stitched.key $(BUILD)/place/global.
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/.placed.key $(BUILD)/place/stitched.odb
 	$(call layout,flow/detail_place.tcl,$(BUILD)/place/stitched.odb,$(BUILD)/place,placed)
+	$(PYTHON) scripts/vt_share.py $(BUILD)/place/placed.v
 
 $(BUILD)/place/placed.png: $(BUILD)/place/placed.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/place/placed.def IMAGE_PNG=$@ \

@@ -221,7 +221,7 @@ foreach {queue insts} $columns {
   set area 0.0
   foreach pattern [lindex $channel_cell_patterns $index] {
     foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      if {![[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
         set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
       }
     }

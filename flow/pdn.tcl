@@ -37,6 +37,68 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# PINS CLEAR OF STRAPS
+# A signal pin on the track of a strap of its own layer can't be reached
+# past the strap's end. Such pins move along their edge to the nearest
+# clear track.
+proc strap_boxes {layer} {
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} { continue }
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} { continue }
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc blocked {pin_box boxes clearance} {
+  lassign $pin_box x1 y1 x2 y2
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$x1 < $bx2 + $clearance && $x2 > $bx1 - $clearance && $y1 < $by2 + $clearance && $y2 > $by1 - $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clearance [expr {int(0.3 * [$block getDefUnits])}]
+set track [expr {int(0.048 * [$block getDefUnits])}]
+set moved 0
+foreach layer {M4 M5} {
+  set boxes [strap_boxes $layer]
+  set along [expr {$layer eq "M5" ? "0 2" : "1 3"}]
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set tech_layer [$box getTechLayer]
+        if {[$tech_layer getName] ne $layer} { continue }
+        set original [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![blocked $original $boxes $clearance]} { continue }
+        for {set step 1} {$step <= 40} {incr step} {
+          set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $track}]
+          set trial $original
+          foreach index $along {
+            lset trial $index [expr {[lindex $original $index] + $shift}]
+          }
+          if {![blocked $trial $boxes $clearance]} { break }
+        }
+        if {$step > 40} {
+          error "no clear track near pin [$bterm getName]"
+        }
+        odb::dbBox_destroy $box
+        odb::dbBox_create $pin $tech_layer {*}$trial
+        incr moved
+      }
+    }
+  }
+}
+puts "PDN $moved pins moved clear of straps"
+
 flow_hook after_pdn
 
 save_stage

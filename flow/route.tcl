@@ -30,6 +30,8 @@ check_placement
 save_stage -netlist
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/$out_name.spef
+read_spef $out_dir/$out_name.spef
 set reports $out_dir/$out_name
 report_checks -path_delay max -group_path_count 1 -format end > $reports.clocks.txt
 report_checks -path_delay min -group_path_count 1 -format end > $reports.hold.txt

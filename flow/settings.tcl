@@ -23,11 +23,11 @@ set tap_distance      24.0             ;# under the 30 um rule, with room for le
 # Units that sit in the channel west of their queue's column, by column.
 # A column is found by its macros; these patterns only size its channel.
 set channel_cell_patterns {
-  {*queue*0*  *packer*0*}
-  {*queue*1*  *packer*1*}
-  {*queue*2*  *packer*2*}
-  {*queue*3*  *packer*3*}
-  {*sdp_queue* *sdp*}
+  {g_stream?0?.*}
+  {g_stream?1?.*}
+  {g_stream?2?.*}
+  {g_stream?3?.*}
+  {u_sdp_queue.* u_sdp_writer.*}
 }
 
 # PINS
@@ -63,7 +63,12 @@ set cts_clock_layer      M5
 
 # ROUTING
 set hold_margin          0.010
-set filler_masters       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set filler_masters       {}
+foreach tag $vt_tags {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${cell}_ASAP7_75t_$tag
+  }
+}
 
 # Flops that stay plain and off the chains: reset synchronizers and the clock
 # mux select logic, whose clocks are the mux inputs.
