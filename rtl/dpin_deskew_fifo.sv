@@ -2,6 +2,7 @@
 module dpin_deskew_fifo (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        write,
   input  logic [31:0] write_data,
@@ -14,6 +15,8 @@ module dpin_deskew_fifo (
   output logic        full
 );
 
+  // Entries have no reset. Only entries between the pointers are ever read,
+  // and the pointers and count are reset.
   logic [33:0] entry [8];  // {header, ctrl, data}
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
@@ -29,14 +32,22 @@ module dpin_deskew_fifo (
   assign accept = write & ~flush & (~full | remove);
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < 8; i++) begin
-        entry[i] <= '0;
-      end
-    end else if (accept) begin
-      entry[write_pointer] <= {header, write_ctrl, write_data};
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic        entry_clk;
+    logic [33:0] stored;
+
+    dpin_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (accept & (write_pointer == 3'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {header, write_ctrl, write_data};
     end
+
+    assign entry[e] = stored;
   end
 
   // POINTERS

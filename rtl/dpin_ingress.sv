@@ -4,6 +4,7 @@ module dpin_ingress #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   input  logic [31:0]              dp_lane0_data,
   input  logic                     dp_lane0_ctrl,
@@ -20,7 +21,7 @@ module dpin_ingress #(
 
   input  logic                     ingress_enable,
   input  logic [191:0]             slot_table_pending,
-  input  logic                     slot_table_load,
+  input  logic                     slot_table_load_active,
 
   output logic [127:0]             word_data,
   output logic [3:0]               word_kind,       // 1 for control words
@@ -30,7 +31,8 @@ module dpin_ingress #(
   output logic [4*NUM_STREAMS-1:0] word_sdp_end,    // SE marker
   output logic                     mtp_start,
   output logic                     align_lost,
-  output logic                     align_error
+  output logic                     align_error,
+  output logic                     ingress_disabled  // in step with the word outputs
 );
 
   localparam logic [7:0] CODE_FILL = 8'h02;
@@ -75,6 +77,7 @@ module dpin_ingress #(
     dpin_deskew_fifo u_deskew (
       .clk         (clk),
       .rst         (rst),
+      .scan_en     (scan_en),
       .flush       (flush),
       .write       (write[l]),
       .write_data  (pin_data[l]),
@@ -144,27 +147,38 @@ module dpin_ingress #(
   end
 
   // SLOT TABLE
-  logic [191:0] table_pending;
+  // The configuration receiver holds slot_table_pending from one capture to the
+  // next, so it is the pending copy. The first capture after an ls reset loads
+  // the active copy too, because no ACT follows it.
   logic [191:0] table_active;
+  logic         table_copy;
+  logic         table_clk;
   logic         change_armed;
   logic [2:0]   slot_entry;
   logic [NUM_STREAMS-1:0] slot_route;
 
+  assign table_copy = (header_slot & change_armed) | slot_table_load_active;
+
+  dpin_clock_gate u_table_gate (
+    .clk     (clk),
+    .enable  (rst | table_copy),
+    .scan_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    if (rst) begin
+      table_active <= '0;
+    end else begin
+      table_active <= slot_table_pending;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      table_pending <= '0;
-      table_active <= '0;
       change_armed <= 1'b0;
-    end else begin
-      if (slot_table_load) begin
-        table_pending <= slot_table_pending;
-      end
-      if (header_slot & change_armed) begin
-        table_active <= table_pending;
-      end
-      if (header_slot) begin
-        change_armed <= head_data[0][8];
-      end
+    end else if (header_slot) begin
+      change_armed <= head_data[0][8];
     end
   end
 
@@ -177,31 +191,46 @@ module dpin_ingress #(
   end
 
   // SLOT REGISTER
+  // The slot words carry no reset. They are loaded only from written FIFO
+  // entries and pass on only with slot_valid.
   logic [127:0] slot_data;
   logic [3:0]   slot_ctrl;
   logic         slot_valid;
   logic         slot_header;
   logic         slot_lost;
+  logic         slot_disabled;
   logic [NUM_STREAMS-1:0] slot_stream;
+  logic         slot_clk;
+
+  dpin_clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (payload_slot),
+    .scan_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_data <= {head_data[3], head_data[2], head_data[1], head_data[0]};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_data <= '0;
       slot_ctrl <= '0;
       slot_valid <= 1'b0;
       slot_header <= 1'b0;
       slot_lost <= 1'b0;
+      slot_disabled <= 1'b1;
       slot_stream <= '0;
       align_error <= 1'b0;
     end else begin
       if (payload_slot) begin
-        slot_data <= {head_data[3], head_data[2], head_data[1], head_data[0]};
         slot_ctrl <= head_ctrl;
         slot_stream <= slot_route;
       end
       slot_valid <= payload_slot & (|slot_route);
       slot_header <= header_slot;
       slot_lost <= lost;
+      slot_disabled <= ~ingress_enable;
       align_error <= error;
     end
   end
@@ -246,21 +275,31 @@ module dpin_ingress #(
   end
 
   // STREAM OUTPUTS
+  // Word data and kinds carry no reset and are qualified by the valid bits.
+  logic words_clk;
+
+  dpin_clock_gate u_words_gate (
+    .clk     (clk),
+    .enable  (slot_valid),
+    .scan_en (scan_en),
+    .gclk    (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    word_data <= slot_data;
+    word_kind <= slot_ctrl;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_data <= '0;
-      word_kind <= '0;
       word_valid <= '0;
       word_sdp <= '0;
       word_sdp_start <= '0;
       word_sdp_end <= '0;
       mtp_start <= 1'b0;
       align_lost <= 1'b0;
+      ingress_disabled <= 1'b1;
     end else begin
-      if (slot_valid) begin
-        word_data <= slot_data;
-        word_kind <= slot_ctrl;
-      end
       for (int s = 0; s < NUM_STREAMS; s++) begin
         word_valid[4*s +: 4] <= {4{slot_valid & slot_stream[s]}} & is_packet;
         word_sdp[4*s +: 4] <= {4{slot_valid & slot_stream[s]}} & is_payload;
@@ -269,6 +308,7 @@ module dpin_ingress #(
       end
       mtp_start <= slot_header;
       align_lost <= slot_lost;
+      ingress_disabled <= slot_disabled;
     end
   end
 
