@@ -2,6 +2,7 @@
 module dpin_sdp_assembler (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [127:0] word_data,
   input  logic [3:0]   word_sdp,
@@ -17,6 +18,8 @@ module dpin_sdp_assembler (
   output logic [2:0]   drop_count
 );
 
+  // Buffer words have no reset. A word is read out only below the length of a
+  // whole SDP, and every word below it was written for that SDP.
   logic [31:0] buffer [16];
   logic        collecting_q;
   logic        blocked_q;       // SDP refused while the buffer is full, no payload yet
@@ -66,7 +69,7 @@ module dpin_sdp_assembler (
           drops = drops + 3'd1;
         end else begin
           store[i] = 1'b1;
-              length_d = length_d + 5'd1;
+          length_d = length_d + 5'd1;
         end
       end else if (word_sdp[i] && blocked_d) begin
         blocked_d = 1'b0;
@@ -137,19 +140,24 @@ module dpin_sdp_assembler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int k = 0; k < 16; k++) begin
-        buffer[k] <= '0;
+  // One gate per buffer word, because a beat is often filled over two cycles.
+  for (genvar r = 0; r < 4; r++) begin : g_buffer_row
+    for (genvar j = 0; j < 4; j++) begin : g_buffer_word
+      logic        word_clk;
+      logic [31:0] held;
+
+      dpin_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (lane_write[j] & (lane_row[j] == 3'(r))),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        held <= lane_word[j];
       end
-    end else begin
-      for (int r = 0; r < 4; r++) begin
-        for (int j = 0; j < 4; j++) begin
-          if (lane_write[j] && (lane_row[j] == 3'(r))) begin
-            buffer[4*r + j] <= lane_word[j];
-          end
-        end
-      end
+
+      assign buffer[4*r + j] = held;
     end
   end
 

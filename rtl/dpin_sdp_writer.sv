@@ -4,6 +4,7 @@ module dpin_sdp_writer #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
 
   input  logic [NUM_STREAMS-1:0]     sdp_req,
   input  logic [7*NUM_STREAMS-1:0]   sdp_length,
@@ -69,21 +70,44 @@ module dpin_sdp_writer #(
   logic [127:0] out_data;
   logic [8:0]   out_desc;
 
+  logic         out_clk;
+  logic [127:0] beat;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_commit <= 1'b0;
-      out_data <= '0;
-      out_desc <= '0;
     end else begin
       out_valid <= take;
       out_first <= take & ~busy;
       out_commit <= take & sdp_last[select];
-      if (take) begin
-        out_data <= sdp_beat[128*select +: 128];
-        out_desc <= {select, sdp_length[7*select +: 7]};
+    end
+  end
+
+  // Reset opens the gate and masks the grants, so the beat register clears.
+  always_comb begin
+    beat = '0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (sdp_grant[s] && !rst) begin
+        beat = beat | sdp_beat[128*s +: 128];
       end
+    end
+  end
+
+  dpin_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (rst | take),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= beat;
+    if (rst) begin
+      out_desc <= '0;
+    end else begin
+      out_desc <= {select, sdp_length[7*select +: 7]};
     end
   end
 

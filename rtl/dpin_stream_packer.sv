@@ -2,6 +2,7 @@
 module dpin_stream_packer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [127:0] word_data,
   input  logic [3:0]   word_kind,
@@ -11,6 +12,7 @@ module dpin_stream_packer (
   input  logic [3:0]   word_sdp_end,
   input  logic         mtp_start,
   input  logic         align_lost,
+  input  logic         ingress_disabled,
 
   input  logic         wr_room,
   input  logic         wr_ready,
@@ -35,6 +37,8 @@ module dpin_stream_packer (
   localparam logic [3:0] ADMIT_BEATS = 4'd3;
 
   // WORD RING STATE
+  // Ring words and closed records have no reset. They are read only between
+  // the reset pointers, and a beat word past the packet end is forced to zero.
   logic [31:0] ring [32];
   logic [5:0]  write_pointer;
   logic [5:0]  read_pointer;
@@ -64,6 +68,7 @@ module dpin_stream_packer (
   logic [3:0]  close_valid;
   logic [7:0]  close_record [4];
   logic        idle_close;
+  logic        stop_close;
 
   always_comb begin
     open_d = open_q;
@@ -72,6 +77,7 @@ module dpin_stream_packer (
     count_d = count_q;
     admit = (pending_beats <= ADMIT_BEATS);
     idle_close = mtp_start & open_q & ~seen_q;
+    stop_close = ingress_disabled & open_q;
 
     for (int i = 0; i < 4; i++) begin
       accept[i] = 1'b0;
@@ -103,8 +109,9 @@ module dpin_stream_packer (
       end
     end
 
-    // Words never share a cycle with the MTP start, so slot 0 of the record is free.
-    if (idle_close) begin
+    // Words never share a cycle with the MTP start or the disabled ingress, so
+    // slot 0 of the record is free.
+    if (idle_close | stop_close) begin
       close_valid[0] = ~dropping_q;
       open_d = 1'b0;
     end
@@ -159,19 +166,24 @@ module dpin_stream_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int k = 0; k < 32; k++) begin
-        ring[k] <= '0;
+  // One gate per ring word, because a row is often filled over two cycles.
+  for (genvar r = 0; r < 8; r++) begin : g_ring_row
+    for (genvar j = 0; j < 4; j++) begin : g_ring_word
+      logic        word_clk;
+      logic [31:0] stored;
+
+      dpin_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (lane_write[j] & (lane_row[j] == 3'(r))),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        stored <= lane_word[j];
       end
-    end else begin
-      for (int r = 0; r < 8; r++) begin
-        for (int j = 0; j < 4; j++) begin
-          if (lane_write[j] && (lane_row[j] == 3'(r))) begin
-            ring[4*r + j] <= lane_word[j];
-          end
-        end
-      end
+
+      assign ring[4*r + j] = stored;
     end
   end
 
@@ -187,18 +199,35 @@ module dpin_stream_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int e = 0; e < 8; e++) begin
-        closed[e] <= '0;
-      end
-    end else begin
+  for (genvar e = 0; e < 8; e++) begin : g_closed
+    logic       record_write;
+    logic [7:0] record;
+    logic       record_clk;
+    logic [7:0] stored;
+
+    always_comb begin
+      record_write = 1'b0;
+      record = close_record[0];
       for (int i = 0; i < 4; i++) begin
-        if (close_valid[i]) begin
-          closed[closed_rank[i]] <= close_record[i];
+        if (close_valid[i] && (closed_rank[i] == 3'(e))) begin
+          record_write = 1'b1;
+          record = close_record[i];
         end
       end
     end
+
+    dpin_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (record_write),
+      .scan_en (scan_en),
+      .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      stored <= record;
+    end
+
+    assign closed[e] = stored;
   end
 
   // BEAT SELECTION
@@ -221,7 +250,7 @@ module dpin_stream_packer (
   always_comb begin
     available = write_pointer - read_pointer;
     head_closed = (closed_write != closed_read);
-    {head_kind, head_length} = closed[closed_read[2:0]];
+    {head_kind, head_length} = head_closed ? closed[closed_read[2:0]] : 8'd0;
     remaining = head_length - sent_q;
     if (head_closed) begin
       take_entry = 1'b1;
@@ -243,7 +272,7 @@ module dpin_stream_packer (
       end
     end
     for (int k = 0; k < 4; k++) begin
-      if (3'(k) < take) begin
+      if ((3'(k) < take) && !rst) begin
         take_data[32*k +: 32] = read_lane[2'(read_pointer[1:0] + 2'(k))];
       end else begin
         take_data[32*k +: 32] = '0;
@@ -287,21 +316,34 @@ module dpin_stream_packer (
   logic [127:0] out_data;
   logic [9:0]   out_desc;
 
+  logic         out_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_commit <= 1'b0;
-      out_data <= '0;
-      out_desc <= '0;
     end else begin
       out_valid <= take != 3'd0;
       out_first <= take_entry & (sent_q == 7'd0);
       out_commit <= take_entry & take_commit;
-      if (take_entry) begin
-        out_data <= take_data;
-        out_desc <= {head_kind, head_length, 2'b00};
-      end
+    end
+  end
+
+  // Reset opens the gate and loads zero data through the beat selection.
+  dpin_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (rst | take_entry),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= take_data;
+    if (rst) begin
+      out_desc <= '0;
+    end else begin
+      out_desc <= {head_kind, head_length, 2'b00};
     end
   end
 
@@ -356,6 +398,7 @@ module dpin_stream_packer (
   dpin_sdp_assembler u_sdp (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .word_data      (word_data),
     .word_sdp       (word_sdp),
     .word_sdp_start (word_sdp_start),
