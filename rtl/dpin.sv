@@ -172,7 +172,6 @@ module dpin #(
 
   // REGISTERS
   logic [191:0]                 slot_table;
-  logic                         slot_table_load;
   logic                         slot_table_load_first;
   logic                         ingress_enable;
   logic [4:0][2:0]              queue_drop_count;
@@ -214,7 +213,7 @@ module dpin #(
     .ls_clk                   (ls_clk_i),
     .ls_rst                   (ls_rst),
     .ls_slot_table_pending    (slot_table),
-    .ls_slot_table_load       (slot_table_load),
+    .ls_slot_table_load       (),
     .ls_slot_table_load_first (slot_table_load_first),
     .ls_ingress_enable        (ingress_enable),
     .ls_config_valid          (),
@@ -245,6 +244,7 @@ module dpin #(
   logic [4*NUM_STREAMS-1:0]   word_sdp_end;
   logic                       mtp_start;
   logic                       align_lost;
+  logic                       ingress_disabled;
 
   dpin_ingress #(
     .NUM_STREAMS (NUM_STREAMS)
@@ -266,8 +266,8 @@ module dpin #(
     .dp_lane3_valid       (dp_lane3_valid),
     .ingress_enable       (ingress_enable),
     .slot_table_pending   (slot_table),
-    .slot_table_load      (slot_table_load),
     .slot_table_load_active (slot_table_load_first),
+    .ingress_disabled     (ingress_disabled),
     .word_data            (word_data),
     .word_kind            (word_kind),
     .word_valid           (word_valid),
@@ -313,6 +313,7 @@ module dpin #(
       .word_sdp_end   (word_sdp_end[4*s +: 4]),
       .mtp_start      (mtp_start),
       .align_lost     (align_lost),
+      .ingress_disabled (ingress_disabled),
       .wr_room        (wr_room),
       .wr_ready       (wr_ready),
       .wr_beat_valid  (wr_beat_valid),
@@ -382,6 +383,7 @@ module dpin #(
   ) u_sdp_writer (
     .clk           (ls_clk_i),
     .rst           (ls_rst),
+    .scan_en       (scan_en),
     .sdp_req       (sdp_req),
     .sdp_length    (sdp_length),
     .sdp_beat      (sdp_beat),
