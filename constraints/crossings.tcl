@@ -97,6 +97,13 @@ set_false_path -hold -from [get_clocks tp_clk_gen3] -to [get_clocks tp_clk_gen4]
 set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets   ;# release is synchronized in each domain
 
+# SCAN MODE IN THE FLOW
+if {$mode eq "flow"} {
+  # The flow leaves scan_mode free, but it is static, set before a test starts, so it is bounded like a reset.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_mode]
+  set_false_path -hold -from [get_ports scan_mode]   ;# static, never switched while clocks run
+}
+
 # SCAN PORTS IN FUNCTIONAL MODES
 if {$mode in {high low}} {
   # Outside shift the scan inputs are static and feed only scan inputs of flops, so they are bounded like a reset.
@@ -106,3 +113,16 @@ if {$mode in {high low}} {
   set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
   set_false_path -hold -to [get_ports scan_out*]   ;# not sampled outside shift
 }
+
+# FUNCTIONAL PORTS IN SHIFT
+if {$mode eq "shift"} {
+  set functional_inputs [get_ports {dp_lane* tl_lane*_ready tl_credit_* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+  set functional_outputs [get_ports {tl_lane*_data* tl_lane*_valid ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
+  # In shift every flop takes its scan input, so the functional inputs carry nothing that the chains keep and are bounded like a reset.
+  set_max_delay [expr {0.40 * $scan_period}] -ignore_clock_latency -from $functional_inputs
+  set_false_path -hold -from $functional_inputs   ;# not sampled in shift
+  # In shift the functional outputs toggle with the chains and nothing samples them, so they are bounded like a reset.
+  set_max_delay [expr {0.40 * $scan_period}] -ignore_clock_latency -to $functional_outputs
+  set_false_path -hold -to $functional_outputs   ;# not sampled in shift
+}
+

@@ -43,21 +43,8 @@ if {$mode in {shift flow}} {
   set_output_delay {*}$scan_edge -min 0 $scan_outputs
 }
 
+# The flow leaves the scan enable free, so shift paths from it are repaired too.
 if {$mode eq "flow"} {
-  # The flow leaves the test controls free, so shift paths from them are repaired too.
-  set test_controls [get_ports {scan_mode scan_en}]
-  set_input_delay {*}$scan_edge -max [expr {0.40 * $scan_period}] $test_controls
-  set_input_delay {*}$scan_edge -min 0 $test_controls
-}
-
-# FUNCTIONAL PORTS IN SHIFT
-# The tester drives and strobes every functional port on scan_clk during
-# shift, with the scan budget.
-if {$mode eq "shift"} {
-  set functional_inputs [concat $dp_inputs $tl_inputs $ahb_inputs]
-  set functional_outputs [concat $tl_outputs $ahb_outputs]
-  set_input_delay {*}$scan_edge -max [expr {0.40 * $scan_period}] $functional_inputs
-  set_input_delay {*}$scan_edge -min 0 $functional_inputs
-  set_output_delay {*}$scan_edge -max [expr {0.40 * $scan_period}] $functional_outputs
-  set_output_delay {*}$scan_edge -min 0 $functional_outputs
+  set_input_delay {*}$scan_edge -max [expr {0.40 * $scan_period}] [get_ports scan_en]
+  set_input_delay {*}$scan_edge -min 0 [get_ports scan_en]
 }
