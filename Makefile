@@ -80,7 +80,7 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/.placed.key $(BUILD)/place/stitched.od
 	$(PYTHON) scripts/vt_share.py $(BUILD)/place/placed.v
 
 $(BUILD)/place/placed.png: $(BUILD)/place/placed.odb scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/place/placed.def IMAGE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/place/placed.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
 		openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/place/image.log 2>&1
 
 # CLOCK TREE, ROUTING AND GDS
@@ -105,7 +105,7 @@ $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/.key $(BUILD)/route/route.odb
 EQ_NETLIST ?= $(BUILD)/place/stitched.v
 
 eqcheck: $(BUILD)/place/stitched.odb $(BUILD)/synth/$(DESIGN).v
-	$(call equivalence,$(realpath build)/$(DESIGN)/eqcheck,$(abspath $(EQ_NETLIST)),$(abspath $(BUILD)/synth/stages),NUM_STREAMS=$(NUM_STREAMS))
+	$(call equivalence,$(shell realpath -m $(BUILD))/eqcheck,$(abspath $(EQ_NETLIST)),$(abspath $(BUILD)/synth/stages),NUM_STREAMS=$(NUM_STREAMS))
 
 # FLOORPLAN AND SCAN TARGETS
 # Keep-outs and halos are read on the legal placement, since global

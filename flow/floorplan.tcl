@@ -207,11 +207,12 @@ foreach queue [dict keys $sdp_queues] {
 puts "FLOORPLAN [expr {[llength $columns] / 2}] macro columns"
 
 # Channel widths come from the area of each column's own logic; the rest of
-# the west arm is shared out in the same proportion.
+# the west arm is shared out in the same proportion. A channel along the
+# notch's west face stays free of macros for transport lane 0.
 lassign $macro_halo halo_w halo_s halo_e halo_n
 set column_count [expr {[llength $columns] / 2}]
 set macro_width [expr {[[[lindex [lindex $columns 1] 0] getMaster] getWidth] / double($dbu)}]
-set arm_width [expr {$half_w - $core_margin}]
+set arm_width [expr {$half_w - $core_margin - $notch_face_channel}]
 set free_width [expr {$arm_width - $column_count * ($macro_width + $halo_w + $halo_e)}]
 
 set column_height [expr {2 * 33.6 + 0.54}]

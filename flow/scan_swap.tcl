@@ -51,12 +51,17 @@ foreach name $kept {
   puts "SCAN kept $name"
 }
 
-# Flops that are neither scan flops nor kept by name would break the chains.
+# Flops with an asynchronous reset have no scan twin. Only reset
+# synchronizers may use them, and they stay off the chains. Any other plain
+# flop that was neither swapped nor kept by name would break the chains.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFF} $master] && ![excluded [$inst getName]]} {
-    error "flop [$inst getName] ($master) has no scan twin"
+  if {![regexp {^DFF} $master] || [excluded [$inst getName]]} { continue }
+  if {[string match DFFASRHQN* $master] && [regexp {sync[^.]*\.stage} [$inst getName]]} {
+    puts "SCAN kept [$inst getName] (asynchronous reset)"
+    continue
   }
+  error "flop [$inst getName] ($master) has no scan twin"
 }
 
 # CLOCK GATES

@@ -17,6 +17,7 @@ set site_width        0.054
 set macro_halo        {2.16 1.08 1.08 1.08}  ;# west south east north, um
 set channel_utilization 0.60           ;# target fill of a queue channel
 set channel_width_min   6.48
+set notch_face_channel  8.10           ;# transport lane 0 runs down the notch's west face
 set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      24.0             ;# under the 30 um rule, with room for legalization
 
