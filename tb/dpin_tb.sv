@@ -1,0 +1,1062 @@
+`timescale 1ns/1ps
+
+module dpin_tb;
+  import dpin_model_pkg::*;
+  import dpin_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic core_clk      = 1'b0;
+  logic hclk          = 1'b0;
+  logic ls_clk_uhbr20 = 1'b0;
+  logic ls_clk_uhbr10 = 1'b0;
+  logic tp_clk_gen4   = 1'b0;
+  logic tp_clk_gen3   = 1'b0;
+  logic scan_clk      = 1'b0;
+  logic core_rst_n    = 1'b0;
+  logic hresetn       = 1'b0;
+  logic ls_rst_n      = 1'b0;
+  logic tp_rst_n      = 1'b0;
+
+  real  core_half = 0.5;
+  bit   scan_toggle;
+
+  // PORTS
+  logic [3:0][31:0] dp_data;
+  logic [3:0]       dp_ctrl;
+  logic [3:0]       dp_valid;
+  logic             dp_ls_clk;
+  logic [63:0]      tl_lane0_data;
+  logic [63:0]      tl_lane1_data;
+  logic             tl_lane0_valid;
+  logic             tl_lane1_valid;
+  logic             tl_lane0_ready;
+  logic             tl_lane1_ready;
+  logic             tl_credit_valid;
+  logic [2:0]       tl_credit_path;
+  logic [4:0]       tl_credit_count;
+  logic             tl_tp_clk;
+  logic             ahb_hsel;
+  logic [11:0]      ahb_haddr;
+  logic [1:0]       ahb_htrans;
+  logic             ahb_hwrite;
+  logic [2:0]       ahb_hsize;
+  logic [31:0]      ahb_hwdata;
+  logic             ahb_hready;
+  logic [31:0]      ahb_hrdata;
+  logic             ahb_hreadyout;
+  logic             ahb_hresp;
+  logic             ahb_irq;
+  logic [7:0]       scan_out;
+
+  dpin dut (
+    .core_clk        (core_clk),
+    .hclk            (hclk),
+    .ls_clk_uhbr20   (ls_clk_uhbr20),
+    .ls_clk_uhbr10   (ls_clk_uhbr10),
+    .tp_clk_gen4     (tp_clk_gen4),
+    .tp_clk_gen3     (tp_clk_gen3),
+    .scan_clk        (scan_clk),
+    .core_rst_n      (core_rst_n),
+    .hresetn         (hresetn),
+    .ls_rst_n        (ls_rst_n),
+    .tp_rst_n        (tp_rst_n),
+    .dp_lane0_data   (dp_data[0]),
+    .dp_lane1_data   (dp_data[1]),
+    .dp_lane2_data   (dp_data[2]),
+    .dp_lane3_data   (dp_data[3]),
+    .dp_lane0_ctrl   (dp_ctrl[0]),
+    .dp_lane1_ctrl   (dp_ctrl[1]),
+    .dp_lane2_ctrl   (dp_ctrl[2]),
+    .dp_lane3_ctrl   (dp_ctrl[3]),
+    .dp_lane0_valid  (dp_valid[0]),
+    .dp_lane1_valid  (dp_valid[1]),
+    .dp_lane2_valid  (dp_valid[2]),
+    .dp_lane3_valid  (dp_valid[3]),
+    .dp_ls_clk       (dp_ls_clk),
+    .tl_lane0_data   (tl_lane0_data),
+    .tl_lane1_data   (tl_lane1_data),
+    .tl_lane0_valid  (tl_lane0_valid),
+    .tl_lane1_valid  (tl_lane1_valid),
+    .tl_lane0_ready  (tl_lane0_ready),
+    .tl_lane1_ready  (tl_lane1_ready),
+    .tl_credit_valid (tl_credit_valid),
+    .tl_credit_path  (tl_credit_path),
+    .tl_credit_count (tl_credit_count),
+    .tl_tp_clk       (tl_tp_clk),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_irq         (ahb_irq),
+    .scan_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out)
+  );
+
+  // A single slave, so the bus HREADY is its own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
+  // HELPERS
+  dpin_dp_driver u_driver (
+    .dp_ls_clk  (dp_ls_clk),
+    .lane_data  (dp_data),
+    .lane_ctrl  (dp_ctrl),
+    .lane_valid (dp_valid)
+  );
+
+  dpin_router u_router (
+    .tl_tp_clk    (tl_tp_clk),
+    .tp_rst_n     (tp_rst_n),
+    .lane0_data   (tl_lane0_data),
+    .lane0_valid  (tl_lane0_valid),
+    .lane0_ready  (tl_lane0_ready),
+    .lane1_data   (tl_lane1_data),
+    .lane1_valid  (tl_lane1_valid),
+    .lane1_ready  (tl_lane1_ready),
+    .credit_valid (tl_credit_valid),
+    .credit_path  (tl_credit_path),
+    .credit_count (tl_credit_count)
+  );
+
+  dpin_ahb_master u_ahb (
+    .hclk    (hclk),
+    .hresetn (hresetn),
+    .hsel    (ahb_hsel),
+    .haddr   (ahb_haddr),
+    .htrans  (ahb_htrans),
+    .hwrite  (ahb_hwrite),
+    .hsize   (ahb_hsize),
+    .hwdata  (ahb_hwdata),
+    .hready  (ahb_hready),
+    .hrdata  (ahb_hrdata),
+    .hresp   (ahb_hresp)
+  );
+
+  dpin_clock_monitor #(.NAME("dp_ls_clk")) u_ls_monitor (.clk(dp_ls_clk));
+  dpin_clock_monitor #(.NAME("tl_tp_clk")) u_tp_monitor (.clk(tl_tp_clk));
+
+  // SOURCE CLOCKS
+  // Start offsets differ so that no two sources share edges.
+  initial begin
+    #0.13;
+    forever #(core_half) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.71;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  initial begin
+    #0.37;
+    forever #0.8 ls_clk_uhbr20 = ~ls_clk_uhbr20;
+  end
+
+  initial begin
+    #0.59;
+    forever #1.6 ls_clk_uhbr10 = ~ls_clk_uhbr10;
+  end
+
+  initial begin
+    #0.91;
+    forever #0.8 tp_clk_gen4 = ~tp_clk_gen4;
+  end
+
+  initial begin
+    #1.43;
+    forever #1.6 tp_clk_gen3 = ~tp_clk_gen3;
+  end
+
+  initial begin
+    wait (scan_toggle);
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // INTERRUPT WATCH
+  bit irq_allowed;
+  bit irq_reported;
+
+  always @(posedge hclk) begin
+    if (hresetn && ahb_irq !== 1'b0 && !irq_allowed && !irq_reported) begin
+      irq_reported = 1'b1;
+      fail($sformatf("ahb_irq is %b in a run without error events", ahb_irq));
+    end
+  end
+
+  // REGISTER ACCESS
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    int waits;
+    u_ahb.write(addr, data, waits);
+    env.work.write_value(addr, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    int waits;
+    u_ahb.read(addr, data, waits);
+    if (waits != 1) begin
+      fail($sformatf("read of %03h took %0d wait states, expected one", addr, waits));
+    end
+  endtask
+
+  task automatic poll_clear(logic [11:0] addr, string what);
+    logic [31:0] value;
+    for (int i = 0; i < 2000; i++) begin
+      reg_read(addr, value);
+      if (value[0] == 1'b0) return;
+    end
+    fail($sformatf("%s still in progress after 2000 polls", what));
+  endtask
+
+  task automatic commit();
+    reg_write(REG_COMMIT, 32'h1);
+    poll_clear(REG_COMMIT, "configuration transfer");
+    env.take_committed();
+  endtask
+
+  task automatic snapshot();
+    reg_write(REG_SNAPSHOT, 32'h1);
+    poll_clear(REG_SNAPSHOT, "counter snapshot");
+  endtask
+
+  task automatic write_config();
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      reg_write(REG_STREAM_CFG + 12'(4*s), env.work.read_value(REG_STREAM_CFG + 12'(4*s)));
+      reg_write(REG_SDP_CFG + 12'(4*s), env.work.read_value(REG_SDP_CFG + 12'(4*s)));
+    end
+    reg_write(REG_SDP_QUEUE_CFG, env.work.read_value(REG_SDP_QUEUE_CFG));
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      reg_write(REG_CREDIT_INIT + 12'(4*p), env.work.read_value(REG_CREDIT_INIT + 12'(4*p)));
+    end
+    write_slot_table();
+    reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
+  endtask
+
+  task automatic write_slot_table();
+    for (int i = 0; i < 8; i++) begin
+      reg_write(REG_SLOT_TABLE + 12'(4*i), env.work.read_value(REG_SLOT_TABLE + 12'(4*i)));
+    end
+  endtask
+
+  // SLOT TABLES
+  // Every ninth slot is left out, some of them with codes above NUM_STREAMS.
+  function automatic void table_spread(int streams);
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      if (i == 0) env.work.slot[i] = 3'd0;
+      else if (i % 9 == 0) env.work.slot[i] = (i % 2) ? 3'd0 : 3'(5 + i % 3);
+      else env.work.slot[i] = 3'(1 + i % streams);
+    end
+  endfunction
+
+  function automatic void table_weighted();
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      if (i == 0 || i % 16 == 5) env.work.slot[i] = 3'd0;
+      else if (i < 30) env.work.slot[i] = 3'd1;
+      else if (i < 44) env.work.slot[i] = 3'd3;
+      else if (i < 56) env.work.slot[i] = 3'd2;
+      else env.work.slot[i] = 3'd7;
+    end
+  endfunction
+
+  function automatic void hop_plan(int base);
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      env.work.hop[s]     = 7'(base + s);
+      env.work.sdp_hop[s] = 7'(base + 64 + s);
+    end
+  endfunction
+
+  // BRING-UP
+  task automatic set_rates(bit ls_high, bit tp_high);
+    env.work.ls_high = ls_high;
+    env.work.tp_high = tp_high;
+    u_ls_monitor.expected_period = 0.0;
+    u_tp_monitor.expected_period = 0.0;
+    reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
+    #200;
+    fork
+      u_ls_monitor.settle(ls_high ? 1.6 : 3.2);
+      u_tp_monitor.settle(tp_high ? 1.6 : 3.2);
+    join
+  endtask
+
+  task automatic note(string message);
+    $display("[%0t] %s: %0d packets in, %0d waiting", $realtime, message,
+             env.scoreboard.total_expected, env.scoreboard.outstanding());
+  endtask
+
+  task automatic bring_up(bit ls_high, bit tp_high);
+    u_driver.start();
+    set_rates(ls_high, tp_high);
+    note("rates set");
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+    if (env.work.slot.sum() with (int'(item)) == 0) table_spread(4);
+    env.work.ingress_enable = 1'b1;
+    env.work.sched_enable   = 1'b1;
+    write_config();
+    commit();
+    note("configuration committed");
+    u_driver.wait_mtps(3);
+    u_driver.activate();
+    u_driver.junk_in_free_slots = 1'b1;
+    note("slot table active");
+  endtask
+
+  task automatic traffic(bit on, int data_pct = 70);
+    for (int s = 0; s < NUM_STREAMS; s++) env.traffic.data_pct[s] = data_pct;
+    env.traffic.set_all(on);
+  endtask
+
+  // DRAIN AND FINAL CHECKS
+  task automatic drain(realtime limit = 20000.0);
+    realtime start = $realtime;
+    note("draining");
+    traffic(1'b0);
+    u_driver.wait_mtps(3);
+    while (env.scoreboard.outstanding_strict() > 0 && $realtime - start < limit) #50;
+    #1000;
+    env.scoreboard.forget_losable();
+    if (env.scoreboard.outstanding() > 0) begin
+      foreach (env.scoreboard.expected[hop]) begin
+        foreach (env.scoreboard.expected[hop][i]) begin
+          fail($sformatf("never arrived: %s", env.scoreboard.expected[hop][i].describe()));
+          break;
+        end
+      end
+      env.scoreboard = new();
+    end
+  endtask
+
+  task automatic wait_credits_home(realtime limit = 5000.0);
+    realtime start = $realtime;
+    bit busy = 1'b1;
+    while (busy && $realtime - start < limit) begin
+      busy = 1'b0;
+      for (int p = 0; p < NUM_PATHS; p++) if (env.credits.held[p] > 0) busy = 1'b1;
+      #20;
+    end
+  endtask
+
+  task automatic check_counters(bit packets, bit drops, bit align);
+    logic [31:0] value;
+    snapshot();
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (packets) begin
+        reg_read(REG_PKT_COUNT + 12'(4*q), value);
+        if (value != env.scoreboard.received[q]) begin
+          fail($sformatf("PKT_COUNT[%0d] is %0d, %0d packets arrived", q, value,
+                         env.scoreboard.received[q]));
+        end
+      end
+      if (drops) begin
+        int want = (q == SDP_QUEUE) ? env.model.sdp_drops + env.scoreboard.lost[q] :
+                   env.scoreboard.lost[q];
+        reg_read(REG_DROP_COUNT + 12'(4*q), value);
+        if (value != want) fail($sformatf("DROP_COUNT[%0d] is %0d, expected %0d", q, value, want));
+      end
+    end
+    if (align) begin
+      reg_read(REG_ALIGN_ERRORS, value);
+      if (value != 0) fail($sformatf("ALIGN_ERRORS is %0d in a run without alignment faults", value));
+    end
+  endtask
+
+  // Holds returns on the paths of the given streams and sends three 256-byte packets on each:
+  // exactly the window of two must arrive, and the third only once credits come back.
+  task automatic credit_probe(bit streams[NUM_STREAMS]);
+    int path_of[NUM_STREAMS];
+    drain();
+    wait_credits_home();
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      path_of[s] = env.committed.path[s];
+      if (streams[s]) begin
+        u_router.hold[path_of[s]] = 1'b1;
+        env.traffic.quota[s]    = 3 * PACKET_WORDS;
+        env.traffic.data_pct[s] = 100;
+        env.traffic.enable[s]   = 1'b1;
+      end
+    end
+    #3000;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (streams[s] && env.credits.held[path_of[s]] != env.credits.window[path_of[s]]) begin
+        fail($sformatf("credit path %0d granted %0d of its %0d credits, credits were lost", path_of[s],
+                       env.credits.held[path_of[s]], env.credits.window[path_of[s]]));
+      end
+    end
+    foreach (u_router.hold[p]) u_router.hold[p] = 1'b0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      env.traffic.quota[s]  = -1;
+      env.traffic.enable[s] = 1'b0;
+    end
+    drain();
+  endtask
+
+  // THROUGHPUT BURSTS
+  int packet_cycles;
+  int bursts_measured;
+
+  // At Gen3 the second grant waits for lane FIFO room, which no target restricts, so
+  // only the Gen4 bursts must be back to back.
+  task automatic bursts(int count, int stream, bit back_to_back);
+    logic [31:0] gap;
+    drain();
+    wait_credits_home();
+    for (int b = 0; b < count; b++) begin
+      realtime start;
+      env.work.sched_enable = 1'b0;
+      reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
+      commit();
+
+      env.traffic.quota[stream]    = 2 * PACKET_WORDS;
+      env.traffic.data_pct[stream] = 100;
+      env.traffic.enable[stream]   = 1'b1;
+      start = $realtime;
+      while ((env.traffic.quota[stream] != 0 || env.scoreboard.awaiting_port.size() > 0) &&
+             $realtime - start < 5000.0) #10;
+      #150;
+      env.traffic.enable[stream] = 1'b0;
+      env.traffic.quota[stream]  = -1;
+      if (env.scoreboard.outstanding() != 2) begin
+        fail($sformatf("burst %0d queued %0d packets, not two", b, env.scoreboard.outstanding()));
+      end
+
+      // Phase of the grant against tp_clk moves with the hclk cycle of this write.
+      repeat (b % 8) @(posedge hclk);
+      env.work.sched_enable = 1'b1;
+      reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
+      commit();
+      start = $realtime;
+      while (env.scoreboard.outstanding() > 0 && $realtime - start < 2000.0) #10;
+      if (env.scoreboard.outstanding() > 0) begin
+        fail($sformatf("burst %0d stalled", b));
+        continue;
+      end
+
+      snapshot();
+      reg_read(REG_PACKET_GAP, gap);
+      $display("[%0t] burst %0d: %0d core cycles between the two first beats", $realtime, b, gap);
+      if (back_to_back && gap != 17) begin
+        fail($sformatf("burst %0d: PACKET_GAP %0d, expected back to back (17)", b, gap));
+      end
+      if (int'(gap) > packet_cycles) packet_cycles = gap;
+      bursts_measured++;
+      wait_credits_home();
+    end
+  endtask
+
+  // RESETS
+  realtime reset_settle = 600.0;
+
+  // Asserts one domain reset alone, then releases it half an hclk after an AHB access was
+  // posted, so that the access is sampled in the first hclk cycle after the release.
+  task automatic domain_reset(string domain, realtime width, logic [11:0] addr, logic [31:0] data,
+                              output int waits);
+    ahb_op op;
+    case (domain)
+      "core": begin
+        env.scoreboard.mark_pending_losable(1'b1);
+        env.scoreboard.loss_window = 1'b1;
+        env.scoreboard.pad_window  = 1'b1;
+        core_rst_n = 1'b0;
+      end
+      "ls": begin
+        env.scoreboard.mark_pending_losable(1'b0);
+        traffic(1'b0);
+        u_driver.ls_reset_event();
+        ls_rst_n = 1'b0;
+      end
+      "tp": begin
+        env.scoreboard.mark_pending_losable(1'b0);
+        tp_rst_n = 1'b0;
+      end
+      default: begin
+        hresetn = 1'b0;
+        env.work.set_reset_values(1'b0);
+      end
+    endcase
+    #(width);
+
+    @(posedge hclk);
+    op = u_ahb.post(1'b1, addr, data);
+    @(negedge hclk);
+    #0.2;
+    case (domain)
+      "core": core_rst_n = 1'b1;
+      "ls":   ls_rst_n   = 1'b1;
+      "tp":   tp_rst_n   = 1'b1;
+      default: hresetn   = 1'b1;
+    endcase
+    u_ahb.wait_done(op);
+    waits = op.waits;
+    $display("[%0t] %s reset released, first access to %03h took %0d wait states", $realtime, domain,
+             addr, waits);
+    if (addr == REG_SNAPSHOT) poll_clear(REG_SNAPSHOT, "snapshot after reset");
+    if (addr == REG_COMMIT) begin
+      poll_clear(REG_COMMIT, "configuration transfer after reset");
+      env.take_committed();
+    end
+    env.work.write_value(addr, data);
+
+    if (domain == "core") begin
+      #(reset_settle);
+      env.scoreboard.loss_window = 1'b0;
+      env.scoreboard.pad_window  = 1'b0;
+    end
+  endtask
+
+  // Brings the ls domain back: the committed copy returns on its own, an ACT makes it active.
+  task automatic ls_recover();
+    u_driver.wait_mtps(3);
+    u_driver.activate();
+    traffic(1'b1);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int sustain_ns = 8000;
+    void'($value$plusargs("sustain_ns=%d", sustain_ns));
+    bring_up(1'b1, 1'b1);
+    traffic(1'b1);
+    #1000;
+    u_router.idle_check = 1'b1;
+    #(sustain_ns);
+    u_router.idle_check = 1'b0;
+    drain();
+    bursts(20, 0, 1'b1);
+    $display("FIGURE packet_cycles %0d", packet_cycles);
+    if (bursts_measured < 20) fail($sformatf("only %0d bursts measured", bursts_measured));
+    check_counters(1'b1, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_low_rate();
+    bring_up(1'b0, 1'b0);
+    traffic(1'b1);
+    #6000;
+    drain();
+    bursts(20, 1, 1'b0);
+    $display("low rate: largest PACKET_GAP %0d over %0d bursts", packet_cycles, bursts_measured);
+    if (bursts_measured < 20) fail($sformatf("only %0d bursts measured", bursts_measured));
+    check_counters(1'b1, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_rate_switch();
+    bring_up(1'b1, 1'b1);
+    traffic(1'b1);
+    #1500;
+    // Load is held below the tunnel capacity of the slower side.
+    traffic(1'b1, 35);
+    set_rates(1'b0, 1'b1);
+    #1500;
+    set_rates(1'b0, 1'b0);
+    traffic(1'b1, 70);
+    #1500;
+    traffic(1'b1, 35);
+    set_rates(1'b1, 1'b0);
+    #1500;
+    set_rates(1'b1, 1'b1);
+    traffic(1'b1, 70);
+    #1500;
+    traffic(1'b1, 35);
+    set_rates(1'b0, 1'b0);
+    #1500;
+    set_rates(1'b1, 1'b1);
+    #1500;
+    drain();
+    check_counters(1'b1, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_reset_core();
+    int waits;
+    bit all[NUM_STREAMS] = '{1, 1, 1, 1};
+    bring_up(1'b1, 1'b1);
+    // Slow returns keep credits outstanding at each reset.
+    u_router.return_permille = 120;
+    traffic(1'b1, 40);
+    #1000;
+    for (int r = 0; r < 2; r++) begin
+      #($urandom_range(100, 700));
+      domain_reset("core", 5.0 + $urandom_range(0, 30), REG_SNAPSHOT, 32'h1, waits);
+      #500;
+    end
+
+    // Sweep over the beats of a lone packet in flight.
+    drain();
+    for (int k = 0; k < 9; k++) begin
+      env.traffic.quota[0]    = PACKET_WORDS;
+      env.traffic.data_pct[0] = 100;
+      env.traffic.enable[0]   = 1'b1;
+      u_router.wait_headers(1);
+      repeat (2 * k) @(negedge tl_tp_clk);
+      domain_reset("core", 6.0, REG_SNAPSHOT, 32'h1, waits);
+      env.traffic.enable[0] = 1'b0;
+      env.traffic.quota[0]  = -1;
+      drain();
+    end
+    $display("core reset sweep: %0d padded packets, %0d lost", env.scoreboard.padded,
+             env.scoreboard.lost[0]);
+
+    u_router.return_permille = 300;
+    traffic(1'b1, 60);
+    #1500;
+    credit_probe(all);
+  endtask
+
+  task automatic test_reset_ls();
+    int waits;
+    hop_plan(40);
+    table_spread(4);
+    bring_up(1'b1, 1'b1);
+    traffic(1'b1);
+    #1000;
+
+    // After one commit.
+    domain_reset("ls", 20.0, REG_SNAPSHOT, 32'h1, waits);
+    ls_recover();
+    #1000;
+
+    // After two commits, with a table that differs from the first.
+    table_weighted();
+    write_slot_table();
+    commit();
+    u_driver.activate();
+    #800;
+    domain_reset("ls", 12.0, REG_SNAPSHOT, 32'h1, waits);
+    ls_recover();
+    #1000;
+
+    // Resets while the core reads a queue.
+    for (int k = 0; k < 3; k++) begin
+      u_router.wait_headers(1);
+      repeat (5 * k) @(negedge tl_tp_clk);
+      domain_reset("ls", 8.0 + 4 * k, REG_SNAPSHOT, 32'h1, waits);
+      ls_recover();
+      #700;
+    end
+    drain();
+    check_counters(1'b1, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_reset_tp();
+    int waits;
+    bit all[NUM_STREAMS] = '{1, 1, 1, 1};
+    bring_up(1'b1, 1'b1);
+    traffic(1'b1);
+    #1000;
+    for (int r = 0; r < 3; r++) begin
+      u_router.wait_headers(1 + r);
+      domain_reset("tp", 6.0 + 10 * r, REG_SNAPSHOT, 32'h1, waits);
+      #1000;
+    end
+    credit_probe(all);
+  endtask
+
+  task automatic check_reset_image();
+    logic [31:0] value;
+    dpin_config reset_image = new();
+    reset_image.ls_high = env.work.ls_high;
+    reset_image.tp_high = env.work.tp_high;
+    for (int addr = 0; addr < 'h120; addr += 4) begin
+      logic [31:0] mask = reset_image.field_mask(12'(addr));
+      if (mask == 0 || addr == REG_IRQ_ENABLE) continue;
+      reg_read(12'(addr), value);
+      if ((value & mask) != (reset_image.read_value(12'(addr)) & mask)) begin
+        fail($sformatf("register %03h reads %08h after hresetn, expected %08h", addr, value,
+                       reset_image.read_value(12'(addr))));
+      end
+    end
+  endtask
+
+  task automatic test_reset_hclk();
+    int waits;
+    logic [31:0] value;
+    hop_plan(40);
+    table_spread(4);
+    bring_up(1'b1, 1'b1);
+    traffic(1'b1);
+    commit();
+    #800;
+
+    // After two commits, then after one.
+    for (int r = 0; r < 2; r++) begin
+      dpin_config kept = env.work.copy();
+      domain_reset("hclk", 10.0 + 15 * r, REG_IRQ_ENABLE, 32'h7F, waits);
+      if (waits < 1) fail("access in the first cycle after hresetn was not held with wait states");
+      reg_read(REG_IRQ_ENABLE, value);
+      if (value[6:0] != 7'h7F) fail($sformatf("access in the first cycle after hresetn was lost (%08h)", value));
+      check_reset_image();
+      u_driver.activate();
+      #800;
+      env.work = kept;
+      write_config();
+      commit();
+      #800;
+    end
+    drain();
+    check_counters(1'b1, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_credits();
+    bit first[NUM_STREAMS] = '{1, 0, 0, 0};
+    longint packets_earlier;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      env.work.path[s]     = 3'd0;
+      env.work.sdp_path[s] = 3'd0;
+    end
+    env.work.credit_init[0] = 10'd34;
+    bring_up(1'b1, 1'b1);
+    u_router.chunk_returns   = 1'b1;
+    u_router.return_permille = 120;
+    traffic(1'b1, 25);
+    for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 2;
+    #4000;
+
+    // Starvation and return.
+    for (int r = 0; r < 2; r++) begin
+      u_router.hold[0] = 1'b1;
+      #800;
+      packets_earlier = u_router.packets_seen;
+      u_router.hold[0] = 1'b0;
+      #500;
+      if (u_router.packets_seen == packets_earlier) fail("no packet after credits came back");
+      #1000;
+    end
+    credit_probe(first);
+
+    // SDP credit paths starve alone while the streams keep flowing.
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      env.work.path[s]     = 3'(s);
+      env.work.sdp_path[s] = 3'(4 + s);
+    end
+    write_config();
+    commit();
+    u_router.chunk_returns = 1'b0;
+    traffic(1'b1, 40);
+    for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 10;
+    #1000;
+    for (int p = 4; p < 8; p++) u_router.hold[p] = 1'b1;
+    packets_earlier = u_router.packets_seen;
+    #600;
+    if (u_router.packets_seen == packets_earlier) fail("streams stopped while only SDP paths starved");
+    for (int p = 4; p < 8; p++) u_router.hold[p] = 1'b0;
+    #1000;
+    drain();
+  endtask
+
+  task automatic test_slot_table();
+    bring_up(1'b1, 1'b1);
+    traffic(1'b1);
+    #1500;
+
+    // A new table waits in the pending copy until ACT.
+    table_weighted();
+    write_slot_table();
+    commit();
+    #1000;
+    u_driver.activate();
+    #1500;
+
+    // ACT twice in a row with one new table.
+    table_spread(3);
+    write_slot_table();
+    commit();
+    u_driver.activate();
+    u_driver.activate();
+    #1200;
+
+    // One stream on every slot, then back.
+    for (int i = 1; i < NUM_SLOTS; i++) env.work.slot[i] = 3'd2;
+    write_slot_table();
+    commit();
+    u_driver.activate();
+    #1000;
+    table_spread(4);
+    write_slot_table();
+    commit();
+    u_driver.activate();
+    #1000;
+    drain();
+    check_counters(1'b1, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [11:0] unmapped[5] = '{12'h018, 12'h050, 12'h0A0, 12'h300, 12'hFFC};
+    ahb_op       op[$];
+    int          waits;
+    dpin_config  reset_image = new();
+
+    scan_toggle = 1'b1;
+    u_driver.start();
+
+    // Reset values.
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads %08h", value));
+    for (int addr = 4; addr < 'h120; addr += 4) begin
+      reg_read(12'(addr), value);
+      if (value != reset_image.read_value(12'(addr))) begin
+        fail($sformatf("register %03h resets to %08h, expected %08h", addr, value,
+                       reset_image.read_value(12'(addr))));
+      end
+    end
+    for (int addr = 'h200; addr < 'h248; addr += 4) begin
+      reg_read(12'(addr), value);
+      if (value != 0) fail($sformatf("counter %03h reads %08h after reset", addr, value));
+    end
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_read(unmapped[i], value);
+      if (value != 0) fail($sformatf("unmapped %03h reads %08h", unmapped[i], value));
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE) fail("ID changed by a write");
+
+    // Every field reads back what was written.
+    for (int addr = 'h20; addr < 'h120; addr += 4) begin
+      logic [31:0] mask = reset_image.field_mask(12'(addr));
+      logic [31:0] pattern = $urandom();
+      if (mask == 0) continue;
+      reg_write(12'(addr), pattern);
+      reg_read(12'(addr), value);
+      if ((value & mask) != (pattern & mask)) begin
+        fail($sformatf("register %03h reads %08h after writing %08h", addr, value, pattern));
+      end
+    end
+    env.work = reset_image.copy();
+    write_config();
+
+    // Write, read, write back to back: zero, one and zero wait states.
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      logic [11:0] addr = REG_STREAM_CFG + 12'(4*s);
+      logic [31:0] first = $urandom() & 32'h00FF_077F;
+      logic [31:0] second = $urandom() & 32'h00FF_077F;
+      op.delete();
+      op.push_back(u_ahb.post(1'b1, addr, first));
+      op.push_back(u_ahb.post(1'b0, addr, '0));
+      op.push_back(u_ahb.post(1'b1, addr, second));
+      op.push_back(u_ahb.post(1'b0, addr, '0));
+      foreach (op[i]) u_ahb.wait_done(op[i]);
+      if (op[0].waits != 0 || op[2].waits != 0) fail($sformatf("write to %03h took wait states", addr));
+      if (op[1].waits != 1 || op[3].waits != 1) fail($sformatf("read of %03h did not take one wait state", addr));
+      if (op[1].data != first) fail($sformatf("read after write of %03h gave %08h, not %08h", addr, op[1].data, first));
+      if (op[3].data != second) fail($sformatf("read after write of %03h gave %08h, not %08h", addr, op[3].data, second));
+    end
+
+    // Byte and halfword sizes act as word accesses.
+    op.delete();
+    op.push_back(u_ahb.post(1'b1, REG_CREDIT_INIT, 32'h0000_0155, 3'b000));
+    op.push_back(u_ahb.post(1'b0, REG_CREDIT_INIT, '0, 3'b001));
+    foreach (op[i]) u_ahb.wait_done(op[i]);
+    if (op[1].data[9:0] != 10'h155) fail($sformatf("byte write gave %08h", op[1].data));
+
+    env.work = reset_image.copy();
+    write_config();
+
+    // Traffic at low rate for the transfer checks.
+    table_spread(4);
+    bring_up(1'b0, 1'b0);
+    traffic(1'b1);
+    #1500;
+
+    // A write that meets a transfer in progress waits, and the transfer carries the old value.
+    begin
+      table_weighted();
+      write_slot_table();
+      op.delete();
+      op.push_back(u_ahb.post(1'b1, REG_COMMIT, 32'h1));
+      op.push_back(u_ahb.post(1'b1, REG_SLOT_TABLE, 32'h2222_2220));
+      foreach (op[i]) u_ahb.wait_done(op[i]);
+      poll_clear(REG_COMMIT, "configuration transfer");
+      env.take_committed();
+      env.work.write_value(REG_SLOT_TABLE, 32'h2222_2220);
+      if (op[1].waits == 0) fail("write during a configuration transfer took no wait states");
+      reg_read(REG_SLOT_TABLE, value);
+      if (value != 32'h2222_2220) fail($sformatf("held write lost, SLOT_TABLE[0] reads %08h", value));
+      u_driver.activate();
+      #1500;
+    end
+
+    // A commit and then a write on each of the next four hclk cycles.
+    for (int r = 0; r < 2; r++) begin
+      table_spread(4 - r);
+      write_slot_table();
+      op.delete();
+      op.push_back(u_ahb.post(1'b1, REG_COMMIT, 32'h1));
+      for (int i = 0; i < 4; i++) op.push_back(u_ahb.post(1'b1, REG_SLOT_TABLE + 12'(4*i), 32'h1111_1111 * (i + 1)));
+      foreach (op[i]) u_ahb.wait_done(op[i]);
+      poll_clear(REG_COMMIT, "configuration transfer");
+      env.take_committed();
+      for (int i = 0; i < 4; i++) env.work.write_value(REG_SLOT_TABLE + 12'(4*i), 32'h1111_1111 * (i + 1));
+      u_driver.activate();
+      #1500;
+    end
+
+    snapshot();
+    reg_read(REG_SNAPSHOT, value);
+    if (value[0]) fail("SNAPSHOT still busy after it was seen clear");
+    drain();
+    check_counters(1'b1, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_lanes();
+    bring_up(1'b1, 1'b1);
+    env.traffic.max_skew = 7;
+    env.traffic.drop_pct = 10;
+    u_router.ready_pct = '{70, 55};
+    traffic(1'b1, 35);
+    #4000;
+    set_rates(1'b0, 1'b0);
+    u_router.ready_pct = '{50, 80};
+    #4000;
+    drain();
+    check_counters(1'b1, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] value;
+    logic [31:0] align_earlier;
+    irq_allowed = 1'b1;
+    bring_up(1'b1, 1'b1);
+    traffic(1'b1, 50);
+    #800;
+
+    // Stream queue overflow.
+    env.scoreboard.loss_queue[0] = 1'b1;
+    u_router.hold[env.committed.path[0]] = 1'b1;
+    env.traffic.data_pct[0] = 100;
+    #2500;
+    u_router.hold[env.committed.path[0]] = 1'b0;
+    env.traffic.data_pct[0] = 50;
+    #800;
+    env.scoreboard.loss_queue[0] = 1'b0;
+    #800;
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[0]) fail($sformatf("IRQ_STATUS %08h has no overflow of queue 0", value));
+    if (ahb_irq !== 1'b1) fail("ahb_irq low with an enabled overflow");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    repeat (4) @(posedge hclk);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[0]) fail("IRQ_STATUS bit 0 did not clear on write of one");
+
+    // SDP drops: too long, cut by a second SS, and a full SDP queue.
+    env.traffic.long_sdp[1]    = 1'b1;
+    env.traffic.restart_sdp[2] = 1'b1;
+    #1500;
+    env.scoreboard.loss_queue[SDP_QUEUE] = 1'b1;
+    for (int p = 4; p < 8; p++) u_router.hold[p] = 1'b1;
+    for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 60;
+    #2500;
+    for (int p = 4; p < 8; p++) u_router.hold[p] = 1'b0;
+    for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 4;
+    #800;
+    env.scoreboard.loss_queue[SDP_QUEUE] = 1'b0;
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_SDP_DROP]) fail($sformatf("IRQ_STATUS %08h has no SDP drop", value));
+    if (env.model.sdp_drops < 2) fail("the long and the cut SDP were not both sent");
+
+    // Alignment: a spoilt MTP header, then a lane stalled past the deskew depth.
+    traffic(1'b0);
+    u_driver.wait_mtps(3);
+    snapshot();
+    reg_read(REG_ALIGN_ERRORS, align_earlier);
+    env.traffic.corrupt_mtph_lane = 2;
+    u_driver.wait_mtps(3);
+    snapshot();
+    reg_read(REG_ALIGN_ERRORS, value);
+    if (value != align_earlier + 1) fail($sformatf("ALIGN_ERRORS went from %0d to %0d on one bad MTP header", align_earlier, value));
+    align_earlier = value;
+    while (u_driver.slot_in_mtp != 10) @(negedge dp_ls_clk);
+    env.traffic.stall_lane   = 1;
+    env.traffic.stall_cycles = 20;
+    u_driver.wait_mtps(3);
+    snapshot();
+    reg_read(REG_ALIGN_ERRORS, value);
+    if (value <= align_earlier) fail("deskew overflow did not count an alignment error");
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_ALIGN_ERROR]) fail($sformatf("IRQ_STATUS %08h has no alignment error", value));
+    traffic(1'b1, 50);
+    #1500;
+
+    drain();
+    check_counters(1'b1, 1'b1, 1'b0);
+    if (env.scoreboard.lost[0] == 0) fail("the overflow phase dropped nothing on queue 0");
+    $display("drops: queue 0 %0d, SDP %0d by rule and %0d on a full queue", env.scoreboard.lost[0],
+             env.model.sdp_drops, env.scoreboard.lost[SDP_QUEUE]);
+    reg_write(REG_IRQ_STATUS, 32'h7F);
+    repeat (6) @(posedge hclk);
+    if (ahb_irq !== 1'b0) fail("ahb_irq still high after every status bit was cleared");
+  endtask
+
+  // MAIN
+  string   test_name;
+  int      seed;
+  real     period_ns;
+  realtime watchdog_ns;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) core_half = period_ns / 2.0;
+  end
+
+  initial begin
+    test_name   = "workload";
+    seed        = 1;
+    watchdog_ns = 200000.0;
+    scan_toggle = 1'b0;
+    irq_allowed = 1'b0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    void'($urandom(seed));
+    env = new();
+
+    fork
+      begin
+        #(watchdog_ns);
+        $error("BENCH FAIL watchdog: test %s still running at %0t", test_name, $realtime);
+        $finish;
+      end
+    join_none
+
+    // Power-on: every domain reset together.
+    #40;
+    hresetn    = 1'b1;
+    core_rst_n = 1'b1;
+    ls_rst_n   = 1'b1;
+    tp_rst_n   = 1'b1;
+    #60;
+
+    case (test_name)
+      "workload":    test_workload();
+      "low_rate":    test_low_rate();
+      "rate_switch": test_rate_switch();
+      "reset_core":  test_reset_core();
+      "reset_ls":    test_reset_ls();
+      "reset_tp":    test_reset_tp();
+      "reset_hclk":  test_reset_hclk();
+      "credits":     test_credits();
+      "slot_table":  test_slot_table();
+      "registers":   test_registers();
+      "lanes":       test_lanes();
+      "errors":      test_errors();
+      default:       fail($sformatf("no test named %s", test_name));
+    endcase
+
+    if (irq_reported) begin
+      logic [31:0] status;
+      reg_read(REG_IRQ_STATUS, status);
+      $display("IRQ_STATUS %08h", status);
+    end
+    $display("test %s: %0d packets expected, received per queue %p, lost %p, %0d AHB accesses",
+             test_name, env.scoreboard.total_expected, env.scoreboard.received, env.scoreboard.lost,
+             u_ahb.accesses);
+    if (failures == 0) $display("BENCH PASS");
+    else $error("BENCH FAIL (%0d failures)", failures);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,334 @@
+`timescale 1ns/1ps
+
+package dpin_tb_pkg;
+  import dpin_model_pkg::*;
+
+  int unsigned failures;
+
+  // Failures are printed and counted so that one run reports all of them; the final
+  // summary raises $error once.
+  function automatic void fail(string message);
+    failures++;
+    $display("[%0t] BENCH FAIL %s", $realtime, message);
+    if (failures == 30) begin
+      $error("BENCH FAIL: stopping after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  // AHB TRANSFER
+  class ahb_op;
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [2:0]  size;
+    int          waits;
+    bit          done;
+  endclass
+
+  // TRAFFIC KNOBS
+  class dpin_traffic;
+    bit enable[NUM_STREAMS];
+    int data_pct[NUM_STREAMS];            // stream words that carry data rather than fill
+    int control_permille[NUM_STREAMS];
+    int sdp_permille[NUM_STREAMS];        // chance per word that an SDP starts
+    int quota[NUM_STREAMS];               // data words left, -1 without limit
+    bit long_sdp[NUM_STREAMS];            // next SDP runs past 16 words
+    bit restart_sdp[NUM_STREAMS];         // next SDP is cut by a second SS
+    bit act_request;
+    int corrupt_mtph_lane;                // -1 or the lane whose next MTPH is spoilt
+    int drop_pct;                         // lane valid dropped at random
+    int max_skew;
+    int stall_lane;
+    int stall_cycles;
+
+    function new();
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        enable[s]           = 1'b0;
+        data_pct[s]         = 70;
+        control_permille[s] = 3;
+        sdp_permille[s]     = 4;
+        quota[s]            = -1;
+        long_sdp[s]         = 1'b0;
+        restart_sdp[s]      = 1'b0;
+      end
+      act_request       = 1'b0;
+      corrupt_mtph_lane = -1;
+      drop_pct          = 5;
+      max_skew          = 3;
+      stall_lane        = -1;
+      stall_cycles      = 0;
+    endfunction
+
+    function void set_all(bit on);
+      for (int s = 0; s < NUM_STREAMS; s++) enable[s] = on;
+    endfunction
+  endclass
+
+  // DISPLAY SOURCE OF ONE STREAM
+  class dpin_stream_source;
+    int          stream;
+    bit          in_sdp;
+    int          sdp_left;
+    bit          cut_pending;
+    longint      last_sdp_mtp;
+    dpin_traffic traffic;
+
+    function new(int stream_index, dpin_traffic knobs);
+      stream       = stream_index;
+      traffic      = knobs;
+      in_sdp       = 1'b0;
+      last_sdp_mtp = -2;
+    endfunction
+
+    function void fill(output logic [31:0] data, output bit ctrl);
+      data = {$urandom() & 32'hFFFF_FF00} | CODE_FILL;
+      ctrl = 1'b1;
+    endfunction
+
+    function void next_word(longint mtp, output logic [31:0] data, output bit ctrl);
+      if (in_sdp) begin
+        if (cut_pending && sdp_left == 3) begin
+          cut_pending = 1'b0;
+          sdp_left    = 1 + $urandom_range(0, 5);
+          data        = CODE_SS;
+          ctrl        = 1'b1;
+        end else if (sdp_left > 0) begin
+          sdp_left--;
+          data = $urandom();
+          ctrl = ($urandom_range(0, 19) == 0);
+          if (ctrl) data[7:0] = CODE_BS;
+        end else begin
+          in_sdp = 1'b0;
+          data   = CODE_SE;
+          ctrl   = 1'b1;
+        end
+        return;
+      end
+
+      if (!traffic.enable[stream] || traffic.quota[stream] == 0) begin
+        fill(data, ctrl);
+        return;
+      end
+
+      // One SDP a stream per MTP keeps the SDP writer ahead of the next SS.
+      if (traffic.quota[stream] < 0 && mtp > last_sdp_mtp + 1 &&
+          $urandom_range(0, 999) < traffic.sdp_permille[stream]) begin
+        in_sdp       = 1'b1;
+        last_sdp_mtp = mtp;
+        sdp_left     = $urandom_range(1, SDP_WORDS);
+        if (traffic.long_sdp[stream]) begin
+          traffic.long_sdp[stream] = 1'b0;
+          sdp_left = SDP_WORDS + $urandom_range(1, 4);
+        end
+        if (traffic.restart_sdp[stream]) begin
+          traffic.restart_sdp[stream] = 1'b0;
+          sdp_left    = 8;
+          cut_pending = 1'b1;
+        end
+        data = CODE_SS;
+        ctrl = 1'b1;
+        return;
+      end
+
+      if (traffic.quota[stream] < 0 &&
+          $urandom_range(0, 999) < traffic.control_permille[stream]) begin
+        data = {$urandom() & 32'hFFFF_FF00} | ($urandom_range(0, 1) ? CODE_BS : CODE_BE);
+        ctrl = 1'b1;
+        return;
+      end
+
+      if ($urandom_range(0, 99) < traffic.data_pct[stream]) begin
+        if (traffic.quota[stream] > 0) traffic.quota[stream]--;
+        data = $urandom();
+        ctrl = 1'b0;
+        return;
+      end
+
+      fill(data, ctrl);
+    endfunction
+  endclass
+
+  // SCOREBOARD
+  class dpin_scoreboard;
+    dpin_packet expected[128][$];          // by HopID
+    dpin_packet awaiting_port[$];          // closed, last slot still in the driver
+    bit         loss_window;
+    bit         pad_window;
+    bit         loss_queue[NUM_QUEUES];   // drops expected on these queues
+    int         received[NUM_QUEUES];
+    int         lost[NUM_QUEUES];
+    int         padded;
+    int         total_expected;
+
+    function void add(dpin_packet packet);
+      packet.losable     = loss_window || loss_queue[packet.queue];
+      packet.pad_allowed = pad_window;
+      expected[packet.hop].push_back(packet);
+      awaiting_port.push_back(packet);
+      total_expected++;
+    endfunction
+
+    // The driver calls this once every lane has sent slot sequence numbers below done.
+    function void slots_done(longint done, realtime now);
+      while (awaiting_port.size() > 0 && awaiting_port[0].close_seq < done) begin
+        awaiting_port[0].port_time = now;
+        void'(awaiting_port.pop_front());
+      end
+    endfunction
+
+    function void mark_pending_losable(bit pad);
+      foreach (expected[hop]) begin
+        foreach (expected[hop][i]) begin
+          expected[hop][i].losable = 1'b1;
+          if (pad) expected[hop][i].pad_allowed = 1'b1;
+        end
+      end
+    endfunction
+
+    function int outstanding();
+      int count = 0;
+      foreach (expected[hop]) count += expected[hop].size();
+      return count;
+    endfunction
+
+    function int outstanding_strict();
+      int count = 0;
+      foreach (expected[hop]) begin
+        foreach (expected[hop][i]) begin
+          if (!expected[hop][i].losable) count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Losable packets that were never delivered are written off.
+    function void forget_losable();
+      foreach (expected[hop]) begin
+        dpin_packet kept[$];
+        foreach (expected[hop][i]) begin
+          if (expected[hop][i].losable) lost[expected[hop][i].queue]++;
+          else kept.push_back(expected[hop][i]);
+        end
+        expected[hop] = kept;
+      end
+    endfunction
+
+    static function bit same_words(logic [31:0] a[$], logic [31:0] b[$]);
+      if (a.size() != b.size()) return 1'b0;
+      foreach (a[i]) if (a[i] !== b[i]) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    static function string first_difference(logic [31:0] actual[$], logic [31:0] golden[$]);
+      foreach (actual[i]) begin
+        if (i >= golden.size() || actual[i] !== golden[i]) begin
+          return $sformatf(", payload word %0d is %08h, expected %08h", i, actual[i],
+                           (i < golden.size()) ? golden[i] : 32'h0);
+        end
+      end
+      return "";
+    endfunction
+
+    // A cut packet keeps a prefix of its payload and is zero after it.
+    static function bit padded_words(logic [31:0] actual[$], logic [31:0] golden[$]);
+      int first = -1;
+      if (actual.size() != golden.size()) return 1'b0;
+      foreach (actual[i]) begin
+        if (first < 0 && actual[i] !== golden[i]) first = i;
+        if (first >= 0 && actual[i] !== 32'h0) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function void check(logic [31:0] header, logic [31:0] payload[$], realtime now);
+      logic [6:0] hop = header[27:21];
+      while (1) begin
+        dpin_packet front;
+        bit header_ok;
+        if (expected[hop].size() == 0) begin
+          fail($sformatf("packet on HopID %0d that the model never made (header %08h) at %0t", hop,
+                         header, now));
+          return;
+        end
+        front = expected[hop][0];
+        header_ok = (front.header() === header);
+        if (header_ok && same_words(payload, front.words)) begin
+          received[front.queue]++;
+          void'(expected[hop].pop_front());
+          return;
+        end
+        if (header_ok && front.pad_allowed && padded_words(payload, front.words)) begin
+          received[front.queue]++;
+          padded++;
+          $display("[%0t] padded packet accepted: %s", now, front.describe());
+          void'(expected[hop].pop_front());
+          return;
+        end
+        if (front.losable) begin
+          lost[front.queue]++;
+          void'(expected[hop].pop_front());
+          continue;
+        end
+        fail($sformatf("packet on HopID %0d differs from the model: header %08h, expected %s (header %08h)%s at %0t",
+                       hop, header, front.describe(), front.header(),
+                       header_ok ? first_difference(payload, front.words) : "", now));
+        void'(expected[hop].pop_front());
+        return;
+      end
+    endfunction
+
+    // Conservative view at the ports of a whole packet waiting with credits.
+    function dpin_packet queued_with_credits(realtime now, realtime settle, dpin_credit_pool pool,
+                                             int recent_returns[NUM_PATHS]);
+      int demand[NUM_PATHS];
+      dpin_packet candidate[$];
+      foreach (demand[p]) demand[p] = 0;
+      foreach (expected[hop]) begin
+        foreach (expected[hop][i]) begin
+          dpin_packet packet = expected[hop][i];
+          if (packet.port_time >= 0) demand[packet.path] += packet.beats();
+          if (!packet.losable && packet.port_time >= 0 && now - packet.port_time >= settle) begin
+            candidate.push_back(packet);
+          end
+        end
+      end
+      foreach (candidate[i]) begin
+        int p = candidate[i].path;
+        if (pool.window[p] - pool.held[p] - recent_returns[p] - demand[p] >= 0) return candidate[i];
+      end
+      return null;
+    endfunction
+  endclass
+
+  // ENVIRONMENT SHARED BY THE HELPERS
+  class dpin_env;
+    dpin_traffic        traffic;
+    dpin_stream_source  source[NUM_STREAMS];
+    dpin_ingress_model  model;
+    dpin_scoreboard     scoreboard;
+    dpin_credit_pool    credits;
+    dpin_config         work;              // the registers as written
+    dpin_config         committed;         // the last configuration that reached the domains
+
+    function new();
+      traffic    = new();
+      model      = new();
+      scoreboard = new();
+      credits    = new();
+      work       = new();
+      committed  = new();
+      for (int s = 0; s < NUM_STREAMS; s++) source[s] = new(s, traffic);
+    endfunction
+
+    function void take_committed();
+      committed = work.copy();
+      model.core_config = committed;
+      model.pending     = committed.slot;
+      for (int p = 0; p < NUM_PATHS; p++) credits.window[p] = committed.credit_init[p];
+    endfunction
+  endclass
+
+  dpin_env env;
+
+endpackage
