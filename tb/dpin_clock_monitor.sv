@@ -28,15 +28,16 @@ module dpin_clock_monitor #(
     reports++;
   endfunction
 
+  // Judged from the fourth rising edge on, after the unknown start of the mux output.
   always @(clk) begin
     realtime now;
     now = $realtime;
-    if (last_edge >= 0 && now - last_edge < shortest_phase - 0.001) begin
+    if (rises >= 4 && now - last_edge < shortest_phase - 0.001) begin
       report($sformatf("%s phase of %0.3f ns ending at %0t", NAME, now - last_edge, now));
     end
     last_edge = now;
     if (clk === 1'b1) begin
-      if (last_rise >= 0 && expected_period > 0 &&
+      if (rises >= 4 && expected_period > 0 &&
           (now - last_rise > expected_period + 0.01 || now - last_rise < expected_period - 0.01)) begin
         report($sformatf("%s period of %0.3f ns at %0t, expected %0.3f ns", NAME, now - last_rise,
                          now, expected_period));

@@ -950,13 +950,16 @@ module dpin_tb;
     env.scoreboard.loss_queue[SDP_QUEUE] = 1'b1;
     for (int p = 4; p < 8; p++) u_router.hold[p] = 1'b1;
     for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 60;
+    env.traffic.sdp_length = SDP_WORDS;
     #2500;
     for (int p = 4; p < 8; p++) u_router.hold[p] = 1'b0;
     for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 4;
+    env.traffic.sdp_length = 0;
     #800;
     env.scoreboard.loss_queue[SDP_QUEUE] = 1'b0;
     reg_read(REG_IRQ_STATUS, value);
     if (!value[IRQ_SDP_DROP]) fail($sformatf("IRQ_STATUS %08h has no SDP drop", value));
+    if (!value[SDP_QUEUE]) fail($sformatf("IRQ_STATUS %08h has no overflow of the SDP queue", value));
     if (env.model.sdp_drops < 2) fail("the long and the cut SDP were not both sent");
 
     // Alignment: a spoilt MTP header, then a lane stalled past the deskew depth.
@@ -985,6 +988,7 @@ module dpin_tb;
     drain();
     check_counters(1'b1, 1'b1, 1'b0);
     if (env.scoreboard.lost[0] == 0) fail("the overflow phase dropped nothing on queue 0");
+    if (env.scoreboard.lost[SDP_QUEUE] == 0) fail("the full SDP queue dropped nothing");
     $display("drops: queue 0 %0d, SDP %0d by rule and %0d on a full queue", env.scoreboard.lost[0],
              env.model.sdp_drops, env.scoreboard.lost[SDP_QUEUE]);
     reg_write(REG_IRQ_STATUS, 32'h7F);

@@ -32,6 +32,7 @@ package dpin_tb_pkg;
     int data_pct[NUM_STREAMS];            // stream words that carry data rather than fill
     int control_permille[NUM_STREAMS];
     int sdp_permille[NUM_STREAMS];        // chance per word that an SDP starts
+    int sdp_length;                       // payload words of every SDP, 0 for random
     int quota[NUM_STREAMS];               // data words left, -1 without limit
     bit long_sdp[NUM_STREAMS];            // next SDP runs past 16 words
     bit restart_sdp[NUM_STREAMS];         // next SDP is cut by a second SS
@@ -52,6 +53,7 @@ package dpin_tb_pkg;
         long_sdp[s]         = 1'b0;
         restart_sdp[s]      = 1'b0;
       end
+      sdp_length        = 0;
       act_request       = 1'b0;
       corrupt_mtph_lane = -1;
       drop_pct          = 5;
@@ -116,7 +118,7 @@ package dpin_tb_pkg;
           $urandom_range(0, 999) < traffic.sdp_permille[stream]) begin
         in_sdp       = 1'b1;
         last_sdp_mtp = mtp;
-        sdp_left     = $urandom_range(1, SDP_WORDS);
+        sdp_left     = (traffic.sdp_length > 0) ? traffic.sdp_length : $urandom_range(1, SDP_WORDS);
         if (traffic.long_sdp[stream]) begin
           traffic.long_sdp[stream] = 1'b0;
           sdp_left = SDP_WORDS + $urandom_range(1, 4);
