@@ -6,8 +6,8 @@ estimate_parasitics -placement
 
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own, clocked well
-# before the flops. Their clock pins leave the tree and are joined to the leaf
-# net of the nearest flop on the same clock once the tree is built.
+# before the flops. Their clock pins leave the tree and, once it is built,
+# join the leaf net of the nearest flop or clock gate on the same clock.
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -16,12 +16,13 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm $pin]
     set neighbours {}
     foreach sink [[$iterm getNet] getITerms] {
-      if {[string match SDFH* [[[$sink getInst] getMaster] getName]] && [$sink getMTerm] eq [[[$sink getInst] getMaster] findMTerm CLK]} {
+      set master [[$sink getInst] getMaster]
+      if {[[$sink getMTerm] getName] eq "CLK" && [regexp {^(SDFH|ICG)} [$master getName]]} {
         lappend neighbours [$sink getInst]
       }
     }
     if {[llength $neighbours] == 0} {
-      error "[$inst getName]/$pin shares its clock net with no flop"
+      error "[$inst getName]/$pin shares its clock net with no flop or clock gate"
     }
     lappend macro_clocks [list $iterm $neighbours]
     $iterm disconnect
@@ -34,7 +35,9 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer \
 
 foreach item $macro_clocks {
   lassign $item iterm neighbours
-  lassign [[$iterm getInst] getLocation] x y
+  set box [[$iterm getInst] getBBox]
+  set x [$box xMin]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach flop $neighbours {
     lassign [$flop getLocation] flop_x flop_y
