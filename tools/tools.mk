@@ -29,24 +29,31 @@ layout = mkdir -p $(3) && \
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
 # EQUIVALENCE
-# The reference is the RTL as word-level cells with the scan outputs taken
-# off; the candidate is a copy of a layout netlist without them. The checker
-# refuses inputs in its working folder and paths through links, so it runs in
-# the real folder with its inputs one level below.
+# Two proofs: the synthesis netlist against the RTL, guided by the synthesis
+# stages, and the layout netlist against the synthesis netlist, register by
+# register. Both take scan_out off (the reference by --remove-port, the
+# netlists by a copy) and hold scan_en and scan_mode at 0. The checker refuses
+# inputs in its working folder and paths through links, so it runs in the
+# real folder with its inputs one level below.
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*))) \
 	$(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-# $(call equivalence,WORK_DIR,NETLIST,STAGES_DIR,PARAMS)
-equivalence = rm -rf $(1) && mkdir -p $(1)/ref $(1)/net && \
-	cp -r $(3) $(1)/stages && \
-	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach p,$(4),-G $(p)) \
+equivalence_job = sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	-e "s|@LIBS@|$(foreach l,$(EQUIV_LIBS),'$(l)',)|" tools/equivalence_$(1).yaml.in | sed -e "s|,\]|]|"
+
+# $(call equivalence,WORK_DIR,SYNTH_NETLIST,LAYOUT_NETLIST,STAGES_DIR,PARAMS)
+equivalence = rm -rf $(1) && mkdir -p $(1)/ref $(1)/synth $(1)/layout && \
+	cp -r $(4) $(1)/stages && \
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach p,$(5),-G $(p)) \
 		$(foreach l,$(EQUIV_LIBS),--lib $(l)) --remove-port scan_out \
 		-o $(1)/ref/$(DESIGN).v $(RTL_FILES) > $(1)/ref.log 2>&1 && \
-	$(PYTHON) scripts/drop_port.py scan_out $(2) $(1)/net/$(DESIGN).v && \
-	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
-		-e "s|@LIBS@|$(foreach l,$(EQUIV_LIBS),'$(l)',)|" tools/equivalence.yaml.in \
-		| sed -e "s|,\]|]|" > $(1)/job.yaml && \
-	cd $(1) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1; \
-	status=$$?; tail -5 $(1)/equivalence.log; \
-	if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+	$(PYTHON) scripts/drop_port.py scan_out $(2) $(1)/synth/$(DESIGN).v && \
+	$(PYTHON) scripts/drop_port.py scan_out $(3) $(1)/layout/$(DESIGN).v && \
+	$(call equivalence_job,rtl) > $(1)/rtl.yaml && \
+	$(call equivalence_job,layout) > $(1)/layout.yaml && \
+	cd $(1) && for proof in rtl layout; do \
+		$(EQUIV_TOOL) --config $$proof.yaml > $$proof.log 2>&1; status=$$?; \
+		grep "Verdict" $$proof.log; \
+		if [ $$status -ne 0 ]; then echo "equivalence $$proof: exit $$status, not proved"; exit 1; fi; \
+	done
