@@ -101,11 +101,12 @@ $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/.key $(BUILD)/route/route.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/gds_merge.py $(BUILD)/route/route.def $@ > $(@D)/gds.log 2>&1
 
 # EQUIVALENCE
-# The stitched netlist of global placement against the RTL.
+# The stitched netlist of global placement against the RTL, by way of the
+# synthesis netlist.
 EQ_NETLIST ?= $(BUILD)/place/stitched.v
 
 eqcheck: $(BUILD)/place/stitched.odb $(BUILD)/synth/$(DESIGN).v
-	$(call equivalence,$(shell realpath -m $(BUILD))/eqcheck,$(abspath $(EQ_NETLIST)),$(abspath $(BUILD)/synth/stages),NUM_STREAMS=$(NUM_STREAMS))
+	@$(call equivalence,$(shell realpath -m $(BUILD))/eqcheck,$(abspath $(BUILD)/synth/$(DESIGN).v),$(abspath $(EQ_NETLIST)),$(abspath $(BUILD)/synth/stages),NUM_STREAMS=$(NUM_STREAMS))
 
 # FLOORPLAN AND SCAN TARGETS
 # Keep-outs and halos are read on the legal placement, since global
