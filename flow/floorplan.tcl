@@ -263,18 +263,11 @@ foreach {queue insts} $columns {
 }
 
 # Halos are hard placement blockages, so nothing is placed against the pins.
-# West of each halo a strip is held to a low density, so that the router can
-# reach the 150 pins on the macro's edge through the channel's logic.
 foreach inst $macros {
   set box [$inst getBBox]
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - [um $halo_w]}] [expr {[$box yMin] - [um $halo_s]}] \
     [expr {[$box xMax] + [um $halo_e]}] [expr {[$box yMax] + [um $halo_n]}]
-  set strip [odb::dbBlockage_create $block \
-    [expr {[$box xMin] - [um [expr {$halo_w + $pin_strip_width}]]}] [$box yMin] \
-    [expr {[$box xMin] - [um $halo_w]}] [$box yMax]]
-  $strip setMaxDensity $pin_strip_density
-  $strip setSoft
 }
 
 # TAPS

@@ -18,8 +18,6 @@ set macro_halo        {2.16 1.08 1.08 1.08}  ;# west south east north, um
 # Macro pins sit 12 nm inside the west edge on M4. An edge on a multiple of
 # 0.432 um puts them under M5 tracks and keeps the edge on the site grid.
 set macro_x_grid      0.432
-set pin_strip_width   3.24             ;# west of the halo, held to a low density
-set pin_strip_density 40.0             ;# percent
 set channel_utilization 0.60           ;# target fill of a queue channel
 set channel_width_min   6.48
 set notch_face_channel  8.10           ;# transport lane 0 runs down the notch's west face
