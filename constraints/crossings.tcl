@@ -97,13 +97,6 @@ set_false_path -hold -from [get_clocks tp_clk_gen3] -to [get_clocks tp_clk_gen4]
 set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets   ;# release is synchronized in each domain
 
-# SCAN MODE IN THE FLOW
-if {$mode eq "flow"} {
-  # The flow leaves scan_mode free, but it is static, set before a test starts, so it is bounded like a reset.
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_mode]
-  set_false_path -hold -from [get_ports scan_mode]   ;# static, never switched while clocks run
-}
-
 # SCAN PORTS IN FUNCTIONAL MODES
 if {$mode in {high low}} {
   # Outside shift the scan inputs are static and feed only scan inputs of flops, so they are bounded like a reset.

@@ -44,6 +44,8 @@ if {$mode in {shift flow}} {
 }
 
 # The flow leaves the scan enable free, so shift paths from it are repaired too.
+# scan_mode is static and stays untimed there, because as data it would run
+# through the scan muxes into every clock tree.
 if {$mode eq "flow"} {
   set_input_delay {*}$scan_edge -max [expr {0.40 * $scan_period}] [get_ports scan_en]
   set_input_delay {*}$scan_edge -min 0 [get_ports scan_en]
