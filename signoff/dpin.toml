@@ -121,9 +121,3 @@ from = ["u_regs.ls_rate_high", "u_regs.tp_rate_high",
         "u_ls_mux.sel_high_sync1", "u_ls_mux.sel_high_sync2", "u_ls_mux.sel_low_sync1", "u_ls_mux.sel_low_sync2",
         "u_tp_mux.sel_high_sync1", "u_tp_mux.sel_high_sync2", "u_tp_mux.sel_low_sync1", "u_tp_mux.sel_low_sync2"]
 reason = "rate selects and cross-coupled enables of the glitch-free clock muxes; each is taken by two flops in its receiving clock, and the clock mux pulse simulation switches both muxes each way"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["dp_lane*", "tl_lane*_ready", "tl_credit_*", "ahb_*"]
-reason = "in shift every flop takes its scan input, so the functional inputs are not captured"
