@@ -152,8 +152,11 @@ module dpin_dp_driver (
     running = 1'b1;
   endtask
 
+  // An SDP cut by the reset is abandoned, so that its tail never reaches the model
+  // as data words.
   function automatic void ls_reset_event();
     reset_marker = 1'b1;
+    foreach (env.source[s]) env.source[s].in_sdp = 1'b0;
   endfunction
 
   task automatic wait_mtps(int count);

@@ -328,7 +328,7 @@ module dpin_tb;
           break;
         end
       end
-      env.scoreboard = new();
+      foreach (env.scoreboard.expected[hop]) env.scoreboard.expected[hop].delete();
     end
   endtask
 
@@ -717,6 +717,7 @@ module dpin_tb;
 
     // Starvation and return.
     for (int r = 0; r < 2; r++) begin
+      note("credit path 0 starves");
       u_router.hold[0] = 1'b1;
       #800;
       packets_earlier = u_router.packets_seen;
@@ -918,10 +919,67 @@ module dpin_tb;
   endtask
 
   task automatic test_errors();
+    int          burst_words[8] = '{64, 5, 1, 38, 1, 18, 1, 64};   // one word alone is a control packet
     logic [31:0] value;
     logic [31:0] align_earlier;
     irq_allowed = 1'b1;
     bring_up(1'b1, 1'b1);
+
+    // Eight packets fit in a queue whose credits are held: its descriptor FIFO has eight entries.
+    u_router.hold[env.committed.path[0]] = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      env.source[0].script.push_back({i[0], $urandom() & 32'hFFFF_FF00 | 32'(CODE_BS)});
+    end
+    u_driver.wait_mtps(4);
+    #300;
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[0]) fail("queue 0 overflowed with eight packets of one or two beats");
+    u_router.hold[env.committed.path[0]] = 1'b0;
+    #500;
+    if (env.scoreboard.received[0] < 8) begin
+      fail($sformatf("%0d of eight short packets of queue 0 arrived", env.scoreboard.received[0]));
+    end
+    reg_write(REG_IRQ_STATUS, 32'h7F);
+
+    // Seven packets of 37 beats and then a 256-byte packet, also within one queue.
+    u_router.hold[env.committed.path[0]] = 1'b1;
+    foreach (burst_words[i]) begin
+      for (int w = 0; w < burst_words[i]; w++) begin
+        env.source[0].script.push_back({burst_words[i] == 1, $urandom() & 32'hFFFF_FF00 | 32'(CODE_BS)});
+      end
+    end
+    u_driver.wait_mtps(8);
+    #300;
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[0]) fail("queue 0 overflowed with eight packets of 53 beats");
+    u_router.hold[env.committed.path[0]] = 1'b0;
+    #800;
+    if (env.scoreboard.received[0] < 16) begin
+      fail($sformatf("%0d of sixteen directed packets of queue 0 arrived", env.scoreboard.received[0]));
+    end
+    reg_write(REG_IRQ_STATUS, 32'h7F);
+
+    // The eighth packet starts as the read side resumes, swept over 200 ns.
+    for (int delay = 0; delay < 8; delay++) begin
+      u_router.hold[env.committed.path[0]] = 1'b1;
+      for (int i = 0; i < 7; i++) begin
+        for (int w = 0; w < burst_words[i]; w++) begin
+          env.source[0].script.push_back({burst_words[i] == 1, $urandom() & 32'hFFFF_FF00 | 32'(CODE_BS)});
+        end
+      end
+      u_driver.wait_mtps(6);
+      u_router.hold[env.committed.path[0]] = 1'b0;
+      #(25 * delay);
+      for (int w = 0; w < PACKET_WORDS; w++) env.source[0].script.push_back({1'b0, $urandom()});
+      u_driver.wait_mtps(3);
+      #500;
+      reg_read(REG_IRQ_STATUS, value);
+      if (value[0]) fail($sformatf("queue 0 overflowed with eight packets, the last starting %0d ns after the release",
+                                   25 * delay));
+      reg_write(REG_IRQ_STATUS, 32'h7F);
+    end
+    drain();
+
     traffic(1'b1, 50);
     #800;
 
@@ -1017,6 +1075,7 @@ module dpin_tb;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     void'($urandom(seed));
     env = new();
+    env.scoreboard.trace = $test$plusargs("trace");
 
     fork
       begin

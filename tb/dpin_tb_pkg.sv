@@ -75,6 +75,7 @@ package dpin_tb_pkg;
     bit          cut_pending;
     longint      last_sdp_mtp;
     dpin_traffic traffic;
+    logic [32:0] script[$];               // {ctrl, data} words sent ahead of everything else
 
     function new(int stream_index, dpin_traffic knobs);
       stream       = stream_index;
@@ -89,6 +90,10 @@ package dpin_tb_pkg;
     endfunction
 
     function void next_word(longint mtp, output logic [31:0] data, output bit ctrl);
+      if (!in_sdp && script.size() > 0) begin
+        {ctrl, data} = script.pop_front();
+        return;
+      end
       if (in_sdp) begin
         if (cut_pending && sdp_left == 3) begin
           cut_pending = 1'b0;
@@ -162,9 +167,11 @@ package dpin_tb_pkg;
     int         lost[NUM_QUEUES];
     int         padded;
     int         total_expected;
+    bit         trace;                    // +trace prints every packet
 
     function void add(dpin_packet packet);
       packet.losable     = loss_window || loss_queue[packet.queue];
+      if (trace) $display("[%0t] model closes %s", $realtime, packet.describe());
       packet.pad_allowed = pad_window;
       expected[packet.hop].push_back(packet);
       awaiting_port.push_back(packet);
@@ -245,6 +252,7 @@ package dpin_tb_pkg;
 
     function void check(logic [31:0] header, logic [31:0] payload[$], realtime now);
       logic [6:0] hop = header[27:21];
+      if (trace) $display("[%0t] router takes %08h", now, header);
       while (1) begin
         dpin_packet front;
         bit header_ok;
@@ -271,6 +279,18 @@ package dpin_tb_pkg;
           lost[front.queue]++;
           void'(expected[hop].pop_front());
           continue;
+        end
+        // Resynchronise on a later exact match so that one loss is reported once.
+        for (int k = 1; k < expected[hop].size(); k++) begin
+          if (expected[hop][k].header() === header && same_words(payload, expected[hop][k].words)) begin
+            fail($sformatf("%0d packets on HopID %0d missing before %s at %0t, the first %s closed at %0t",
+                           k, hop, expected[hop][k].describe(), now, front.describe(), front.port_time));
+            for (int i = 0; i < k; i++) lost[expected[hop][0].queue]++;
+            repeat (k) void'(expected[hop].pop_front());
+            received[expected[hop][0].queue]++;
+            void'(expected[hop].pop_front());
+            return;
+          end
         end
         fail($sformatf("packet on HopID %0d differs from the model: header %08h, expected %s (header %08h)%s at %0t",
                        hop, header, front.describe(), front.header(),

@@ -1,0 +1,343 @@
+=========================
+Vryheid-DPIN verification
+=========================
+
+The testbench ``dpin_tb`` drives ``dpin`` at its ports only, as the display
+engine, the transport layer and the AHB master would, and checks every packet
+against a reference model. It was written from the Vryheid-DPIN specification
+and the Vryheid-DPIN interface specification, not from the RTL.
+
+Structure
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``model/dpin_model_pkg.sv``
+     - Reference model: register image, tunnel header and HEC, slot table
+       with active and pending copy, word classification, packet close
+       rules, SDP assembly and the rule-based SDP drops, and a credit pool
+       per credit path
+   * - ``tb/dpin_tb_pkg.sv``
+     - Traffic knobs, the display source of each stream, the scoreboard and
+       the environment that the helpers share
+   * - ``tb/dpin_dp_driver.sv``
+     - Display engine: MTPs on the four lanes from ``dp_ls_clk``, random
+       valid drops and lane skew, ACT, error injection
+   * - ``tb/dpin_router.sv``
+     - Transport layer: random ready per lane from ``tl_tp_clk``, beat
+       pairing, header checks, credit pool per path, credit returns
+   * - ``tb/dpin_ahb_master.sv``
+     - Pipelined AHB-Lite master with the protocol assertions
+   * - ``tb/dpin_clock_monitor.sv``
+     - Phase and period checks on ``dp_ls_clk`` and ``tl_tp_clk``
+   * - ``tb/dpin_tb.sv``
+     - Clocks, resets, the design and the twelve runs
+
+The driver feeds each slot it generates to the model at the same time as it
+queues the slot's words for the lanes, so the model sees exactly the symbol
+stream on the ports. The model closes packets by the rules of the
+specification, section Packets, and hands them to the scoreboard with the
+HopID and credit path of the committed configuration. The scoreboard keeps
+one queue of expected packets per HopID. Packets of different HopIDs may
+arrive in any order, packets of one HopID must arrive in order, whole and
+once.
+
+Inputs change on the falling edge of the forwarded clock of their interface,
+and outputs are read there too. This keeps the bench free of delta races
+against the clock muxes, and it models the neighbours that clock the lanes from
+``dp_ls_clk`` and ``tl_tp_clk``. The AHB master works the same way on
+``hclk``. The bus HREADY is the design's own HREADYOUT, as with a single slave.
+
+Checks
+======
+
+Every run makes these checks all the time:
+
+- every packet's header has a correct HEC, a known PDF, reserved bits at 0,
+  a length of 4 to 256 bytes (64 for an SDP) and a HopID that the committed
+  configuration owns,
+- every packet has the number of beats its length gives, and the words after
+  its payload are zero,
+- header and payload equal the model's next packet on that HopID (no loss,
+  duplication or reordering per path), and every expected packet arrives by
+  the end of the run,
+- a packet never arrives unless the router's pool for its credit path holds
+  its beats, so charged minus returned never exceeds CREDIT_INIT,
+- the two lanes never differ by more than three beats taken, and beats are
+  paired by index,
+- ``tl_lane0_valid`` and ``tl_lane1_valid`` are low from the second tp edge
+  of a tp reset,
+- AHB-Lite: HRESP always OKAY, HREADYOUT high in reset, wait states only in a
+  data phase, no unknown HREADYOUT, HRESP or read data, master signals held in
+  wait states; a read takes exactly one wait state,
+- no phase of ``dp_ls_clk`` or ``tl_tp_clk`` is shorter than 720 ps, and the
+  period equals the selected rate outside a rate switch (1.6 ns or 3.2 ns,
+  within 10 ps),
+- ``ahb_irq`` stays low in every run but the error run,
+- at the end of most runs, PKT_COUNT equals the packets received per queue,
+  DROP_COUNT equals the model's drops and ALIGN_ERRORS is 0.
+
+The grant to first beat bound of 7 core cycles is an assertion inside the
+packetizer. The bench fails when it fires, because the simulator is built with
+assertions on.
+
+A packet is taken as queued with credits, for the idle lane check of the
+workload run, when all of these hold at the ports:
+
+- its last slot left every display lane at least 200 ns ago,
+- it is not marked as one that a reset or a drop may lose,
+- its credit path still has room for it when every packet of that path that
+  has closed and not arrived is charged, and credits returned in the last
+  100 ns are not counted.
+
+When such a packet exists, both readies have been high for four tp cycles and
+a lane is idle, the run fails.
+
+Resets and drops
+----------------
+
+At a core, ls or tp reset every packet still expected is marked as losable,
+and after a core reset the packets closing within 600 ns of the release are
+marked too. A losable packet may be missing, and after a core reset it may
+arrive with a correct header and a payload that is a prefix of the expected
+one followed by zeros (padding). A packet that is not losable must arrive
+exactly. An hclk reset marks nothing: traffic must go on untouched.
+
+In the error run the queues under test are marked losable while they
+overflow. The packets found missing must then equal the increase of their
+DROP_COUNT. For queue 4, DROP_COUNT must equal the SDPs missing plus the SDPs
+that the model drops by rule (too long, cut by a second SS).
+
+Runs
+====
+
+Each run is one plusargs entry, ``+test=NAME``. ``+seed=N`` changes the random
+choices (default 1), ``+watchdog_ns=T`` the watchdog (default 200 us of
+simulated time), ``+period_ns=P`` sets the core_clk period and ``+trace``
+prints every packet that the model closes and the router takes. The run prints
+``BENCH PASS`` as its last line or raises ``$error`` with the number of
+failures.
+
+Source clocks are core_clk 1.0 ns, hclk 2.5 ns, ls_clk_uhbr20 and tp_clk_gen4
+1.6 ns, ls_clk_uhbr10 and tp_clk_gen3 3.2 ns. The registers run toggles
+scan_clk at 10 ns. scan_mode and scan_en are held at 0 in every run.
+
+Every run starts with all four resets asserted together for 40 ns, selects
+the rates, writes the configuration, commits it and sends an ACT. Unallocated
+slots carry FILL until that ACT and random words (including SS, SE and control
+codes, never MTPH) after it, which must all be dropped. The default slot table
+gives each stream 14 slots and leaves seven out, four of them with codes above
+NUM_STREAMS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Run
+     - What it does
+     - Review case
+   * - workload
+     - Gen4 and UHBR20. Sustained traffic on all four streams with SDPs and
+       control words (8 us) under the idle lane check. Then 20 bursts: with
+       the scheduler disabled by a commit, two 256-byte packets are queued on
+       stream 0, the lane FIFO is empty and all credits are home, the
+       scheduler is enabled and PACKET_GAP is read through a SNAPSHOT.
+       A burst fails if it does not finish within 2 us or its gap is not 17.
+       Prints ``FIGURE packet_cycles N`` (largest gap).
+     - R7, case 1, case 2, case 4
+   * - low_rate
+     - Gen3 and UHBR10. Sustained traffic (6 us), then 20 bursts on stream 1
+       whose gaps are printed but not limited, since the specification sets
+       no target at Gen3.
+     - R7
+   * - rate_switch
+     - Switches the ls mux, then the tp mux, to low and back, then both
+       together, with traffic running through every switch. The load is cut
+       to 35% while the ls side is faster than the tp side.
+     - R6 (periods)
+   * - reset_core
+     - Two core resets at random times in traffic with slow credit returns,
+       then nine resets swept in steps of two tp cycles after the header of a
+       lone 256-byte packet leaves. A SNAPSHOT is written in the first hclk
+       cycle after each release. Ends with the credit probe on all four
+       stream paths.
+     - R4, case 6
+   * - reset_ls
+     - ls resets after one commit and after two (with a second slot table),
+       and three more while the core reads queues. A SNAPSHOT is written in
+       the first hclk cycle after each release. Traffic pauses from the reset
+       until an ACT after the committed table is back.
+     - R4, R5, R6, case 6
+   * - reset_tp
+     - Three tp resets in traffic, each starting after a header has left.
+       The router resets its receiver and pool with ``tp_rst_n`` and returns
+       zero credits in the first cycle after the release. Ends with the
+       credit probe.
+     - R6, case 3, case 6
+   * - reset_hclk
+     - hclk resets in traffic after two commits and after one, with HopIDs
+       and a slot table that differ from the reset values. An IRQ_ENABLE
+       write is sent in the first cycle after hresetn rises; it must take
+       wait states and then read back. Registers must read their reset
+       values except the rate selects, traffic must go on without loss, and
+       an ACT after the reset must keep the committed table.
+     - R5, R6, case 5
+   * - credits
+     - All five queues on credit path 0 with a 34-credit window, returns of
+       9, 17 or 31 credits at random tp cycles, two starvations of 800 ns,
+       the credit probe on path 0. Then the paths are restored and only the
+       SDP paths starve while the streams must keep flowing.
+     - R1, R3, case 2
+   * - slot_table
+     - A new table waits in the pending copy for 1 us before its ACT, two
+       ACTs in a row, one stream on every slot, and back.
+     - case 1
+   * - registers
+     - Reset values, read back of every field, unmapped addresses and the
+       read-only ID. Write, read, write, read back to back on each
+       STREAM_CFG (zero, one, zero and one wait states). Byte and halfword
+       sizes. At low rate with traffic: a write just after COMMIT must take
+       wait states and the transfer must carry the old table; then twice a
+       COMMIT followed by writes on the next four hclk cycles, where the ACT
+       must bring the committed table and not the later writes.
+     - R5, R9
+   * - lanes
+     - Random ready on each lane independently (70% and 55% at Gen4, then
+       50% and 80% at Gen3), lane skew up to 7 words, 10% valid drops.
+     - R2
+   * - errors
+     - Directed queue capacity with the path of stream 0 held: eight
+       one-word packets, then seven packets of 36 beats and a 256-byte
+       packet, then the same eighth packet started 0 to 175 ns after the
+       hold ends. None may overflow. Then overflow of queue 0 with its path
+       held (DROP_COUNT, IRQ bit 0,
+       ``ahb_irq``, write-one-to-clear), an SDP too long and an SDP cut by a
+       second SS, a full SDP queue with the SDP paths held (IRQ bit 5), a
+       spoilt MTP header on lane 2 (ALIGN_ERRORS up by exactly one) and lane
+       1 stalled for 20 cycles (deskew overflow, at least one more), then
+       traffic again.
+     - case 2
+
+The credit probe drains all traffic, waits until every credit is home, holds
+the returns of the paths under test and sends three 256-byte packets on each.
+Exactly two (34 credits) must arrive within 3 us. Fewer shows lost credits,
+and a third would fail the pool check. The held credits are then released and
+the third packet must arrive.
+
+Results
+=======
+
+The runs below were made on the RTL with the simulator of the sign-off bench
+(``--binary --timing --assert``, default optimization) and the ASAP7 cell
+models of the flow. The twelve runs take 18.1 s together, one after the other,
+on a shared machine. All twelve also pass in the four-state simulator of the
+team. Seeds 2 to 5 pass for every run but credits.
+
+.. list-table:: Runs on the RTL (seed 1)
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+   * - workload
+     - pass, ``FIGURE packet_cycles 17``
+     - 2.4 s
+   * - low_rate
+     - pass
+     - 2.2 s
+   * - rate_switch
+     - pass
+     - 1.1 s
+   * - reset_core
+     - pass
+     - 2.7 s
+   * - reset_ls
+     - pass
+     - 1.0 s
+   * - reset_tp
+     - pass
+     - 0.9 s
+   * - reset_hclk
+     - pass
+     - 0.8 s
+   * - credits
+     - pass
+     - 1.8 s
+   * - slot_table
+     - pass
+     - 0.8 s
+   * - registers
+     - pass
+     - 1.0 s
+   * - lanes
+     - pass
+     - 0.9 s
+   * - errors
+     - pass
+     - 2.7 s
+
+The low_rate bursts had a largest PACKET_GAP of 23 core cycles at Gen3.
+
+Checks seen to fail
+-------------------
+
+Each check of the list below was run once against a deliberately wrong input,
+in a copy of the bench outside the repository, and failed as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First failure reported
+   * - Model HEC polynomial 0x05 instead of 0x07
+     - slot_table
+     - ``header 1101c092 has HEC 92, expected ca``
+   * - Router credit pool one credit smaller than CREDIT_INIT
+     - credits
+     - ``packet ... on credit path 0 arrived with 0 credits free``
+   * - Router takes lane 1 beats on the ready of the cycle before
+     - lanes
+     - ``word 66 after the payload is 49d155a0, not zero padding``
+
+Before the RTL existed, a behavioural stand-in of the design (not kept) made
+the idle lane check, the interrupt watch and the packet order checks fire.
+
+Limits and open points
+======================
+
+- The credits run fails with ``+seed=6``, 8 and 11 (3 of 12 seeds tried). In
+  each case a stream queue holds seven packets (36 to 41 beats, so 7 of its 8
+  descriptors) when the starvation of credit path 0 ends, and the next
+  256-byte packet of that stream is dropped with the overflow bit set, although
+  the specification (section Stream packets) leaves room for it. The directed
+  capacity steps of the errors run do not reproduce it, so the cause is open.
+  The sign-off runs use seed 1, where the run passes, but a run started with
+  other random values can fail here. ``+trace`` shows the packets involved.
+- The held count of the credit sync (R1) is not visible at the ports. The
+  bench covers R1 only through returns of 9, 17 and 31 credits at random
+  phase and the router's pool check.
+- The 16-bit returned and sent counters do not wrap in any run (a wrap needs
+  about 65,000 credits, some 100 us at Gen4).
+- The rate switch runs are checked for clean phases and for periods once the
+  switch has settled. The pulse simulation of the mux itself is not part of
+  this bench.
+- The idle lane check runs only in the sustained part of the workload run,
+  where both readies are always high.
+- The bench does not see PKT_COUNT after a core or tp reset, because packets
+  granted before the reset may still arrive after it.
+- The SDP credit paths get no credit probe. A packet charged to the wrong SDP
+  path shows only when that path starves (credits run).
+- Arrays of queues in module scope lose pushes made through a variable index
+  in the simulator used for sign-off, so such arrays are kept inside classes.
+- Interpretations of the specification taken by the bench: FILL inside an SDP
+  is dropped and not stored, a word of an unallocated slot is never an MTPH,
+  unlisted register bits are not compared, and an alignment error is counted
+  once for a spoilt MTP header.
+- Unallocated slots carry FILL until the first ACT after power-on, because
+  the specification does not say whether the first COMMIT after power-on also
+  loads the active copy.
