@@ -316,8 +316,9 @@ Limits and open points
   256-byte packet of that stream is dropped with the overflow bit set, although
   the specification (section Stream packets) leaves room for it. The directed
   capacity steps of the errors run do not reproduce it, so the cause is open.
-  The sign-off runs use seed 1, where the run passes, but a run started with
-  other random values can fail here. ``+trace`` shows the packets involved.
+  The sign-off runs use seed 1, where the run passes, so the row is not on
+  the pending list, but a run started with other random values can fail here.
+  ``+test=credits +seed=11 +trace`` shows the packets involved.
 - The held count of the credit sync (R1) is not visible at the ports. The
   bench covers R1 only through returns of 9, 17 and 31 credits at random
   phase and the router's pool check.

@@ -274,8 +274,4 @@ module dpin_router (
     while (headers_seen < target) @(negedge tl_tp_clk);
   endtask
 
-  function automatic bit idle();
-    return !open && half0.size() == 0 && half1.size() == 0;
-  endfunction
-
 endmodule

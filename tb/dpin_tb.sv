@@ -1117,6 +1117,8 @@ module dpin_tb;
     $display("test %s: %0d packets expected, received per queue %p, lost %p, %0d AHB accesses",
              test_name, env.scoreboard.total_expected, env.scoreboard.received, env.scoreboard.lost,
              u_ahb.accesses);
+    $display("credits per path since the last tp reset: received %p, returned %p", env.credits.received,
+             env.credits.returned);
     if (failures == 0) $display("BENCH PASS");
     else $error("BENCH FAIL (%0d failures)", failures);
     $finish;
