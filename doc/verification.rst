@@ -189,8 +189,11 @@ NUM_STREAMS.
    * - credits
      - All five queues on credit path 0 with a 34-credit window, returns of
        9, 17 or 31 credits at random tp cycles, two starvations of 800 ns,
-       the credit probe on path 0. Then the paths are restored and only the
-       SDP paths starve while the streams must keep flowing.
+       the credit probe on path 0. Then eight holds of path 0 of six MTPs
+       each with traffic at 25%, in which stream 1 queues seven packets of
+       36 beats and starts a 256-byte packet 0 to 175 ns after the release.
+       No queue may overflow. Then the paths are restored and only the SDP
+       paths starve while the streams must keep flowing.
      - R1, R3, case 2
    * - slot_table
      - A new table waits in the pending copy for 1 us before its ACT, two
@@ -234,8 +237,8 @@ Results
 The runs below were made on the RTL with the simulator of the sign-off bench
 (``--binary --timing --assert``, default optimization) and the ASAP7 cell
 models of the flow. The twelve runs take 18.1 s together, one after the other,
-on a shared machine. All twelve also pass in the four-state simulator of the
-team. Seeds 2 to 5 pass for every run but credits.
+on a shared machine, and 9.7 s in the sign-off bench check. Eleven pass, also
+in the four-state simulator of the team and with seeds 2 to 5.
 
 .. list-table:: Runs on the RTL (seed 1)
    :header-rows: 1
@@ -265,8 +268,8 @@ team. Seeds 2 to 5 pass for every run but credits.
      - pass
      - 0.8 s
    * - credits
-     - pass
-     - 1.8 s
+     - fail, queue 2 overflows with seven packets queued
+     - 2.0 s
    * - slot_table
      - pass
      - 0.8 s
@@ -310,15 +313,19 @@ the idle lane check, the interrupt watch and the packet order checks fire.
 Limits and open points
 ======================
 
-- The credits run fails with ``+seed=6``, 8 and 11 (3 of 12 seeds tried). In
-  each case a stream queue holds seven packets (36 to 41 beats, so 7 of its 8
-  descriptors) when the starvation of credit path 0 ends, and the next
-  256-byte packet of that stream is dropped with the overflow bit set, although
-  the specification (section Stream packets) leaves room for it. The directed
-  capacity steps of the errors run do not reproduce it, so the cause is open.
-  The sign-off runs use seed 1, where the run passes, so the row is not on
-  the pending list, but a run started with other random values can fail here.
-  ``+test=credits +seed=11 +trace`` shows the packets involved.
+- The credits run fails and stands on the pending list. In its first hold
+  of path 0 after the credit probe, queue 2 has taken seven packets of 18 beats
+  in all (7 of its 8 descriptors) when the first word of its next packet, a
+  one-word control packet, arrives at 20.58 us. That packet and a later one are
+  dropped, IRQ_STATUS reads 0x4 and ``ahb_irq`` rises, although the
+  specification (section Stream packets) leaves room for both. Before the
+  directed holds were added, the same drop showed with ``+seed=6``, 8 and 11
+  (3 of 12 seeds) after the random starvations, with 36 to 41 beats queued.
+  The directed capacity steps of the errors run, where the eighth packet starts
+  in the cycle that closes the seventh, do not show it, so the eighth
+  descriptor may only be refused when the seventh was written earlier. The
+  cause is not known at the ports. ``+test=credits +trace`` lists the packets
+  involved.
 - The held count of the credit sync (R1) is not visible at the ports. The
   bench covers R1 only through returns of 9, 17 and 31 credits at random
   phase and the router's pool check.

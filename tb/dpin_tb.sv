@@ -701,7 +701,8 @@ module dpin_tb;
   endtask
 
   task automatic test_credits();
-    bit first[NUM_STREAMS] = '{1, 0, 0, 0};
+    int  burst_words[7] = '{64, 5, 1, 38, 1, 18, 1};
+    bit  first[NUM_STREAMS] = '{1, 0, 0, 0};
     longint packets_earlier;
     for (int s = 0; s < NUM_STREAMS; s++) begin
       env.work.path[s]     = 3'd0;
@@ -727,6 +728,28 @@ module dpin_tb;
       #1000;
     end
     credit_probe(first);
+
+    // Seven packets of stream 1 wait with the other queues on the starved path, and the
+    // eighth starts as the path gets its credits back, swept over 200 ns.
+    for (int delay = 0; delay < 8; delay++) begin
+      u_router.hold[0] = 1'b1;
+      traffic(1'b1, 25);
+      env.traffic.enable[1] = 1'b0;
+      for (int i = 0; i < 7; i++) begin
+        for (int w = 0; w < burst_words[i]; w++) begin
+          env.source[1].script.push_back({burst_words[i] == 1, $urandom() & 32'hFFFF_FF00 | 32'(CODE_BS)});
+        end
+      end
+      u_driver.wait_mtps(6);
+      u_router.hold[0] = 1'b0;
+      #(25 * delay);
+      for (int w = 0; w < PACKET_WORDS; w++) env.source[1].script.push_back({1'b0, $urandom()});
+      u_driver.wait_mtps(3);
+      #300;
+      if (irq_reported) break;
+      drain();
+    end
+    drain();
 
     // SDP credit paths starve alone while the streams keep flowing.
     for (int s = 0; s < NUM_STREAMS; s++) begin
