@@ -321,10 +321,9 @@ Limits and open points
   specification (section Stream packets) leaves room for both. Before the
   directed holds were added, the same drop showed with ``+seed=6``, 8 and 11
   (3 of 12 seeds) after the random starvations, with 36 to 41 beats queued.
-  The directed capacity steps of the errors run, where the eighth packet starts
-  in the cycle that closes the seventh, do not show it, so the eighth
-  descriptor may only be refused when the seventh was written earlier. The
-  cause is not known at the ports. ``+test=credits +trace`` lists the packets
+  The directed capacity steps of the errors run, where stream 0 alone sends
+  its eight packets in consecutive slots, do not show it. The cause is not
+  known at the ports. ``+test=credits +trace`` lists the packets
   involved.
 - The held count of the credit sync (R1) is not visible at the ports. The
   bench covers R1 only through returns of 9, 17 and 31 credits at random
