@@ -9,11 +9,10 @@ MACROS       := fakeregfile_128x64 fakeregfile_64x64
 RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_SDC     ?= constraints/dpin_flow.sdc
 SIGNOFF      ?= signoff
-SIGNOFF_TARGETS ?= check early
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place-global place cts route gds eqcheck fpcheck fpcheck-bad \
+.PHONY: all synth floorplan place-global place cts route eco gds eqcheck fpcheck fpcheck-bad \
         ci-flow ci check early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -94,6 +93,13 @@ route: $(BUILD)/route/route.odb
 $(BUILD)/route/route.odb: $(BUILD)/route/.key $(BUILD)/cts/cts.odb
 	$(call layout,flow/route.tcl,$(BUILD)/cts/cts.odb,$(BUILD)/route,route)
 
+# A round of timing repair on the routed layout, with sign-off's extraction
+# when ECO_SPEF names it.
+ECO_SPEF ?=
+
+eco: $(BUILD)/route/route.odb
+	ECO_SPEF=$(ECO_SPEF) $(call layout,flow/eco.tcl,$(BUILD)/route/route.odb,$(BUILD)/eco,eco)
+
 gds: $(BUILD)/gds/$(DESIGN).gds
 
 $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/.key $(BUILD)/route/route.odb
@@ -137,8 +143,8 @@ ci-flow:
 check:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).check
 
-early: $(BUILD)/place/stitched.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/stitched.def
+early: $(BUILD)/place/placed.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
 
 ci:
 	$(MAKE) check

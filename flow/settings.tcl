@@ -6,6 +6,7 @@ set threads       $::env(THREADS)
 set vt_tags       {R L SL}
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 set lib_kinds     {SEQ INVBUF SIMPLE AO OA}
+set fast_corner_stages {cts route eco}
 
 # FLOORPLAN
 set start_utilization 0.53
@@ -62,11 +63,11 @@ set clock_min_layer      M4
 # CLOCK TREE
 set cts_buffer           BUFx12_ASAP7_75t_R
 set cts_root_buffer      BUFx16f_ASAP7_75t_R
-set cts_max_skew         0.030
+set cts_max_skew         80                ;# ps, the skew limit per domain
 set cts_clock_layer      M5
 
 # ROUTING
-set hold_margin          0.010
+set hold_margin          5                 ;# ps
 set filler_masters       {}
 foreach tag $vt_tags {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

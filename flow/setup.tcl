@@ -19,13 +19,23 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-foreach vt {RVT LVT SLVT} {
-  foreach kind $lib_kinds {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_SS_nldm_*.lib*] 0]
-  }
+# Placement times the slow corner alone. From the clock tree on, the fast
+# corner is loaded too, so that hold is repaired where it is shortest.
+set corners {slow SS}
+if {$::env(FLOW_NAME) in $fast_corner_stages} {
+  set corners {slow SS fast FF}
+  define_corners slow fast
 }
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
+foreach {corner pvt} $corners {
+  set scope [expr {[llength $corners] > 2 ? [list -corner $corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach kind $lib_kinds {
+      read_liberty {*}$scope [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${pvt}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$scope $platform/lib/NLDM/$macro.lib
+  }
 }
 
 # DESIGN
