@@ -1,3 +1,4 @@
+# CLOCK CROSSINGS
 # Every clock pair below is asynchronous. Each crossing is bounded to the
 # shorter period of its pair, without clock latency, so a Gray pointer or a
 # handshake bit settles before the next change can follow it, and the held
