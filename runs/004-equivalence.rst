@@ -1,0 +1,48 @@
+004 Equivalence in two proofs
+=============================
+
+The flow's equivalence check proves the stitched netlist of global
+placement (scan flops, port buffers, timing repairs, chains) equal to the RTL,
+with ``scan_en`` and ``scan_mode`` held at 0 and ``scan_out`` taken off both
+sides. CI needs it within its 20 minutes.
+
+First tries
+-----------
+
+One job from the RTL straight to the stitched netlist, registers free and the
+synthesis stages as hints, ran past 15 minutes without a verdict on the
+full design and was stopped. The same pair with registers paired by name
+ended in 3 min 12 s with no verdict::
+
+  diagnosis: 3666 registers have no partner
+  Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's
+  pin rests on a register that has no partner
+
+The reference names some registers by the elaborator (unnamed words of
+arrays and local variables), so they can't pair by name with the netlist.
+
+Fix
+---
+
+The check is split at the synthesis netlist, which carries the stage hints
+that match it:
+
+======================================  ==============  =======  ==========
+Proof                                   Registers       Time     Verdict
+======================================  ==============  =======  ==========
+RTL against synthesis netlist           free, hinted    21 s     EQUIVALENT
+synthesis against stitched netlist      paired          5 s      EQUIVALENT
+======================================  ==============  =======  ==========
+
+The second proof drops the 4,724 tap and endcap cells of the layout and
+compares the ten macros at their pins. Both verdicts come with a certificate
+that the checker's Lean judge accepted. ``make eqcheck`` now takes 25 s with
+8 threads.
+
+What was not checked
+--------------------
+
+Both proofs leave ``control_rule`` off, so glitches on clocks and resets and
+the crossings are not judged here. The scan shift path is not judged by
+equivalence (``scan_en`` is held at 0); the chains are checked by the floorplan
+check's chain trace.

@@ -1,0 +1,39 @@
+Runs
+====
+
+Each run below was made from this repository with ``make``, on the full
+``dpin`` design (four streams, ten register file macros), at the RTL and flow
+commits that its record names. Timing is setup at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and the setup uncertainty of each clock, in ps;
+before the clock tree the clocks are ideal. Timing through the macros rests on
+their typical-only views and is an estimate.
+
+===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
+Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold       Overflow  DRC    Area (um2)
+===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
+001  first synthesis       synthesis       -45 (estimate, all clocks)  n/a  n/a        n/a       n/a    12,293
+002  first placement       placement       +43 / +215 / +274 / +692    0    n/a        0.099     n/a    14,339
+003  timing aim            sign-off slack  +127 / +176 / +226 / +679   0    -62 (FF)   n/a       2,817  n/a
+004  equivalence           global place    n/a                         n/a  n/a        n/a       n/a    n/a
+005  clock tree and route  sign-off slack  +99 / +227 / +269 / +743    0    +4.7 (FF)  n/a       2,847  n/a
+===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
+
+Area is the cell area with macros: the synthesis figure for 001 and
+``report_design_area`` for the others. TNS counts the clock groups. The
+``path delay`` group, where the flow constraints bound ``scan_mode`` and also
+reach the macro clock pins through the scan muxes, is left out of the table
+and named in run 002. Overflow is that of global placement. DRC is the
+router's count of faults left after detailed routing.
+
+Records
+-------
+
+- ``001-first-synthesis.rst``: cell counts at four and three streams.
+- ``002-first-placement.rst``: floorplan size, channels, placed timing and
+  chains; the layout picture is ``002-first-placement.png``.
+- ``003-timing-aim.rst``: the router's sign-off aim against sign-off's own
+  timing; the aim was dropped.
+- ``004-equivalence.rst``: the equivalence check split at the synthesis
+  netlist.
+- ``005-clock-tree-and-route.rst``: clock tree choices, hold at two corners
+  and the open pin access faults at the 128x64 macros.
