@@ -67,13 +67,14 @@ Every run makes these checks all the time:
   the end of the run,
 - a packet never arrives unless the router's pool for its credit path holds
   its beats, so charged minus returned never exceeds CREDIT_INIT,
-- the two lanes never differ by more than three beats taken, and beats are
-  paired by index,
+- the two lanes never differ by more than three beats taken (a lane's output
+  register and its 2-entry buffer), and beats are paired by index,
 - ``tl_lane0_valid`` and ``tl_lane1_valid`` are low from the second tp edge
   of a tp reset,
-- AHB-Lite: HRESP always OKAY, HREADYOUT high in reset, wait states only in a
-  data phase, no unknown HREADYOUT, HRESP or read data, master signals held in
-  wait states; a read takes exactly one wait state,
+- the AHB-Lite rules hold (HRESP always OKAY, HREADYOUT high in reset, wait
+  states only in a data phase, no unknown HREADYOUT, HRESP or read data,
+  master signals held in wait states), and a read takes exactly one wait
+  state,
 - no phase of ``dp_ls_clk`` or ``tl_tp_clk`` is shorter than 720 ps, and the
   period equals the selected rate outside a rate switch (1.6 ns or 3.2 ns,
   within 10 ps),
@@ -101,15 +102,14 @@ Resets and drops
 ----------------
 
 At a core, ls or tp reset every packet still expected is marked as losable,
-and after a core reset the packets closing within 600 ns of the release are
-marked too. A losable packet may be missing, and after a core reset it may
+and after a core reset so are the packets that close from the assertion until
+600 ns after the release. A losable packet may be missing, and after a core reset it may
 arrive with a correct header and a payload that is a prefix of the expected
 one followed by zeros (padding). A packet that is not losable must arrive
-exactly. An hclk reset marks nothing: traffic must go on untouched.
+exactly. An hclk reset marks nothing, and traffic must go on untouched.
 
 In the error run the queues under test are marked losable while they
-overflow. The packets found missing must then equal the increase of their
-DROP_COUNT. For queue 4, DROP_COUNT must equal the SDPs missing plus the SDPs
+overflow. The packets found missing must then equal their DROP_COUNT. For queue 4, DROP_COUNT must equal the SDPs missing plus the SDPs
 that the model drops by rule (too long, cut by a second SS).
 
 Runs
@@ -130,7 +130,7 @@ Every run starts with all four resets asserted together for 40 ns, selects
 the rates, writes the configuration, commits it and sends an ACT. Unallocated
 slots carry FILL until that ACT and random words (including SS, SE and control
 codes, never MTPH) after it, which must all be dropped. The default slot table
-gives each stream 14 slots and leaves seven out, four of them with codes above
+gives each stream 14 slots and leaves seven out, three of them with codes above
 NUM_STREAMS.
 
 .. list-table::
@@ -142,10 +142,11 @@ NUM_STREAMS.
      - Review case
    * - workload
      - Gen4 and UHBR20. Sustained traffic on all four streams with SDPs and
-       control words (8 us) under the idle lane check. Then 20 bursts: with
-       the scheduler disabled by a commit, two 256-byte packets are queued on
-       stream 0, the lane FIFO is empty and all credits are home, the
-       scheduler is enabled and PACKET_GAP is read through a SNAPSHOT.
+       control words (8 us) under the idle lane check. Then 20 bursts follow.
+       For each, a commit disables the scheduler, two 256-byte packets are
+       queued on stream 0 while the lane FIFO is empty and all credits are
+       home, a commit enables the scheduler, and PACKET_GAP is read through a
+       SNAPSHOT.
        A burst fails if it does not finish within 2 us or its gap is not 17.
        Prints ``FIGURE packet_cycles N`` (largest gap).
      - R7, case 1, case 2, case 4
@@ -236,7 +237,7 @@ Results
 
 The runs below were made on the RTL with the simulator of the sign-off bench
 (``--binary --timing --assert``, default optimization) and the ASAP7 cell
-models of the flow. The twelve runs take 18.1 s together, one after the other,
+models of the flow. The twelve runs take 19.1 s together, one after the other,
 on a shared machine, and 9.7 s in the sign-off bench check. Eleven pass, also
 in the four-state simulator of the team and with seeds 2 to 5.
 
@@ -248,40 +249,40 @@ in the four-state simulator of the team and with seeds 2 to 5.
      - Wall time
    * - workload
      - pass, ``FIGURE packet_cycles 17``
-     - 2.4 s
+     - 2.1 s
    * - low_rate
      - pass
-     - 2.2 s
+     - 2.5 s
    * - rate_switch
      - pass
-     - 1.1 s
+     - 1.3 s
    * - reset_core
      - pass
-     - 2.7 s
+     - 2.5 s
    * - reset_ls
      - pass
-     - 1.0 s
+     - 0.7 s
    * - reset_tp
      - pass
-     - 0.9 s
+     - 0.7 s
    * - reset_hclk
      - pass
      - 0.8 s
    * - credits
      - fail, queue 2 overflows with seven packets queued
-     - 2.0 s
+     - 2.5 s
    * - slot_table
      - pass
-     - 0.8 s
+     - 1.0 s
    * - registers
      - pass
-     - 1.0 s
+     - 1.1 s
    * - lanes
      - pass
-     - 0.9 s
+     - 1.0 s
    * - errors
      - pass
-     - 2.7 s
+     - 2.9 s
 
 The low_rate bursts had a largest PACKET_GAP of 23 core cycles at Gen3.
 
