@@ -35,7 +35,7 @@ module dpin_queue #(
   localparam int ADDR_WIDTH  = (DEPTH > 64) ? 7 : 6;
   localparam int PTR_WIDTH   = ADDR_WIDTH + 1;
   localparam int ENTRY_WIDTH = DESC_WIDTH + 5;
-  localparam logic [PTR_WIDTH-1:0] ROOM_LIMIT = PTR_WIDTH'(DEPTH - MAX_BEATS - 1);
+  localparam logic [PTR_WIDTH-1:0] ROOM_LIMIT = PTR_WIDTH'(DEPTH - MAX_BEATS);
 
   function automatic logic [PTR_WIDTH-1:0] to_gray(input logic [PTR_WIDTH-1:0] value);
     return value ^ (value >> 1);
@@ -179,11 +179,12 @@ module dpin_queue #(
     end
   end
 
-  // Room is kept for one beat and one descriptor more than a packet needs,
-  // so a packet may open in the cycle in which the previous one commits.
+  // A packet still open here commits before or with the next packet's first
+  // beat, so its descriptor is counted as used. Beats of an open packet are
+  // already in the write pointer.
   assign beats_used = write_ptr - read_ptr_seen;
   assign descs_used = desc_write_ptr - desc_read_ptr_seen;
-  assign wr_room    = wr_ready & (beats_used <= ROOM_LIMIT) & (descs_used <= 4'd6);
+  assign wr_room    = wr_ready & (beats_used <= ROOM_LIMIT) & (descs_used <= (wr_packet_open ? 4'd6 : 4'd7));
 
   // READ SIDE
   logic                   rd_clear;
