@@ -6,6 +6,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
 MACROS       := fakeregfile_128x64 fakeregfile_64x64
 
+# The 128x64 register file is laid out with a run-time copy of its view whose
+# supply rails stand back from the pins (scripts/macro_lef.py).
+MACRO_LEFS   := $(BUILD)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
 RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_SDC     ?= constraints/dpin_flow.sdc
 SIGNOFF      ?= signoff
@@ -33,7 +37,7 @@ endef
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/hooks.tcl
 
 $(eval $(call stage_key,$(BUILD)/synth/.key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,,NUM_STREAMS=$(NUM_STREAMS)))
-$(eval $(call stage_key,$(BUILD)/floorplan/.floorplan.key,$(FLOW_COMMON) flow/floorplan.tcl,$(BUILD)/synth/.key))
+$(eval $(call stage_key,$(BUILD)/floorplan/.floorplan.key,$(FLOW_COMMON) flow/floorplan.tcl scripts/macro_lef.py,$(BUILD)/synth/.key))
 $(eval $(call stage_key,$(BUILD)/floorplan/.pdn.key,flow/pdn.tcl,$(BUILD)/floorplan/.floorplan.key))
 $(eval $(call stage_key,$(BUILD)/floorplan/.scan.key,flow/scan_swap.tcl,$(BUILD)/floorplan/.pdn.key))
 $(eval $(call stage_key,$(BUILD)/place/.global.key,flow/place.tcl,$(BUILD)/floorplan/.scan.key))
@@ -54,7 +58,11 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/.key
 # FLOORPLAN, POWER GRID AND SCAN SWAP
 floorplan: $(BUILD)/floorplan/scan.odb
 
-$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/.floorplan.key $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/lef/fakeregfile_128x64.lef: scripts/macro_lef.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/macro_lef.py $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $@
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/.floorplan.key $(BUILD)/synth/$(DESIGN).v $(BUILD)/lef/fakeregfile_128x64.lef
 	$(call layout,flow/floorplan.tcl,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/floorplan,floorplan)
 
 $(BUILD)/floorplan/pdn.odb: $(BUILD)/floorplan/.pdn.key $(BUILD)/floorplan/floorplan.odb
@@ -79,7 +87,8 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/.placed.key $(BUILD)/place/stitched.od
 	$(PYTHON) scripts/vt_share.py $(BUILD)/place/placed.v
 
 $(BUILD)/place/placed.png: $(BUILD)/place/placed.odb scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/place/placed.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" \
+		IMAGE_DEF=$(BUILD)/place/placed.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
 		openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/place/image.log 2>&1
 
 # CLOCK TREE, ROUTING AND GDS
@@ -104,7 +113,7 @@ gds: $(BUILD)/gds/$(DESIGN).gds
 
 $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/.key $(BUILD)/route/route.odb
 	mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/gds_merge.py $(BUILD)/route/route.def $@ > $(@D)/gds.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/gds_merge.py $(BUILD)/route/route.def $@ > $(@D)/gds.log 2>&1
 
 # EQUIVALENCE
 # The stitched netlist of global placement against the RTL, by way of the

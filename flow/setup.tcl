@@ -15,8 +15,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag $vt_tags {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-foreach macro $macro_masters {
-  read_lef $platform/lef/$macro.lef
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
 }
 
 # Placement times the slow corner alone. From the clock tree on, the fast

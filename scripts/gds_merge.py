@@ -20,9 +20,7 @@ def main():
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_R_1x_220121a.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeregfile_128x64.lef",
-        "fakeregfile_64x64.lef")]
+        "asap7sc7p5t_28_SL_1x_220121a.lef")] + os.environ["MACRO_LEFS"].split()
     config.read_lef_with_def = False
 
     # CELL LAYOUTS

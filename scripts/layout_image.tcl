@@ -4,8 +4,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
-  read_lef $platform/lef/$macro.lef
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
 
