@@ -19,7 +19,7 @@ synthesize = mkdir -p $(1) && \
 # LAYOUT
 # $(call layout,SCRIPT,INPUT,OUT_DIR,NAME)
 layout = mkdir -p $(3) && \
-	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) MACRO_LEFS="$(MACRO_LEFS)" \
 	FLOW_INPUT=$(2) FLOW_OUT=$(3) FLOW_NAME=$(4) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(3)/$(4).log $(1) > /dev/null \
 	|| { tail -20 $(3)/$(4).log; exit 1; }
