@@ -323,8 +323,10 @@ Limits and open points
   directed holds were added, the same drop showed with ``+seed=6``, 8 and 11
   (3 of 12 seeds) after the random starvations, with 36 to 41 beats queued.
   The directed capacity steps of the errors run, where stream 0 alone sends
-  its eight packets in consecutive slots, do not show it. The cause is not
-  known at the ports. ``+test=credits +trace`` lists the packets
+  its eight packets in consecutive slots, do not show it, and neither did a
+  trial copy of the credits run in which stream 1 alone sent its eight packets
+  with three FILL words after every word. The drop so far needs several
+  queues filling at once. The cause is not known at the ports. ``+test=credits +trace`` lists the packets
   involved.
 - The held count of the credit sync (R1) is not visible at the ports. The
   bench covers R1 only through returns of 9, 17 and 31 credits at random
