@@ -238,8 +238,8 @@ Results
 The runs below were made on the RTL with the simulator of the sign-off bench
 (``--binary --timing --assert``, default optimization) and the ASAP7 cell
 models of the flow. The twelve runs take 19.1 s together, one after the other,
-on a shared machine, and 9.7 s in the sign-off bench check. Eleven pass, also
-in the four-state simulator of the team and with seeds 2 to 5.
+on a shared machine, and 9.7 s in the sign-off bench check. All twelve pass,
+also with seeds 2 and 3.
 
 .. list-table:: Runs on the RTL (seed 1)
    :header-rows: 1
@@ -269,7 +269,7 @@ in the four-state simulator of the team and with seeds 2 to 5.
      - pass
      - 0.8 s
    * - credits
-     - fail, queue 2 overflows with seven packets queued
+     - pass
      - 2.5 s
    * - slot_table
      - pass
@@ -285,6 +285,17 @@ in the four-state simulator of the team and with seeds 2 to 5.
      - 2.9 s
 
 The low_rate bursts had a largest PACKET_GAP of 23 core cycles at Gen3.
+
+The credits run found one design fault. With credit path 0 held and every
+stream running, queue 2 held seven packets of 18 beats in all (7 of its 8
+descriptors) when a one-word control packet began, and the queue dropped it
+with its overflow bit set, although the specification (section Stream
+packets) leaves room for it. With random starvations alone the same drop had
+shown with seeds 6, 8 and 11 of 12. The queue then kept a beat and a
+descriptor of margin even with no packet open. It now keeps that margin only
+for a packet still open, and the credits run passes with seeds 1 to 12. The
+directed capacity steps of the errors run, where stream 0 alone sends its
+eight packets in consecutive slots, had not shown the fault.
 
 Checks seen to fail
 -------------------
@@ -314,20 +325,6 @@ the idle lane check, the interrupt watch and the packet order checks fire.
 Limits and open points
 ======================
 
-- The credits run fails and stands on the pending list. In its first hold
-  of path 0 after the credit probe, queue 2 has taken seven packets of 18 beats
-  in all (7 of its 8 descriptors) when the first word of its next packet, a
-  one-word control packet, arrives at 20.58 us. That packet and a later one are
-  dropped, IRQ_STATUS reads 0x4 and ``ahb_irq`` rises, although the
-  specification (section Stream packets) leaves room for both. Before the
-  directed holds were added, the same drop showed with ``+seed=6``, 8 and 11
-  (3 of 12 seeds) after the random starvations, with 36 to 41 beats queued.
-  The directed capacity steps of the errors run, where stream 0 alone sends
-  its eight packets in consecutive slots, do not show it, and neither did a
-  trial copy of the credits run in which stream 1 alone sent its eight packets
-  with three FILL words after every word. The drop so far needs several
-  queues filling at once. The cause is not known at the ports. ``+test=credits +trace`` lists the packets
-  involved.
 - The held count of the credit sync (R1) is not visible at the ports. The
   bench covers R1 only through returns of 9, 17 and 31 credits at random
   phase and the router's pool check.

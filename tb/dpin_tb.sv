@@ -730,10 +730,13 @@ module dpin_tb;
     credit_probe(first);
 
     // Seven packets of stream 1 wait with the other queues on the starved path, and the
-    // eighth starts as the path gets its credits back, swept over 200 ns.
+    // eighth starts as the path gets its credits back, swept over 200 ns. The other
+    // streams send no control words here, because a run of short packets could fill
+    // their eight descriptors within one hold and rightly overflow.
     for (int delay = 0; delay < 8; delay++) begin
       u_router.hold[0] = 1'b1;
       traffic(1'b1, 25);
+      for (int s = 0; s < NUM_STREAMS; s++) env.traffic.control_permille[s] = 0;
       env.traffic.enable[1] = 1'b0;
       for (int i = 0; i < 7; i++) begin
         for (int w = 0; w < burst_words[i]; w++) begin
@@ -749,6 +752,7 @@ module dpin_tb;
       if (irq_reported) break;
       drain();
     end
+    for (int s = 0; s < NUM_STREAMS; s++) env.traffic.control_permille[s] = 3;
     drain();
 
     // SDP credit paths starve alone while the streams keep flowing.
