@@ -238,8 +238,11 @@ Results
 The runs below were made on the RTL with the simulator of the sign-off bench
 (``--binary --timing --assert``, default optimization) and the ASAP7 cell
 models of the flow. The twelve runs take 19.1 s together, one after the other,
-on a shared machine, and 9.7 s in the sign-off bench check. All twelve pass,
-also with seeds 2 and 3.
+on a shared machine, and 10.6 s in the sign-off bench check. All twelve pass,
+also with seeds 2 and 3 and in the four-state simulator of the team. Together
+they reach 98.9% of the RTL's lines (1,381 of 1,397) and 98.2% of its
+branches (491 of 500) in the sign-off coverage check. The mutant and gate-level
+checks of sign-off were not run here.
 
 .. list-table:: Runs on the RTL (seed 1)
    :header-rows: 1
