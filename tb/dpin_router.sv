@@ -211,6 +211,11 @@ module dpin_router (
     end
   endfunction
 
+  // A tp reset shorter than a clock phase still resets the receiver at the next edge.
+  bit reset_request;
+
+  always @(negedge tp_rst_n) reset_request = 1'b1;
+
   // TRANSPORT CLOCK
   // Inputs to the design change on the falling edge of the forwarded clock; outputs
   // launched on a rising edge are read on the following falling edge.
@@ -219,7 +224,8 @@ module dpin_router (
       lane0_ready  = 1'b1;
       lane1_ready  = 1'b1;
       credit_valid = 1'b0;
-    end else if (!tp_rst_n) begin
+    end else if (!tp_rst_n || reset_request) begin
+      reset_request = 1'b0;
       // The receiver and its credit pool reset with the transport layer.
       reset_cycles++;
       if (reset_cycles > 2 && (lane0_valid || lane1_valid)) begin

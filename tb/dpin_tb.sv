@@ -103,7 +103,7 @@ module dpin_tb;
   // A single slave, so the bus HREADY is its own HREADYOUT.
   assign ahb_hready = ahb_hreadyout;
 
-  // HELPERS
+  // BENCH MODULES
   dpin_dp_driver u_driver (
     .dp_ls_clk  (dp_ls_clk),
     .lane_data  (dp_data),
@@ -455,8 +455,9 @@ module dpin_tb;
   // Asserts one domain reset alone, then releases it half an hclk after an AHB access was
   // posted, so that the access is sampled in the first hclk cycle after the release.
   task automatic domain_reset(string domain, realtime width, logic [11:0] addr, logic [31:0] data,
-                              output int waits);
+                              output int waits, input bit with_access = 1'b1);
     ahb_op op;
+    ahb_op second;
     case (domain)
       "core": begin
         env.scoreboard.mark_pending_losable(1'b1);
@@ -480,9 +481,26 @@ module dpin_tb;
       end
     endcase
     #(width);
+    if (!with_access) begin
+      case (domain)
+        "core": core_rst_n = 1'b1;
+        "ls":   ls_rst_n   = 1'b1;
+        "tp":   tp_rst_n   = 1'b1;
+        default: hresetn   = 1'b1;
+      endcase
+      $display("[%0t] %s reset of %0.1f ns released", $realtime, domain, width);
+      waits = 0;
+      if (domain == "core") begin
+        #(reset_settle);
+        env.scoreboard.loss_window = 1'b0;
+        env.scoreboard.pad_window  = 1'b0;
+      end
+      return;
+    end
 
     @(posedge hclk);
     op = u_ahb.post(1'b1, addr, data);
+    if (domain == "hclk") second = u_ahb.post(1'b1, REG_CREDIT_INIT + 12'h1C, 32'd40);
     @(negedge hclk);
     #0.2;
     case (domain)
@@ -493,6 +511,15 @@ module dpin_tb;
     endcase
     u_ahb.wait_done(op);
     waits = op.waits;
+    if (second != null) begin
+      logic [31:0] value;
+      u_ahb.wait_done(second);
+      env.work.write_value(second.addr, second.data);
+      reg_read(second.addr, value);
+      if (value != second.data) begin
+        fail($sformatf("write in the first cycle after the internal reset was lost (%08h)", value));
+      end
+    end
     $display("[%0t] %s reset released, first access to %03h took %0d wait states", $realtime, domain,
              addr, waits);
     if (addr == REG_SNAPSHOT) poll_clear(REG_SNAPSHOT, "snapshot after reset");
@@ -522,6 +549,7 @@ module dpin_tb;
     void'($value$plusargs("sustain_ns=%d", sustain_ns));
     bring_up(1'b1, 1'b1);
     traffic(1'b1);
+    for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 20;
     #1000;
     u_router.idle_check = 1'b1;
     #(sustain_ns);
@@ -584,6 +612,12 @@ module dpin_tb;
       #500;
     end
 
+    // Resets shorter than a core cycle at random phase.
+    for (int r = 0; r < 2; r++) begin
+      #($urandom_range(200, 600) + 0.1 * $urandom_range(0, 9));
+      domain_reset("core", 0.6, REG_SNAPSHOT, 32'h1, waits, 1'b0);
+    end
+
     // Sweep over the beats of a lone packet in flight.
     drain();
     for (int k = 0; k < 9; k++) begin
@@ -629,6 +663,12 @@ module dpin_tb;
     ls_recover();
     #1000;
 
+    // A reset shorter than an ls cycle at random phase.
+    #(0.1 * $urandom_range(0, 15));
+    domain_reset("ls", 1.0, REG_SNAPSHOT, 32'h1, waits, 1'b0);
+    ls_recover();
+    #700;
+
     // Resets while the core reads a queue.
     for (int k = 0; k < 3; k++) begin
       u_router.wait_headers(1);
@@ -652,6 +692,9 @@ module dpin_tb;
       domain_reset("tp", 6.0 + 10 * r, REG_SNAPSHOT, 32'h1, waits);
       #1000;
     end
+    #(0.1 * $urandom_range(0, 15));
+    domain_reset("tp", 1.0, REG_SNAPSHOT, 32'h1, waits, 1'b0);
+    #1000;
     credit_probe(all);
   endtask
 
@@ -662,7 +705,7 @@ module dpin_tb;
     reset_image.tp_high = env.work.tp_high;
     for (int addr = 0; addr < 'h120; addr += 4) begin
       logic [31:0] mask = reset_image.field_mask(12'(addr));
-      if (mask == 0 || addr == REG_IRQ_ENABLE) continue;
+      if (mask == 0 || addr == REG_IRQ_ENABLE || addr == REG_CREDIT_INIT + 'h1C) continue;
       reg_read(12'(addr), value);
       if ((value & mask) != (reset_image.read_value(12'(addr)) & mask)) begin
         fail($sformatf("register %03h reads %08h after hresetn, expected %08h", addr, value,
@@ -796,16 +839,19 @@ module dpin_tb;
     u_driver.activate();
     #1200;
 
-    // One stream on every slot, then back.
+    // One stream on every slot, then back. One credit path of 34 credits carries
+    // less than the whole tunnel, so the load is lowered meanwhile.
     for (int i = 1; i < NUM_SLOTS; i++) env.work.slot[i] = 3'd2;
     write_slot_table();
     commit();
+    traffic(1'b1, 40);
     u_driver.activate();
     #1000;
     table_spread(4);
     write_slot_table();
     commit();
     u_driver.activate();
+    traffic(1'b1, 70);
     #1000;
     drain();
     check_counters(1'b1, 1'b1, 1'b1);
@@ -1033,6 +1079,8 @@ module dpin_tb;
     env.traffic.restart_sdp[2] = 1'b1;
     #1500;
     env.scoreboard.loss_queue[SDP_QUEUE] = 1'b1;
+    for (int s = 0; s < NUM_STREAMS; s++) env.traffic.back_to_back_sdp[s] = 1'b1;
+    #600;
     for (int p = 4; p < 8; p++) u_router.hold[p] = 1'b1;
     for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 60;
     env.traffic.sdp_length = SDP_WORDS;

@@ -36,6 +36,7 @@ package dpin_tb_pkg;
     int quota[NUM_STREAMS];               // data words left, -1 without limit
     bit long_sdp[NUM_STREAMS];            // next SDP runs past 16 words
     bit restart_sdp[NUM_STREAMS];         // next SDP is cut by a second SS
+    bit back_to_back_sdp[NUM_STREAMS];    // an SDP follows the next one without a gap
     bit act_request;
     int corrupt_mtph_lane;                // -1 or the lane whose next MTPH is spoilt
     int drop_pct;                         // lane valid dropped at random
@@ -52,6 +53,7 @@ package dpin_tb_pkg;
         quota[s]            = -1;
         long_sdp[s]         = 1'b0;
         restart_sdp[s]      = 1'b0;
+        back_to_back_sdp[s] = 1'b0;
       end
       sdp_length        = 0;
       act_request       = 1'b0;
@@ -76,11 +78,14 @@ package dpin_tb_pkg;
     longint      last_sdp_mtp;
     dpin_traffic traffic;
     logic [32:0] script[$];               // {ctrl, data} words sent ahead of everything else
+    logic [31:0] last_data;
+    bit          start_sdp;
 
     function new(int stream_index, dpin_traffic knobs);
       stream       = stream_index;
       traffic      = knobs;
       in_sdp       = 1'b0;
+      start_sdp    = 1'b0;
       last_sdp_mtp = -2;
     endfunction
 
@@ -109,6 +114,11 @@ package dpin_tb_pkg;
           in_sdp = 1'b0;
           data   = CODE_SE;
           ctrl   = 1'b1;
+          // The next SDP may start at once, while this one still waits for the writer.
+          if (traffic.back_to_back_sdp[stream]) begin
+            traffic.back_to_back_sdp[stream] = 1'b0;
+            start_sdp = 1'b1;
+          end
         end
         return;
       end
@@ -118,9 +128,10 @@ package dpin_tb_pkg;
         return;
       end
 
-      // One SDP a stream per MTP keeps the SDP writer ahead of the next SS.
-      if (traffic.quota[stream] < 0 && mtp > last_sdp_mtp + 1 &&
-          $urandom_range(0, 999) < traffic.sdp_permille[stream]) begin
+      // One SDP a stream every other MTP keeps the SDP writer ahead of the next SS.
+      if (start_sdp || (traffic.quota[stream] < 0 && mtp > last_sdp_mtp + 1 &&
+                        $urandom_range(0, 999) < traffic.sdp_permille[stream])) begin
+        start_sdp    = 1'b0;
         in_sdp       = 1'b1;
         last_sdp_mtp = mtp;
         sdp_left     = (traffic.sdp_length > 0) ? traffic.sdp_length : $urandom_range(1, SDP_WORDS);
@@ -140,15 +151,21 @@ package dpin_tb_pkg;
 
       if (traffic.quota[stream] < 0 &&
           $urandom_range(0, 999) < traffic.control_permille[stream]) begin
+        // Half of the control words repeat the bits of the last data word, so
+        // that only the control flag tells the two apart.
         data = {$urandom() & 32'hFFFF_FF00} | ($urandom_range(0, 1) ? CODE_BS : CODE_BE);
+        if ($urandom_range(0, 1) && !(last_data[7:0] inside {CODE_MTPH, CODE_FILL, CODE_SS, CODE_SE})) begin
+          data = last_data;
+        end
         ctrl = 1'b1;
         return;
       end
 
       if ($urandom_range(0, 99) < traffic.data_pct[stream]) begin
         if (traffic.quota[stream] > 0) traffic.quota[stream]--;
-        data = $urandom();
-        ctrl = 1'b0;
+        data      = $urandom();
+        ctrl      = 1'b0;
+        last_data = data;
         return;
       end
 
@@ -323,7 +340,7 @@ package dpin_tb_pkg;
     endfunction
   endclass
 
-  // ENVIRONMENT SHARED BY THE HELPERS
+  // ENVIRONMENT SHARED BY THE BENCH MODULES
   class dpin_env;
     dpin_traffic        traffic;
     dpin_stream_source  source[NUM_STREAMS];
