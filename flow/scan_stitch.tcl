@@ -76,6 +76,9 @@ for {set round 0} {$round < $scan_chain_count} {incr round} {
 # ORDER BY LOCATION
 # Each domain is cut into vertical strips of equal flop count, one a chain,
 # and each strip is walked in a serpentine of 5 um bands from south to north.
+# Flops behind one clock gate are then kept together, in the order in which
+# the walk meets their gate, because neighbours on one gated branch have
+# little skew and need no hold buffers on their scan input.
 set band [expr {5.0 * [$block getDefUnits]}]
 set scan_chains {}
 foreach domain [dict keys $chains] {
@@ -93,9 +96,22 @@ foreach domain [dict keys $chains] {
       set along [expr {$row % 2 ? -$x : $x}]
       lappend keyed [list $row $along $inst]
     }
-    set ordered {}
+    set walk {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend ordered [lindex $item 2]
+      lappend walk [lindex $item 2]
+    }
+    set rank {}
+    set grouped {}
+    foreach inst $walk {
+      set clock [[[$inst findITerm CLK] getNet] getName]
+      if {![dict exists $rank $clock]} {
+        dict set rank $clock [dict size $rank]
+      }
+      lappend grouped [list [dict get $rank $clock] $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 $grouped] {
+      lappend ordered [lindex $item 1]
     }
     lappend scan_chains [list $domain $ordered]
   }

@@ -67,7 +67,7 @@ set cts_max_skew         80                ;# ps, the skew limit per domain
 set cts_clock_layer      M5
 
 # ROUTING
-set hold_margin          5                 ;# ps
+set hold_margin          10                ;# ps, sign-off read scan_in hold 1 ps below the flow at FF
 set filler_masters       {}
 foreach tag $vt_tags {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
