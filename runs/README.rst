@@ -16,10 +16,13 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 003  timing aim            sign-off slack  +127 / +176 / +226 / +679   0    -62 (FF)   n/a       2,817  n/a
 004  equivalence           global place    n/a                         n/a  n/a        n/a       n/a    n/a
 005  clock tree and route  sign-off slack  +99 / +227 / +269 / +743    0    +4.7 (FF)  n/a       2,847  n/a
+006  macro view            sign-off slack  +90 / +265 / +268 / +739    0    -0.8 (FF)  0.099     0      n/a
+007  chain order and hold  sign-off slack  +113 / +147 / +308 / +725   0    +9.2 (FF)  0.099     0      14,319
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
-``report_design_area`` for the others. TNS counts the clock groups. The
+``report_design_area`` after placement for the others. From run 003 on, WNS
+and hold are sign-off's own (high mode, SS for setup; worst corner for hold). TNS counts the clock groups. The
 ``path delay`` group, where the flow constraints bound ``scan_mode`` and also
 reach the macro clock pins through the scan muxes, is left out of the table
 and named in run 002. Overflow is that of global placement. DRC is the
@@ -36,4 +39,8 @@ Records
 - ``004-equivalence.rst``: the equivalence check split at the synthesis
   netlist.
 - ``005-clock-tree-and-route.rst``: clock tree choices, hold at two corners
-  and the open pin access faults at the 128x64 macros.
+  and the pin access faults at the 128x64 macros.
+- ``006-macro-view.rst``: a run-time view of the 128x64 macro whose rails
+  stand back from the pins; routing closes.
+- ``007-scan-order-and-hold.rst``: chains ordered by clock gate; hold buffers
+  fall by 59% and sign-off's slack group passes.
