@@ -194,8 +194,9 @@ NUM_STREAMS.
      - R5, R6, S5
    * - credits
      - All five queues on credit path 0 with a 34-credit window, returns of
-       9, 17 or 31 credits at random tp cycles, two starvations of 800 ns,
-       the credit probe on path 0. Then eight holds of path 0 of six MTPs
+       9, 17 or 31 credits at random tp cycles, two starvations of 800 ns
+       (without control words, whose short packets could rightly fill eight
+       descriptors), the credit probe on path 0. Then eight holds of path 0 of six MTPs
        each with traffic at 25%, in which stream 1 queues seven packets of
        36 beats and starts a 256-byte packet 0 to 175 ns after the release.
        No queue may overflow. Then the paths are restored and only the SDP
@@ -242,14 +243,13 @@ the third packet must arrive.
 Results
 =======
 
-The runs below were made on the RTL with the simulator of the sign-off bench
-(``--binary --timing --assert``, default optimization) and the ASAP7 cell
-models of the flow. The twelve runs take 19.1 s together, one after the other,
-on a shared machine, and 10.6 s in the sign-off bench check. All twelve pass,
-also with seeds 2 and 3 and in the four-state simulator of the team. Together
-they reach 98.9% of the RTL's lines (1,381 of 1,397) and 98.2% of its
-branches (491 of 500) in the sign-off coverage check. The mutant and gate-level
-checks of sign-off were not run here.
+The runs below were made on the RTL in the sign-off bench check, which builds
+the bench with ``--binary --timing --assert`` and the ASAP7 cell models. It
+reports 12.7 s of simulation for the twelve runs, and the wall time of each
+run is in the table. All twelve also pass with seed 3 and in the four-state
+simulator of the team. Together they reach 99.2% of the RTL's lines (1,386
+of 1,397) and 98.6% of its branches (493 of 500) in the sign-off coverage
+check. The mutant and gate-level checks of sign-off were not run here.
 
 .. list-table:: Runs on the RTL (seed 1)
    :header-rows: 1
@@ -259,40 +259,40 @@ checks of sign-off were not run here.
      - Wall time
    * - workload
      - pass, ``FIGURE packet_cycles 17``
-     - 2.1 s
+     - 2.0 s
    * - low_rate
      - pass
-     - 2.5 s
+     - 2.1 s
    * - rate_switch
      - pass
-     - 1.3 s
+     - 1.5 s
    * - reset_core
      - pass
-     - 2.5 s
+     - 1.9 s
    * - reset_ls
      - pass
-     - 0.7 s
+     - 1.4 s
    * - reset_tp
      - pass
-     - 0.7 s
+     - 1.3 s
    * - reset_hclk
      - pass
-     - 0.8 s
+     - 0.5 s
    * - credits
      - pass
-     - 2.5 s
+     - 2.6 s
    * - slot_table
      - pass
-     - 1.0 s
+     - 0.9 s
    * - registers
      - pass
-     - 1.1 s
+     - 1.4 s
    * - lanes
      - pass
-     - 1.0 s
+     - 1.3 s
    * - errors
      - pass
-     - 2.9 s
+     - 2.0 s
 
 The low_rate bursts had a largest PACKET_GAP of 23 core cycles at Gen3.
 
@@ -303,7 +303,9 @@ with its overflow bit set, although the specification (section Stream
 packets) leaves room for it. With random starvations alone the same drop had
 shown with seeds 6, 8 and 11 of 12. The queue then kept a beat and a
 descriptor of margin even with no packet open. It now keeps that margin only
-for a packet still open, and the credits run passes with seeds 1 to 12. The
+for a packet still open, and the credits run passes with seeds 1 to 12. A
+later drop with seed 6 came from nine short packets in one starvation, which
+the specification allows, so the starvations now run without control words. The
 directed capacity steps of the errors run, where stream 0 alone sends its
 eight packets in consecutive slots, had not shown the fault.
 

@@ -759,7 +759,10 @@ module dpin_tb;
     for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 2;
     #4000;
 
-    // Starvation and return.
+    // Starvation and return. No control words meanwhile, because a run of short
+    // packets can fill a queue's eight descriptors within one starvation and
+    // rightly overflow; the directed holds below cover the descriptor count.
+    for (int s = 0; s < NUM_STREAMS; s++) env.traffic.control_permille[s] = 0;
     for (int r = 0; r < 2; r++) begin
       note("credit path 0 starves");
       u_router.hold[0] = 1'b1;
@@ -773,13 +776,10 @@ module dpin_tb;
     credit_probe(first);
 
     // Seven packets of stream 1 wait with the other queues on the starved path, and the
-    // eighth starts as the path gets its credits back, swept over 200 ns. The other
-    // streams send no control words here, because a run of short packets could fill
-    // their eight descriptors within one hold and rightly overflow.
+    // eighth starts as the path gets its credits back, swept over 200 ns.
     for (int delay = 0; delay < 8; delay++) begin
       u_router.hold[0] = 1'b1;
       traffic(1'b1, 25);
-      for (int s = 0; s < NUM_STREAMS; s++) env.traffic.control_permille[s] = 0;
       env.traffic.enable[1] = 1'b0;
       for (int i = 0; i < 7; i++) begin
         for (int w = 0; w < burst_words[i]; w++) begin
