@@ -245,7 +245,7 @@ Results
 
 The runs below were made on the RTL in the sign-off bench check, which builds
 the bench with ``--binary --timing --assert`` and the ASAP7 cell models. It
-reports 12.7 s of simulation for the twelve runs, and the wall time of each
+reports 11.0 s of simulation for the twelve runs, and the wall time of each
 run is in the table. All twelve also pass with seed 3 and in the four-state
 simulator of the team. Together they reach 99.2% of the RTL's lines (1,386
 of 1,397) and 98.6% of its branches (493 of 500) in the sign-off coverage
@@ -259,40 +259,40 @@ check. The mutant and gate-level checks of sign-off were not run here.
      - Wall time
    * - workload
      - pass, ``FIGURE packet_cycles 17``
-     - 2.0 s
+     - 1.4 s
    * - low_rate
      - pass
-     - 2.1 s
+     - 1.3 s
    * - rate_switch
      - pass
-     - 1.5 s
+     - 0.6 s
    * - reset_core
      - pass
-     - 1.9 s
+     - 1.6 s
    * - reset_ls
      - pass
-     - 1.4 s
+     - 0.5 s
    * - reset_tp
      - pass
-     - 1.3 s
+     - 0.6 s
    * - reset_hclk
      - pass
-     - 0.5 s
+     - 0.3 s
    * - credits
      - pass
-     - 2.6 s
+     - 1.9 s
    * - slot_table
      - pass
-     - 0.9 s
+     - 0.4 s
    * - registers
      - pass
-     - 1.4 s
+     - 0.6 s
    * - lanes
      - pass
-     - 1.3 s
+     - 0.6 s
    * - errors
      - pass
-     - 2.0 s
+     - 1.3 s
 
 The low_rate bursts had a largest PACKET_GAP of 23 core cycles at Gen3.
 
