@@ -1,7 +1,7 @@
 DESIGN       := dpin
 BUILD        := build/$(DESIGN)
 THREADS      ?= 8
-NUM_STREAMS  ?= 4
+NUM_STREAMS  ?= 3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
 MACROS       := fakeregfile_128x64 fakeregfile_64x64

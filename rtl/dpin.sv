@@ -1,6 +1,6 @@
 // DisplayPort 2.x IN adapter: display lanes in, tunneled packets out on two transport lanes.
 module dpin #(
-  parameter int NUM_STREAMS = 4
+  parameter int NUM_STREAMS = 3
 ) (
   // CLOCKS AND RESETS
   input  logic        core_clk,
