@@ -22,10 +22,13 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 
 Area is the cell area with macros: the synthesis figure for 001 and
 ``report_design_area`` after placement for the others. From run 003 on, WNS
-and hold are sign-off's own (high mode, SS for setup; worst corner for hold). TNS counts the clock groups. The
-``path delay`` group, where the flow constraints bound ``scan_mode`` and also
-reach the macro clock pins through the scan muxes, is left out of the table
-and named in run 002. Overflow is that of global placement. DRC is the
+and hold are sign-off's own (high mode, SS for setup; worst corner for hold).
+
+TNS counts the clock groups. Until the flow constraints left ``scan_mode``
+untimed, during run 005, the flow's reports also showed a miss in the
+``path delay`` group: the constraints bounded ``scan_mode``, and that bound
+reached the macro clock pins through the scan muxes. That group has met
+since. Overflow is that of global placement. DRC is the
 router's count of faults left after detailed routing.
 
 Records
