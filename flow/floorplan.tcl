@@ -122,15 +122,15 @@ proc place_port {name layer x y side} {
 }
 
 # Spreads a list of ports evenly between two points of one edge, on the
-# tracks of the given layer.
+# tracks that M4 and M5 share in pitch and offset.
 proc place_port_row {ports layer side fixed from to} {
   set count [llength $ports]
   if {$count == 0} { return }
   set pitch [expr {($to - $from) / double($count)}]
-  set track [expr {$layer eq "M4" ? 0.048 : 0.048}]
+  set offset $::pin_track_offset
   set index 0
   foreach port $ports {
-    set along [expr {0.012 + [snap [expr {$from + ($index + 0.5) * $pitch - 0.012}] $track]}]
+    set along [expr {$offset + [snap [expr {$from + ($index + 0.5) * $pitch - $offset}] $::pin_track_pitch]}]
     if {$side eq "west" || $side eq "east"} {
       place_port $port $layer $fixed $along $side
     } else {

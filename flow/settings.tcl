@@ -39,6 +39,8 @@ set channel_cell_patterns {
 set pin_layer_vertical_edge   M4
 set pin_layer_horizontal_edge M5
 set pin_depth                 0.192
+set pin_track_pitch           0.048
+set pin_track_offset          0.012
 
 # POWER
 set pdn_strap_pitch_m5   5.4
