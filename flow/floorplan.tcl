@@ -96,6 +96,8 @@ foreach level {1 2 3 4 5 6 7 8 9} {
 # PINS
 # Display lanes on the west edge with lane 0 southmost, transport lane 0 on the
 # notch's west face, lane 1 and credits on its south face, and the rest south.
+# The lane FIFO and distributor get no region: the transport pins on both
+# notch faces pull them to the inner corner of the L.
 proc place_port {name layer x y side} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]

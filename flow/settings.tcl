@@ -1,6 +1,5 @@
 set design        dpin
 set platform      $::env(PLATFORM_DIR)
-set threads       $::env(THREADS)
 
 # LIBRARIES
 set vt_tags       {R L SL}
@@ -55,6 +54,9 @@ set scan_first_split     {core 4 ls 2 tp 1 hclk 1}
 set scan_domain_roots    {core u_core_scan_mux ls u_ls_scan_mux tp u_tp_scan_mux hclk u_hclk_scan_mux}
 set scan_flop_map        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first_stage     {\.stage\[0\]}
+# Flops that stay plain and off the chains: reset synchronizers and the clock
+# mux select logic, whose clocks are the mux inputs.
+set scan_exclude         {u_*_rst_sync.* u_ls_mux.* u_tp_mux.*}
 
 # PLACEMENT
 set place_density        0.62
@@ -76,7 +78,3 @@ foreach tag $vt_tags {
     lappend filler_masters ${cell}_ASAP7_75t_$tag
   }
 }
-
-# Flops that stay plain and off the chains: reset synchronizers and the clock
-# mux select logic, whose clocks are the mux inputs.
-set scan_exclude         {u_*_rst_sync.* u_ls_mux.* u_tp_mux.*}
