@@ -50,15 +50,18 @@ if {$mode eq "shift"} {
 # LINK RATE
 # An unused mux input is blocked by holding its ICG enable at 0. Holding the
 # used gate's enable at 1 instead would stop its rising edges in the timer.
+# The used gate keeps the enable setup and hold checks of its library cell,
+# which nothing here disables ("Clock gating timing checks: ICG setup and
+# hold windows", section 3).
 if {$mode eq "low"} {
-  # Low rate: the ls mux passes ls_clk_uhbr10 alone.
+  # At low rate the ls mux passes ls_clk_uhbr10 alone.
   set_case_analysis 0 [get_pins u_ls_mux.u_gate_high.u_icg/ENA]
-  # Low rate: the tp mux passes tp_clk_gen3 alone.
+  # At low rate the tp mux passes tp_clk_gen3 alone.
   set_case_analysis 0 [get_pins u_tp_mux.u_gate_high.u_icg/ENA]
 } elseif {$mode ne "shift"} {
-  # High rate: the ls mux passes ls_clk_uhbr20 alone.
+  # At high rate the ls mux passes ls_clk_uhbr20 alone.
   set_case_analysis 0 [get_pins u_ls_mux.u_gate_low.u_icg/ENA]
-  # High rate: the tp mux passes tp_clk_gen4 alone.
+  # At high rate the tp mux passes tp_clk_gen4 alone.
   set_case_analysis 0 [get_pins u_tp_mux.u_gate_low.u_icg/ENA]
 }
 

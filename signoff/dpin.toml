@@ -41,7 +41,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 workload = "test=workload"
 
 # CROSSINGS
-# The AHB front end takes hresetn as a synchronous reset; every other use of
+# The AHB front end takes hresetn as a synchronous reset. Every other use of
 # a reset port goes through a reset synchronizer.
 [[crossing]]
 scheme = "other"
@@ -120,4 +120,4 @@ scheme = "other"
 from = ["u_regs.ls_rate_high", "u_regs.tp_rate_high",
         "u_ls_mux.sel_high_sync1", "u_ls_mux.sel_high_sync2", "u_ls_mux.sel_low_sync1", "u_ls_mux.sel_low_sync2",
         "u_tp_mux.sel_high_sync1", "u_tp_mux.sel_high_sync2", "u_tp_mux.sel_low_sync1", "u_tp_mux.sel_low_sync2"]
-reason = "rate selects and cross-coupled enables of the glitch-free clock muxes; each is taken by two flops in its receiving clock, and the clock mux pulse simulation switches both muxes each way"
+reason = "rate selects and cross-coupled enables of the glitch-free clock muxes, each taken by two flops in its receiving clock. The clock mux pulse simulation switches both muxes each way"
