@@ -11,10 +11,10 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-$max_routing_layer 0.25
 global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 
 # DETAILED ROUTE
