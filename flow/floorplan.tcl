@@ -219,20 +219,26 @@ set free_width [expr {$arm_width - $column_count * ($macro_width + $halo_w + $ha
 
 set column_height [expr {2 * 33.6 + 0.54}]
 set needs {}
-set index 0
 foreach {queue insts} $columns {
+  set unit [lindex [split [string map {\\ {}} $queue] .] 0]
+  set units [list $unit]
+  if {[dict exists $channel_extra_units $unit]} {
+    set units [concat $units [dict get $channel_extra_units $unit]]
+  }
   set area 0.0
-  foreach pattern [lindex $channel_cell_patterns $index] {
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { continue }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $units {
+      if {[string first "$prefix." $name] == 0} {
         set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+        break
       }
     }
   }
   set need [expr {max($channel_width_min, $area / ($channel_utilization * $column_height))}]
-  puts [format "FLOORPLAN column %d %-32s logic %8.1f um2, channel needs %6.2f um" $index $queue $area $need]
+  puts [format "FLOORPLAN column %-32s units %-28s logic %8.1f um2, channel needs %6.2f um" $queue $units $area $need]
   lappend needs $need
-  incr index
 }
 set need_total [expr [join $needs +]]
 if {$need_total > $free_width} {

@@ -24,15 +24,9 @@ set notch_face_channel  8.10           ;# transport lane 0 runs down the notch's
 set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      24.0             ;# under the 30 um rule, with room for legalization
 
-# Units that sit in the channel west of their queue's column, by column.
-# A column is found by its macros; these patterns only size its channel.
-set channel_cell_patterns {
-  {g_stream?0?.*}
-  {g_stream?1?.*}
-  {g_stream?2?.*}
-  {g_stream?3?.*}
-  {u_sdp_queue.* u_sdp_writer.*}
-}
+# A column's channel is sized by the logic of the unit that holds its queue
+# (g_stream[k] or u_sdp_queue) and by these further units.
+set channel_extra_units {u_sdp_queue {u_sdp_writer}}
 
 # PINS
 set pin_layer_vertical_edge   M4

@@ -262,8 +262,9 @@ def check_macros(design, settings, failures):
     die_w, die_h = design["die"][2], design["die"][3]
     halo = [float(value) for value in settings["macro_halo"].split()]
     macros = {name: item for name, item in design["components"].items() if item[0].startswith("fakeregfile")}
-    if len(macros) != 10:
-        failures.append(f"{len(macros)} macros, 10 wanted")
+    wanted = design["macro_count"]
+    if len(macros) != wanted or wanted == 0:
+        failures.append(f"{len(macros)} macros, {wanted} in the netlist")
     columns = {}
     keepouts = []
     for name, (master, location) in macros.items():
@@ -275,8 +276,8 @@ def check_macros(design, settings, failures):
             failures.append(f"macro {name} at {x} {y} is outside the west arm's columns")
         columns.setdefault(round(x, 3), []).append((y, y + height, name))
         keepouts.append((name, [x - halo[0], y - halo[1], x + width + halo[2], y + height + halo[3]]))
-    if len(columns) != 5:
-        failures.append(f"macros stand in {len(columns)} columns, 5 wanted")
+    if len(columns) != wanted // 2:
+        failures.append(f"macros stand in {len(columns)} columns, {wanted // 2} wanted, a queue's pair each")
     for x, stack in columns.items():
         if len(stack) != 2:
             failures.append(f"column at x {x} holds {len(stack)} macros")
@@ -430,6 +431,8 @@ def main():
         floorplan = read_def(args.floorplan)
         design = read_def(args.placed)
         design["sizes"] = sizes
+        design["macro_count"] = sum(1 for master, _ in floorplan["components"].values()
+                                    if master.startswith("fakeregfile"))
         check_utilization(floorplan, sizes, settings, read_text(args.size), failures)
         check_notch(design, settings, failures)
         check_pins(design, settings, failures)
