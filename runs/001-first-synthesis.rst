@@ -27,10 +27,9 @@ configuration copies hold most of them. There are 305 register clock gates.
 
 The plan picks the stream count whose first synthesis comes nearest 48,000
 cells. Three streams give 47,971 and four give 55,719, so by that rule the
-count would be 3. The floorplan, the macro columns and every later run here
-keep the planned 4 streams and ten macros. The choice is left to the
-architecture review, since it changes the macro count and the throughput
-margin.
+count is 3. Runs 002 to 007 still lay out four streams and ten macros.
+NUM_STREAMS was then set to 3 (RTL 5a5e51e), and run 008 lays out that
+design with eight macros.
 
 The synthesis estimate missed 1,000 ps by 45 ps. ``report_checks`` on ideal
 clocks, before any repair, gives the worst core path as the scheduler's
