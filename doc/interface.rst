@@ -217,7 +217,7 @@ Ports
      - 1
      - hclk
      - out 1.25 ns
-     - Always OKAY (0)
+     - Tied to OKAY (0)
    * - ``ahb_irq``
      - out
      - 1
@@ -397,13 +397,15 @@ The slave decodes a 4 KB window of 32-bit registers.
      - [0]
      - ls_rate_high
      - RW
-     - 0. 1 selects UHBR20. Acts at once. Reset only at block power-on
+     - 0. 1 selects UHBR20. Acts at once and must then be held for at
+       least 30 ns. Reset only at block power-on
    * -
      -
      - [1]
      - tp_rate_high
      - RW
-     - 0. 1 selects Gen4. Acts at once. Reset only at block power-on
+     - 0. 1 selects Gen4. Acts at once and must then be held for at least
+       30 ns. Reset only at block power-on
    * -
      -
      - [8]
@@ -422,13 +424,14 @@ The slave decodes a 4 KB window of 32-bit registers.
      - commit
      - W, R
      - 0. Writing 1 starts a configuration transfer. Reads 1 while a
-       transfer is in progress
+       transfer is in progress or waits for a domain in reset
    * - 0x00C
      - IRQ_STATUS
      - [4:0]
      - overflow
      - W1C
-     - 0. Bit q is set when queue q was full as a packet had to be written
+     - 0. Bit q is set when queue q dropped a packet for want of room
+       (section Where requests meet). Bit 3 reads 0
    * -
      -
      - [5]
@@ -446,14 +449,15 @@ The slave decodes a 4 KB window of 32-bit registers.
      - [6:0]
      - enable
      - RW
-     - 0. ``ahb_irq`` is the OR of the status bits whose enable is set
+     - 0. ``ahb_irq`` is the OR of the status bits whose enable is set.
+       Bit 3 reads 0
    * - 0x014
      - SNAPSHOT
      - [0]
      - snapshot
      - W, R
      - 0. Writing 1 copies all counters into the readable copies. Reads 1
-       while a snapshot is in progress
+       while a snapshot is in progress or waits for a domain in reset
    * - 0x020 + 4s
      - STREAM_CFG[s], s = 0 to 3
      - [6:0]
@@ -501,7 +505,8 @@ The slave decodes a 4 KB window of 32-bit registers.
      - [4j+2:4j], j = 0 to 7
      - slot 8i + j
      - RW
-     - 0. 0 leaves the slot unallocated, s + 1 gives it to stream s
+     - 0. 0 leaves the slot unallocated, s + 1 gives it to stream s, and 4
+       to 7 act as 0
    * - 0x200 + 4q
      - PKT_COUNT[q], q = 0 to 4
      - [31:0]
@@ -513,8 +518,9 @@ The slave decodes a 4 KB window of 32-bit registers.
      - [31:0]
      - drops
      - RO
-     - 0. Packets dropped on a full queue q. For q = 4, SDP drops of all
-       kinds. As of the last snapshot
+     - 0. For q = 0 to 2, packets of stream q dropped for want of room in
+       the queue or in the packer. For q = 4, SDP drops of every cause. As of
+       the last snapshot
    * - 0x240
      - ALIGN_ERRORS
      - [31:0]
@@ -531,17 +537,21 @@ The slave decodes a 4 KB window of 32-bit registers.
        snapshot
 
 With the reset values, STREAM_CFG[s] reads 0x0011_0008 + 0x0101 x s,
-SDP_CFG[s] reads 0x0000_0410 + 0x0101 x s, SDP_QUEUE_CFG reads 0x0011_0000 and
-CREDIT_INIT[p] reads 0x0000_0022.
+SDP_CFG[s] reads 0x0000_0410 + 0x0101 x s (s = 0 to 2), SDP_QUEUE_CFG reads
+0x0011_0000 and CREDIT_INIT[p] reads 0x0000_0022.
 
 Registers read back the working copy in hclk. STREAM_CFG, SDP_CFG,
 SDP_QUEUE_CFG, CREDIT_INIT, SLOT_TABLE and CTRL bits 8 and 9 take effect only
 at the next COMMIT. The slot table then goes to the pending copy and becomes
-active after the next ACT. The other registers act at once.
+active from slot 1 of the MTP after the one whose header carries the next ACT.
+The first configuration that the ls domain receives after its reset, and so
+the first COMMIT after power-on, makes the slot table active at once. The
+other registers act at once.
 
-With ``NUM_STREAMS`` set to 3, STREAM_CFG[3] and SDP_CFG[3] can still be
-written and read but have no effect. PKT_COUNT[3] and DROP_COUNT[3] stay 0, and
-slot value 4 leaves a slot unallocated.
+The block is built with three streams (``NUM_STREAMS`` = 3). The registers of
+stream 3 (STREAM_CFG[3], SDP_CFG[3], PKT_COUNT[3] and DROP_COUNT[3]) read 0
+and ignore writes. Bit 3 of IRQ_STATUS and IRQ_ENABLE is masked and reads 0.
+Slot value 4 leaves a slot unallocated.
 
 The counters are 32 bits wide and wrap. Each clears on the reset of the domain
 that counts it (core for PKT_COUNT and PACKET_GAP, ls for DROP_COUNT and
@@ -589,16 +599,17 @@ order.
        is free. Software sees COMMIT read 0 before the ACT is sent.
    * - A credit return on path p and a grant charged to p in the same core
        cycle
-     - The grant is decided on the returned count that the core held at the
-       start of the cycle. The return counts from a later decision. Two
-       grants never spend the same credits.
+     - The grant is decided on the available credits held before the
+       return. The return is added in a later cycle without a grant on p and
+       counts from the decision after that. Two grants never spend the same
+       credits.
    * - A credit return and a beat leaving on the same path in the same tp
        cycle
      - Both are counted.
    * - Two queues on one credit path
-     - Both charge the same path, and at most one is granted per cycle. The
-       second is eligible only when the credits left after the first grant
-       cover its packet. Which goes first follows the pick order.
+     - Both charge the same path, and grants are at least two cycles apart.
+       The second is eligible only when the credits left after the first
+       grant cover its packet. Which goes first follows the pick order.
    * - SDPs of two streams in the same MTP
      - Each stream assembles its SDP in a buffer of its own and writes it
        whole, so SDPs do not interleave. The order between SDPs of different streams is free. The
@@ -610,9 +621,18 @@ order.
        stream's packets and its SDPs. The packets of one queue keep their
        order.
    * - A packet that starts while its queue is nearly full
-     - Whether it is dropped depends on when the read pointer crosses, and is
-       free within the last 16 beats of room. Each packet is either sent
-       whole or dropped whole and counted.
+     - The queue must have room for a packet of the largest size (16 beats,
+       4 for the SDP queue) and a descriptor, beyond any packet still open,
+       when the first beat is offered. Because the write side sees the read
+       pointer a few ls cycles late, whether a packet is dropped is free
+       within the last 16 beats of room. Each packet is either sent whole or
+       dropped whole and counted.
+   * - Words of a stream arrive faster than its packer drains them
+     - A packet whose first word finds more than 3 beats waiting in the
+       packer is dropped whole and counted in its DROP_COUNT, with its
+       overflow bit. This happens only when beats start faster than the
+       packer writes them, one per ls cycle, as in a run of one-word packets
+       of alternating kind.
    * - A rate change while traffic flows
      - The rate switches at the mux, and the neighbours switch with the
        forwarded clock. The clock pauses low between the last edge of the
@@ -636,9 +656,10 @@ The transport layer must reset its lane receiver and its credit pool with
 credits and neither expects the rest of a packet that was cut.
 
 A domain's reset ends at the second rising edge of its clock after its reset
-port rises, or, when a two-clock FIFO handshake is still open, two edges after
-that handshake has completed. A reset held low for at least 1 us, with both
-lane readies high, always ends at the second edge.
+port rises. Its two-clock FIFO ports take traffic again only when their reset
+handshake has completed, which can take longer after a short reset. A reset
+held low for at least 1 us, with both lane readies high, lets every handshake
+complete while the reset is still asserted.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -692,4 +713,5 @@ An access in the first cycle after a reset ends:
   no effect.
 - hclk. An access is performed as usual (a write with no wait state, a read
   with one). An access accepted after ``hresetn`` rises but before the reset
-  ends is held with wait states and performed after it.
+  ends is held with one or two wait states, by the edge on which it arrives,
+  and performed after it.

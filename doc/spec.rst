@@ -22,8 +22,8 @@ Data flow
 
 ::
 
-   dp lanes -> ingress -> stream packers (x4) -> stream queues (x4) ----------+
-                (ls)       (ls)        \-> SDP buffers (x4) -> SDP queue ----+
+   dp lanes -> ingress -> stream packers (x3) -> stream queues (x3) ----------+
+                (ls)       (ls)        \-> SDP buffers (x3) -> SDP queue ----+
                                                                              |
    tl lanes <- lane distributor <- lane FIFO <- packetizer <- scheduler <----+
                 (tp)              (core/tp)     (core)        (core)
@@ -71,7 +71,7 @@ clock (``tp_clk``).
      - ``dpin_scheduler``
      - core_clk
      - Deficit weighted round robin over five queues with a credit check
-       per credit path, closed in one cycle
+       per credit path, at most one grant every two cycles
    * - Packetizer
      - ``dpin_packetizer``
      - core_clk
@@ -108,11 +108,14 @@ clock (``tp_clk``).
      - Each ICG, clock mux cell, synchronizer and SRAM sits behind one of
        these
 
-The number of streams is the parameter ``NUM_STREAMS`` (planned 4, legal 3 or
-4). The first synthesis sets it to the value whose cell count comes nearest
-48,000. With three streams the block keeps eight macros and the same
-throughput. Queues 0 to NUM_STREAMS-1 are stream queues and queue 4 is always
-the SDP queue.
+The number of streams is the parameter ``NUM_STREAMS``, which may be 3 or 4.
+It is 3, the value whose cell count came nearest 48,000 in the first synthesis
+(47,971 cells against 55,719 at four streams, run 001). The block therefore
+has eight register file macros, six for the stream queues and two for the SDP
+queue, and the same throughput as with four streams. Queues 0 to 2 are stream
+queues, queue 3 does not exist and queue 4 is the SDP queue. The registers of
+stream 3 read 0 and ignore writes, and its interrupt bit is masked (interface
+specification, section AHB-Lite registers).
 
 A 128-bit beat holds word i (i = 0 to 3) in bits [32i+31:32i], and word 0 is
 the earliest.
@@ -157,10 +160,15 @@ and its words are dropped. Value s+1 gives the slot to stream s. Values above
 NUM_STREAMS act as 0.
 
 The ingress holds an active and a pending copy. Software writes the working
-copy in the registers, and a COMMIT carries it to the pending copy (section
-Configuration and counters). An MTPH with ACT set makes the pending copy
-active from slot 1 of the next MTP, that is the MTP after the one whose header
-carried the ACT.
+copy in the registers, and a COMMIT carries it to the ls configuration
+receiver (section Configuration and counters). The copy that the receiver
+holds from one transfer to the next is the pending copy. An MTPH with ACT set
+arms a change, and the header of the next MTP copies the pending copy into the
+active copy, which routes from slot 1 of that MTP on.
+
+The first configuration that the receiver takes after an ls reset loads the
+active copy at the same time, since no ACT will follow it. Power-on resets the
+ls domain, so this also holds for the first COMMIT after power-on.
 
 Words of a stream
 -----------------
@@ -174,8 +182,8 @@ slot, and classified as follows.
 - Any other word with the control flag set is a control word.
 - A word with the control flag clear is a data word.
 
-An SS inside an open SDP restarts it. The partial SDP is dropped and counted
-as an SDP drop.
+FILL inside an SDP is dropped like any other FILL. What happens to an SDP
+that is cut short is given in section Secondary data packets.
 
 
 Packets
@@ -185,46 +193,85 @@ Stream packets
 --------------
 
 The stream packer packs the data and control words of its stream into beats,
-0 to 4 words a cycle. A packet is closed, with the rest of its last beat set to
-zero, when one of the following happens:
+0 to 4 words a cycle. A packet always starts in a new beat, and the rest of its
+last beat is set to zero. A packet is closed when one of the following
+happens:
 
 - it reaches 64 words (256 bytes),
-- the next word is of the other kind (data or control),
-- an MTPH arrives and the stream received no data or control word during the
-  MTP that just ended.
+- the next word is of the other kind (data or control), and that word starts
+  the next packet,
+- an MTP starts and the stream received no data or control word since the
+  previous MTP start,
+- ``ingress_enable`` falls, in which case the packet closes two ls cycles
+  later.
 
-The next word after a close starts a new packet. The kind is kept per packet
-because control words and data words can carry the same bits. Each packet has
-a descriptor ``{kind, length_bytes}``, where kind is 0 for data and 1 for
-control, and the length is 4 to 256 bytes in steps of 4.
+For the MTP rule, SDP payload, SS, SE and FILL do not count as words of the
+stream, but the words of a packet that is being dropped do. The kind is kept
+per packet because control words and data words can carry the same bits. Each
+packet has a descriptor ``{kind, length_bytes}``, where kind is 0 for data and
+1 for control, and the length is 4 to 256 bytes in steps of 4.
 
-When the first word of a packet arrives, the packer checks that its queue has
-room for a packet of the largest size (16 beats) and for a descriptor. If not,
-the whole packet is dropped up to its close, the queue's drop counter is
-incremented and the queue's overflow interrupt bit is set. Beats are written to
-the macros as they are completed, but the write pointer and the descriptor are
-published to the read side only when the packet closes. The read side therefore
-sees only whole packets.
+The packer holds the words in a 32-word ring until they form beats. A packet
+is dropped whole, up to its close, in three cases:
+
+- At its first word more than 3 beats already wait in the ring. This local
+  admission limit keeps the ring from overflowing, since at most 8 beats are
+  then ever held.
+- The queue has no room when the packet's first beat is offered to it.
+- The queue is not ready, because either of its sides is in reset or has not
+  finished the reset handshake. This drop is not counted.
+
+The first two cases increment the queue's drop counter and set its overflow
+interrupt bit. A drop counter adds the number of packets dropped in one cycle,
+which can be more than one. If the queue stops being ready while a packet is
+partly written, the packer aborts it, and the queue takes its write pointer back
+to the start of that packet.
+
+The queue has room when it can take a packet of the largest size (16 beats in
+a stream queue, 4 in the SDP queue) and one descriptor, beyond any packet that
+is still open. It judges this from the write side's copy of the read pointer,
+which trails the reads by its synchronizer, so a queue that is being emptied
+shows its room a few ls cycles late. Beats are written to the macros as they
+are completed, but the descriptor is published to the read side only when the
+packet closes. The read side therefore sees only whole packets.
 
 Secondary data packets
 ----------------------
 
-Each stream has an SDP buffer of 16 words (64 bytes, 4 beats). The
-payload between SS and SE is gathered there. At SE the whole SDP is written
-to the SDP queue, one beat per ls_clk cycle, with the descriptor
-``{stream, length_bytes}`` (length 4 to 64). The streams take the single write
-port of the SDP queue in round robin order, so SDPs never interleave in the
-queue.
+Each stream has an SDP buffer of 16 words (64 bytes, 4 beats). The payload
+between SS and SE is gathered there. At SE the whole SDP waits for the SDP
+writer, which writes it to the SDP queue one beat per ls_clk cycle with the
+descriptor ``{stream, length_bytes}`` (length 4 to 64). The streams take the
+single write port of the SDP queue in round robin order, so SDPs never
+interleave in the queue.
 
-An SDP is dropped, counted in the SDP drop counter and flagged in the SDP
-interrupt bit when:
+An SE that closes an SDP with no payload is ignored. An SDP is dropped in the
+cases below, and each drop that is counted increments DROP_COUNT[4] and sets
+the SDP drop interrupt bit.
 
-- it is longer than 16 words,
-- an SS arrives while the stream's previous SDP still waits to be written,
-- the SDP queue has no room for 4 beats and a descriptor when it completes
-  (this also sets the overflow bit of queue 4).
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
 
-An SE without payload is ignored.
+   * - Case
+     - Effect
+   * - A 17th payload word arrives
+     - The SDP is dropped and counted
+   * - An SS arrives while an SDP holding payload is open
+     - The partial SDP is dropped and counted, and a new one opens
+   * - An SS arrives while the stream's previous SDP still waits for the
+       writer
+     - The new SDP is dropped, and counted at its first payload word
+   * - Alignment is lost, or ``ingress_enable`` falls, while an SDP holding
+       payload is open
+     - The open SDP is dropped and counted
+   * - The SDP queue has no room when the writer offers the first beat
+     - The SDP is dropped and counted, and the overflow bit of queue 4 is set
+       as well
+   * - The SDP queue is not ready (reset)
+     - The SDP is dropped without a count
+
+DROP_COUNT[4] therefore counts every SDP drop, whatever the cause.
 
 
 Tunnel packets
@@ -307,13 +354,21 @@ The counts are kept as follows.
 - The credit sync carries both counts to core_clk by a request and
   acknowledge handshake. The counts are binary and held stable from request
   to acknowledge.
-- In core_clk, per path, ``charged[p]`` adds B at each grant.
+- In core_clk, per path, the scheduler keeps the available credits
+  ``avail[p]``, 16 bits wide, and the value of CREDIT_INIT[p] + returned[p]
+  that it has already folded in.
 
-The head packet of a queue passes the credit check when
-CREDIT_INIT[p] + returned[p] - charged[p] >= B, computed as a 16-bit signed
-difference. The check, the pick and the charge close in one core cycle, so
-two grants never spend the same credits. A credit return that arrives later
-can only make a packet eligible on a later decision.
+A grant on path p takes B from avail[p]. In any cycle without a grant on p,
+avail[p] gains the growth of CREDIT_INIT[p] + returned[p] since it was last
+folded in, one cycle after the core received it. In effect avail[p] follows
+CREDIT_INIT[p] + returned[p] - charged[p], where charged[p] is the sum of B
+over the grants on p.
+
+The head packet of a queue passes the credit check when avail[p] >= B,
+compared as a 16-bit signed value. Every grant takes its credits in the cycle
+that decides it, and the scheduler makes no decision in the cycle after, so
+two grants never spend the same credits. A credit return can only delay a
+pick, never let one through early.
 
 CREDIT_INIT[p] is the size of the transport layer's buffer for path p. It must
 be at least the largest B that the path carries (17 for a stream path, 5 for a
@@ -340,46 +395,76 @@ counts it and raises the overflow interrupt.
 Scheduler
 =========
 
-The scheduler chooses among five queues: the stream queues 0 to 3 and the SDP
-queue 4. With three streams, queue 3 is not a candidate. A queue is a
-candidate when all three of these hold:
+The scheduler chooses among five queues: the stream queues 0 to 2 and the SDP
+queue 4. Queue 3 does not exist with three streams and is never a candidate.
+The head packet of queue q costs B = length_bytes[8:4] + 1 beats, which equals
+the beat count of section Tunnel packets. Each queue has a deficit D[q] from 0
+to 271 and a weight W[q] of 8 bits (reset value 17), both in credits.
 
-- it holds a whole packet (its head descriptor is visible),
-- it is enabled (weight W[q] above 0),
-- its head packet passes the credit check of its credit path.
+The decision flags are formed from registered state and used one cycle later.
+A queue is a candidate when all of these hold:
 
-The scheduler also grants only when the lane FIFO has room for the whole
-packet, counting entries already reserved. The room check is part of the grant
-condition, so the time from grant to lane FIFO does not include a wait for
-room.
+- its head descriptor is present, and the queue is not within the two cycles
+  that follow its own grant (``DESC_LAG`` + 1, the time its next head needs
+  to come through),
+- ``sched_enable`` is set, W[q] is not 0 and the queue exists,
+- the credit check passes on its path, avail[p] >= B.
 
-Each queue has a deficit D[q] and a weight W[q] in credits (8 bits, reset
-value 17). Only one grant is outstanding. The scheduler picks the next packet
-while the packetizer streams the current one, so packets leave back to back.
-The deficits, the eight charged counts and the round-robin pointer are read and
-written in the same cycle.
-
-The rule must be work conserving. When a queue is a candidate, a grant follows
-within 5 + ceil(max B / min W) decisions (6 with the reset weights). Over long
-runs with all queues backlogged, the bandwidth is divided in proportion to the
-weights.
+A candidate with D[q] >= B is ready. A grant also needs the packetizer to be
+free for a new packet and the lane FIFO to have room for the whole packet,
+counting the beats already granted. The room check is
+``wr_free > reserved + B - 1``, so the time from grant to lane FIFO does not
+include a wait for room.
 
 Pick order
 ----------
 
-The round-robin pointer P names the queue that is visited first. A candidate
-whose deficit covers its head packet (D[q] >= B) is granted, D[q] drops by B,
-the charge is added to its credit path and P stays at q. A candidate whose
-deficit does not cover its head packet gains its weight (D[q] + W[q]) and P
-moves to the next queue. A queue that is not a candidate is passed over. A
-queue that holds no whole packet has its deficit cleared. Under this rule the
-deficit stays between 0 and 271.
+The round-robin pointer P names the queue visited first. In each cycle that
+decides, the scheduler does one of the following:
+
+- Grant. It grants the first ready queue at or after P, in ascending order
+  with wrap from 4 to 0, that also has room in the lane FIFO. D[q] drops by
+  B, avail[p] of its path drops by B, ``reserved`` grows by B, and P moves
+  to the granted queue, so a queue is served again while its deficit covers
+  its next packet.
+- Replenish. When no queue is ready, at least one is a candidate and none is
+  within its hold-off after a grant, every candidate gains its weight
+  (D[q] + W[q]).
+- Otherwise it waits.
+
+A queue that shows no head descriptor outside its hold-off has its deficit set
+to 0. Since a queue is replenished only while its deficit is below its head
+packet's B (at most 17) and W is at most 255, D[q] stays between 0 and 271.
+
+The cycle after a grant, a replenish, a re-baselining of the credits or a fall
+of CREDIT_INIT + returned makes no decision, so the flags are never older than
+the last change. Grants are therefore at least two cycles apart, which costs
+nothing for packets of 2 beats or more, because the packetizer takes a new
+packet only every B cycles.
+
+The rule is work conserving. While a queue is a candidate, a replenish adds at
+least the smallest weight to every candidate, so some queue is ready after at
+most ceil(17 / min W) replenishes (one with the reset weights), and it is
+granted as soon as the packetizer and the lane FIFO can take its packet. Over
+long runs with all queues backlogged, the bandwidth is divided in proportion
+to the weights.
+
+Re-baselining
+-------------
+
+After a core reset, a lane FIFO that is not ready (a reset of either side and
+its handshake) or a transport restart, the scheduler makes no grants. It waits
+until the lane FIFO is ready and the second credit update after that shows the
+lanes idle and no transport restart, so that the update was captured after the
+FIFO came back. It then sets avail[p] = CREDIT_INIT[p] + returned[p] - sent[p]
+for every path and starts deciding.
 
 
 Core pipeline and latency
 =========================
 
-The scheduler grants a queue in cycle 0. The packet then moves as follows.
+The scheduler decides in cycle 0, and its grant register holds the grant in
+cycle 1. The packet then moves as follows.
 
 .. list-table::
    :header-rows: 1
@@ -388,46 +473,49 @@ The scheduler grants a queue in cycle 0. The packet then moves as follows.
    * - Cycle
      - Step
    * - 0
-     - Grant, charge and deficit update
+     - Decision, with the deficit, credit and reserved updates
    * - 1
-     - Read address at the macro pair
+     - Grant register. The queue pops its head and the read address goes to
+       the macro pair
    * - 2
-     - Read data through the 5:1 AND-OR mux into the read register beside
-       the macros
+     - The macro data goes into the read register beside the macros
    * - 3
-     - Corner pipeline register, which carries the beat round the corner of
-       the L
+     - 5:1 AND-OR read mux into the corner register of the packetizer, which
+       carries the beat round the corner of the L
    * - 4
-     - Packetizer forms the first output beat (header and word shift)
+     - Header insertion and word shift into the lane FIFO write register
    * - 5
      - Lane FIFO write
 
-The first beat is in the lane FIFO 6 cycles after the grant. The limit is 7
-cycles without contention. It is checked by an assertion in the packetizer,
-which synthesis ignores.
+The first beat is written into the lane FIFO 4 cycles after the grant
+register, in the sixth cycle counted from the decision. The limit is 7 cycles
+without contention. Two concurrent assertions in the packetizer check it in
+simulation, ``grant_to_first_beat`` (a first beat follows every grant in time)
+and ``first_beat_after_grant`` (every first beat has a grant before it).
+Synthesis ignores them, and they are off while the lane FIFO is not ready,
+because a packet granted then is dropped whole.
 
 The read data leaves the macro 218 ps after the clock in the typical-only
 model, 240 ps with the 10% derate (an estimate). That leaves about 700 ps of
-the 1.0 ns cycle, after 30 ps of uncertainty, for the mux and the wire to the
-read register.
+the 1.0 ns cycle, after 30 ps of uncertainty, for the wire to the read
+register.
 
 A 256-byte packet leaves the packetizer in 17 core cycles, and the next packet
 follows at once. The lanes drain 17 beats in 27.2 ns at Gen4 and 54.4 ns at
 Gen3, so the core keeps this rate only while the lane FIFO has room. The 32
 entries hold one packet of the largest size with 15 entries to spare.
 
-We note a small margin here. The second packet of a two-packet burst can be
-granted in cycle 17 only if two beats of the first have left the lane FIFO and
-the read pointer has come back to the core by then. At Gen4 the first beat is
-written in cycle 5, reaches the tp side after two tp edges, and the second
-beat leaves one tp cycle later. With two core cycles for the pointer to return,
-the room is seen around cycle 15. This estimate rests on the planned pipeline
-and leaves about two cycles. The workload run's ``packet_cycles`` figure is the
-check. At Gen3 the second grant comes later, which no target restricts.
+The second packet of a two-packet burst is granted in cycle 17 only if beats
+of the first have left the lane FIFO and the read pointer has come back to the
+core by then. To gain a cycle here, the transport side of the lane FIFO
+decodes the synchronized write pointer without a further register. The
+workload run measures 17 cycles at Gen4 (``FIGURE packet_cycles 17``), and the
+low_rate run a largest gap of 23 cycles at Gen3, which no target restricts.
 
-``PACKET_GAP`` holds the number of core cycles between the first beats of the
-last two packets written into the lane FIFO. The testbench reads it after each
-two-packet burst and prints ``FIGURE packet_cycles N``.
+``PACKET_GAP`` holds the number of core cycles between the last two first
+beats written into the lane FIFO, 8 bits wide and saturating at 255. It reads
+0 until two packets have been written since the core reset. The testbench
+reads it after each two-packet burst and prints ``FIGURE packet_cycles N``.
 
 
 Configuration and counters
@@ -443,32 +531,45 @@ request and acknowledge transfer to the receivers.
   initial credits and ``sched_enable``.
 
 The committed copy stays frozen until the receivers have acknowledged. A
-register write that arrives while a request is outstanding is held with wait
-states until it is acknowledged. When a receiving domain is in reset, the
-request to it is withdrawn and the transfer to that domain waits until it
-leaves reset. Writes are not held meanwhile, and a later COMMIT replaces the
-committed copy that the domain will get.
+register write, COMMIT included, is held with wait states only while a
+receiver that is out of reset has a transfer open. A receiving domain that is
+held in reset keeps its transfer pending, so COMMIT reads 1, but it does not
+hold the bus. When the domain leaves reset it receives the committed copy as
+it is then, which is the latest COMMIT.
 
-A reset of either side clears the handshake without a capture, and the
-receiver keeps what it had. When a receiving domain leaves reset, the
-committed copy is sent to it again without a COMMIT. The ls receiver then loads
-the slot table into both its pending and its active copy, because no ACT will
-follow. The committed copy of each receiver is kept through an hclk reset
-alone. It takes its reset values only when ``hresetn`` and that receiver's
-domain reset are asserted together.
+An hclk reset clears the handshake without a capture, and the receivers keep
+what they had. A receiving domain that is reset itself returns to its reset
+values (ingress and scheduler disabled) and, when it leaves reset, is sent the
+committed copy again without a COMMIT. The ls receiver's first copy after its
+reset also loads the active slot table (section Slot table). The committed
+copy toward a domain is kept through an hclk reset alone and through a reset
+of that domain alone. It takes its reset values only when ``hresetn`` and that
+domain's reset are asserted together.
 
 The rate selects (CTRL bits 0 and 1) do not go through the transfer. They
-drive the clock muxes directly.
+drive the clock muxes directly and are reset only at block power-on (section
+Clock mux power-on).
 
-Counters are 32 bits wide. The packet counts and PACKET_GAP count in core_clk,
-and the drop counts and the alignment errors in ls_clk. A counter clears on the
-reset of the domain that counts it. A write of 1 to SNAPSHOT asks both
-domains to copy their counters, and the readable copies of each domain are
-updated in hclk when that domain answers.
+Counters are 32 bits wide and wrap. The packet counts and PACKET_GAP count in
+core_clk, and the drop counts and the alignment errors in ls_clk. A counter
+clears on the reset of the domain that counts it. A write of 1 to SNAPSHOT
+asks both domains to copy their counters into held copies, and the readable
+copies in hclk are updated from a domain when it answers. A SNAPSHOT written
+while one is in progress is ignored. A domain that is in reset answers once it
+leaves reset, and SNAPSHOT reads 1 until then. A snapshot never holds a write.
 
 Interrupt events arrive from the ls domain as pulses and set IRQ_STATUS bits
-through a synchronizer. ``ahb_irq`` is the OR of the status bits that are
-enabled, from a register.
+through a synchronizer. An event sets its bit even in the cycle in which a
+write clears it. ``ahb_irq`` is the OR of the status bits that are enabled,
+from a register.
+
+The AHB front end (address phase, HREADYOUT and read data registers) is reset
+by ``hresetn`` directly, synchronously to hclk, and not through the reset
+synchronizer. HREADYOUT is therefore high while ``hresetn`` is low, and the
+front end leaves reset two hclk edges before the registers behind it. An
+access accepted in that window is held with wait states, one or two by the edge
+on which it arrives, and then performed. ``ahb_hsize`` is ignored, so every
+access acts as a word access, and HRESP is tied to OKAY.
 
 
 Memories
@@ -484,7 +585,7 @@ Memories
      - Write clock
      - Read clock
      - Pins
-   * - 8, two per stream queue
+   * - 6, two per stream queue
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
      - ls_clk
@@ -503,9 +604,8 @@ in the other, both at the same address. The macros are not reset.
 The kit gives these macros one typical Liberty view and no GDS. Timing through
 them carries a 10% derate on the typical view, and the figures that rest on
 this model are marked as estimates. The kit's Verilog models have the wrong
-ports, so we use behavioural models written for the project. For IR drop each macro is taken
-to draw 4 mW (128x64) or 2.5 mW (64x64), 37 mW for the ten.
-
+ports, so we use behavioural models written for the project. For IR drop each
+macro is taken to draw 4 mW (128x64) or 2.5 mW (64x64), 29 mW for the eight.
 
 Clocks and modes
 ================
@@ -568,20 +668,29 @@ with the usual cross-coupled glitch-free structure:
 
 - The select ``sel_high`` comes from the CTRL register in hclk.
 - For each source, a two-flop synchronizer on that source clock takes the
-  request for that input and the inverse of the other input's enable
-  (``sel_low_sync*``, ``sel_high_sync*``).
+  request for that input (``sel_low_sync*``, ``sel_high_sync*``). Its first
+  flop is set only while both flops of the other input are clear. Feeding
+  back the last flop alone would let a select that turns back during a
+  switch open both gates.
 - The last flop drives the enable of an ICG (``u_gate_low``, ``u_gate_high``,
   SE tied to 0). The ICG latch keeps the gated clock whole when the enable
   changes.
 - An OR2 cell (``u_out_or``) joins the two gated clocks. The generated clocks
   ls_clk and tp_clk are defined on its output pin.
-- A buffer (``u_fwd_buf``) drives the forwarded clock output (``dp_ls_clk``,
-  ``tl_tp_clk``) from the mux output, ahead of the scan mux.
+- A buffer (``u_fwd_buf``, BUFx4) drives the forwarded clock output
+  (``dp_ls_clk``, ``tl_tp_clk``) from the mux output, ahead of the scan mux.
 
-A rate change closes the old input's gate after two edges of the old clock and
-opens the new one after two edges of the new clock. The output stays low in
-between, and no output pulse may be shorter than 720 ps. Both sources of a mux
-must run while it switches.
+A rate change closes the old input's gate within three edges of the old clock
+and then opens the new one within three edges of the new clock, about 15 ns
+in all at either rate. The output stays low in between, and no output pulse
+may be shorter than 720 ps. Both sources of a mux must run while it switches.
+Software must hold each rate select for at least 30 ns after a change, so that
+each switch completes before the next one begins.
+
+The select flops have no reset. Power-on reset only turns the request toward
+the low input and leaves the switch to the handshake, so a power-on reset at
+the high rate still stops the high clock before the low clock starts. Both
+sources must therefore run during power-on reset.
 
 The select gates are ICGs of the active-high, latch-based kind. Their enable
 must be stable before the rising edge of the source clock and through the high
@@ -603,7 +712,9 @@ A ``dpin_clock_scan_mux`` follows each functional clock root: core_clk
 (``u_core_scan_mux``), hclk (``u_hclk_scan_mux``), the ls mux output
 (``u_ls_scan_mux``) and the tp mux output (``u_tp_scan_mux``). It selects
 scan_clk when ``scan_mode`` is 1, so in shift all registers run on scan_clk.
-Each holds one kit cell (``u_mux``) whose pins the constraints name.
+The PDK has no 2:1 mux cell, so each is an AO22 (``u_mux``) with an inverter
+on ``scan_mode`` (``u_select_inv``). Both clock arcs stay positive unate, and
+the constraints name the pins of ``u_mux``.
 
 Case analysis
 -------------
@@ -652,21 +763,25 @@ Floorplan
 Size
 ----
 
-The outline is derived from the cell and macro areas.
+The outline is derived from the cell and macro areas at 53% starting
+utilization (cell and macro area over the L's area). The L is three quarters
+of its bounding box, and the box is 1.6:1.
 
-- About 48,000 cells at 0.13 um2 on average take 48,000 x 0.13 = 6,240 um2,
-  about 6,200 um2.
-- The macros take 8 x 8.36 x 33.6 = 2,247 um2 and 2 x 8.36 x 28.0 = 468 um2,
-  2,715 um2 in total.
-- At 53% starting utilization (cell and macro area over the L's area), the L
-  needs (6,200 + 2,715) / 0.53 = 16,820, about 16,800 um2.
-- The L is three quarters of its bounding box, so the box is
-  16,800 / 0.75 = 22,400 um2. At 1.6:1 it is sqrt(22,400 x 1.6) = 189 um wide
-  and 22,400 / 189 = 118 um tall.
-- Each quarter is then about 94.7 x 59.2 um.
+The plan started from about 48,000 cells at 0.13 um2 on average (6,200 um2)
+and ten macros (2,715 um2), which gave an L of about 16,800 um2 in a box of
+189 x 118 um. The synthesis netlist holds more cell area than that estimate,
+and the floorplan script now takes the areas from the three-stream netlist
+itself (run 008):
 
-The final size is set after the first synthesis, from its cell count and the
-same arithmetic.
+- standard cells 8,390.1 um2, and eight macros 6 x 8.36 x 33.6 +
+  2 x 8.36 x 28.0 = 2,153.5 um2 by their LEF outlines,
+- L area (8,390.1 + 2,153.5) / 0.53 = 19,893.6 um2,
+- core box 19,893.6 / 0.75 = 26,525 um2 at 1.6:1, rounded up to whole rows
+  and sites as 207.036 x 128.520 um (26,608.3 um2), and with a 1.08 um margin
+  on each side a die of 209.196 x 130.680 um,
+- notch x > 104.598 um and y > 65.340 um, so each quarter is about
+  104.6 x 65.3 um,
+- starting utilization 0.528 of the L's core area (19,956.2 um2).
 
 Outline and pins
 ----------------
@@ -685,25 +800,25 @@ streams leave on the two inner edges of this notch.
      - Pins
      - um per pin
    * - West
-     - 118
+     - 130.7
      - ``dp_lane0`` to ``dp_lane3`` in lane order, ``dp_ls_clk``
      - 137
-     - 0.86
+     - 0.95
    * - Notch, west face
-     - 59
+     - 65.3
      - ``tl_lane0_*``
      - 66
-     - 0.90
+     - 0.99
    * - Notch, south face
-     - 95
+     - 104.6
      - ``tl_lane1_*``, ``tl_credit_*``, ``tl_tp_clk``
      - 76
-     - 1.25
+     - 1.38
    * - South
-     - 189
+     - 209.2
      - AHB, clocks, resets, scan
      - 116
-     - 1.63
+     - 1.80
 
 Pins on the west edge and the notch's west face use M4, and pins on the south
 edge and the notch's south face use M5. Both layers have a 48 nm track pitch,
@@ -716,18 +831,36 @@ Each queue's two macros stand stacked in one column in the west arm, in
 orientation R0 or MY only. Their pins face a channel that holds the queue's
 packer, write registers, read registers and pointers.
 
-A stream column is 2 x 33.6 = 67.2 um tall, or 71.2 um with its 2 um halo above
-and below. That is taller than the 59.2 um northwest quarter, so the columns run
-from the north edge down to about y = 118.4 - 71.2 = 47 um. The read mux and
-the corner pipeline lie below them. The SDP column is 56.0 um tall, 60.0 um
-with its halo.
+A stream column is two macros with a small gap, 68.0 um from the north edge
+(y = 128.25 um) down to y = 60.21 um. That is 5 um taller than the northwest
+quarter, so its south end stands just below the notch's south face. The SDP
+column runs down to y = 71.55 um. The read mux and the corner pipeline lie
+south of the columns. Each macro has a halo of 2.16 um on its west side and
+1.08 um elsewhere.
 
-A column with its halo is 8.36 + 4 = 12.4 um wide, and five of them take 62 um
-of the quarter's 94.7 um. About 33 um are left for the ingress along the west
-edge and the five channels. A channel 5 um wide beside a 71 um column holds
-about 190 um2 of cells at 53% (about 1,450 cells). Whether that holds a packer
-is known only after the first synthesis, which sets the channel widths and,
-if needed, a wider box.
+Each channel is sized by the logic of the unit that owns its queue, at 60%
+fill over the column's height (run 008):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Logic (um2)
+     - Channel needed (um)
+     - Channel given (um)
+   * - Each of the three stream queues
+     - 660.2
+     - 16.24
+     - 14.42
+   * - SDP queue and SDP writer
+     - 157.7
+     - 6.48
+     - 5.75
+
+The channels need 55.21 um, and the west arm leaves 49.02 um once the columns,
+their halos and an 8.1 um channel along the notch's west face for transport
+lane 0 are taken out. Each channel gets its share of what is left, and the
+logic that does not fit spills south of the columns.
 
 M5 to M7 pass over the macros. The read data leaves each column at its south
 end and turns east to the packetizer.
@@ -767,9 +900,9 @@ Scan and clock gating
 - No chain ends on the first stage of a synchronizer.
 - The reset synchronizers and the mux select flops are not on chains. In scan
   mode the synchronized resets are held released.
-- Register banks with an enable (lane FIFO entries, packer buffers, register
-  file, counters, read registers) are clock gated by ``dpin_clock_gate``, an
-  ICG whose SE input is driven by ``scan_en``.
+- Register banks with an enable (lane FIFO entries, packer rings, SDP
+  buffers, counters, read registers) are clock gated by ``dpin_clock_gate``,
+  an ICG whose SE input is driven by ``scan_en``.
 
 
 Resets
@@ -777,16 +910,33 @@ Resets
 
 Each domain has an asynchronous active-low reset port: ``core_rst_n``,
 ``ls_rst_n``, ``tp_rst_n`` and ``hresetn``. A ``dpin_reset_sync`` in each
-domain asserts at once and releases on the second clock edge. All other
-registers have a synchronous reset, because ASAP7 has no scan flop with an
+domain asserts at once and releases on the second clock edge. Every other control
+register has a synchronous reset, because ASAP7 has no scan flop with an
 asynchronous reset.
+
+Storage without reset
+---------------------
+
+The storage arrays below have no reset. Their contents are used only where reset
+pointers, counts or valid flags say that they were written since the reset.
+
+- the word rings and closed-packet records of the stream packers,
+- the SDP buffers,
+- the deskew FIFO entries and the ingress slot and word registers,
+- the lane FIFO entries, which a FIFO clear loads with zeros but a reset
+  leaves alone,
+- the held counter copies for the snapshot, which hclk reads only after a
+  capture.
+
+Each word or row of this storage is clock gated through ``dpin_clock_gate``,
+and a word that can fill over two cycles has a gate of its own.
 
 Clock mux power-on
 ------------------
 
-The mux state resets to the low-rate input, so ls_clk and tp_clk run while
-their domains are in reset. The mux state and its rate select bit in CTRL are
-reset only at block power-on, which for the ls mux is ``ls_rst_n`` and
+Power-on reset turns each mux toward its low-rate input, so ls_clk and tp_clk
+run while their domains are in reset. The mux request and its rate select bit
+in CTRL are reset only at block power-on, which for the ls mux is ``ls_rst_n`` and
 ``hresetn`` asserted together, and for the tp mux ``tp_rst_n`` and ``hresetn``
 together. The combined reset is synchronized in each source clock inside the
 mux. A reset of one domain alone therefore keeps the running rate.
@@ -795,33 +945,40 @@ Two-clock FIFO reset handshake
 ------------------------------
 
 This applies to the queues (written on ls_clk, read on core_clk) and to the
-lane FIFO (written on core_clk, read on tp_clk). Each side sends an in-reset
-flag to the other through a ``dpin_sync`` and gets an acknowledge back.
+lane FIFO (written on core_clk, read on tp_clk). Each side of a FIFO has a
+``dpin_fifo_reset_link``, which sends an in-reset flag to the other side and
+returns an acknowledge, each through a ``dpin_sync``. A side is ready, and
+its FIFO port in use, only when its own handshake and the other side's have
+both ended.
 
-#. The side that enters reset raises its flag first. It keeps its pointers
-   and its published state unchanged, and stays in reset, stretched if its
-   reset port is released earlier, until the other side acknowledges.
-#. The other side, on seeing the flag, stops taking new work from the FIFO,
-   finishes a packet that it has started (below), sets its pointer to 0
-   and acknowledges.
-#. The resetting side then clears its pointers, and only after that drops its
-   flag and leaves reset.
-#. The other side ignores the synchronized foreign pointer until the flag has
-   dropped and two more of its cycles have passed. Both sides are then
+#. The side that enters reset raises its flag. It keeps its pointers and its
+   entries, and its port stays not ready until it sees the acknowledge or the
+   other side's own flag, even when its domain reset has already ended.
+#. The other side, on seeing the flag, waits three of its cycles, in which a
+   queue read decided on an older view is still taken and the foreign
+   pointer settles. It then finishes the packet that it has started (below),
+   clears its own pointers and raises the acknowledge.
+#. The resetting side then clears its pointers, drops its flag one cycle
+   later, waits for the acknowledge to drop and two more cycles.
+#. The other side drops the acknowledge when the flag has dropped and uses
+   the foreign pointer again after two more cycles. Both sides are then
    empty.
 
 A packet whose header has left on the lanes is always finished, with these
 rules on the side that sees the flag:
 
-- A queue's read side (core) reads the packet that it is reading to its end.
-  The macros are not reset, so the data is still there.
+- A queue's read side (core) reads the packet that it is reading to its end,
+  and a start that is already waiting. The macros are not reset, so the data
+  is still there.
 - The lane FIFO's read side (tp) sends the entries of the current packet that
-  are present and pads the rest with zero beats, up to the beat count of the
-  first beat.
-- A queue's write side (ls) abandons a packet that it is writing and takes no
+  are present and, when none is present, produces zero beats from its read
+  port up to the beat count of the first beat. The padding beats leave on
+  the lanes and are counted as sent credits, since the core charged the whole
+  packet at its grant.
+- A queue's write side (ls) aborts a packet that it is writing and takes no
   new packet. These drops are not counted.
-- The lane FIFO's write side (core) discards the rest of the packet that it is
-  writing.
+- The lane FIFO's write side (core) discards the rest of the packet that it
+  is writing, and every beat up to the next first beat.
 
 When both sides are in reset together, each side sees the other's flag while it
 is itself in reset. It then clears its pointer and acknowledges at once, since
@@ -833,13 +990,12 @@ A reset of one domain alone
 Core (``core_rst_n``)
    The queues and the lane FIFO run the handshake above. The packet in flight
    on the lanes is finished or padded, and packets not yet started in the
-   queues are lost. The charged counts are lost, but the tp domain keeps, per
-   path, the credits sent and returned. After its reset the core waits for a
-   credit sync transfer that was requested after the lane FIFO handshake
-   completed, then sets charged[p] = sent[p], so the available credits are the
-   initial credits less those outstanding. The committed configuration is sent
-   to the core again. Grants start after both. The packet counts and
-   PACKET_GAP clear.
+   queues are lost. The available credits are lost, but the tp domain keeps,
+   per path, the credits sent and returned. The scheduler re-baselines from
+   them (section Re-baselining), so the available credits are the initial
+   credits less those outstanding. The committed configuration is sent to the
+   core again, and grants start after both. The packet counts and PACKET_GAP
+   clear.
 
 ls (``ls_rst_n``)
    The queues run the handshake. The core finishes the packet it is reading
@@ -854,9 +1010,10 @@ tp (``tp_rst_n``)
    credit pool, so both sides restart from the initial credits. The returned
    and sent counts clear. The lane FIFO is flushed, including a packet cut
    part way, and the core discards the rest of a packet that it is writing.
-   Once the tp domain is out of reset and the handshake has brought the
-   cleared counts, the core sets charged[p] = sent[p] = 0 and grants again.
-   The transport rate is kept.
+   The credit sync flags the restart to the core, which stops granting. Once
+   an update shows the cleared counts with the lanes idle, the scheduler
+   re-baselines to the initial credits and grants again. The transport rate
+   is kept.
 
 hclk (``hresetn``)
    The registers return to their reset values, except the rate selects. The
@@ -865,8 +1022,7 @@ hclk (``hresetn``)
    cleared without a capture. While ``hresetn`` is low, AHB transfers
    complete at once with no effect. A transfer accepted after ``hresetn``
    rises but before the internal reset has ended is held with wait states and
-   performed after it. The flops that capture such a transfer are not cleared
-   by the internal reset.
+   performed after it (section Configuration and counters).
 
 No port accepts a transfer while the logic behind it is in reset. What each
 port does during and after each reset is given in the interface
@@ -884,7 +1040,7 @@ Budgets
      - Target
      - Measured by
    * - Cells
-     - about 48,000 (NUM_STREAMS 3 to 4), set after the first synthesis
+     - about 48,000 (47,971 at NUM_STREAMS 3 in run 001)
      - synthesis count
    * - Setup at SS (0.63 V, 100 C), OCV 5%
      - 0 ps or better in every mode
@@ -911,8 +1067,8 @@ Budgets
      - a 256-byte packet every 17 core cycles, back to back
      - bench figure ``packet_cycles``
    * - Grant to first beat in the lane FIFO
-     - at most 7 core cycles (6 planned)
-     - assertion in the packetizer
+     - at most 7 core cycles (6 as built)
+     - assertions in the packetizer
    * - Clock mux output pulses
      - none under 720 ps, switching each way, also at reset assertion and
        release
