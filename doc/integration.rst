@@ -47,8 +47,10 @@ Clocks
 
 No phase relation between the clocks is assumed. Each pair of link clocks is
 switched inside the block by a glitch-free mux. The mux needs edges of both of
-its sources to complete a switch, so a stopped source leaves the muxed clock
-low until it runs again.
+its sources to complete a switch, and power-on reset is completed by such a
+switch, so a stopped source leaves the muxed clock low until it runs again.
+Software must hold each rate select for at least 30 ns after a change, so that
+a switch completes before the next one begins.
 
 Forwarded clocks
 ----------------
@@ -96,12 +98,17 @@ A bring-up after power-on runs as follows.
    neighbours follow through the forwarded clocks.
 #. Write STREAM_CFG, SDP_CFG, SDP_QUEUE_CFG, CREDIT_INIT, SLOT_TABLE and the
    enables in CTRL (bits 8 and 9).
-#. Write 1 to COMMIT and poll COMMIT until it reads 0.
-#. Let the display engine send an ACT, which makes the slot table active in
-   the MTP after the next one.
+#. Write 1 to COMMIT and poll COMMIT until it reads 0. The first COMMIT after
+   power-on makes the slot table active at once.
 #. Set IRQ_ENABLE.
 
-The same COMMIT and ACT order applies to later changes of the slot table.
+A later change of the slot table takes a COMMIT and then an ACT from the
+display engine, which makes the table active in the MTP after the one whose
+header carries it. After an ls reset alone the block reloads the committed
+table into both copies by itself.
+
+The block is built with three streams. The registers of stream 3 read 0 and
+ignore writes, and slot value 4 leaves a slot unallocated.
 
 Software must keep two rules, both derived in the specification, section
 Credits.
@@ -179,14 +186,17 @@ nothing over the notch. The SoC grid connects to them from above.
 
 The block holds its static IR drop within 2% per rail, measured from its
 M8 and M9 pins, with the macros taken at 4 mW per 128x64 and 2.5 mW per 64x64
-(37 mW for the ten). The drop of the SoC grid down to those pins adds to it,
+(29 mW for the eight). The drop of the SoC grid down to those pins adds to it,
 so the SoC must keep its own share within the chip's limit less the block's
 2%.
 
 
-Not yet known
-=============
+Size and open figures
+=====================
 
-The cell count, the outline size, the advance of the forwarded clocks and the power are
-set after the first synthesis, clock tree synthesis and the workload run.
-These notes will give them as those runs produce them.
+The first synthesis gave 47,971 cells at three streams (run 001). The
+floorplan of that netlist (run 008) gives a bounding box of
+209.196 x 130.680 um, with the notch at x > 104.598 um and y > 65.340 um, and
+eight macros. The advance of the forwarded clocks and the power are not yet
+known. They come from clock tree synthesis of the three-stream layout and the
+workload run's activity, and neither has been taken into this note.
