@@ -194,8 +194,8 @@ so the SoC must keep its own share within the chip's limit less the block's
 Size and open figures
 =====================
 
-The first synthesis gave 47,971 cells at three streams (run 001). The
-floorplan of that netlist (run 008) gives a bounding box of
+The first synthesis gave 47,971 cells at three streams (run 001), and the
+RTL as laid out in run 008 gives 48,069. Its floorplan gives a bounding box of
 209.196 x 130.680 um, with the notch at x > 104.598 um and y > 65.340 um, and
 eight macros. The advance of the forwarded clocks and the power are not yet
 known. They come from clock tree synthesis of the three-stream layout and the

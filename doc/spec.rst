@@ -1040,7 +1040,8 @@ Budgets
      - Target
      - Measured by
    * - Cells
-     - about 48,000 (47,971 at NUM_STREAMS 3 in run 001)
+     - about 48,000 (47,971 at NUM_STREAMS 3 in run 001, 48,069 on the
+       RTL of run 008)
      - synthesis count
    * - Setup at SS (0.63 V, 100 C), OCV 5%
      - 0 ps or better in every mode
