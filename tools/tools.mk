@@ -17,12 +17,16 @@ synthesize = mkdir -p $(1) && \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
 # LAYOUT
+# A stage fails where laypnr fails, and where OpenSTA warns that a constraint
+# names an object that is not there or does nothing.
 # $(call layout,SCRIPT,INPUT,OUT_DIR,NAME)
 layout = mkdir -p $(3) && \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) MACRO_LEFS="$(MACRO_LEFS)" \
 	FLOW_INPUT=$(2) FLOW_OUT=$(3) FLOW_NAME=$(4) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(3)/$(4).log $(1) > /dev/null \
-	|| { tail -20 $(3)/$(4).log; exit 1; }
+	|| { tail -20 $(3)/$(4).log; exit 1; }; \
+	if grep -E 'WARNING STA-[0-9]+\] .*(not found|does nothing)' $(3)/$(4).log; then \
+		echo "layout: a constraint names what the design lacks"; exit 1; fi
 
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
@@ -46,7 +50,7 @@ equivalence_job = sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
 equivalence = rm -rf $(1) && mkdir -p $(1)/ref $(1)/synth $(1)/layout && \
 	cp -r $(4) $(1)/stages && \
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach p,$(5),-G $(p)) \
-		$(foreach l,$(EQUIV_LIBS),--lib $(l)) --remove-port scan_out \
+		$(foreach l,$(EQUIV_LIBS),--lib $(l)) --remove-port scan_out --findings $(1)/ref.findings \
 		-o $(1)/ref/$(DESIGN).v $(RTL_FILES) > $(1)/ref.log 2>&1 && \
 	$(PYTHON) scripts/drop_port.py scan_out $(2) $(1)/synth/$(DESIGN).v && \
 	$(PYTHON) scripts/drop_port.py scan_out $(3) $(1)/layout/$(DESIGN).v && \
