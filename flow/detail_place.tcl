@@ -11,6 +11,8 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # REPORTS
 # Slow corner, 5% derates from the constraints and the setup uncertainty of

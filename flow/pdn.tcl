@@ -99,6 +99,9 @@ foreach layer {M4 M5} {
 }
 puts "PDN $moved pins moved clear of straps"
 
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 flow_hook after_pdn
 
 save_stage

@@ -201,6 +201,25 @@ if {$index != $scan_chain_count} {
   error "$index chains stitched, $scan_chain_count wanted"
 }
 
+# CONSTRAINT CHECKS
+# Once the chains are stitched, every endpoint must be timed and every clock pin clocked. The forwarded
+# clock outputs carry a generated clock and no output delay, so they are the
+# only endpoints let through.
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $out_dir/$out_name.check_setup.txt
+set handle [open $out_dir/$out_name.check_setup.txt]
+set findings {}
+foreach line [split [read $handle] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [regexp {unconstrained endpoints} $line]} { continue }
+  if {[string match "Warning:*" $line] || [lsearch -exact $forwarded_clock_ports $name] < 0} {
+    lappend findings $name
+  }
+}
+close $handle
+if {[llength $findings] > 0} {
+  error "constraint checks: [join $findings {; }]"
+}
+
 flow_hook after_scan_stitch
 
 save_stage -netlist

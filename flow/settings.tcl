@@ -54,6 +54,7 @@ set scan_exclude         {u_*_rst_sync.* u_ls_mux.* u_tp_mux.*}
 
 # PLACEMENT
 set place_density        0.62
+set forwarded_clock_ports {dp_ls_clk tl_tp_clk}
 set min_routing_layer    M2
 set max_routing_layer    M7
 set clock_min_layer      M4

@@ -30,7 +30,8 @@ foreach {corner pvt} $corners {
   set scope [expr {[llength $corners] > 2 ? [list -corner $corner] : {}}]
   foreach vt {RVT LVT SLVT} {
     foreach kind $lib_kinds {
-      read_liberty {*}$scope [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${pvt}_nldm_*.lib*]] 0]
+      # The newest issue of a view wins where the kit has two.
+      read_liberty {*}$scope [lindex [lsort -decreasing [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${pvt}_nldm_*.lib*]] 0]
     }
   }
   foreach macro $macro_masters {
