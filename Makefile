@@ -148,6 +148,7 @@ ci-flow:
 	$(MAKE) place-global
 	$(MAKE) eqcheck
 	$(MAKE) fpcheck
+	$(MAKE) fpcheck-bad
 
 check:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).check
