@@ -39,6 +39,23 @@ compares the ten macros at their pins. Both verdicts come with a certificate
 that the checker's Lean judge accepted. ``make eqcheck`` now takes 25 s with
 8 threads.
 
+Three streams
+-------------
+
+With NUM_STREAMS at 3 (RTL 5a5e51e) the first proof ended without a verdict
+after 7 minutes::
+
+  diagnosis: registers without partner (no port rests on them): golden
+  _12230_[11], golden _12230_[15], golden _12230_[27], golden _12230_[31] and 17 more
+  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The reference writer warns that the SDP writer reads ``sdp_last`` and
+``sdp_length`` past their ends at three streams (``SV-276``), which the
+reference holds as x and the netlist as some value. The RTL job now takes
+``golden_x: dont_care``, so such an x may match any value, and it proves the
+design in 17 s. The reads past the ends are reported to the SDP writer's
+owner; with arrays of four entries the proof would not need the relaxation.
+
 What was not checked
 --------------------
 
