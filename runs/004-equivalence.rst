@@ -53,8 +53,8 @@ The reference writer warns that the SDP writer reads ``sdp_last`` and
 ``sdp_length`` past their ends at three streams (``SV-276``), which the
 reference holds as x and the netlist as some value. The RTL job now takes
 ``golden_x: dont_care``, so such an x may match any value, and it proves the
-design in 17 s. The reads past the ends are reported to the SDP writer's
-owner; with arrays of four entries the proof would not need the relaxation.
+design in 17 s. The reads past the ends are open in the SDP writer
+RTL; with arrays of four entries the proof would not need the relaxation.
 
 What was not checked
 --------------------
