@@ -26,8 +26,19 @@ filler_placement $filler_masters
 global_connect
 check_placement
 
-# The layout is written before extraction, which drops the router's patches.
+# The layout is written before extraction, which drops the router's patches,
+# and before the router's faults stop the stage.
 save_stage -netlist
+
+set faults 0
+if {[file exists $out_dir/route_drc.rpt]} {
+  set handle [open $out_dir/route_drc.rpt]
+  set faults [regexp -all {violation type:} [read $handle]]
+  close $handle
+}
+if {$faults > 0} {
+  error "$faults router faults left, see $out_dir/route_drc.rpt"
+}
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/$out_name.spef
