@@ -105,9 +105,10 @@ $(BUILD)/route/route.odb: $(BUILD)/route/.key $(BUILD)/cts/cts.odb
 # A round of timing repair on the routed layout, with sign-off's extraction
 # when ECO_SPEF names it.
 ECO_SPEF ?=
+export ECO_SPEF
 
 eco: $(BUILD)/route/route.odb
-	ECO_SPEF=$(ECO_SPEF) $(call layout,flow/eco.tcl,$(BUILD)/route/route.odb,$(BUILD)/eco,eco)
+	$(call layout,flow/eco.tcl,$(BUILD)/route/route.odb,$(BUILD)/eco,eco)
 
 gds: $(BUILD)/gds/$(DESIGN).gds
 
