@@ -49,15 +49,31 @@ module dpin_sdp_writer #(
     end
   end
 
+  // The selected stream's fields are taken through the one-hot grant, so no
+  // read reaches past the last stream when NUM_STREAMS is 3.
+  logic       select_last;
+  logic [6:0] select_length;
+
+  always_comb begin
+    select_last = 1'b0;
+    select_length = '0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (sdp_grant[s]) begin
+        select_last = select_last | sdp_last[s];
+        select_length = select_length | sdp_length[7*s +: 7];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       current <= '0;
       last_served <= 2'(NUM_STREAMS - 1);
     end else if (take) begin
-      busy <= ~sdp_last[select];
+      busy <= ~select_last;
       current <= select;
-      if (sdp_last[select]) begin
+      if (select_last) begin
         last_served <= select;
       end
     end
@@ -81,7 +97,7 @@ module dpin_sdp_writer #(
     end else begin
       out_valid <= take;
       out_first <= take & ~busy;
-      out_commit <= take & sdp_last[select];
+      out_commit <= take & select_last;
     end
   end
 
@@ -107,7 +123,7 @@ module dpin_sdp_writer #(
     if (rst) begin
       out_desc <= '0;
     end else begin
-      out_desc <= {select, sdp_length[7*select +: 7]};
+      out_desc <= {select, select_length};
     end
   end
 
