@@ -366,9 +366,9 @@ over the grants on p.
 
 The head packet of a queue passes the credit check when avail[p] >= B,
 compared as a 16-bit signed value. Every grant takes its credits in the cycle
-that decides it, and the scheduler makes no decision in the cycle after, so
-two grants never spend the same credits. A credit return can only delay a
-pick, never let one through early.
+that decides it, and the next decision reads the charged value, so two grants
+never spend the same credits. A credit return can only delay a pick, never let
+one through early.
 
 CREDIT_INIT[p] is the size of the transport layer's buffer for path p. It must
 be at least the largest B that the path carries (17 for a stream path, 5 for a
@@ -401,8 +401,9 @@ The head packet of queue q costs B = length_bytes[8:4] + 1 beats, which equals
 the beat count of section Tunnel packets. Each queue has a deficit D[q] from 0
 to 271 and a weight W[q] of 8 bits (reset value 17), both in credits.
 
-The decision flags are formed from registered state and used one cycle later.
-A queue is a candidate when all of these hold:
+The decision flags are formed from the current state in the cycle that
+decides, and the same cycle writes the deficits, avail, ``reserved`` and the
+pointer back. A queue is a candidate when all of these hold:
 
 - its head descriptor is present, and the queue is not within the two cycles
   that follow its own grant (``DESC_LAG`` + 1, the time its next head needs
@@ -436,11 +437,14 @@ A queue that shows no head descriptor outside its hold-off has its deficit set
 to 0. Since a queue is replenished only while its deficit is below its head
 packet's B (at most 17) and W is at most 255, D[q] stays between 0 and 271.
 
-The cycle after a grant, a replenish, a re-baselining of the credits or a fall
-of CREDIT_INIT + returned makes no decision, so the flags are never older than
-the last change. Grants are therefore at least two cycles apart, which costs
-nothing for packets of 2 beats or more, because the packetizer takes a new
-packet only every B cycles.
+A decision is made in every cycle, also right after a replenish, a
+re-baselining of the credits or a fall of CREDIT_INIT + returned. Only a grant
+is never followed by a grant in the next cycle, because the packetizer holds
+one tunnel header at a time and its ``pkt_ready`` does not yet count the grant
+in the grant register. Grants are therefore at least max(B, 2) cycles apart.
+This costs nothing for packets of 2 beats or more, since the packetizer takes
+a new packet only every B cycles, but one-beat packets leave at most every
+other cycle.
 
 The rule is work conserving. While a queue is a candidate, a replenish adds at
 least the smallest weight to every candidate, so some queue is ready after at

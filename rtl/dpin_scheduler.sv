@@ -50,159 +50,157 @@ module dpin_scheduler #(
   localparam int SDP    = 4;
   localparam logic [1:0] BLOCK_CYCLES = 2'(DESC_LAG + 1);
 
-  // STAGE 1: QUEUE HEADS AS THEY ARRIVE
-  logic [QUEUES-1:0]      head_valid;
-  logic [QUEUES-1:0][8:0] head_length;
-  logic [QUEUES-1:0]      head_kind;
-  logic [QUEUES-1:0][1:0] head_stream;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid  <= '0;
-      head_length <= '0;
-      head_kind   <= '0;
-      head_stream <= '0;
-    end else begin
-      for (int q = 0; q < QUEUES; q++) begin
-        head_valid[q]  <= 1'b0;
-        head_length[q] <= '0;
-        head_kind[q]   <= 1'b0;
-        head_stream[q] <= 2'(q);
-        if (q < NUM_STREAMS) begin
-          head_valid[q]  <= stream_desc_valid[q];
-          head_length[q] <= stream_desc[q][8:0];
-          head_kind[q]   <= stream_desc[q][9];
-        end
-      end
-      head_valid[SDP]  <= sdp_desc_valid;
-      head_length[SDP] <= {2'b00, sdp_desc[6:0]};
-      head_stream[SDP] <= sdp_desc[8:7];
-    end
-  end
-
-  // credit path and weight of each head
-  logic [3:0][2:0]        sdp_path_full;
-  logic [QUEUES-1:0][2:0] head_path;
-  logic [QUEUES-1:0][7:0] weight;
-  logic [QUEUES-1:0][4:0] head_extra;  // beats less one, length_bytes[8:4]
+  // QUEUE HEADS AND CONFIGURATION
+  // The credit path and the enable are registered beside each head, so the
+  // decision below starts from registers alone.
+  logic [3:0][2:0] sdp_path_full;
 
   always_comb begin
     sdp_path_full = '0;
-    head_path     = '0;
-    weight        = '0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
       sdp_path_full[s] = sdp_path[s];
-      head_path[s]     = stream_path[s];
-      weight[s]        = stream_weight[s];
     end
-    head_path[SDP] = sdp_path_full[head_stream[SDP]];
-    weight[SDP]    = sdp_weight;
+  end
+
+  logic [QUEUES-1:0]            head_valid;
+  logic [QUEUES-1:0][8:0]       head_length;
+  logic [QUEUES-1:0]            head_kind;
+  logic [QUEUES-1:0][1:0]       head_stream;
+  logic [QUEUES-1:0][PATHS-1:0] head_path_hit;
+  logic [QUEUES-1:0][7:0]       weight;
+  logic [QUEUES-1:0]            enabled;        // scheduling on and weight not 0
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid    <= '0;
+      head_length   <= '0;
+      head_kind     <= '0;
+      head_stream   <= '0;
+      head_path_hit <= '0;
+      weight        <= '0;
+      enabled       <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        head_valid[q]    <= 1'b0;
+        head_length[q]   <= '0;
+        head_kind[q]     <= 1'b0;
+        head_stream[q]   <= 2'(q);
+        head_path_hit[q] <= '0;
+        weight[q]        <= '0;
+        enabled[q]       <= 1'b0;
+        if (q < NUM_STREAMS) begin
+          head_valid[q]    <= stream_desc_valid[q];
+          head_length[q]   <= stream_desc[q][8:0];
+          head_kind[q]     <= stream_desc[q][9];
+          head_path_hit[q] <= PATHS'(1) << stream_path[q];
+          weight[q]        <= stream_weight[q];
+          enabled[q]       <= sched_enable && (stream_weight[q] != '0);
+        end
+      end
+      head_valid[SDP]    <= sdp_desc_valid;
+      head_length[SDP]   <= {2'b00, sdp_desc[6:0]};
+      head_stream[SDP]   <= sdp_desc[8:7];
+      head_path_hit[SDP] <= PATHS'(1) << sdp_path_full[sdp_desc[8:7]];
+      weight[SDP]        <= sdp_weight;
+      enabled[SDP]       <= sched_enable && (sdp_weight != '0);
+    end
+  end
+
+  logic [QUEUES-1:0][4:0] head_extra;    // beats less one, length_bytes[8:4]
+  logic [QUEUES-1:0][4:0] head_beats;
+  logic [QUEUES-1:0][2:0] head_path;
+
+  always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       head_extra[q] = head_length[q][8:4];
+      head_beats[q] = head_extra[q] + 5'd1;
+      head_path[q]  = '0;
+      for (int p = 0; p < PATHS; p++) begin
+        head_path[q] = head_path[q] | (3'(p) & {3{head_path_hit[q][p]}});
+      end
     end
   end
 
   // STATE
   logic [PATHS-1:0][15:0] avail;         // credits free on each path
   logic [PATHS-1:0][15:0] seen;          // init plus returned, as already folded into avail
+  logic [PATHS-1:0][15:0] total;         // init plus returned
+  logic [PATHS-1:0][15:0] sent_held;     // sent_core one cycle late
   logic [QUEUES-1:0][8:0] deficit;
   logic [6:0]             reserved;      // lane FIFO beats granted but not yet out of wr_free
   logic [QUEUES-1:0]      pointer;       // thermometer, ones from the round robin position up
   logic [QUEUES-1:0][1:0] block;         // granted queue whose head is still the old one
-  logic                   settle;        // flags below are one change behind
   logic                   run;
   logic                   fresh;         // one update seen since the lane FIFO came up
   logic                   lf_ready;
   logic                   update_seen;
-  logic [PATHS-1:0][15:0] total;         // init plus returned
-
-  // STAGE 2: FLAGS AND HEADS FOR THE DECISION
-  logic [QUEUES-1:0]            cand;
-  logic [QUEUES-1:0]            ready;
-  logic [QUEUES-1:0][6:0]       need;          // reserved plus beats less one
-  logic [QUEUES-1:0][4:0]       dec_extra;
-  logic [QUEUES-1:0][PATHS-1:0] dec_path_hit;
-  logic [QUEUES-1:0][2:0]       dec_path;
-  logic [QUEUES-1:0][8:0]       dec_length;
-  logic [QUEUES-1:0]            dec_kind;
-  logic [QUEUES-1:0][1:0]       dec_stream;
+  logic                   done_late;
 
   // COVER FLAGS
-  // Computed from registered state and used one cycle later. Every change that
-  // can lower a margin (a grant, a replenish, a fall of init, a re-baseline)
-  // sets settle, so a decision never runs on flags older than that change.
-  // Lane FIFO room is compared live against need, because wr_free already
-  // trails the lane side by four cycles and need only falls between grants.
-  logic [QUEUES-1:0]      cand_next;
-  logic [QUEUES-1:0]      ready_next;
-  logic [QUEUES-1:0]      present;
-  logic [PATHS-1:0]       avail_wide;
-
-  logic [PATHS-1:0]      avail_negative;
-  logic [PATHS-1:0][4:0] avail_low;
+  // Every flag is formed from the state as it stands in this cycle, and the
+  // same cycle writes the state back. The credit check splits avail at bit 5,
+  // since B never exceeds 32. The values that a grant would store are formed
+  // beside the flags, so the grant only selects among them.
+  logic [PATHS-1:0]        avail_wide;   // at least 32
+  logic [PATHS-1:0]        avail_sign;
+  logic [QUEUES-1:0][15:0] path_avail;
+  logic [QUEUES-1:0]       credit_ok;
+  logic [QUEUES-1:0]       deficit_ok;
+  logic [QUEUES-1:0][15:0] credit_left;  // avail of the head's path less B
+  logic [QUEUES-1:0][8:0]  deficit_left; // deficit less B
+  logic [QUEUES-1:0][8:0]  deficit_fill; // deficit plus weight
+  logic [QUEUES-1:0][6:0]  need;         // reserved plus B less one
+  logic [QUEUES-1:0][6:0]  reserve;      // reserved after a grant of the head
+  logic [QUEUES-1:0]       present;
+  logic [QUEUES-1:0]       cand;
+  logic [QUEUES-1:0]       ready;
+  logic [QUEUES-1:0]       room;
 
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
-      avail_negative[p] = avail[p][15];
-      avail_wide[p]     = !avail[p][15] && (avail[p][14:5] != '0);
-      avail_low[p]      = avail[p][4:0];
+      avail_sign[p] = avail[p][15];
+      avail_wide[p] = !avail[p][15] && (avail[p][14:5] != '0);
     end
     for (int q = 0; q < QUEUES; q++) begin
-      logic credit_ok;
-      logic deficit_ok;
-      credit_ok     = avail_wide[head_path[q]] ||
-                      (!avail_negative[head_path[q]] && avail_low[head_path[q]] > head_extra[q]);
-      deficit_ok    = deficit[q] > {4'b0000, head_extra[q]};
-      present[q]    = head_valid[q] && (block[q] == 2'd0);
-      cand_next[q]  = present[q] && sched_enable && (weight[q] != '0) && credit_ok;
-      ready_next[q] = cand_next[q] && deficit_ok;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cand         <= '0;
-      ready        <= '0;
-      need         <= '0;
-      dec_extra    <= '0;
-      dec_path_hit <= '0;
-      dec_path     <= '0;
-      dec_length   <= '0;
-      dec_kind     <= '0;
-      dec_stream   <= '0;
-    end else begin
-      cand       <= cand_next;
-      ready      <= ready_next;
-      dec_extra  <= head_extra;
-      dec_path   <= head_path;
-      dec_length <= head_length;
-      dec_kind   <= head_kind;
-      dec_stream <= head_stream;
-      for (int q = 0; q < QUEUES; q++) begin
-        dec_path_hit[q] <= PATHS'(1) << head_path[q];
-        need[q]         <= reserved + {2'b00, head_extra[q]};
+      logic wide;
+      logic sign;
+      path_avail[q] = '0;
+      wide          = 1'b0;
+      sign          = 1'b0;
+      for (int p = 0; p < PATHS; p++) begin
+        path_avail[q] = path_avail[q] | (avail[p] & {16{head_path_hit[q][p]}});
+        wide          = wide | (avail_wide[p] & head_path_hit[q][p]);
+        sign          = sign | (avail_sign[p] & head_path_hit[q][p]);
       end
+      credit_ok[q]    = wide || (!sign && (path_avail[q][4:0] > head_extra[q]));
+      deficit_ok[q]   = (deficit[q][8:5] != '0) || (deficit[q][4:0] > head_extra[q]);
+      credit_left[q]  = path_avail[q] + {11'h7ff, ~head_extra[q]};
+      deficit_left[q] = deficit[q] + {4'b1111, ~head_extra[q]};
+      deficit_fill[q] = deficit[q] + {1'b0, weight[q]};
+      need[q]         = reserved + {2'b00, head_extra[q]};
+      reserve[q]      = need[q] + {6'b000000, !done_late};
+      present[q]      = head_valid[q] && (block[q] == 2'd0);
+      cand[q]         = present[q] && enabled[q] && credit_ok[q];
+      ready[q]        = cand[q] && deficit_ok[q];
+      room[q]         = {1'b0, wr_free} > need[q];
     end
   end
 
   // DECISION
+  // No grant follows a grant in the next cycle. The packetizer holds one
+  // header at a time, and its pkt_ready does not yet count the grant in the
+  // grant register. pkt_ready arrives late and is common to all queues, so it
+  // gates the one-hot result rather than the requests.
   logic              go;
   logic [QUEUES-1:0] request;
-  logic [QUEUES-1:0] room;
   logic [QUEUES-1:0] upper;
+  logic [QUEUES-1:0] first;
   logic [QUEUES-1:0] pick;
   logic              pick_any;
   logic              replenish;
 
-  assign go = !settle && run && pkt_ready;
-
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      room[q] = {1'b0, wr_free} > need[q];
-    end
-  end
-
-  assign request = ready & room & {QUEUES{go}};
+  assign go      = run && pkt_ready && !grant;
+  assign request = ready & room;
   assign upper   = request & pointer;
 
   always_comb begin
@@ -211,24 +209,28 @@ module dpin_scheduler #(
     source = (upper != '0) ? upper : request;
     taken  = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
-      pick[q] = source[q] && !taken;
-      taken   = taken || source[q];
+      first[q] = source[q] && !taken;
+      taken    = taken || source[q];
     end
   end
 
-  assign pick_any  = request != '0;
-  assign replenish = !settle && run && (ready == '0) && (cand != '0) && (block == '0);
+  assign pick      = first & {QUEUES{go}};
+  assign pick_any  = go && (request != '0);
+  assign replenish = run && (ready == '0) && (cand != '0) && (block == '0);
 
   // granted head, one-hot select
-  logic [4:0]       pick_extra;
+  logic [15:0]      pick_left;
+  logic [6:0]       pick_reserve;
   logic [PATHS-1:0] pick_path_hit;
 
   always_comb begin
-    pick_extra    = '0;
+    pick_left     = '0;
+    pick_reserve  = '0;
     pick_path_hit = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      pick_extra    = pick_extra | (dec_extra[q] & {5{pick[q]}});
-      pick_path_hit = pick_path_hit | (dec_path_hit[q] & {PATHS{pick[q]}});
+      pick_left     = pick_left | (credit_left[q] & {16{pick[q]}});
+      pick_reserve  = pick_reserve | (reserve[q] & {7{pick[q]}});
+      pick_path_hit = pick_path_hit | (head_path_hit[q] & {PATHS{pick[q]}});
     end
   end
 
@@ -239,9 +241,9 @@ module dpin_scheduler #(
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
         if (pick[q]) begin
-          deficit[q] <= deficit[q] + {4'b1111, ~dec_extra[q]};
+          deficit[q] <= deficit_left[q];
         end else if (replenish && cand[q]) begin
-          deficit[q] <= deficit[q] + {1'b0, weight[q]};
+          deficit[q] <= deficit_fill[q];
         end else if (!head_valid[q] && block[q] == 2'd0) begin
           deficit[q] <= '0;
         end
@@ -249,7 +251,9 @@ module dpin_scheduler #(
     end
   end
 
-  // A granted queue is held off until its next head has come through stage 1.
+  // HOLD-OFF AND POINTER
+  // A granted queue is held off until its next head has come through the
+  // head registers. Other queues go on being picked meanwhile.
   always_ff @(posedge clk) begin
     if (rst) begin
       block <= '0;
@@ -287,15 +291,18 @@ module dpin_scheduler #(
   // Returns and init changes reach avail through total and seen, one cycle
   // late, and only in a cycle without a grant on the same path.
   logic                   rebase;
-  logic [PATHS-1:0]       fall;
   logic [PATHS-1:0][15:0] change;
 
+  // sent_core is registered beside total. A re-baselining comes in the cycle
+  // after an update, when both registers hold the new counts.
   always_ff @(posedge clk) begin
     if (rst) begin
-      total <= '0;
+      total     <= '0;
+      sent_held <= '0;
     end else begin
       for (int p = 0; p < PATHS; p++) begin
-        total[p] <= {6'b000000, credit_init[p]} + returned_core[p];
+        total[p]     <= {6'b000000, credit_init[p]} + returned_core[p];
+        sent_held[p] <= sent_core[p];
       end
     end
   end
@@ -303,7 +310,6 @@ module dpin_scheduler #(
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
       change[p] = total[p] - seen[p];
-      fall[p]   = run && !pick_path_hit[p] && change[p][15];
     end
   end
 
@@ -314,10 +320,10 @@ module dpin_scheduler #(
     end else begin
       for (int p = 0; p < PATHS; p++) begin
         if (rebase) begin
-          avail[p] <= total[p] - sent_core[p];
+          avail[p] <= total[p] - sent_held[p];
           seen[p]  <= total[p];
         end else if (pick_path_hit[p]) begin
-          avail[p] <= avail[p] + {11'h7ff, ~pick_extra};
+          avail[p] <= pick_left;
         end else if (run) begin
           avail[p] <= avail[p] + change[p];
           seen[p]  <= total[p];
@@ -328,8 +334,6 @@ module dpin_scheduler #(
 
   // LANE FIFO ROOM
   // A beat slot leaves reserved in the cycle in which wr_free first counts it.
-  logic done_late;
-
   if (FREE_LAG > 1) begin : g_done_delay
     logic [FREE_LAG-2:0] done_delay;
 
@@ -349,8 +353,10 @@ module dpin_scheduler #(
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved <= '0;
+    end else if (pick_any) begin
+      reserved <= pick_reserve;
     end else begin
-      reserved <= reserved - {6'b000000, done_late} + (pick_any ? {2'b00, pick_extra} + 7'd1 : 7'd0);
+      reserved <= reserved - {6'b000000, done_late};
     end
   end
 
@@ -387,16 +393,9 @@ module dpin_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      settle <= 1'b1;
-    end else begin
-      settle <= pick_any || replenish || rebase || (fall != '0);
-    end
-  end
-
   // GRANT
   logic [2:0] pick_queue;
+  logic [4:0] pick_beats;
   logic [2:0] pick_path;
   logic [8:0] pick_length;
   logic       pick_kind;
@@ -404,16 +403,18 @@ module dpin_scheduler #(
 
   always_comb begin
     pick_queue  = '0;
+    pick_beats  = '0;
     pick_path   = '0;
     pick_length = '0;
     pick_kind   = 1'b0;
     pick_stream = '0;
     for (int q = 0; q < QUEUES; q++) begin
       pick_queue  = pick_queue | (3'(q) & {3{pick[q]}});
-      pick_path   = pick_path | (dec_path[q] & {3{pick[q]}});
-      pick_length = pick_length | (dec_length[q] & {9{pick[q]}});
-      pick_kind   = pick_kind | (dec_kind[q] & pick[q]);
-      pick_stream = pick_stream | (dec_stream[q] & {2{pick[q]}});
+      pick_beats  = pick_beats | (head_beats[q] & {5{pick[q]}});
+      pick_path   = pick_path | (head_path[q] & {3{pick[q]}});
+      pick_length = pick_length | (head_length[q] & {9{pick[q]}});
+      pick_kind   = pick_kind | (head_kind[q] & pick[q]);
+      pick_stream = pick_stream | (head_stream[q] & {2{pick[q]}});
     end
   end
 
@@ -432,7 +433,7 @@ module dpin_scheduler #(
       pkt_granted <= pick;
       if (pick_any) begin
         grant_queue  <= pick_queue;
-        grant_beats  <= pick_extra + 5'd1;
+        grant_beats  <= pick_beats;
         grant_path   <= pick_path;
         grant_length <= pick_length;
         grant_kind   <= pick_kind;
