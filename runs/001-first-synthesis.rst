@@ -31,14 +31,10 @@ count is 3. Runs 002 to 007 still lay out four streams and ten macros.
 NUM_STREAMS was then set to 3 (RTL 5a5e51e), and run 008 lays out that
 design with eight macros.
 
-The synthesis estimate missed 1,000 ps by 45 ps. ``report_checks`` on ideal
-clocks, before any repair, gives the worst core path as the scheduler's
-credit loop::
-
-  Endpoint u_scheduler.avail[15]$_SDFFE_PP0P_/D, slack -215.8707
-  Startpoint u_lane_fifo.wr_free[5]$_SDFF_PP0_/CLK, rising edge of core_clk
-
-That path runs from the lane FIFO room count through the room compare, the
+The synthesis estimate missed 1,000 ps by 45 ps. Its timing report, on ideal
+clocks and before any repair, puts the worst core path at -216 ps, from
+``u_lane_fifo.wr_free[5]`` to ``u_scheduler.avail[15]``, the scheduler's
+credit loop. That path runs from the lane FIFO room count through the room compare, the
 pick and the picked beat count into the 16-bit available-credit sum. Placement
 (run 002) closes it with 43 ps to spare.
 

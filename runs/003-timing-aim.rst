@@ -1,9 +1,9 @@
 003 Which timing the flow aims at
 =================================
 
-The router can time every step as it foretells sign-off (its
-``set_signoff_aim`` hook), or as OpenROAD times, which is what the sign-off
-command runs on extracted wires. The first placements were made with the aim
+The router can time every step by its own forecast of sign-off (a hook in
+``tools/``), or as OpenROAD times, which is what the sign-off command runs on
+extracted wires. The first placements were made with the forecast
 on, and they missed by far. This run compares the readings and then asks
 sign-off itself.
 
@@ -17,11 +17,11 @@ estimated wires; worst setup slack in ps):
 Reading                                 core_clk  ls_clk  tp_clk  hclk
 ======================================  ========  ======  ======  ======
 OpenROAD's own (the flow's reports)     +43       +215    +274    +692
-aim, crosstalk off (``-coupling 1``)    -61       +95     +214    +692
-aim, default (``-coupling 2``)          -325      -424    -566    +433
+forecast, crosstalk left out            -61       +95     +214    +692
+forecast, as the router sets it         -325      -424    -566    +433
 ======================================  ========  ======  ======  ======
 
-Placing with the default aim on from the start gave core -300 ps, ls -84 ps,
+Placing with the default forecast on from the start gave core -300 ps, ls -84 ps,
 tp +68 ps and hclk +611 ps by its own reading, so its repairs did not close
 the gap it sees.
 
@@ -46,9 +46,8 @@ hclk       +679                  u_regs.hreadyout_q
 =========  ====================  ==========================================
 
 Sign-off reads the core clock 84 ps better than the flow read the same
-netlist after the tree (+43 ps at placement), and nowhere near the aim's
-miss. The flow therefore keeps OpenROAD's timing and the hook is gone from
-``tools/hooks.tcl``.
+netlist after the tree (+43 ps at placement), and nowhere near the forecast's
+miss. The flow therefore keeps OpenROAD's timing, and the hook is gone.
 
 Hold failed at the typical and fast corners (worst -62 ps at FF, 903
 endpoints, into the macros' write data), since the flow repaired hold at the
@@ -59,4 +58,4 @@ What was not checked
 
 The routed layout still had shorts at the stream macros' pins, so sign-off's
 extraction of those nets is not that of a clean route. Crosstalk is not timed
-by sign-off, so the aim's coupling term was not judged against anything.
+by sign-off, so the forecast's crosstalk term was not judged against anything.

@@ -12,12 +12,7 @@ First tries
 One job from the RTL straight to the stitched netlist, registers free and the
 synthesis stages as hints, ran past 15 minutes without a verdict on the
 full design and was stopped. The same pair with registers paired by name
-ended in 3 min 12 s with no verdict::
-
-  diagnosis: 3666 registers have no partner
-  Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's
-  pin rests on a register that has no partner
-
+ended in 3 min 12 s with no verdict, as 3,666 registers found no partner.
 The reference names some registers by the elaborator (unnamed words of
 arrays and local variables), so they can't pair by name with the netlist.
 
@@ -28,30 +23,25 @@ The check is split at the synthesis netlist, which carries the stage hints
 that match it:
 
 ======================================  ==============  =======  ==========
-Proof                                   Registers       Time     Verdict
+Proof                                   Registers       Time     Result
 ======================================  ==============  =======  ==========
-RTL against synthesis netlist           free, hinted    21 s     EQUIVALENT
-synthesis against stitched netlist      paired          5 s      EQUIVALENT
+RTL against synthesis netlist           free, hinted    21 s     equal
+synthesis against stitched netlist      paired          5 s      equal
 ======================================  ==============  =======  ==========
 
 The second proof drops the 4,724 tap and endcap cells of the layout and
-compares the ten macros at their pins. Both verdicts come with a certificate
-that the checker's Lean judge accepted. ``make eqcheck`` now takes 25 s with
+compares the ten macros at their pins. Both results come with a certificate
+that the checker accepted. ``make eqcheck`` now takes 25 s with
 8 threads.
 
 Three streams
 -------------
 
 With NUM_STREAMS at 3 (RTL 5a5e51e) the first proof ended without a verdict
-after 7 minutes::
-
-  diagnosis: registers without partner (no port rests on them): golden
-  _12230_[11], golden _12230_[15], golden _12230_[27], golden _12230_[31] and 17 more
-  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-The reference writer warns that the SDP writer reads ``sdp_last`` and
-``sdp_length`` past their ends at three streams (``SV-276``), which the
-reference holds as x and the netlist as some value. The RTL job now takes
+after 7 minutes, with 21 unnamed registers of the reference left without a
+partner. The reference writer warns that the SDP writer reads ``sdp_last``
+and ``sdp_length`` past their ends at three streams, which the reference
+holds as x and the netlist as some value. The RTL job now takes
 ``golden_x: dont_care``, so such an x may match any value, and it proves the
 design in 17 s. The reads past the ends are open in the SDP writer
 RTL; with arrays of four entries the proof would not need the relaxation.

@@ -58,7 +58,8 @@ Routing faults
 --------------
 
 Detailed routing leaves 2,847 faults and stops, so the route stage fails at
-its own extraction (``RCX-0577``) and writes no timing of its own. Every fault
+its own extraction, which refuses a layout with shorts, and writes no timing
+of its own. Every fault
 lies on the west edge of a 128x64 macro, 700 on each stream column: M4 metal
 spacing (1,401), shorts with the macro's obstruction and rails (687) and M4
 end-of-line keep-outs (606). The two 64x64 macros of the SDP column, with the

@@ -28,7 +28,7 @@ RTL 7ffce6f, flow b8924b5 and later, from a clean build folder through
 Figure               Run 005        This run
 ===================  =============  =============
 Router faults        2,847          0
-Route stage          failed (RCX)   passed
+Route stage          failed         passed
 Core clock, routed   n/a            +84 ps
 ls_clk, routed       n/a            +259 ps
 tp_clk, routed       n/a            +251 ps

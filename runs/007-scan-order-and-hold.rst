@@ -11,7 +11,7 @@ Sign-off still failed one endpoint (run 006)::
   u_regs.u_core_counters.held[142]$_DFFE_PP_/SI
 
 A hold margin of 15 ps made it worse: repair stopped at its buffer limit
-(``RSZ-0508``, 13,195 buffers after the tree) and sign-off read -1.8 ps on the
+(13,195 buffers after the tree) and sign-off read -1.8 ps on the
 same endpoint.
 
 Fix

@@ -39,8 +39,8 @@ Records
 - ``001-first-synthesis.rst``: cell counts at four and three streams.
 - ``002-first-placement.rst``: floorplan size, channels, placed timing and
   chains; the layout picture is ``002-first-placement.png``.
-- ``003-timing-aim.rst``: the router's sign-off aim against sign-off's own
-  timing; the aim was dropped.
+- ``003-timing-aim.rst``: the router's forecast of sign-off against
+  sign-off's own timing; the forecast was dropped.
 - ``004-equivalence.rst``: the equivalence check split at the synthesis
   netlist.
 - ``005-clock-tree-and-route.rst``: clock tree choices, hold at two corners
