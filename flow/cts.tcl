@@ -5,8 +5,9 @@ set_wire_rc -clock -layer $cts_clock_layer
 estimate_parasitics -placement
 
 # CLOCK TREE
+# The router's own bound on skew, where it has one, comes from its hook.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer \
-  -max_skew $cts_max_skew -sink_clustering_size 24 -sink_clustering_max_diameter 40
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[flow_hook cts_options]
 
 # The constraints are read again behind the tree, so that port budgets count
 # from the propagated clock arrival.

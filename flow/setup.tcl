@@ -2,8 +2,9 @@ source flow/settings.tcl
 
 proc flow_hook {name} {
   if {[llength [info procs ::hook_$name]] > 0} {
-    ::hook_$name
+    return [::hook_$name]
   }
+  return {}
 }
 
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
