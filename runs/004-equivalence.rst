@@ -41,10 +41,11 @@ With NUM_STREAMS at 3 (RTL 5a5e51e) the first proof ended without a verdict
 after 7 minutes, with 21 unnamed registers of the reference left without a
 partner. The reference writer warns that the SDP writer reads ``sdp_last``
 and ``sdp_length`` past their ends at three streams, which the reference
-holds as x and the netlist as some value. The RTL job now takes
-``golden_x: dont_care``, so such an x may match any value, and it proves the
-design in 17 s. The reads past the ends are open in the SDP writer
-RTL; with arrays of four entries the proof would not need the relaxation.
+holds as x and the netlist as some value. Once such an x was let match any
+value, the job proved the design in 17 s. The SDP writer then took the
+selected stream's last flag and length through its one-hot grant (RTL
+8217ab4), no read passes an end, and the job is back to the strict reading of
+x, which proves the design in 24 s.
 
 What was not checked
 --------------------
