@@ -3,7 +3,8 @@
 package dpin_model_pkg;
 
   // SIZES
-  localparam int NUM_STREAMS   = 4;
+  localparam int NUM_STREAMS   = 3;     // the design's default, which the bench cannot override
+  localparam int MAX_STREAMS   = 4;     // STREAM_CFG and SDP_CFG entries in the register map
   localparam int NUM_QUEUES    = 5;
   localparam int SDP_QUEUE     = 4;
   localparam int NUM_PATHS     = 8;
@@ -11,6 +12,7 @@ package dpin_model_pkg;
   localparam int NUM_LANES     = 4;
   localparam int PACKET_WORDS  = 64;    // 256 bytes
   localparam int SDP_WORDS     = 16;    // 64 bytes
+  localparam int ADMIT_BEATS   = 3;     // a packet starts only while at most this many beats wait
 
   // CONTROL CODES
   localparam logic [7:0] CODE_MTPH = 8'h01;
@@ -52,6 +54,9 @@ package dpin_model_pkg;
   localparam int IRQ_SDP_DROP    = 5;
   localparam int IRQ_ALIGN_ERROR = 6;
 
+  // Overflow bits of stream queues that are not built read 0.
+  localparam logic [6:0] IRQ_MASK = 7'h7F & ~7'((1 << SDP_QUEUE) - (1 << NUM_STREAMS));
+
   // HEADER
   // CRC-8 with polynomial 0x07 over header bits [31:8], most significant bit first.
   function automatic logic [7:0] header_hec(logic [23:0] bits);
@@ -87,6 +92,7 @@ package dpin_model_pkg;
     logic [6:0] sdp_hop[NUM_STREAMS];
     logic [2:0] sdp_path[NUM_STREAMS];
     logic [7:0] sdp_weight;
+    logic [6:0] irq_enable;
     logic [9:0] credit_init[NUM_PATHS];
     logic [2:0] slot[NUM_SLOTS];
     bit         ls_high;
@@ -108,6 +114,7 @@ package dpin_model_pkg;
         sdp_path[s] = 3'(s + 4);
       end
       sdp_weight = 8'd17;
+      irq_enable = 7'h00;
       for (int p = 0; p < NUM_PATHS; p++) begin
         credit_init[p] = 10'd34;
       end
@@ -130,6 +137,7 @@ package dpin_model_pkg;
       other.sdp_hop        = sdp_hop;
       other.sdp_path       = sdp_path;
       other.sdp_weight     = sdp_weight;
+      other.irq_enable     = irq_enable;
       other.credit_init    = credit_init;
       other.slot           = slot;
       other.ls_high        = ls_high;
@@ -139,9 +147,23 @@ package dpin_model_pkg;
       return other;
     endfunction
 
-    // Register image of the working copy at one offset.
+    static function bit is_stream_cfg(logic [11:0] addr);
+      return addr >= REG_STREAM_CFG && addr < REG_STREAM_CFG + 4 * MAX_STREAMS;
+    endfunction
+
+    static function bit is_sdp_cfg(logic [11:0] addr);
+      return addr >= REG_SDP_CFG && addr < REG_SDP_CFG + 4 * MAX_STREAMS;
+    endfunction
+
+    static function int stream_entry(logic [11:0] addr);
+      return (addr % (4 * MAX_STREAMS)) / 4;
+    endfunction
+
+    // Register image of the working copy at one offset. The entries of streams that
+    // are not built read 0 and ignore writes.
     function logic [31:0] read_value(logic [11:0] addr);
       logic [31:0] value = '0;
+      int s = stream_entry(addr);
       if (addr == REG_ID) begin
         value = ID_VALUE;
       end else if (addr == REG_CTRL) begin
@@ -149,11 +171,11 @@ package dpin_model_pkg;
         value[CTRL_TP_HIGH]  = tp_high;
         value[CTRL_INGRESS]  = ingress_enable;
         value[CTRL_SCHEDULE] = sched_enable;
-      end else if (addr >= REG_STREAM_CFG && addr < REG_STREAM_CFG + 16) begin
-        int s = (addr - REG_STREAM_CFG) / 4;
+      end else if (addr == REG_IRQ_ENABLE) begin
+        value = {25'h0, irq_enable};
+      end else if (is_stream_cfg(addr) && s < NUM_STREAMS) begin
         value = {8'h00, weight[s], 5'h00, path[s], 1'b0, hop[s]};
-      end else if (addr >= REG_SDP_CFG && addr < REG_SDP_CFG + 16) begin
-        int s = (addr - REG_SDP_CFG) / 4;
+      end else if (is_sdp_cfg(addr) && s < NUM_STREAMS) begin
         value = {21'h0, sdp_path[s], 1'b0, sdp_hop[s]};
       end else if (addr == REG_SDP_QUEUE_CFG) begin
         value = {8'h00, sdp_weight, 16'h0000};
@@ -171,8 +193,8 @@ package dpin_model_pkg;
     // Bits that read back what was written, for the read/write check.
     function logic [31:0] field_mask(logic [11:0] addr);
       if (addr == REG_CTRL) return 32'h0000_0303;
-      if (addr >= REG_STREAM_CFG && addr < REG_STREAM_CFG + 16) return 32'h00FF_077F;
-      if (addr >= REG_SDP_CFG && addr < REG_SDP_CFG + 16) return 32'h0000_077F;
+      if (is_stream_cfg(addr)) return 32'h00FF_077F;
+      if (is_sdp_cfg(addr)) return 32'h0000_077F;
       if (addr == REG_SDP_QUEUE_CFG) return 32'h00FF_0000;
       if (addr >= REG_CREDIT_INIT && addr < REG_CREDIT_INIT + 32) return 32'h0000_03FF;
       if (addr >= REG_SLOT_TABLE && addr < REG_SLOT_TABLE + 32) return 32'h7777_7777;
@@ -181,18 +203,19 @@ package dpin_model_pkg;
     endfunction
 
     function void write_value(logic [11:0] addr, logic [31:0] value);
+      int s = stream_entry(addr);
       if (addr == REG_CTRL) begin
         ls_high        = value[CTRL_LS_HIGH];
         tp_high        = value[CTRL_TP_HIGH];
         ingress_enable = value[CTRL_INGRESS];
         sched_enable   = value[CTRL_SCHEDULE];
-      end else if (addr >= REG_STREAM_CFG && addr < REG_STREAM_CFG + 16) begin
-        int s = (addr - REG_STREAM_CFG) / 4;
+      end else if (addr == REG_IRQ_ENABLE) begin
+        irq_enable = value[6:0] & IRQ_MASK;
+      end else if (is_stream_cfg(addr) && s < NUM_STREAMS) begin
         hop[s]    = value[6:0];
         path[s]   = value[10:8];
         weight[s] = value[23:16];
-      end else if (addr >= REG_SDP_CFG && addr < REG_SDP_CFG + 16) begin
-        int s = (addr - REG_SDP_CFG) / 4;
+      end else if (is_sdp_cfg(addr) && s < NUM_STREAMS) begin
         sdp_hop[s]  = value[6:0];
         sdp_path[s] = value[10:8];
       end else if (addr == REG_SDP_QUEUE_CFG) begin
@@ -228,6 +251,7 @@ package dpin_model_pkg;
     longint      close_seq;        // display slot sequence number that closed it
     realtime     port_time;        // when that slot had left on every lane, or -1
     bit          losable;          // may be lost to a reset or a drop
+    bit          may_drop;         // its first word may have met a full packer ring
     bit          pad_allowed;      // may arrive padded with zeros (core reset)
     int          id;
 
@@ -275,13 +299,23 @@ package dpin_model_pkg;
     bit          act_seen;         // ACT in the current MTP header
     dpin_config  core_config;      // committed copy used at grant time
 
+    // The word queues are dynamic arrays because the simulator loses pushes and pops
+    // made through a variable index into a fixed array of queues of three entries.
     bit          open[NUM_STREAMS];
     bit          open_control[NUM_STREAMS];
-    logic [31:0] open_words[NUM_STREAMS][$];
+    logic [31:0] open_words[][$];
     bit          busy_in_mtp[NUM_STREAMS];
 
     bit          sdp_open[NUM_STREAMS];
-    logic [31:0] sdp_words[NUM_STREAMS][$];
+    logic [31:0] sdp_words[][$];
+
+    // Upper bound of the beats that wait in each packer's word ring
+    int          ring_beats[NUM_STREAMS];
+    longint      ring_seq[NUM_STREAMS];      // next slot cycle that the bound has not seen
+    int          commit_only[NUM_STREAMS];   // closes that cost the packer a cycle without a beat
+    longint      last_word_seq[NUM_STREAMS];
+    bit          open_risky[NUM_STREAMS];
+    bit          admission_risk[NUM_QUEUES]; // a packet of the queue may have met a full ring
 
     longint      seq;              // slot sequence number now being processed
     int          sdp_drops;        // SDPs that the specification drops whatever the timing
@@ -290,6 +324,8 @@ package dpin_model_pkg;
 
     function new();
       core_config = new();
+      open_words  = new[NUM_STREAMS];
+      sdp_words   = new[NUM_STREAMS];
       for (int i = 0; i < NUM_SLOTS; i++) begin
         active[i]  = 3'd0;
         pending[i] = 3'd0;
@@ -305,7 +341,29 @@ package dpin_model_pkg;
         sdp_open[s]    = 1'b0;
         open_words[s].delete();
         sdp_words[s].delete();
+        ring_beats[s]  = 0;
+        ring_seq[s]    = seq;
+        commit_only[s] = 0;
+        open_risky[s]  = 1'b0;
       end
+    endfunction
+
+    // PACKER RING BOUND
+    // The ingress hands a packer at most one slot a cycle and the packer takes at most
+    // one beat a cycle, so counting each slot as one cycle bounds the ring from above.
+    // A beat is taken from the cycle after it was written, never the partial last beat
+    // of the open packet, and a packet whose last full beat left before its close costs
+    // a cycle of its own. Returns the bound at the start of the current slot.
+    function int ring_step(int s);
+      int waiting = ring_beats[s];
+      while (ring_seq[s] <= seq) begin
+        bit stuck = open[s] && (open_words[s].size() % 4 != 0);
+        if (ring_seq[s] == seq) waiting = ring_beats[s];
+        if (commit_only[s] > 0) commit_only[s]--;
+        else if (ring_beats[s] > int'(stuck)) ring_beats[s]--;
+        ring_seq[s]++;
+      end
+      return waiting;
     endfunction
 
     // An ls reset forgets every partial packet. The committed table comes back into
@@ -342,7 +400,10 @@ package dpin_model_pkg;
 
     function void close_packet(int s);
       if (open[s]) begin
+        if (open_words[s].size() % 4 == 0 && last_word_seq[s] != seq) commit_only[s]++;
         emit(s, s, open_control[s] ? PDF_CONTROL : PDF_DATA, open_words[s]);
+        if (open_risky[s]) closed[$].may_drop = 1'b1;
+        open_risky[s] = 1'b0;
         open[s] = 1'b0;
         open_words[s].delete();
       end
@@ -352,6 +413,7 @@ package dpin_model_pkg;
     // earlier switches the table from slot 1 of this MTP.
     function void mtp_header(bit act);
       for (int s = 0; s < NUM_STREAMS; s++) begin
+        void'(ring_step(s));
         if (!busy_in_mtp[s]) close_packet(s);
         busy_in_mtp[s] = 1'b0;
       end
@@ -361,7 +423,7 @@ package dpin_model_pkg;
       act_seen = act;
     endfunction
 
-    function void stream_word(int s, logic [31:0] data, bit ctrl);
+    function void stream_word(int s, logic [31:0] data, bit ctrl, int waiting);
       logic [7:0] code = data[7:0];
       if (ctrl && code == CODE_FILL) return;
 
@@ -395,7 +457,11 @@ package dpin_model_pkg;
       if (!open[s]) begin
         open[s]         = 1'b1;
         open_control[s] = ctrl;
+        open_risky[s]   = (waiting > ADMIT_BEATS);
+        if (open_risky[s]) admission_risk[s] = 1'b1;
       end
+      if (open_words[s].size() % 4 == 0) ring_beats[s]++;
+      last_word_seq[s] = seq;
       open_words[s].push_back(data);
       if (open_words[s].size() == PACKET_WORDS) close_packet(s);
     endfunction
@@ -403,9 +469,11 @@ package dpin_model_pkg;
     // Slots 1..63: one word per lane, lane 0 first.
     function void slot_words(int slot_index, logic [31:0] data[NUM_LANES], bit ctrl[NUM_LANES]);
       int s = stream_of_slot(slot_index);
+      int waiting;
       if (s < 0) return;
+      waiting = ring_step(s);
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        stream_word(s, data[lane], ctrl[lane]);
+        stream_word(s, data[lane], ctrl[lane], waiting);
       end
     endfunction
   endclass

@@ -180,13 +180,20 @@ module dpin_tb;
   end
 
   // INTERRUPT WATCH
+  // A packet that may have met a full packer ring may rightly raise its overflow bit,
+  // which the end of the run then checks.
   bit irq_allowed;
   bit irq_reported;
+  bit irq_ring;
 
   always @(posedge hclk) begin
     if (hresetn && ahb_irq !== 1'b0 && !irq_allowed && !irq_reported) begin
-      irq_reported = 1'b1;
-      fail($sformatf("ahb_irq is %b in a run without error events", ahb_irq));
+      if (ahb_irq === 1'b1 && env.model.admission_risk.or()) begin
+        irq_ring = 1'b1;
+      end else begin
+        irq_reported = 1'b1;
+        fail($sformatf("ahb_irq is %b in a run without error events", ahb_irq));
+      end
     end
   end
 
@@ -245,11 +252,11 @@ module dpin_tb;
   endtask
 
   // SLOT TABLES
-  // Every ninth slot is left out, some of them with codes above NUM_STREAMS.
+  // Every ninth slot is left out, three of them with codes above NUM_STREAMS.
   function automatic void table_spread(int streams);
     for (int i = 0; i < NUM_SLOTS; i++) begin
       if (i == 0) env.work.slot[i] = 3'd0;
-      else if (i % 9 == 0) env.work.slot[i] = (i % 2) ? 3'd0 : 3'(5 + i % 3);
+      else if (i % 9 == 0) env.work.slot[i] = (i % 2) ? 3'd0 : 3'(NUM_STREAMS + i / 18);
       else env.work.slot[i] = 3'(1 + i % streams);
     end
   endfunction
@@ -295,7 +302,7 @@ module dpin_tb;
     set_rates(ls_high, tp_high);
     note("rates set");
     reg_write(REG_IRQ_ENABLE, 32'h7F);
-    if (env.work.slot.sum() with (int'(item)) == 0) table_spread(4);
+    if (env.work.slot.sum() with (int'(item)) == 0) table_spread(NUM_STREAMS);
     env.work.ingress_enable = 1'b1;
     env.work.sched_enable   = 1'b1;
     write_config();
@@ -342,14 +349,19 @@ module dpin_tb;
     end
   endtask
 
+  // Packets that arrived but that PKT_COUNT does not hold, per queue. A core reset
+  // clears the count, and a tp reset flushes packets that were counted.
+  int packet_offset[NUM_QUEUES];
+
   task automatic check_counters(bit packets, bit drops, bit align);
     logic [31:0] value;
     snapshot();
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (packets) begin
+        int want = env.scoreboard.received[q] - packet_offset[q];
         reg_read(REG_PKT_COUNT + 12'(4*q), value);
-        if (value != env.scoreboard.received[q]) begin
-          fail($sformatf("PKT_COUNT[%0d] is %0d, %0d packets arrived", q, value,
+        if (value != want) begin
+          fail($sformatf("PKT_COUNT[%0d] is %0d, expected %0d (%0d packets arrived)", q, value, want,
                          env.scoreboard.received[q]));
         end
       end
@@ -366,8 +378,31 @@ module dpin_tb;
     end
   endtask
 
+  // Takes the offset of PKT_COUNT from the packets that arrived, with nothing in flight.
+  task automatic take_packet_offset();
+    logic [31:0] value;
+    snapshot();
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      reg_read(REG_PKT_COUNT + 12'(4*q), value);
+      packet_offset[q] = env.scoreboard.received[q] - int'(value);
+    end
+  endtask
+
+  // SDPs of 16 words in the script of one stream, each followed by enough FILL for
+  // the SDP writer to finish before the next SS.
+  function automatic void script_sdps(int stream, int count);
+    dpin_stream_source source = env.source[stream];
+    repeat (count) begin
+      source.script.push_back({1'b1, 32'(CODE_SS)});
+      for (int w = 0; w < SDP_WORDS; w++) source.script.push_back({1'b0, $urandom()});
+      source.script.push_back({1'b1, 32'(CODE_SE)});
+      repeat (16) source.script.push_back({1'b1, 32'(CODE_FILL)});
+    end
+  endfunction
+
   // Holds returns on the paths of the given streams and sends three 256-byte packets on each:
   // exactly the window of two must arrive, and the third only once credits come back.
+  // Then the same on each SDP path with SDPs of 5 beats.
   task automatic credit_probe(bit streams[NUM_STREAMS]);
     int path_of[NUM_STREAMS];
     drain();
@@ -394,6 +429,23 @@ module dpin_tb;
       env.traffic.enable[s] = 1'b0;
     end
     drain();
+
+    // One SDP path at a time, because SDPs of every stream wait behind one queue head.
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      int path = env.committed.sdp_path[s];
+      int whole = env.credits.window[path] / beats_of(4 * SDP_WORDS) * beats_of(4 * SDP_WORDS);
+      if (!streams[s]) continue;
+      wait_credits_home();
+      u_router.hold[path] = 1'b1;
+      script_sdps(s, whole / beats_of(4 * SDP_WORDS) + 1);
+      #1500;
+      if (env.credits.held[path] != whole) begin
+        fail($sformatf("SDP credit path %0d granted %0d of its %0d credits, expected %0d", path,
+                       env.credits.held[path], env.credits.window[path], whole));
+      end
+      u_router.hold[path] = 1'b0;
+      drain();
+    end
   endtask
 
   // THROUGHPUT BURSTS
@@ -600,7 +652,7 @@ module dpin_tb;
 
   task automatic test_reset_core();
     int waits;
-    bit all[NUM_STREAMS] = '{1, 1, 1, 1};
+    bit all[NUM_STREAMS] = '{default: 1'b1};
     bring_up(1'b1, 1'b1);
     // Slow returns keep credits outstanding at each reset.
     u_router.return_permille = 120;
@@ -634,16 +686,71 @@ module dpin_tb;
     $display("core reset sweep: %0d padded packets, %0d lost", env.scoreboard.padded,
              env.scoreboard.lost[0]);
 
+    // With nothing in flight, a core reset clears PKT_COUNT and PACKET_GAP, and the
+    // count then follows every packet.
+    wait_credits_home();
+    domain_reset("core", 20.0, REG_SNAPSHOT, 32'h1, waits);
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      logic [31:0] value;
+      reg_read(REG_PKT_COUNT + 12'(4*q), value);
+      if (value != 0) fail($sformatf("PKT_COUNT[%0d] reads %0d after a core reset", q, value));
+      packet_offset[q] = env.scoreboard.received[q];
+    end
+    begin
+      logic [31:0] gap;
+      reg_read(REG_PACKET_GAP, gap);
+      if (gap != 0) fail($sformatf("PACKET_GAP reads %0d after a core reset", gap));
+    end
+
     u_router.return_permille = 300;
     traffic(1'b1, 60);
     #1500;
     credit_probe(all);
+    check_counters(1'b1, 1'b0, 1'b1);
+  endtask
+
+  // Eight one-word packets of alternating kind in two slots that follow each other.
+  // The four beats of the first slot still wait in the packer ring at the second,
+  // whose packets must then be dropped whole and counted.
+  task automatic ring_burst(int first_slot);
+    int                stream = int'(env.committed.slot[first_slot]) - 1;
+    dpin_stream_source source = env.source[stream];
+    int                lost_before;
+    logic [31:0]       drops_before;
+    logic [31:0]       value;
+    traffic(1'b0);
+    u_driver.wait_mtps(3);
+    snapshot();
+    reg_read(REG_DROP_COUNT + 12'(4*stream), drops_before);
+    lost_before = env.scoreboard.lost[stream];
+    env.traffic.drop_pct = 0;
+    while (u_driver.slot_in_mtp != first_slot) @(negedge dp_ls_clk);
+    for (int i = 0; i < 8; i++) begin
+      source.script.push_back({i[0], $urandom() & 32'hFFFF_FF00 | 32'(CODE_BS)});
+    end
+    u_driver.wait_mtps(2);
+    env.traffic.drop_pct = 5;
+    drain();
+
+    snapshot();
+    reg_read(REG_DROP_COUNT + 12'(4*stream), value);
+    $display("[%0t] packer ring: %0d of eight packets of stream %0d dropped", $realtime,
+             env.scoreboard.lost[stream] - lost_before, stream);
+    if (env.scoreboard.lost[stream] == lost_before) fail("a full packer ring dropped no packet");
+    if (value - drops_before != env.scoreboard.lost[stream] - lost_before) begin
+      fail($sformatf("DROP_COUNT[%0d] rose by %0d for %0d packets lost to a full packer ring", stream,
+                     value - drops_before, env.scoreboard.lost[stream] - lost_before));
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[stream]) fail($sformatf("IRQ_STATUS %08h has no overflow of queue %0d", value, stream));
+    reg_write(REG_IRQ_STATUS, 32'(1 << stream));
+    traffic(1'b1);
   endtask
 
   task automatic test_reset_ls();
     int waits;
     hop_plan(40);
-    table_spread(4);
+    table_spread(NUM_STREAMS);
     bring_up(1'b1, 1'b1);
     traffic(1'b1);
     #1000;
@@ -662,6 +769,7 @@ module dpin_tb;
     domain_reset("ls", 12.0, REG_SNAPSHOT, 32'h1, waits);
     ls_recover();
     #1000;
+    ring_burst(30);
 
     // A reset shorter than an ls cycle at random phase.
     #(0.1 * $urandom_range(0, 15));
@@ -683,7 +791,7 @@ module dpin_tb;
 
   task automatic test_reset_tp();
     int waits;
-    bit all[NUM_STREAMS] = '{1, 1, 1, 1};
+    bit all[NUM_STREAMS] = '{default: 1'b1};
     bring_up(1'b1, 1'b1);
     traffic(1'b1);
     #1000;
@@ -695,7 +803,26 @@ module dpin_tb;
     #(0.1 * $urandom_range(0, 15));
     domain_reset("tp", 1.0, REG_SNAPSHOT, 32'h1, waits, 1'b0);
     #1000;
+
+    // Packets flushed from the lane FIFO were counted when granted, so PKT_COUNT
+    // may exceed the packets received by at most those lost.
+    drain();
+    take_packet_offset();
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (packet_offset[q] > 0 || -packet_offset[q] > env.scoreboard.lost[q]) begin
+        fail($sformatf("PKT_COUNT[%0d] is %0d after tp resets, with %0d packets received and %0d lost", q,
+                       env.scoreboard.received[q] - packet_offset[q], env.scoreboard.received[q],
+                       env.scoreboard.lost[q]));
+      end
+    end
+
+    // A tp reset with nothing in flight keeps PKT_COUNT.
+    wait_credits_home();
+    domain_reset("tp", 20.0, REG_SNAPSHOT, 32'h1, waits);
+    traffic(1'b1);
+    #1000;
     credit_probe(all);
+    check_counters(1'b1, 1'b0, 1'b1);
   endtask
 
   task automatic check_reset_image();
@@ -718,7 +845,7 @@ module dpin_tb;
     int waits;
     logic [31:0] value;
     hop_plan(40);
-    table_spread(4);
+    table_spread(NUM_STREAMS);
     bring_up(1'b1, 1'b1);
     traffic(1'b1);
     commit();
@@ -730,7 +857,9 @@ module dpin_tb;
       domain_reset("hclk", 10.0 + 15 * r, REG_IRQ_ENABLE, 32'h7F, waits);
       if (waits < 1) fail("access in the first cycle after hresetn was not held with wait states");
       reg_read(REG_IRQ_ENABLE, value);
-      if (value[6:0] != 7'h7F) fail($sformatf("access in the first cycle after hresetn was lost (%08h)", value));
+      if (value != env.work.read_value(REG_IRQ_ENABLE)) begin
+        fail($sformatf("access in the first cycle after hresetn was lost (%08h)", value));
+      end
       check_reset_image();
       u_driver.activate();
       #800;
@@ -745,7 +874,7 @@ module dpin_tb;
 
   task automatic test_credits();
     int  burst_words[7] = '{64, 5, 1, 38, 1, 18, 1};
-    bit  first[NUM_STREAMS] = '{1, 0, 0, 0};
+    bit  first[NUM_STREAMS] = '{0: 1'b1, default: 1'b0};
     longint packets_earlier;
     for (int s = 0; s < NUM_STREAMS; s++) begin
       env.work.path[s]     = 3'd0;
@@ -809,11 +938,11 @@ module dpin_tb;
     traffic(1'b1, 40);
     for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 10;
     #1000;
-    for (int p = 4; p < 8; p++) u_router.hold[p] = 1'b1;
+    for (int s = 0; s < NUM_STREAMS; s++) u_router.hold[env.committed.sdp_path[s]] = 1'b1;
     packets_earlier = u_router.packets_seen;
     #600;
     if (u_router.packets_seen == packets_earlier) fail("streams stopped while only SDP paths starved");
-    for (int p = 4; p < 8; p++) u_router.hold[p] = 1'b0;
+    for (int s = 0; s < NUM_STREAMS; s++) u_router.hold[env.committed.sdp_path[s]] = 1'b0;
     #1000;
     drain();
   endtask
@@ -832,7 +961,7 @@ module dpin_tb;
     #1500;
 
     // ACT twice in a row with one new table.
-    table_spread(3);
+    table_spread(NUM_STREAMS - 1);
     write_slot_table();
     commit();
     u_driver.activate();
@@ -847,7 +976,7 @@ module dpin_tb;
     traffic(1'b1, 40);
     u_driver.activate();
     #1000;
-    table_spread(4);
+    table_spread(NUM_STREAMS);
     write_slot_table();
     commit();
     u_driver.activate();
@@ -890,14 +1019,15 @@ module dpin_tb;
     reg_read(REG_ID, value);
     if (value != ID_VALUE) fail("ID changed by a write");
 
-    // Every field reads back what was written.
-    for (int addr = 'h20; addr < 'h120; addr += 4) begin
+    // Every field reads back what was written, and the entries of streams that are
+    // not built read 0.
+    for (int addr = 'h10; addr < 'h120; addr += 4) begin
       logic [31:0] mask = reset_image.field_mask(12'(addr));
       logic [31:0] pattern = $urandom();
       if (mask == 0) continue;
       reg_write(12'(addr), pattern);
       reg_read(12'(addr), value);
-      if ((value & mask) != (pattern & mask)) begin
+      if ((value & mask) != (env.work.read_value(12'(addr)) & mask)) begin
         fail($sformatf("register %03h reads %08h after writing %08h", addr, value, pattern));
       end
     end
@@ -932,7 +1062,7 @@ module dpin_tb;
     write_config();
 
     // Traffic at low rate for the transfer checks.
-    table_spread(4);
+    table_spread(NUM_STREAMS);
     bring_up(1'b0, 1'b0);
     traffic(1'b1);
     #1500;
@@ -957,7 +1087,7 @@ module dpin_tb;
 
     // A commit and then a write on each of the next four hclk cycles.
     for (int r = 0; r < 2; r++) begin
-      table_spread(4 - r);
+      table_spread(NUM_STREAMS - r);
       write_slot_table();
       op.delete();
       op.push_back(u_ahb.post(1'b1, REG_COMMIT, 32'h1));
@@ -1081,11 +1211,11 @@ module dpin_tb;
     env.scoreboard.loss_queue[SDP_QUEUE] = 1'b1;
     for (int s = 0; s < NUM_STREAMS; s++) env.traffic.back_to_back_sdp[s] = 1'b1;
     #600;
-    for (int p = 4; p < 8; p++) u_router.hold[p] = 1'b1;
+    for (int s = 0; s < NUM_STREAMS; s++) u_router.hold[env.committed.sdp_path[s]] = 1'b1;
     for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 60;
     env.traffic.sdp_length = SDP_WORDS;
     #2500;
-    for (int p = 4; p < 8; p++) u_router.hold[p] = 1'b0;
+    for (int s = 0; s < NUM_STREAMS; s++) u_router.hold[env.committed.sdp_path[s]] = 1'b0;
     for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 4;
     env.traffic.sdp_length = 0;
     #800;
@@ -1184,10 +1314,16 @@ module dpin_tb;
       default:       fail($sformatf("no test named %s", test_name));
     endcase
 
-    if (irq_reported) begin
+    if (irq_reported || irq_ring) begin
       logic [31:0] status;
+      logic [31:0] allowed = '0;
       reg_read(REG_IRQ_STATUS, status);
       $display("IRQ_STATUS %08h", status);
+      foreach (env.model.admission_risk[q]) allowed[q] = env.model.admission_risk[q];
+      if (irq_ring && (status & ~allowed) != 0) begin
+        fail($sformatf("IRQ_STATUS %08h has bits beyond the overflows that a full packer ring explains (%08h)",
+                       status, allowed));
+      end
     end
     $display("test %s: %0d packets expected, received per queue %p, lost %p, %0d AHB accesses",
              test_name, env.scoreboard.total_expected, env.scoreboard.received, env.scoreboard.lost,

@@ -187,7 +187,7 @@ package dpin_tb_pkg;
     bit         trace;                    // +trace prints every packet
 
     function void add(dpin_packet packet);
-      packet.losable     = loss_window || loss_queue[packet.queue];
+      packet.losable     = loss_window || loss_queue[packet.queue] || packet.may_drop;
       if (trace) $display("[%0t] model closes %s", $realtime, packet.describe());
       packet.pad_allowed = pad_window;
       expected[packet.hop].push_back(packet);
