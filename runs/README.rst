@@ -3,8 +3,8 @@ Runs
 
 Each run below was made from this repository with ``make``, on the full
 ``dpin`` design, at the RTL and flow commits that its record names. Runs 002
-to 007 lay out four streams and ten register file macros, and run 008 the
-three streams and eight macros that the design has since. Timing is setup at the slow corner (SS,
+to 007 lay out four streams and ten register file macros, and runs 008 and
+009 the three streams and eight macros that the design has since. Timing is setup at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and the setup uncertainty of each clock, in ps;
 before the clock tree the clocks are ideal. Timing through the macros rests on
 their typical-only views and is an estimate.
@@ -20,6 +20,7 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 006  macro view            sign-off slack  +90 / +265 / +268 / +739    0    -0.8 (FF)  0.099     0      n/a
 007  chain order and hold  sign-off slack  +113 / +147 / +308 / +725   0    +9.2 (FF)  0.099     0      14,319
 008  three streams         sign-off slack  +139 / +295 / +301 / +741   0    +9.8 (FF)  0.099     0      12,297
+009  scheduler loop        sign-off slack  +50 / +256 / +262 / +754    0    +8.5 (FF)  0.099     0      12,389
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -51,3 +52,5 @@ Records
   fall by 59% and sign-off's slack group passes.
 - ``008-three-streams.rst``: the three-stream design from a clean flow state
   to sign-off's slack check; the picture is ``008-three-streams.png``.
+- ``009-scheduler-loop.rst``: the scheduler's one-cycle loop with the lane
+  FIFO reservation; core slack at sign-off falls to +50 ps.
