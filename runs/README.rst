@@ -4,10 +4,12 @@ Runs
 Each run below was made from this repository with ``make``, on the full
 ``dpin`` design, at the RTL and flow commits that its record names. Runs 002
 to 007 lay out four streams and ten register file macros, and runs 008 and
-009 the three streams and eight macros that the design has since. Timing is setup at the slow corner (SS,
-0.63 V, 100 C) with 5% derates and the setup uncertainty of each clock, in ps;
-before the clock tree the clocks are ideal. Timing through the macros rests on
-their typical-only views and is an estimate.
+009 the three streams and eight macros that the design has since.
+
+Timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
+setup uncertainty of each clock, in ps; before the clock tree the clocks are
+ideal. Timing through the macros rests on their typical-only views and is an
+estimate.
 
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold       Overflow  DRC    Area (um2)
