@@ -21,9 +21,12 @@ sdc = ["constraints/dpin_shift.sdc"]
 
 # MACROS
 # The kit's models of these register files have the wrong ports.
+# The flow lays out the 128x64 macro from a run-time copy of its view whose
+# M4 supply rails stand back from the pins as in the 64x64 view.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+lef = "build/dpin/lef/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeregfile_64x64"
