@@ -16,8 +16,8 @@ SIGNOFF      ?= signoff
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place-global place cts route eco gds eqcheck fpcheck fpcheck-bad \
-        ci-flow ci check early clean FORCE
+.PHONY: all synth floorplan place-global place cts route eco gds views views-bad eqcheck fpcheck fpcheck-bad \
+        ci-flow ci check early signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -116,6 +116,96 @@ $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/.key $(BUILD)/route/route.odb
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/gds_merge.py $(BUILD)/route/route.def $@ > $(@D)/gds.log 2>&1
 
+# HAND-OFF VIEWS
+# Every view comes from the routed database that sign-off reads. The timing
+# views are written one corner a session, in the high and the low mode.
+VIEWS        := $(BUILD)/views
+VIEW_WORK    := $(BUILD)/viewgen
+VIEW_CORNERS := SS TT FF
+HANDOFF_SDC  := $(foreach mode,high low shift,$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+                $(foreach part,clocks ports crossings,$(VIEWS)/$(part).tcl)
+TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner)_low.lib)
+VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+                $(TIMING_VIEWS) $(HANDOFF_SDC) $(VIEWS)/pins.rst
+
+views: $(VIEW_FILES) $(VIEW_WORK)/check.log
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/gds/$(DESIGN).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/route/route.odb
+	mkdir -p $(@D)
+	cp $(BUILD)/route/route.spef $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(BUILD)/route/route.odb flow/abstract.tcl flow/settings.tcl
+	mkdir -p $(VIEWS)
+	export VIEWS_DIR=$(VIEWS); $(call layout,flow/abstract.tcl,$(BUILD)/route/route.odb,$(VIEW_WORK),abstract)
+
+$(VIEWS)/pins.rst: $(BUILD)/route/route.odb scripts/pin_table.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/pin_table.py $(BUILD)/route/route.def > $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/%.tcl: constraints/%.tcl
+	mkdir -p $(@D)
+	cp $< $@
+
+# The timing views are written from a copy of the mode constraints without
+# the input driving cell, because the model would count that cell into
+# every arc and the top adds its own driver.
+MODEL_SDC := $(VIEW_WORK)/sdc
+
+$(MODEL_SDC)/ports.tcl: $(wildcard constraints/*.tcl) constraints/$(DESIGN)_high.sdc constraints/$(DESIGN)_low.sdc
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp constraints/clocks.tcl constraints/crossings.tcl constraints/$(DESIGN)_high.sdc constraints/$(DESIGN)_low.sdc $(@D)
+	sed '/^ *set_driving_cell/d' constraints/ports.tcl > $@
+	! grep -n set_driving_cell $(@D)/*
+
+# $(call timing_view,CORNER,MODE,FILE)
+define timing_view
+$(VIEWS)/$(3): $(BUILD)/route/route.odb $(MODEL_SDC)/ports.tcl flow/timing_model.tcl flow/settings.tcl
+	mkdir -p $$(@D)
+	export VIEW_CORNER=$(1) VIEW_SDC=$(MODEL_SDC)/$(DESIGN)_$(2).sdc VIEW_SPEF=$(BUILD)/route/route.spef VIEW_FILE=$$@; \
+	$$(call layout,flow/timing_model.tcl,$(BUILD)/route/route.odb,$(VIEW_WORK),$(basename $(3)))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),high,$(DESIGN)_$(corner).lib)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),low,$(DESIGN)_$(corner)_low.lib)))
+
+# VIEW CHECKS
+# openroad reads the abstract back and sta the timing views and the netlist.
+# The pin table in the hand-off notes must be the one the layout gives.
+VIEW_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,\
+	$(lastword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*))))) \
+	$(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# $(call check_views,VIEWS_DIR,WORK_DIR)
+check_views = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_views.py --def $(BUILD)/route/route.def \
+	--design $(DESIGN) --settings flow/settings.tcl --views $(1) --work $(2) --cell-libs $(VIEW_CELL_LIBS) \
+	--mode high $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/$(DESIGN)_$(corner).lib) \
+	--mode low $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/$(DESIGN)_$(corner)_low.lib)
+
+$(VIEW_WORK)/check.log: $(VIEW_FILES) doc/handoff_pins.rst scripts/check_views.py scripts/lef_readback.tcl scripts/liberty_readback.tcl
+	cmp $(VIEWS)/$(DESIGN).gds $(BUILD)/gds/$(DESIGN).gds
+	diff -u doc/handoff_pins.rst $(VIEWS)/pins.rst || { echo "views: doc/handoff_pins.rst is not the layout's pin table"; exit 1; }
+	$(call check_views,$(VIEWS),$(VIEW_WORK)/check) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# The same checks on copies with an obstruction over the notch and with the
+# slow view in place of the fast one must fail.
+views-bad: views
+	rm -rf $(BUILD)/views_bad && cp -r $(VIEWS) $(BUILD)/views_bad
+	$(PYTHON) tests/cases/views_notch_obstruction/make_case.py $(VIEWS)/$(DESIGN).lef $(BUILD)/views_bad/$(DESIGN).lef
+	cp $(VIEWS)/$(DESIGN)_SS.lib $(BUILD)/views_bad/$(DESIGN)_FF.lib
+	sed -i 's/^library ($(DESIGN)_SS)/library ($(DESIGN)_FF)/' $(BUILD)/views_bad/$(DESIGN)_FF.lib
+	! $(call check_views,$(BUILD)/views_bad,$(BUILD)/views_bad/check) > $(BUILD)/views_bad/check.log 2>&1
+	grep "obstructions lie in the notch" $(BUILD)/views_bad/check.log
+	grep "high mode: .* clock-to-output arcs out of corner order" $(BUILD)/views_bad/check.log
+
 # EQUIVALENCE
 # The stitched netlist of global placement against the RTL, by way of the
 # synthesis netlist.
@@ -161,6 +251,17 @@ ci:
 	$(MAKE) check
 	$(MAKE) ci-flow
 	$(MAKE) early
+
+# SIGN-OFF
+# Every stage whose key has changed is rebuilt, up to the GDS and the views,
+# before the full sign-off run. The ECO target is left out, because no ECO has
+# been asked for and the GDS is made from the routed stage.
+ifeq ($(CI)$(filter signoff,$(MAKECMDGOALS)),truesignoff)
+$(error make signoff runs the full sign-off, which CI leaves out)
+endif
+
+signoff: views
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8
 
 clean:
 	rm -rf $(BUILD)
