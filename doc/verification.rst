@@ -7,6 +7,12 @@ engine, the transport layer and the AHB master would, and checks every packet
 against a reference model. It was written from the Vryheid-DPIN specification
 and the Vryheid-DPIN interface specification, not from the RTL.
 
+The design is built with three streams. The bench cannot override the
+parameter, so the model package holds the same value in ``NUM_STREAMS`` and
+every stream count, array and loop of the bench is derived from it. The
+register map keeps four STREAM_CFG and SDP_CFG entries (``MAX_STREAMS``), and
+the model reads the entries of streams that are not built as 0.
+
 Structure
 =========
 
@@ -19,14 +25,14 @@ Structure
    * - ``model/dpin_model_pkg.sv``
      - Reference model: register image, tunnel header and HEC, slot table
        with active and pending copy, word classification, packet close
-       rules, SDP assembly and the rule-based SDP drops, and a credit pool
-       per credit path
+       rules, an upper bound of each packer's word ring, SDP assembly and the
+       rule-based SDP drops, and a credit pool per credit path
    * - ``tb/dpin_tb_pkg.sv``
      - Traffic knobs, the display source of each stream, the scoreboard and
        the environment that the bench modules share
    * - ``tb/dpin_dp_driver.sv``
-     - Display engine: MTPs on the four lanes from ``dp_ls_clk``, random
-       valid drops and lane skew, ACT, error injection
+     - Display engine: MTPs on the four display lanes from ``dp_ls_clk``,
+       random valid drops and lane skew, ACT, error injection
    * - ``tb/dpin_router.sv``
      - Transport layer: random ready per lane from ``tl_tp_clk``, beat
        pairing, header checks, credit pool per path, credit returns
@@ -45,6 +51,15 @@ HopID and credit path of the committed configuration. The scoreboard keeps
 one queue of expected packets per HopID. Packets of different HopIDs may
 arrive in any order, packets of one HopID must arrive in order, whole and
 once.
+
+The packer drops a packet whose first word finds more than 3 beats waiting in
+its word ring (the specification, section Stream packets). The ring is not
+visible at the ports, so the model keeps an upper bound of it per stream. It
+counts each slot as one ls cycle and takes one beat a cycle, never the partial
+last beat of the open packet, and it gives a packet that closes after its last
+full beat has left a cycle of its own. The ingress hands over at most one slot
+a cycle, so the real ring never holds more. A packet whose first word meets a
+bound above 3 may be dropped, and its queue may raise its overflow bit.
 
 Inputs change on the falling edge of the forwarded clock of their interface,
 and outputs are read there too. This keeps the bench free of delta races
@@ -78,9 +93,12 @@ Every run makes these checks all the time:
 - no phase of ``dp_ls_clk`` or ``tl_tp_clk`` is shorter than 720 ps, and the
   period equals the selected rate outside a rate switch (1.6 ns or 3.2 ns,
   within 10 ps),
-- ``ahb_irq`` stays low in every run but the error run,
+- ``ahb_irq`` stays low in every run but the error run, unless a packet met a
+  full packer ring bound, and then IRQ_STATUS may hold only the overflow bits
+  of those queues at the end of the run,
 - at the end of most runs, PKT_COUNT equals the packets received per queue,
-  DROP_COUNT equals the model's drops and ALIGN_ERRORS is 0.
+  DROP_COUNT equals the model's drops and ALIGN_ERRORS is 0. PKT_COUNT[3] and
+  DROP_COUNT[3] must read 0.
 
 The grant to first beat bound of 7 core cycles is an assertion inside the
 packetizer. The bench fails when it fires, because the simulator is built with
@@ -130,8 +148,9 @@ Every run starts with all four resets asserted together for 40 ns, selects
 the rates, writes the configuration, commits it and sends an ACT. Unallocated
 slots carry FILL until that ACT and random words (including SS, SE and control
 codes, never MTPH) after it, which must all be dropped. The default slot table
-gives each stream 14 slots and leaves seven out, three of them with codes above
-NUM_STREAMS.
+gives slot i to stream i mod 3 and leaves every ninth slot out, four of them
+with 0 and three with codes 4, 5 and 6 above NUM_STREAMS. Streams 1 and 2
+have 21 slots each and stream 0 has 14.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +160,7 @@ NUM_STREAMS.
      - What it does
      - Review findings
    * - workload
-     - Gen4 and UHBR20. Sustained traffic on all four streams (8 us) under
+     - Gen4 and UHBR20. Sustained traffic on all three streams (8 us) under
        the idle lane check, with an SDP on each stream about every other MTP
        and control words, half of which repeat the bits of the data word
        before them. Then 20 bursts follow.
@@ -166,22 +185,35 @@ NUM_STREAMS.
      - Two core resets at random times in traffic with slow credit returns,
        two of 0.6 ns at random phase, then nine resets swept in steps of two tp cycles after the header of a
        lone 256-byte packet leaves. A SNAPSHOT is written in the first hclk
-       cycle after each release. Ends with the credit probe on all four
-       stream paths.
+       cycle after each release. A last core reset with nothing in flight
+       must clear PKT_COUNT and PACKET_GAP, and PKT_COUNT must then count
+       every packet. Ends with the credit probe on every stream and SDP path.
      - R4, S6
    * - reset_ls
      - ls resets after one commit and after two (with a second slot table),
        one of 1.0 ns at random phase, and three more while the core reads
        queues. A SNAPSHOT is written in
        the first hclk cycle after each release. Traffic pauses from the reset
-       until an ACT after the committed table is back.
+       until three MTPs after the release and then resumes on the committed
+       table, which the first configuration after the reset must make active
+       without an ACT. An ACT follows. After the second reset,
+       stream 2, whose slots 30 to 43 follow each other, sends eight one-word
+       packets of alternating kind in two slots with no valid drops. The
+       packets of the second slot meet four waiting beats, at least one must
+       be dropped, and DROP_COUNT[2] and IRQ bit 2 must show exactly the
+       packets lost.
      - R4, R5, R6, S6
    * - reset_tp
-     - Three tp resets in traffic, each starting after a header has left,
-       and one of 1.0 ns at random phase.
+     - Stream paths 7, 6 and 5 and SDP paths 3, 2 and 1, so that the probes
+       reach the paths that the reset values leave unused. Three tp resets in
+       traffic, each starting after a header has left, and one of 1.0 ns at
+       random phase.
        The router resets its receiver and pool with ``tp_rst_n`` and returns
-       zero credits in the first cycle after the release. Ends with the
-       credit probe.
+       zero credits in the first cycle after the release. After them,
+       PKT_COUNT may exceed the packets received by no more than the packets
+       lost, since a flushed packet was counted at its grant. A last tp reset
+       with nothing in flight must keep PKT_COUNT, which must then count every
+       packet. Ends with the credit probe on every stream and SDP path.
      - R6, S3, S6
    * - reset_hclk
      - hclk resets in traffic after two commits and after one, with HopIDs
@@ -193,7 +225,7 @@ NUM_STREAMS.
        an ACT after the reset must keep the committed table.
      - R5, R6, S5
    * - credits
-     - All five queues on credit path 0 with a 34-credit window, returns of
+     - All four queues on credit path 0 with a 34-credit window, returns of
        9, 17 or 31 credits at random tp cycles, two starvations of 800 ns
        (without control words, whose short packets could rightly fill eight
        descriptors), the credit probe on path 0. Then eight holds of path 0 of six MTPs
@@ -234,24 +266,29 @@ NUM_STREAMS.
        traffic again.
      - S2
 
-The credit probe drains all traffic, waits until every credit is home, holds
-the returns of the paths under test and sends three 256-byte packets on each.
-Exactly two (34 credits) must arrive within 3 us. Fewer shows lost credits,
-and a third would fail the pool check. The held credits are then released and
-the third packet must arrive.
+The credit probe drains all traffic and takes the paths under test one at a
+time. It waits until every credit is home, holds the returns of one stream's
+path and sends three 256-byte packets on it. Exactly two (34 credits) must
+arrive within 2 us. Fewer shows lost credits, and a third would fail the pool
+check. The other paths keep their credits meanwhile, so a grant that is
+checked against the credits of a wrong path shows as well. The held credits
+are then released and the third packet must arrive. The SDP paths follow in
+the same way. Each gets seven SDPs of 16 words (5 beats), and exactly six (30
+of 34 credits) must arrive within 1.5 us.
 
 Results
 =======
 
-The runs below were made on the RTL in the sign-off bench check, which builds
-the bench with ``--binary --timing --assert`` and the ASAP7 cell models. It
-reports 11.0 s of simulation for the twelve runs, and the wall time of each
-run is in the table. All twelve also pass with seed 3 and in the four-state
-simulator of the team. Together they reach 99.2% of the RTL's lines (1,386
-of 1,397) and 98.6% of its branches (493 of 500) in the sign-off coverage
-check. The mutant and gate-level checks of sign-off were not run here.
+The runs below were made on the RTL at three streams in the sign-off bench
+check (``signoff run signoff/dpin.toml --only lock,design,bench``), which builds
+the bench with the sign-off simulator's timing support and the ASAP7 cell
+models. Concurrent assertions are on in that build. The check took 96 s, of
+which the bench build is most, and reports 9.9 s of simulation for the
+twelve runs. The wall time of each run is in the table. All twelve also pass
+with seeds 2 to 5 in the same simulator and with seeds 1 to 3 in the
+four-state simulator of the team.
 
-.. list-table:: Runs on the RTL (seed 1)
+.. list-table:: Runs on the RTL at three streams (seed 1, sign-off bench check)
    :header-rows: 1
 
    * - Run
@@ -259,44 +296,113 @@ check. The mutant and gate-level checks of sign-off were not run here.
      - Wall time
    * - workload
      - pass, ``FIGURE packet_cycles 17``
-     - 1.4 s
+     - 0.7 s
    * - low_rate
      - pass
-     - 1.3 s
+     - 1.1 s
    * - rate_switch
      - pass
      - 0.6 s
    * - reset_core
      - pass
-     - 1.6 s
+     - 1.4 s
    * - reset_ls
-     - pass
-     - 0.5 s
+     - pass, 4 of the 8 directed packets dropped by the packer
+     - 0.6 s
    * - reset_tp
      - pass
-     - 0.6 s
+     - 0.8 s
    * - reset_hclk
      - pass
-     - 0.3 s
+     - 0.4 s
    * - credits
      - pass
-     - 1.9 s
+     - 1.8 s
    * - slot_table
      - pass
      - 0.4 s
    * - registers
      - pass
-     - 0.6 s
+     - 0.5 s
    * - lanes
      - pass
-     - 0.6 s
+     - 0.5 s
    * - errors
      - pass
-     - 1.3 s
+     - 1.1 s
 
-The low_rate bursts had a largest PACKET_GAP of 23 core cycles at Gen3.
+The low_rate bursts had a largest PACKET_GAP of 22 core cycles at Gen3.
 
-The credits run found one design fault. With credit path 0 held and every
+Together the runs reach 99.2% of the RTL's lines (1,392 of 1,403) and 98.6% of
+its branches (492 of 499) in the sign-off coverage check. Of the seven
+branches left, three are reset paths (a reset link that sees its peer in
+reset, a queue that discards after a reset, an SDP writer abort), two are a
+queue start that waits behind a packet still streaming, one is a lane FIFO
+pop that is neither a first beat nor inside a packet, and one is an SDP
+holding payload when alignment is lost. The last shows that no run loses
+alignment while an SDP is open, so that SDP drop rule of the specification
+(section Secondary data packets) is not checked.
+
+Mutants
+-------
+
+The sign-off mutant check (``signoff run signoff/dpin.toml --only
+coverage,mutants -j 6``) took 410 s for coverage and mutants together, 104 s
+of it for coverage. The draw is the default one. On the first run the bench
+caught 25 of the 30 mutants over all modules, one short of the bar of 26, and
+14 of the 20 in control logic. Three tests were added for survivors and the
+second run passed both bars.
+
+.. list-table:: Mutant check
+   :header-rows: 1
+
+   * - Draw
+     - First run
+     - Second run
+     - Bar
+   * - All modules
+     - 25 of 30
+     - 27 of 30
+     - 26
+   * - Control logic
+     - 14 of 20
+     - 15 of 20
+     - 14
+
+.. list-table:: Survivors of the first run that the new tests catch
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survived
+     - Test that now catches it
+   * - 1, bit 9 of the returned count of credit path 7 inverted
+     - No run used credit path 7
+     - reset_tp, whose streams and SDPs use paths 7 to 5 and 3 to 1 under
+       the credit probe
+   * - 10, the credit check of queue 1 also passes on the credits of path 0
+     - The probe held all stream paths at once, so path 0 was empty too
+     - The credit probe, which now holds one path at a time (reset_tp)
+   * - 97, the first configuration after an ls reset does not load the
+       active slot table
+     - Traffic resumed only after an ACT
+     - reset_ls, where traffic resumes before the ACT
+
+These remain after the second run:
+
+- 15, bit 6 of one held ls counter inverted (``u_ls_counters.held[70]``). By
+  its index it is bit 6 of DROP_COUNT[2], which the runs compare, yet every run
+  passed with it. We have not found out why.
+- 25, the scan mode input of the tp scan mux stuck at 0. Every run holds
+  ``scan_mode`` at 0, so no run can see it.
+- 31, bit 1 of the rank of lane 1 in the SDP assembler of stream 1 stuck at 1.
+  It was not analysed.
+- 90, 91, 104, 106 and 111 in control logic: the lane 0 lead in the lane
+  distributor, the restart flag of the credit sync at a lane reset, the abort
+  of a partly written packet in the packer of stream 2, the abort of the ls
+  snapshot sender and the finishing count of a queue's reset link. These were
+  not analysed. The last three need a reset at a given point of a handshake.
+
+The credits run found one design fault at four streams. With credit path 0 held and every
 stream running, queue 2 held seven packets of 18 beats in all (7 of its 8
 descriptors) when a one-word control packet began, and the queue dropped it
 with its overflow bit set, although the specification (section Stream
@@ -308,12 +414,34 @@ later drop with seed 6 came from nine short packets in one starvation, which
 the specification allows, so the starvations now run without control words. The
 directed capacity steps of the errors run, where stream 0 alone sends its
 eight packets in consecutive slots, had not shown the fault.
+At three streams the credits run passes with seeds 1 to 12 in the sign-off
+simulator.
+
+At four streams, ``+test=reset_ls +seed=4`` had queue 2 drop two packets at
+7.45 us (IRQ_STATUS 0x4) while the queue held six short packets and had room.
+We repeated the run on a copy of the RTL with four streams and the bench as it
+was then, outside the repository, and traced the packer of stream 2 there. One slot brought the 16th
+and 17th words of a data packet, a one-word control packet and the first word
+of a data packet. That started three beats on top of the fourth beat of the
+open packet, which the packer had held because a packet's partial last beat is
+not taken while the packet is open. The next slot, one ls cycle later, brought
+a control word and a data word, and their packets met four waiting beats and
+were dropped whole and counted. This is the packer's admission limit, which
+the specification (section Stream packets) now states. The design follows it,
+and the fault lay in the bench, whose model and interrupt watch did not know
+the limit. The model now bounds the ring as described above, and the reset_ls
+run repeats the case on purpose. At three streams the random case shows in the
+four-state simulator with seed 1 at 5.7 us, where the bound marks the packet
+and the run passes. reset_ls passes with seeds 1 to 40 in the sign-off
+simulator, and the directed slots drop exactly four of their eight packets
+with every one of these seeds.
 
 Checks seen to fail
 -------------------
 
 Each check of the list below was run once against a deliberately wrong input,
-in a copy of the bench outside the repository, and failed as it should.
+in a copy of the bench outside the repository, and failed as it should. The
+last four were run in the four-state simulator at three streams.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +458,19 @@ in a copy of the bench outside the repository, and failed as it should.
    * - Router takes lane 1 beats on the ready of the cycle before
      - lanes
      - ``word 66 after the payload is 49d155a0, not zero padding``
+   * - Router pools of the SDP paths 5 credits larger than CREDIT_INIT
+     - reset_core
+     - ``SDP credit path 4 granted 30 of its 39 credits, expected 35``
+   * - PKT_COUNT taken as kept through the quiet core reset
+     - reset_core
+     - ``PKT_COUNT[0] is 13, expected 60 (60 packets arrived)``
+   * - PKT_COUNT offset after the tp resets one packet too small
+     - reset_tp
+     - ``PKT_COUNT[0] is 40 after tp resets, with 41 packets received and 0 lost``
+   * - Ring bound with an admission limit of 4 beats instead of 3
+     - reset_ls
+     - ``ahb_irq is 1 in a run without error events``, then ``a full packer
+       ring dropped no packet``
 
 Before the RTL existed, a behavioural stand-in of the design (not kept) made
 the idle lane check, the interrupt watch and the packet order checks fire.
@@ -337,13 +478,6 @@ the idle lane check, the interrupt watch and the packet order checks fire.
 Limits and open points
 ======================
 
-- With ``+test=reset_ls +seed=4`` queue 2 overflows at 7.46 us (IRQ_STATUS
-  reads 0x4) with six short packets of 14 beats queued, the last four of them
-  one-word data and control packets that close within a few ls cycles. The
-  dropped packet was already marked losable by the next ls reset, so only
-  the interrupt watch fails. By the specification the queue had room. Seed 1
-  passes and the cause is not known at the ports, so the run is not on the
-  pending list.
 - The held count of the credit sync (R1) is not visible at the ports. The
   bench covers R1 only through returns of 9, 17 and 31 credits at random
   phase and the router's pool check.
@@ -354,16 +488,24 @@ Limits and open points
   this bench.
 - The idle lane check runs only in the sustained part of the workload run,
   where both readies are always high.
-- The bench does not see PKT_COUNT after a core or tp reset, because packets
-  granted before the reset may still arrive after it.
-- The SDP credit paths get no credit probe. A packet charged to the wrong SDP
-  path shows only when that path starves (credits run).
-- Arrays of queues in module scope lose pushes made through a variable index
-  in the simulator used for sign-off, so such arrays are kept inside classes.
+- PKT_COUNT is checked exactly only from a core or tp reset made with nothing
+  in flight. After resets in traffic the reset_tp run checks only that the
+  count exceeds the packets received by no more than those lost.
+- The packer ring bound is an upper bound. A packet that it marks may arrive or
+  be dropped, so the bench does not check that the admission limit drops every
+  packet it should, except in the directed slots of the reset_ls run.
+- A drop for want of queue room, as opposed to the packer's admission limit, is
+  checked only in the credits and errors runs, where the queues under test are
+  marked.
+- The simulator used for sign-off loses pushes and pops made through a
+  variable index into a fixed array of queues, in module scope and, for
+  arrays whose size is not a power of two, also inside classes. Such arrays
+  are kept in classes and sized dynamically, and a queue inside an element of
+  an array of handles is reached through a local handle.
 - Interpretations of the specification taken by the bench: FILL inside an SDP
   is dropped and not stored, a word of an unallocated slot is never an MTPH,
   unlisted register bits are not compared, and an alignment error is counted
   once for a spoilt MTP header.
-- Unallocated slots carry FILL until the first ACT after power-on, because
-  the specification does not say whether the first COMMIT after power-on also
-  loads the active copy.
+- The specification (section Slot table) lets the first COMMIT after power-on
+  load the active copy. The bench still sends FILL in unallocated slots until
+  the first ACT after power-on, so that load is checked only after ls resets.

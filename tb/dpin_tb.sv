@@ -400,35 +400,30 @@ module dpin_tb;
     end
   endfunction
 
-  // Holds returns on the paths of the given streams and sends three 256-byte packets on each:
+  // Holds returns on the path of each given stream in turn and sends three 256-byte packets:
   // exactly the window of two must arrive, and the third only once credits come back.
+  // The other paths keep their credits meanwhile, so a grant on a wrong path shows too.
   // Then the same on each SDP path with SDPs of 5 beats.
   task automatic credit_probe(bit streams[NUM_STREAMS]);
-    int path_of[NUM_STREAMS];
     drain();
-    wait_credits_home();
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      path_of[s] = env.committed.path[s];
-      if (streams[s]) begin
-        u_router.hold[path_of[s]] = 1'b1;
-        env.traffic.quota[s]    = 3 * PACKET_WORDS;
-        env.traffic.data_pct[s] = 100;
-        env.traffic.enable[s]   = 1'b1;
+      int path = env.committed.path[s];
+      if (!streams[s]) continue;
+      wait_credits_home();
+      u_router.hold[path]     = 1'b1;
+      env.traffic.quota[s]    = 3 * PACKET_WORDS;
+      env.traffic.data_pct[s] = 100;
+      env.traffic.enable[s]   = 1'b1;
+      #2000;
+      if (env.credits.held[path] != env.credits.window[path]) begin
+        fail($sformatf("credit path %0d granted %0d of its %0d credits, credits were lost", path,
+                       env.credits.held[path], env.credits.window[path]));
       end
-    end
-    #3000;
-    for (int s = 0; s < NUM_STREAMS; s++) begin
-      if (streams[s] && env.credits.held[path_of[s]] != env.credits.window[path_of[s]]) begin
-        fail($sformatf("credit path %0d granted %0d of its %0d credits, credits were lost", path_of[s],
-                       env.credits.held[path_of[s]], env.credits.window[path_of[s]]));
-      end
-    end
-    foreach (u_router.hold[p]) u_router.hold[p] = 1'b0;
-    for (int s = 0; s < NUM_STREAMS; s++) begin
+      u_router.hold[path]   = 1'b0;
       env.traffic.quota[s]  = -1;
       env.traffic.enable[s] = 1'b0;
+      drain();
     end
-    drain();
 
     // One SDP path at a time, because SDPs of every stream wait behind one queue head.
     for (int s = 0; s < NUM_STREAMS; s++) begin
@@ -588,11 +583,12 @@ module dpin_tb;
     end
   endtask
 
-  // Brings the ls domain back: the committed copy returns on its own, an ACT makes it active.
+  // Brings the ls domain back. The committed copy returns on its own and loads the
+  // active table too, so traffic resumes before the ACT that follows.
   task automatic ls_recover();
     u_driver.wait_mtps(3);
-    u_driver.activate();
     traffic(1'b1);
+    u_driver.activate();
   endtask
 
   // TESTS
@@ -792,6 +788,11 @@ module dpin_tb;
   task automatic test_reset_tp();
     int waits;
     bit all[NUM_STREAMS] = '{default: 1'b1};
+    // Paths from the top down, so that the probes also reach paths 3 and 7.
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      env.work.path[s]     = 3'(NUM_PATHS - 1 - s);
+      env.work.sdp_path[s] = 3'(NUM_PATHS / 2 - 1 - s);
+    end
     bring_up(1'b1, 1'b1);
     traffic(1'b1);
     #1000;
