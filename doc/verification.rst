@@ -347,8 +347,8 @@ Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/dpin.toml --only
-coverage,mutants -j 6``) took 410 s for coverage and mutants together, 104 s
-of it for coverage. The draw is the default one. On the first run the bench
+coverage,mutants -j 6``) took 410 s of wall time. It reports 104 s for
+coverage and 407 s for mutants, which overlap. The draw is the default one. On the first run the bench
 caught 25 of the 30 mutants over all modules, one short of the bar of 26, and
 14 of the 20 in control logic. Three tests were added for survivors and the
 second run passed both bars.
@@ -494,14 +494,17 @@ Limits and open points
 - The packer ring bound is an upper bound. A packet that it marks may arrive or
   be dropped, so the bench does not check that the admission limit drops every
   packet it should, except in the directed slots of the reset_ls run.
-- A drop for want of queue room, as opposed to the packer's admission limit, is
-  checked only in the credits and errors runs, where the queues under test are
-  marked.
+- A drop for want of queue room is expected only in the errors run, where the
+  queue under test is marked. In every other run such a drop of a packet that
+  the ring bound does not mark fails the run.
 - The simulator used for sign-off loses pushes and pops made through a
   variable index into a fixed array of queues, in module scope and, for
   arrays whose size is not a power of two, also inside classes. Such arrays
   are kept in classes and sized dynamically, and a queue inside an element of
   an array of handles is reached through a local handle.
+- The model counts an SS that meets an open SDP without payload as an SDP
+  drop, where the specification (section Secondary data packets) counts only
+  an SDP that holds payload. No run sends that sequence in an allocated slot.
 - Interpretations of the specification taken by the bench: FILL inside an SDP
   is dropped and not stored, a word of an unallocated slot is never an MTPH,
   unlisted register bits are not compared, and an alignment error is counted
