@@ -32,6 +32,14 @@ layout = mkdir -p $(3) && \
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
+# The same on at most SIM_THREADS threads. Scripts that run the simulator
+# themselves take SIM_COMMAND and add -f FILE_LIST --top TOP --seed SEED.
+SIM_THREADS ?= 4
+SIM_COMMAND = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# $(call simulate_pinned,FILE_LIST,TOP,SEED,LOG)
+simulate_pinned = $(SIM_COMMAND) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
 # EQUIVALENCE
 # Two proofs: the synthesis netlist against the RTL, guided by the synthesis
 # stages, and the layout netlist against the synthesis netlist, register by
