@@ -26,6 +26,8 @@ def setting(path, name):
 
 
 def report_lines(path):
+    if not os.path.exists(path):
+        sys.exit(f"check_views: no report {path}")
     with open(path) as handle:
         lines = [line.split() for line in handle if line.strip()]
     if not lines or lines[-1] != ["end"]:
