@@ -1,0 +1,256 @@
+===========================
+Vryheid-DPIN own checks
+===========================
+
+The routed ``dpin`` layout has eight scan chains, four clock domains behind
+two glitch-free muxes and four scan muxes, and a reset port for each domain.
+Sign-off times the layout and runs the testbench, but it does not shift the
+chains, start the RTL from unknown values or measure the clock trees against
+our per-domain targets. Four checks of our own cover these. Each one reads
+what the flow has built and never rebuilds it, writes under ``build/checks``
+and fails when it can't read its inputs. Each has a bad-input target that must
+fail.
+
+The figures below are from the routed layout of run 009 (the one-cycle
+scheduler loop) with its SPEF and chain list.
+
+Scan shift
+==========
+
+``scripts/scan_shift.py`` writes a testbench for the routed netlist
+(``route.v``, written with ``route.def`` by the route stage) from the chain
+list of the stitch step (``place/chains.txt``). The simulator runs it from X
+with the PDK's cell models where they lie. The PDK models only its RVT cells,
+so the script also writes a module for each LVT and SLVT cell used, holding
+its RVT twin. The macros run on the models in ``tb/macros``.
+
+The bench holds ``scan_mode`` and ``scan_en`` at 1, the resets released and
+the functional clocks low, and clocks ``scan_clk`` at 10 ns. Each
+``scan_in[k]`` gets a 12-bit marker with the chain number, then 0011 repeated,
+for the longest chain plus 64 cycles. The check then requires, for every
+chain:
+
+- ``scan_out[k]`` stays unknown until exactly the edge that equals the chain
+  length,
+- from that edge on, ``scan_out[k]`` equals the input delayed by the chain
+  length and inverted when the length is odd, since the ASAP7 scan flop has
+  only QN,
+- after the last edge every flop holds the bit that its place in the chain
+  list gives, so a chain that shifts right with its flops in another order
+  also fails,
+- a structural trace from ``scan_out[k]`` back to ``scan_in[k]`` through
+  buffers and inverters meets the listed flops in the listed order.
+
+The hold buffers on the chains include inverter pairs. The trace counts them,
+and every chain has an even number, so the polarity follows the length
+alone.
+
+Results (simulator seed 1, 2,955 shift cycles):
+
+=====  ======  ======  ======  ===========  =========  ============
+Chain  Domain  Flops   Parity  First known  Inverters  Wrong bits
+=====  ======  ======  ======  ===========  =========  ============
+0      core    2,393   odd     2,393        60         0
+1      core    2,393   odd     2,393        20         0
+2      core    2,392   even    2,392        48         0
+3      ls      2,891   odd     2,891        10         0
+4      ls      2,891   odd     2,891        42         0
+5      ls      2,889   odd     2,889        16         0
+6      tp      862     even    862          34         0
+7      hclk    1,183   odd     1,183        0          0
+=====  ======  ======  ======  ===========  =========  ============
+
+The chains hold 17,894 flops, every scan flop of the netlist. Wrong bits
+counts both the ``scan_out`` stream and the flop states at the end.
+
+Bad input
+---------
+
+``tests/cases/scan_si_bypass/make_case.py`` copies the netlist into the build
+folder and reconnects the SI pin of flop 1,447 of chain 3 to the net that
+feeds flop 1,446, so the chain skips one flop. ``make scan-sim-bad`` passes
+only when the check fails on chain 3. It does: the first known bit comes
+after edge 2,890, 34 of the 64 tail bits are wrong, 723 flops hold another
+place's bit, and the trace leaves the list at flop 1,446.
+
+Reset X simulation
+==================
+
+``tests/reset_x/tb_reset_x.sv`` runs the RTL in four states from X, with the
+PDK's models for the cells that the wrappers instantiate.
+``scripts/reset_xcheck.py`` writes its file list from the design's file list
+and judges the log. Every source clock runs from time 0 at a random phase, so
+both mux sources run during power-on. The sequence is:
+
+#. all four resets low together for 60 ns (power-on), then released,
+#. an AHB read of ID, then a write of CTRL that selects both high rates,
+#. ``core_rst_n``, ``ls_rst_n``, ``tp_rst_n`` and ``hresetn`` alone, each low
+   for 30 ns and followed by an ID read 100 ns after release,
+#. a second power-on at the high rates, which turns both muxes back to low,
+   and a last ID read.
+
+The inputs are held known throughout:
+
+=========================================  =====================================
+Inputs                                     Held at
+=========================================  =====================================
+``scan_mode``, ``scan_en``, ``scan_in``    0
+``dp_lane*`` (data, ctrl, valid)           0
+``tl_lane0_ready``, ``tl_lane1_ready``     0
+``tl_credit_*``                            0
+``ahb_hready``                             ``ahb_hreadyout``, as with one slave
+AHB master signals                         idle (0) outside the transfers above
+=========================================  =====================================
+
+From 40 ns into the first power-on reset to the end of the run, the
+control outputs (``tl_lane0_valid``, ``tl_lane1_valid``, ``ahb_hreadyout``,
+``ahb_hresp``, ``ahb_irq``, ``dp_ls_clk``, ``tl_tp_clk``, ``scan_out``) are
+sampled every 25 ps, 12 ps off the clock edges, and any X or Z fails the
+run. Lane data may be unknown only while its valid is low, and every ID read
+must return the ID value. To show that the run starts from X, the register
+outputs ``tl_lane0_valid``, ``tl_lane1_valid``, ``ahb_hreadyout`` and
+``ahb_irq`` must be unknown before the first clock edge.
+
+With seed 1 the run took 38,832 samples and 8 AHB transfers, and no control
+output was unknown. Seeds 2 to 5 were run by hand with the same result. Note
+that the RTL ties ``scan_out`` to 0 until the chains are stitched, so at RTL
+this output can't be unknown, and the scan shift simulation covers it on the
+netlist.
+
+Bad input
+---------
+
+``tests/cases/reset_x_lane_valid/dpin_lane_buffer.patch`` removes the reset
+of ``out_valid`` in ``dpin_lane_buffer``. ``make reset-xcheck-bad`` applies it
+to a copy in the build folder, runs the same bench on it and passes only
+when the check fails on ``tl_lane0_valid``. Both lane valids are unknown from
+the first sample at 40.012 ns to the end of the run.
+
+Clock mux pulses
+================
+
+``tests/clock_mux/run.sh`` switches both muxes each way over five seeds and
+fails on an output pulse under 720 ps. ``make clock-mux-sim`` runs it with the
+project's simulator command. The shortest pulse seen was 0.800 ns. The script
+also runs a copy with a plain AND gate in place of the ICG and requires a
+pulse error there, and ``make clock-mux-sim-bad`` runs that copy once more on
+its own and requires it to fail with a pulse error.
+
+Clock skew and insertion
+========================
+
+``scripts/clock_check.tcl`` reads the routed DEF, one corner of the PDK
+libraries (SS, FF or TT, with the macros' typical view), the mode's
+constraints and the route stage's SPEF in one openroad session, with
+propagated clocks. ``scripts/clock_check.py`` runs one session for each
+corner and mode (high, low and shift, nine sessions, three at a time on one
+thread each), prints the table and fails on a miss.
+
+A domain's sinks are the clock pins of its edge-triggered registers and the
+macro clock pins that its clock reaches. The mux select flops and the
+per-source reset synchronizers are clocked by the sources and belong to no
+domain. For each domain we read the latest rising arrival at every sink:
+
+- skew is the latest arrival less the earliest one, against 80 ps,
+- insertion is the latest arrival from the source port, against 350 ps from
+  ``core_clk`` and ``hclk`` and 420 ps from each ls and tp source through
+  both muxes, since a generated clock's arrival includes the mux path,
+- in shift the domain is ``scan_clk`` over all registers. The specification
+  gives it the skew target and no insertion target.
+
+The targets are judged on the corner's own cell and wire delays, without the
+5% analysis derates of the constraints, because they describe the tree as
+built. The arrivals with the derates are read in the same session and
+printed beside them. The check also fails on a sink without an arrival, on a
+missing clock, and on any driver with loads that the SPEF does not annotate.
+The route stage's SPEF leaves 54 drivers unannotated, all unused full adder
+outputs (CON) with no net.
+
+Note that in shift the timer takes the ICG's unconditional clock arc as
+disabled by the constant 1 on SE, which leaves 11,787 of the 17,924 shift
+sinks with no rising arrival. The session takes the case analysis off
+``scan_en`` in shift, because clock paths do not depend on it.
+
+Results in ps:
+
+=====  ======  ========  =======  =====  =========  ==============  =================
+Mode   Corner  Domain    Sinks    Skew   Insertion  Skew, derated   Insertion, derated
+=====  ======  ========  =======  =====  =========  ==============  =================
+high   SS      core_clk  7,188    35.0   329.4      36.7            345.9
+high   SS      hclk      1,191    4.1    229.3      4.4             240.8
+high   SS      ls_clk    8,681    32.6   419.8      34.2            440.8
+high   SS      tp_clk    864      16.0   306.2      16.8            321.5
+high   FF      core_clk  7,188    15.2   181.0      15.9            190.0
+high   FF      hclk      1,191    2.9    126.2      3.0             132.5
+high   FF      ls_clk    8,681    24.4   224.9      25.6            236.1
+high   FF      tp_clk    864      12.0   169.3      12.6            177.8
+high   TT      core_clk  7,188    20.4   233.2      21.5            244.9
+high   TT      hclk      1,191    2.7    163.1      2.8             171.2
+high   TT      ls_clk    8,681    25.8   294.6      27.1            309.4
+high   TT      tp_clk    864      13.5   218.8      14.2            229.7
+low    SS      core_clk  7,188    35.0   329.4      36.7            345.9
+low    SS      hclk      1,191    4.1    229.3      4.4             240.8
+low    SS      ls_clk    8,681    32.6   419.4      34.2            440.3
+low    SS      tp_clk    864      16.0   306.3      16.8            321.6
+low    FF      core_clk  7,188    15.2   181.0      15.9            190.0
+low    FF      hclk      1,191    2.9    126.2      3.0             132.5
+low    FF      ls_clk    8,681    24.4   224.7      25.6            236.0
+low    FF      tp_clk    864      12.0   169.1      12.6            177.5
+low    TT      core_clk  7,188    20.4   233.2      21.5            244.9
+low    TT      hclk      1,191    2.7    163.1      2.8             171.2
+low    TT      ls_clk    8,681    25.8   294.4      27.1            309.1
+low    TT      tp_clk    864      13.5   218.7      14.2            229.6
+shift  SS      scan_clk  17,924   46.7   428.1      49.1            449.5
+shift  FF      scan_clk  17,924   36.3   232.7      38.1            244.3
+shift  TT      scan_clk  17,924   37.7   301.9      39.5            317.0
+=====  ======  ========  =======  =====  =========  ==============  =================
+
+Every target is met. The ls tree at SS meets its 420 ps by 0.2 ps in high
+and 0.6 ps in low, and with the derates it would be 440.8 ps. The core and ls
+domains each hold their eight macro clock pins (rclk and wclk). The hclk
+domain holds 1,191 sinks: its chain of 1,183, its reset synchronizer and the
+three power-on synchronizers of the registers (``u_regs.u_*_por_sync``), which
+are off the chains.
+
+Bad input
+---------
+
+``make clock-check-bad`` does two things, and each must fail:
+
+- it judges the figures above against a skew target of 1 ps
+  (``--skew-ps 1``), which fails on all 27 rows,
+- ``tests/cases/clock_wrong_spef/make_case.py`` copies the SPEF and renames
+  its 1,439 clock tree nets (``clknet_*``) in the name map, as another
+  layout's extraction would name them, and one session (high, TT) on that
+  copy must fail on loaded drivers without parasitics.
+
+Make targets
+============
+
+=====================  ===================================================
+Target                 Runs
+=====================  ===================================================
+``scan-sim``           scan shift simulation on ``route.v``
+``reset-xcheck``       four-state reset simulation of the RTL
+``clock-mux-sim``      ``tests/clock_mux/run.sh``
+``clock-check``        skew and insertion, nine sessions
+``own-checks``         the four above, each run even when one fails
+``*-bad``              the bad input of each, which passes only when the
+                       check fails with the expected message
+``own-checks-bad``     the four bad-input targets
+=====================  ===================================================
+
+The targets are defined in ``scripts/checks.mk``. ``CHECK_NETLIST``,
+``CHECK_DEF``, ``CHECK_SPEF`` and ``CHECK_CHAINS`` point them at another
+layout. The simulator runs on at most four threads and each timing session on
+one.
+
+What is not checked
+===================
+
+- The scan simulation has no delays, so it shows connection, length, order
+  and polarity, not shift timing.
+- The reset simulation is of the RTL. It sends no lane traffic, so lane data
+  under valid is not exercised, and the scan outputs are tied off there.
+- The clock check reads one SPEF for all corners, since the PDK has one set
+  of extraction rules.
