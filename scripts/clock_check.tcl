@@ -13,7 +13,7 @@ foreach lef $::env(MACRO_LEFS) {
 }
 foreach vt {RVT LVT SLVT} {
   foreach kind {SEQ INVBUF SIMPLE AO OA} {
-    # The newest issue of a view wins where the kit has two.
+    # The latest dated view wins where the kit has two.
     set views [lsort -decreasing [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_*.lib*]]
     if {[llength $views] == 0} {
       error "no $kind $vt library at corner $corner"
