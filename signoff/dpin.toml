@@ -124,3 +124,19 @@ from = ["u_regs.ls_rate_high", "u_regs.tp_rate_high",
         "u_ls_mux.sel_high_sync1", "u_ls_mux.sel_high_sync2", "u_ls_mux.sel_low_sync1", "u_ls_mux.sel_low_sync2",
         "u_tp_mux.sel_high_sync1", "u_tp_mux.sel_high_sync2", "u_tp_mux.sel_low_sync1", "u_tp_mux.sel_low_sync2"]
 reason = "rate selects and cross-coupled enables of the glitch-free clock muxes, each taken by two flops in its receiving clock. The clock mux pulse simulation switches both muxes each way"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the register block completes every transfer with OKAY, so HRESP is tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "registers are 32-bit words on word addresses and every access size behaves as a word; HTRANS bit 1 alone tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[11]", "ahb_hwdata[15]", "ahb_hwdata[27]", "ahb_hwdata[31]"]
+reason = "no register has a field at these write data bits"
