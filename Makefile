@@ -15,9 +15,10 @@ FLOW_SDC     ?= constraints/dpin_flow.sdc
 SIGNOFF      ?= signoff
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: all synth floorplan place-global place cts route eco gds views views-bad eqcheck fpcheck fpcheck-bad \
-        ci-flow ci check early signoff clean FORCE
+        ci-flow ci check early signoff signoff-run clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -254,13 +255,22 @@ ci:
 
 # SIGN-OFF
 # Every stage whose key has changed is rebuilt, up to the GDS and the views,
-# before the full sign-off run. The ECO target is left out, because no ECO has
-# been asked for and the GDS is made from the routed stage.
-ifeq ($(CI)$(filter signoff,$(MAKECMDGOALS)),truesignoff)
+# then the own checks and the full sign-off run follow, in that order, since
+# the own checks read the layout without rebuilding it. The ECO target is left
+# out, because no ECO has been asked for and the GDS is made from the routed
+# stage. With make -k the sign-off run still follows a failed own check.
+# The run is kept out of any recipe line that calls make, because make -n runs
+# such lines.
+ifeq ($(CI),true)
+ifneq ($(filter signoff signoff-run,$(MAKECMDGOALS)),)
 $(error make signoff runs the full sign-off, which CI leaves out)
 endif
+endif
 
-signoff: views
+.NOTPARALLEL: signoff
+signoff: views own-checks signoff-run
+
+signoff-run: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8
 
 clean:
