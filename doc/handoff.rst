@@ -5,8 +5,8 @@ Vryheid-DPIN hand-off views
 The block is handed to chip integration as one hard macro, ``dpin``, laid out
 flat on ASAP7 with an L-shaped outline. Every view is written from the routed
 database that sign-off reads, by ``make views``, into ``build/dpin/views``.
-``make signoff`` builds them too, after the layout and before the sign-off
-run.
+``make signoff`` builds them too, after the layout and before the own checks
+and the sign-off run.
 
 Views
 =====
@@ -56,7 +56,8 @@ Abstract and notch
 ==================
 
 The abstract is written by the place-and-route tool from the routed
-database. Its ``SIZE`` is the bounding box of the L (209.952 by 131.220 um).
+database. Its ``SIZE`` is the bounding box of the L, which is the die of the
+floorplan.
 LEF has no outline other than a rectangle, and the kit's technology LEF leaves
 out the ``OVERLAP`` layer that could carry one, so the notch is described by
 what the abstract leaves out.
