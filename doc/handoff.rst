@@ -67,10 +67,10 @@ quarter is obstructed on M1 to M9, which keeps the block's own router out of
 it. Those obstructions are dropped in the session that writes the abstract,
 and only there, because the quarter belongs to the transport layer at the top
 and the top must be free to place and route in it. An abstract that kept them
-would block the quarter on every layer. The only metal of the block past the
-notch's faces is the supply rails of the rows along them, which reach the
-notch clearance of 0.10 um into it, and the abstract shows them as
-obstructions.
+would block the quarter on every layer. The block's metal reaches past the
+notch's faces by less than the notch clearance of 0.10 um (the supply rails of
+the rows along them, and the grown outline of wires that end at them), and the
+abstract shows it as obstructions.
 
 Note that a placer that keeps macros' bounding boxes apart will see the notch
 as part of ``dpin``. The transport layer must then be placed in it by script,
