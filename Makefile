@@ -17,7 +17,7 @@ SIGNOFF      ?= signoff
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth floorplan place-global place cts route eco gds views views-bad eqcheck fpcheck fpcheck-bad \
+.PHONY: all synth floorplan place-global place cts route eco gds views views-bad eqcheck fpcheck fpcheck-bad vt-share-bad \
         ci-flow ci check early signoff signoff-run clean FORCE
 .DELETE_ON_ERROR:
 
@@ -234,6 +234,13 @@ fpcheck-bad: $(BUILD)/place/placed.odb
 		--settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef > $(BUILD)/fpcheck_bad/fpcheck.log
 	grep "only R0 (N) and MY (FN) are allowed" $(BUILD)/fpcheck_bad/fpcheck.log
 
+# The SLVT share check must refuse a netlist with 40% of its cells in SLVT.
+vt-share-bad: $(BUILD)/synth/$(DESIGN).v
+	mkdir -p $(BUILD)/vt_share_bad
+	$(PYTHON) tests/cases/vt_share_slvt/make_case.py $< $(BUILD)/vt_share_bad/slvt.v
+	! $(PYTHON) scripts/vt_share.py $(BUILD)/vt_share_bad/slvt.v > $(BUILD)/vt_share_bad/vt_share.log
+	grep "FAIL, SLVT above" $(BUILD)/vt_share_bad/vt_share.log
+
 # CONTINUOUS INTEGRATION
 ci-flow:
 	$(MAKE) synth
@@ -241,9 +248,10 @@ ci-flow:
 	$(MAKE) eqcheck
 	$(MAKE) fpcheck
 	$(MAKE) fpcheck-bad
+	$(MAKE) vt-share-bad
 
 check:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).check
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).check
 
 early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
