@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $pdn_strap_pitch_m5 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pdn_strap_pitch_m6 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $pdn_strap_pitch_top -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch $pdn_strap_pitch_top -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch $pdn_strap_pitch_m8  -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch $pdn_strap_pitch_top -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -29,11 +29,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
 # Dense M5 straps over each macro land on its M4 rails and meet the M6 straps.
+# Two M7 pairs over each macro take its current straight up to M8. Without
+# them it ran along the thin M6 straps from the M7 under the nearest M9 strap,
+# up to 8 um away, and the drop at the macros broke the limit.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch 4.0 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

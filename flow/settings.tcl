@@ -39,6 +39,7 @@ set pin_track_offset          0.012
 set pdn_strap_pitch_m5   5.4
 set pdn_strap_pitch_m6   5.4
 set pdn_strap_pitch_top  16.2
+set pdn_strap_pitch_m8   8.1              ;# half the M9 pitch, to spread the macro current
 set rail_m8_resistance   8.4e-3
 set rail_m9_resistance   8.9e-3
 
