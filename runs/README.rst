@@ -23,6 +23,7 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 007  chain order and hold  sign-off slack  +113 / +147 / +308 / +725   0    +9.2 (FF)  0.099     0      14,319
 008  three streams         sign-off slack  +139 / +295 / +301 / +741   0    +9.8 (FF)  0.099     0      12,297
 009  scheduler loop        sign-off slack  +50 / +256 / +262 / +754    0    +8.5 (FF)  0.099     0      12,389
+010  power grid            sign-off IR     +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -56,3 +57,5 @@ Records
   to sign-off's slack check; the picture is ``008-three-streams.png``.
 - ``009-scheduler-loop.rst``: the scheduler's one-cycle loop with the lane
   FIFO reservation; core slack at sign-off falls to +50 ps.
+- ``010-power-grid.rst``: M7 straps over the macros and M8 at half the M9
+  pitch; IR drop falls from 2.88% to 1.69% (VDD) and 1.13% (VSS).
