@@ -774,18 +774,28 @@ of its bounding box, and the box is 1.6:1.
 The plan started from about 48,000 cells at 0.13 um2 on average (6,200 um2)
 and ten macros (2,715 um2), which gave an L of about 16,800 um2 in a box of
 189 x 118 um. The synthesis netlist holds more cell area than that estimate,
-and the floorplan script now takes the areas from the three-stream netlist
-itself (run 008):
+and the floorplan script takes the areas from the three-stream netlist itself.
+On the frozen RTL (runs 009 and 010):
 
-- standard cells 8,390.1 um2, and eight macros 6 x 8.36 x 33.6 +
+- standard cells 8,472.9 um2, and eight macros 6 x 8.36 x 33.6 +
   2 x 8.36 x 28.0 = 2,153.5 um2 by their LEF outlines,
-- L area (8,390.1 + 2,153.5) / 0.53 = 19,893.6 um2,
-- core box 19,893.6 / 0.75 = 26,525 um2 at 1.6:1, rounded up to whole rows
-  and sites as 207.036 x 128.520 um (26,608.3 um2), and with a 1.08 um margin
-  on each side a die of 209.196 x 130.680 um,
-- notch x > 104.598 um and y > 65.340 um, so each quarter is about
-  104.6 x 65.3 um,
-- starting utilization 0.528 of the L's core area (19,956.2 um2).
+- L area (8,472.9 + 2,153.5) / 0.53 = 20,049.9 um2,
+- a box at 1.6:1 whose three quarters hold that area, rounded up to whole
+  rows and sites, and with a 1.08 um margin on each side a die of
+  209.952 x 131.220 um (27,549.9 um2),
+- notch x > 104.976 um and y > 65.610 um, so each quarter is about
+  105.0 x 65.6 um and the die's L covers 20,662.4 um2,
+- starting utilization 0.528 of the L's core area (20,113.2 um2).
+
+RTL freeze
+----------
+
+The RTL is frozen at the layout of run 010 (flow and RTL of commit bad168b):
+an L-shaped die of 209.952 x 131.220 um, a bounding box of 27,549.9 um2, with
+the northeast quarter beyond x = 104.976 um and y = 65.610 um left to the
+transport layer. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and CI also holds the testbench to its
+coverage bar.
 
 Outline and pins
 ----------------
@@ -884,8 +894,11 @@ Power grid and layers
 
 - M1 and M2 rails along the standard cell rows.
 - M5 and M6 straps over the whole L.
-- Straps over each macro that land on its M4 rails.
-- M8 and M9 straps over the whole L. These form the block's supply pins.
+- Straps over each macro that land on its M4 rails: M5 every 2.7 um, and
+  two M7 pairs that take the macro's current straight up to M8, since the
+  thin M6 straps alone carried it sideways for up to 8 um (run 010).
+- M8 straps every 8.1 um and M9 straps every 16.2 um over the whole L. The
+  M9 straps form the block's supply pins.
 - Nothing of ours in the notch, on any layer.
 - Signals are routed on M1 to M7.
 
@@ -1044,8 +1057,8 @@ Budgets
      - Target
      - Measured by
    * - Cells
-     - about 48,000 (47,971 at NUM_STREAMS 3 in run 001, 48,069 on the
-       RTL of run 008)
+     - about 48,000 (47,971 at NUM_STREAMS 3 in run 001, 48,761 on the
+       frozen RTL)
      - synthesis count
    * - Setup at SS (0.63 V, 100 C), OCV 5%
      - 0 ps or better in every mode
