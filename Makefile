@@ -92,6 +92,14 @@ $(BUILD)/place/placed.png: $(BUILD)/place/placed.odb scripts/layout_image.tcl
 		IMAGE_DEF=$(BUILD)/place/placed.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
 		openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/place/image.log 2>&1
 
+# The routed picture for the README.
+route-image: $(BUILD)/route/route.png
+
+$(BUILD)/route/route.png: $(BUILD)/route/.key scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" \
+		IMAGE_DEF=$(BUILD)/route/route.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 IMAGE_ROUTES=1 \
+		openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/route/image.log 2>&1
+
 # CLOCK TREE, ROUTING AND GDS
 cts: $(BUILD)/cts/cts.odb
 
