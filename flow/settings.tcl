@@ -61,8 +61,8 @@ set max_routing_layer    M7
 set clock_min_layer      M4
 
 # CLOCK TREE
-set cts_buffer           BUFx12_ASAP7_75t_R
-set cts_root_buffer      BUFx16f_ASAP7_75t_R
+set cts_buffer           BUFx12_ASAP7_75t_L
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
 set cts_max_skew         80                ;# ps, the skew limit per domain
 set cts_clock_layer      M5
 
