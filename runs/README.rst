@@ -24,6 +24,7 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 008  three streams         sign-off slack  +139 / +295 / +301 / +741   0    +9.8 (FF)  0.099     0      12,297
 009  scheduler loop        sign-off slack  +50 / +256 / +262 / +754    0    +8.5 (FF)  0.099     0      12,389
 010  power grid            sign-off IR     +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
+011  full sign-off         sign-off PASS   +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -59,3 +60,6 @@ Records
   FIFO reservation; core slack at sign-off falls to +50 ps.
 - ``010-power-grid.rst``: M7 straps over the macros and M8 at half the M9
   pitch; IR drop falls from 2.88% to 1.69% (VDD) and 1.13% (VSS).
+- ``011-full-signoff.rst``: the first whole sign-off run that passes, and
+  the clock check's ls_clk insertion miss (424.3 ps against 420); the
+  picture is ``011-full-signoff.png``.
