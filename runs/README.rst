@@ -25,6 +25,7 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 009  scheduler loop        sign-off slack  +50 / +256 / +262 / +754    0    +8.5 (FF)  0.099     0      12,389
 010  power grid            sign-off IR     +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
 011  full sign-off         sign-off PASS   +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
+012  LVT clock tree        sign-off PASS   +43 (core)                  0    +7.0 (FF)  0.099     0      n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -63,3 +64,6 @@ Records
 - ``011-full-signoff.rst``: the first whole sign-off run that passes, and
   the clock check's ls_clk insertion miss (424.3 ps against 420); the
   picture is ``011-full-signoff.png``.
+- ``012-lvt-clock-tree.rst``: LVT clock buffers take ls_clk insertion to
+  366 ps; sign-off and every own check pass; the picture is
+  ``012-lvt-clock-tree.png``.
