@@ -69,3 +69,15 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/ref $(1)/synth $(1)/layout && \
 		grep "Verdict" $$proof.log; \
 		if [ $$status -ne 0 ]; then echo "equivalence $$proof: exit $$status, not proved"; exit 1; fi; \
 	done
+
+# TOOLS PRESENT
+# CI asks for this before it builds anything. The default goal is kept,
+# because this file is included ahead of it.
+TOOLS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+.PHONY: tools-present
+tools-present:
+	@status=0; for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; status=1; }; done; exit $$status
+
+.DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
