@@ -17,7 +17,7 @@ SIGNOFF      ?= signoff
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth floorplan place-global place cts route eco gds views views-bad eqcheck fpcheck fpcheck-bad vt-share-bad \
+.PHONY: all synth floorplan place-global place cts route eco gds views views-bad equivalence fpcheck fpcheck-bad vt-share-bad \
         ci-flow ci check early signoff signoff-run clean FORCE
 .DELETE_ON_ERROR:
 
@@ -220,8 +220,8 @@ views-bad: views
 # synthesis netlist.
 EQ_NETLIST ?= $(BUILD)/place/stitched.v
 
-eqcheck: $(BUILD)/place/stitched.odb $(BUILD)/synth/$(DESIGN).v
-	@$(call equivalence,$(shell realpath -m $(BUILD))/eqcheck,$(abspath $(BUILD)/synth/$(DESIGN).v),$(abspath $(EQ_NETLIST)),$(abspath $(BUILD)/synth/stages),NUM_STREAMS=$(NUM_STREAMS))
+equivalence: $(BUILD)/place/stitched.odb $(BUILD)/synth/$(DESIGN).v
+	@$(call equivalence,$(shell realpath -m $(BUILD))/equivalence,$(abspath $(BUILD)/synth/$(DESIGN).v),$(abspath $(EQ_NETLIST)),$(abspath $(BUILD)/synth/stages),NUM_STREAMS=$(NUM_STREAMS))
 
 # FLOORPLAN AND SCAN TARGETS
 # Keep-outs and halos are read on the legal placement, since global
@@ -253,7 +253,7 @@ vt-share-bad: $(BUILD)/synth/$(DESIGN).v
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) place-global
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) fpcheck
 	$(MAKE) fpcheck-bad
 	$(MAKE) vt-share-bad

@@ -49,8 +49,8 @@ keeps those files with its own reports.
 The constraint files are the mode files of ``constraints/`` with the three
 files that they source. The flow's own file, which leaves the scan controls
 free, is not handed over. ``ports.tcl`` sources the sign-off command's SDC
-helper, which puts each port budget against the mean clock arrival of the
-layout, so that helper must be found where the file names it.
+procedures, which put each port budget against the mean clock arrival of the
+layout, so that file must be found where ``ports.tcl`` names it.
 
 Abstract and notch
 ==================

@@ -31,7 +31,7 @@ synthesis against stitched netlist      paired          5 s      equal
 
 The second proof drops the 4,724 tap and endcap cells of the layout and
 compares the ten macros at their pins. Both results come with a certificate
-that the checker accepted. ``make eqcheck`` now takes 25 s with
+that the checker accepted. ``make equivalence`` now takes 25 s with
 8 threads.
 
 Three streams
