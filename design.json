@@ -5,6 +5,7 @@
     "rtl/dpin_reset_sync.sv",
     "rtl/dpin_clock_gate.sv",
     "rtl/dpin_clock_scan_mux.sv",
+    "rtl/dpin_clock_buffer.sv",
     "rtl/dpin_clock_mux.sv",
     "rtl/dpin_sram_128x64.sv",
     "rtl/dpin_sram_64x64.sv",

@@ -85,18 +85,12 @@ if {$mode ne "shift"} {
 
 # FORWARDED CLOCKS IN SHIFT
 if {$mode eq "shift"} {
-  # The rate selects shift with the chains, so either ls source can reach dp_ls_clk.
-  create_generated_clock -name dp_ls_clk_uhbr20 -source [get_ports ls_clk_uhbr20] -master_clock ls_clk_uhbr20 \
+  # The forwarded ports are tapped behind the scan muxes, so in shift they carry scan_clk.
+  create_generated_clock -name dp_ls_clk -source [get_ports scan_clk] -master_clock scan_clk \
     -combinational [get_ports dp_ls_clk]
-  # The rate selects shift with the chains, so either ls source can reach dp_ls_clk.
-  create_generated_clock -name dp_ls_clk_uhbr10 -source [get_ports ls_clk_uhbr10] -master_clock ls_clk_uhbr10 \
-    -combinational -add [get_ports dp_ls_clk]
-  # The rate selects shift with the chains, so either tp source can reach tl_tp_clk.
-  create_generated_clock -name tl_tp_clk_gen4 -source [get_ports tp_clk_gen4] -master_clock tp_clk_gen4 \
+  # The forwarded ports are tapped behind the scan muxes, so in shift they carry scan_clk.
+  create_generated_clock -name tl_tp_clk -source [get_ports scan_clk] -master_clock scan_clk \
     -combinational [get_ports tl_tp_clk]
-  # The rate selects shift with the chains, so either tp source can reach tl_tp_clk.
-  create_generated_clock -name tl_tp_clk_gen3 -source [get_ports tp_clk_gen3] -master_clock tp_clk_gen3 \
-    -combinational -add [get_ports tl_tp_clk]
 }
 
 # SCAN AGAINST FUNCTIONAL CLOCKS
@@ -123,10 +117,8 @@ if {$mode in {shift flow}} {
   dict set periods scan_clk $scan_period
 }
 if {$mode eq "shift"} {
-  dict set periods dp_ls_clk_uhbr20 $fast_link_period
-  dict set periods dp_ls_clk_uhbr10 $slow_link_period
-  dict set periods tl_tp_clk_gen4 $fast_link_period
-  dict set periods tl_tp_clk_gen3 $slow_link_period
+  dict set periods dp_ls_clk $scan_period
+  dict set periods tl_tp_clk $scan_period
 }
 dict for {clock period} $periods {
   set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]

@@ -88,8 +88,7 @@ module dpin #(
     .sel_high  (ls_rate_high),
     .por_n     (ls_por_n),
     .scan_mode (scan_mode),
-    .clk_out   (ls_mux_clk),
-    .clk_fwd   (dp_ls_clk)
+    .clk_out   (ls_mux_clk)
   );
 
   dpin_clock_mux u_tp_mux (
@@ -98,8 +97,7 @@ module dpin #(
     .sel_high  (tp_rate_high),
     .por_n     (tp_por_n),
     .scan_mode (scan_mode),
-    .clk_out   (tp_mux_clk),
-    .clk_fwd   (tl_tp_clk)
+    .clk_out   (tp_mux_clk)
   );
 
   // SCAN CLOCK MUXES
@@ -134,6 +132,20 @@ module dpin #(
     .clk_scan  (scan_clk),
     .scan_mode (scan_mode),
     .clk_out   (tp_clk_i)
+  );
+
+  // FORWARDED CLOCKS
+  // Each neighbour gets the link clock from behind the scan mux, so the layout
+  // can tap the forwarded copy from the clock tree at the depth of the port
+  // registers. In shift both ports carry scan_clk.
+  dpin_clock_buffer u_ls_fwd_buf (
+    .clk_in  (ls_clk_i),
+    .clk_out (dp_ls_clk)
+  );
+
+  dpin_clock_buffer u_tp_fwd_buf (
+    .clk_in  (tp_clk_i),
+    .clk_out (tl_tp_clk)
   );
 
   // RESET SYNCHRONIZERS

@@ -5,8 +5,7 @@ module dpin_clock_mux (
   input  logic sel_high,
   input  logic por_n,
   input  logic scan_mode,
-  output logic clk_out,
-  output logic clk_fwd
+  output logic clk_out
 );
 
   logic rst_low;
@@ -77,17 +76,12 @@ module dpin_clock_mux (
     .gclk    (gclk_high)
   );
 
-  // OUTPUT AND FORWARDED CLOCK
+  // OUTPUT
 
   OR2x2_ASAP7_75t_R u_out_or (
     .A (gclk_low),
     .B (gclk_high),
     .Y (clk_out)
-  );
-
-  BUFx4_ASAP7_75t_R u_fwd_buf (
-    .A (clk_out),
-    .Y (clk_fwd)
   );
 
 endmodule

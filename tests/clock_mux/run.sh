@@ -16,10 +16,13 @@ write_list() {
 $root/tests/clock_mux/clock_pulse_monitor.sv
 $root/tests/clock_mux/tb_clock_mux.sv
 $root/rtl/dpin_clock_mux.sv
+$root/rtl/dpin_clock_scan_mux.sv
+$root/rtl/dpin_clock_buffer.sv
 $root/rtl/dpin_reset_sync.sv
 $gate
 $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
 $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+$cells/asap7sc7p5t_AO_RVT_TT_201020.v
 $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 LIST
 }

@@ -72,8 +72,22 @@ module tb_clock_mux;
       .sel_high  (rate[m]),
       .por_n     (por_n[m]),
       .scan_mode (1'b0),
-      .clk_out   (clk_out[m]),
-      .clk_fwd   (clk_fwd[m])
+      .clk_out   (clk_out[m])
+    );
+
+    // Forwarded copy as the top level builds it, behind the scan mux.
+    logic clk_tree;
+
+    dpin_clock_scan_mux u_scan_mux (
+      .clk_func  (clk_out[m]),
+      .clk_scan  (1'b0),
+      .scan_mode (1'b0),
+      .clk_out   (clk_tree)
+    );
+
+    dpin_clock_buffer u_fwd_buf (
+      .clk_in  (clk_tree),
+      .clk_out (clk_fwd[m])
     );
 
     clock_pulse_monitor #(.NAME(m == 0 ? "ls_clk" : "tp_clk")) u_mon (.clk(clk_out[m]));
