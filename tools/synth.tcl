@@ -60,7 +60,7 @@ read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 # Clock gates, clock mux cells and forwarded clock buffers come from the
 # wrappers and are named by the constraints, so they stay as instantiated.
 set hand_placed [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
-foreach pattern {*u_out_or *u_fwd_buf *u_mux} {
+foreach pattern {*u_out_or *_fwd_buf* *u_mux} {
   set hand_placed [concat $hand_placed [get_cells -hierarchical -quiet $pattern]]
 }
 if {[llength $hand_placed] > 0} {
