@@ -17,7 +17,7 @@ SIGNOFF      ?= signoff
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth floorplan place-global place cts route eco gds views views-bad equivalence fpcheck fpcheck-bad vt-share-bad \
+.PHONY: all synth floorplan place-global place cts forward route eco gds views views-bad equivalence fpcheck fpcheck-bad vt-share-bad \
         ci-flow ci check early signoff signoff-run clean FORCE
 .DELETE_ON_ERROR:
 
@@ -45,7 +45,8 @@ $(eval $(call stage_key,$(BUILD)/place/.global.key,flow/place.tcl,$(BUILD)/floor
 $(eval $(call stage_key,$(BUILD)/place/.stitched.key,flow/scan_stitch.tcl,$(BUILD)/place/.global.key))
 $(eval $(call stage_key,$(BUILD)/place/.placed.key,flow/detail_place.tcl,$(BUILD)/place/.stitched.key))
 $(eval $(call stage_key,$(BUILD)/cts/.key,flow/cts.tcl,$(BUILD)/place/.placed.key))
-$(eval $(call stage_key,$(BUILD)/route/.key,flow/route.tcl,$(BUILD)/cts/.key))
+$(eval $(call stage_key,$(BUILD)/forward/.key,flow/forward.tcl,$(BUILD)/cts/.key))
+$(eval $(call stage_key,$(BUILD)/route/.key,flow/route.tcl,$(BUILD)/forward/.key))
 $(eval $(call stage_key,$(BUILD)/gds/.key,scripts/gds_merge.py,$(BUILD)/route/.key))
 
 # SYNTHESIS
@@ -106,10 +107,17 @@ cts: $(BUILD)/cts/cts.odb
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/.key $(BUILD)/place/placed.odb
 	$(call layout,flow/cts.tcl,$(BUILD)/place/placed.odb,$(BUILD)/cts,cts)
 
+# The forwarded clock ports are tapped from the trees at the arrival of
+# their port registers.
+forward: $(BUILD)/forward/forward.odb
+
+$(BUILD)/forward/forward.odb: $(BUILD)/forward/.key $(BUILD)/cts/cts.odb
+	$(call layout,flow/forward.tcl,$(BUILD)/cts/cts.odb,$(BUILD)/forward,forward)
+
 route: $(BUILD)/route/route.odb
 
-$(BUILD)/route/route.odb: $(BUILD)/route/.key $(BUILD)/cts/cts.odb
-	$(call layout,flow/route.tcl,$(BUILD)/cts/cts.odb,$(BUILD)/route,route)
+$(BUILD)/route/route.odb: $(BUILD)/route/.key $(BUILD)/forward/forward.odb
+	$(call layout,flow/route.tcl,$(BUILD)/forward/forward.odb,$(BUILD)/route,route)
 
 # A round of timing repair on the routed layout, with sign-off's extraction
 # when ECO_SPEF names it.

@@ -76,8 +76,9 @@ CLOCK_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) 
 clock-check:
 	$(CLOCK_CHECK) --layout $(CHECK_DEF) --spef $(CHECK_SPEF) --out $(CHECKS)/clock --jobs $(CLOCK_JOBS)
 
-# The figures of clock-check judged against a 1 ps skew target, and one
-# session on the clock nets renamed in the SPEF.
+# The figures of clock-check judged against a 1 ps skew target, one session
+# on the clock nets renamed in the SPEF, and one on the layout with dp_ls_clk
+# taken ahead of the ls tree again.
 clock-check-bad:
 	mkdir -p $(CHECKS)/clock_bad
 	! $(CLOCK_CHECK) --judge-only --out $(CHECKS)/clock --skew-ps 1 > $(CHECKS)/clock_bad/tight.txt
@@ -87,5 +88,10 @@ clock-check-bad:
 	! $(CLOCK_CHECK) --layout $(CHECK_DEF) --spef $(CHECKS)/clock_bad/other.spef --out $(CHECKS)/clock_bad/spef \
 		--modes high --corners TT --jobs 1 > $(CHECKS)/clock_bad/spef.txt
 	grep "loaded drivers without parasitics" $(CHECKS)/clock_bad/spef.txt
+	$(PYTHON) tests/cases/forward_untapped/make_case.py $(CHECK_DEF) $(CHECK_SPEF) \
+		$(CHECKS)/clock_bad/untapped.def $(CHECKS)/clock_bad/untapped.spef
+	! $(CLOCK_CHECK) --layout $(CHECKS)/clock_bad/untapped.def --spef $(CHECKS)/clock_bad/untapped.spef \
+		--out $(CHECKS)/clock_bad/untapped --modes high --corners SS --jobs 1 > $(CHECKS)/clock_bad/untapped.txt
+	grep "high SS dp_ls_clk: .* outside" $(CHECKS)/clock_bad/untapped.txt
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -12,6 +12,7 @@ DOMAINS = {"high": ["core_clk", "hclk", "ls_clk", "tp_clk"],
            "low": ["core_clk", "hclk", "ls_clk", "tp_clk"],
            "shift": ["scan_clk"]}
 MUXED = {"ls_clk", "tp_clk"}
+FORWARDED = {"high": ["dp_ls_clk", "tl_tp_clk"], "low": ["dp_ls_clk", "tl_tp_clk"], "shift": []}
 
 
 def session(args, mode, corner):
@@ -43,6 +44,8 @@ def main():
     parser.add_argument("--skew-ps", type=float, default=80.0)
     parser.add_argument("--insertion-ps", type=float, default=350.0)
     parser.add_argument("--mux-insertion-ps", type=float, default=420.0)
+    parser.add_argument("--forward-window-ps", type=float, default=30.0,
+                        help="largest difference between a forwarded clock port and its port registers' mean")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--openroad", default="openroad")
@@ -67,6 +70,7 @@ def main():
 
     # JUDGE
     rows = []
+    forward_rows = []
     for mode in args.modes:
         for corner in args.corners:
             result = out / f"{mode}_{corner}.txt"
@@ -112,10 +116,31 @@ def main():
                             f"{'-' if target is None else f'{target:g}':>6s}  "
                             f"{float(derated['skew']):16.1f}  {float(derated['latest']):9.1f}  "
                             f"{'miss ' + ', '.join(verdict) if verdict else 'met'}")
+            forwarded = {}
+            for match in re.finditer(r"^FORWARDED (?P<kind>\S+) (?P<port>\S+) clock (?P<clock>\S+) port_registers (?P<count>\d+) "
+                                     r"register_mean_ps (?P<mean>\S+) port_ps (?P<port_ps>\S+) difference_ps (?P<difference>\S+)$",
+                                     text, re.M):
+                forwarded[(match["kind"], match["port"])] = match.groupdict()
+            for port in FORWARDED[mode]:
+                nominal = forwarded.get(("nominal", port))
+                derated = forwarded.get(("derated", port))
+                if not nominal or not derated:
+                    failures.append(f"{mode} {corner}: no forwarded clock figures for {port}")
+                    continue
+                difference = float(nominal["difference"])
+                met = abs(difference) <= args.forward_window_ps
+                if not met:
+                    failures.append(f"{mode} {corner} {port}: {difference:+.1f} ps from the mean of its "
+                                    f"{nominal['count']} port registers, outside +-{args.forward_window_ps:g} ps")
+                forward_rows.append(f"{mode:5s}  {corner:6s}  {port:9s}  {int(nominal['count']):9d}  "
+                                    f"{float(nominal['mean']):16.1f}  {float(nominal['port_ps']):7.1f}  {difference:+13.1f}  "
+                                    f"{args.forward_window_ps:6g}  {float(derated['difference']):+22.1f}  {'met' if met else 'miss'}")
 
     header = ("mode   corner  domain    source         sinks  macros  skew_ps  target  insert_ps  target  "
               "derated: skew_ps  insert_ps  result")
-    summary = [header] + rows + [f"FAIL {item}" for item in failures]
+    forward_header = ("mode   corner  port       registers  register_mean_ps  port_ps  difference_ps  window  "
+                      "derated: difference_ps  result")
+    summary = [header] + rows + ["", forward_header] + forward_rows + [f"FAIL {item}" for item in failures]
     summary.append("CLOCK CHECK FAIL" if failures else "CLOCK CHECK PASS")
     (out / ("summary.txt" if not args.judge_only else "summary_judged.txt")).write_text("\n".join(summary) + "\n")
     print("\n".join(summary))

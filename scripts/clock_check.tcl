@@ -143,12 +143,105 @@ proc measure {kind} {
   }
 }
 
+# FORWARDED CLOCKS
+# Port registers are the clock pins that launch to, or capture from, the
+# ports of the forwarded clock's interface, found from the timed paths. Each
+# path is read with one start or end, so the counts follow the registers.
+set forwarded {
+  dp_ls_clk ls_clk {dp_lane*} {}
+  tl_tp_clk tp_clk {tl_lane*_ready tl_credit_*} {tl_lane*_data* tl_lane*_valid}
+}
+
+proc register_clock_pin {pin} {
+  set name [get_full_name $pin]
+  set cell [get_cells -of_objects $pin]
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $clock_pin] == 0 || [get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    return ""
+  }
+  return [get_full_name $clock_pin]
+}
+
+proc port_register_pins {inputs outputs} {
+  set pins {}
+  if {[llength $inputs] > 0} {
+    foreach path_end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [register_clock_pin [$path_end pin]]
+      if {$pin ne ""} {
+        dict set pins $pin 1
+      }
+    }
+  }
+  if {[llength $outputs] > 0} {
+    foreach path_end [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set start [lindex [[$path_end path] pins] 0]
+      set pin [register_clock_pin $start]
+      if {$pin ne ""} {
+        dict set pins $pin 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc port_clock_arrival {port clock} {
+  with_output_to_variable text [list report_arrival [get_ports $port]]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc measure_forwarded {kind} {
+  foreach {port clock inputs outputs} $::forwarded {
+    if {[llength [get_clocks -quiet $port]] == 0} {
+      puts $::result "UNREAD forwarded clock $port is not defined in mode $::mode"
+      continue
+    }
+    set pins [port_register_pins $inputs $outputs]
+    if {[llength $pins] == 0} {
+      puts $::result "UNREAD no port registers of $port"
+      continue
+    }
+    set sum 0.0
+    set unread 0
+    foreach name $pins {
+      set pin [get_pins $name]
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+        incr unread
+        continue
+      }
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+    }
+    set arrival [port_clock_arrival $port $port]
+    if {$unread > 0 || $arrival eq ""} {
+      puts $::result "UNREAD forwarded $port: $unread port registers without an arrival, port arrival '$arrival'"
+      continue
+    }
+    set mean [expr {$sum / [llength $pins]}]
+    puts $::result [format "FORWARDED %s %s clock %s port_registers %d register_mean_ps %.1f port_ps %.1f difference_ps %.1f" \
+      $kind $port $clock [llength $pins] $mean $arrival [expr {$arrival - $mean}]]
+  }
+}
+
 # The targets are those of the tree itself and are judged without the 5%
 # analysis derates of the constraints. The derated arrivals are read first,
 # for information.
 measure derated
+if {$mode ne "shift"} {
+  measure_forwarded derated
+}
 unset_timing_derate
 measure nominal
+if {$mode ne "shift"} {
+  measure_forwarded nominal
+}
 
 puts $result "DONE $mode $corner"
 close $result

@@ -1,0 +1,247 @@
+source flow/setup.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set_wire_rc -clock -layer $cts_clock_layer
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# The balance is judged on the functional clocks alone, at nominal delay,
+# with the slow corner the only one loaded: with two corners in one session
+# a generated clock's latency mixes them.
+set_case_analysis 0 [get_ports scan_mode]
+unset_timing_derate
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# NETLIST WALKS
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Registers that take an input port, or drive an output port, through at
+# most a few gates.
+proc port_registers {port_names} {
+  set found {}
+  foreach name $port_names {
+    set bterm [$::block findBTerm $name]
+    set front [list [$bterm getNet]]
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    for {set depth 0} {$depth < 6 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach net $front {
+        if {$output} {
+          set driver [net_driver $net]
+          set iterms [expr {$driver eq "" ? {} : [list $driver]}]
+        } else {
+          set iterms {}
+          foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+              lappend iterms $iterm
+            }
+          }
+        }
+        foreach iterm $iterms {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          if {[is_register $inst]} {
+            dict set found [$inst getName] $inst
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set type [$other getIoType]
+            if {($output && $type eq "INPUT") || (!$output && $type eq "OUTPUT")} {
+              set other_net [$other getNet]
+              if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"} {
+                lappend next $other_net
+              }
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return $found
+}
+
+# Nets of the tree between the scan mux and the given registers that carry
+# the free-running clock. Nets behind a clock gate are left out, because a
+# port tapped there would stop with the gate.
+proc tree_nets {registers root_inst} {
+  set tappable {}
+  dict for {name inst} $registers {
+    set net [[$inst findITerm CLK] getNet]
+    set gated 0
+    while {$net ne "NULL"} {
+      if {!$gated} {
+        dict set tappable [$net getName] $net
+      }
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        error "forward: clock net [$net getName] has no driver"
+      }
+      set cell [$driver getInst]
+      if {[$cell getName] eq $root_inst} {
+        break
+      }
+      set master [[$cell getMaster] getName]
+      if {[string match BUF* $master]} {
+        set net [[$cell findITerm A] getNet]
+      } elseif {[string match ICG* $master]} {
+        set gated 1
+        set net [[$cell findITerm CLK] getNet]
+      } else {
+        error "forward: unexpected $master [$cell getName] in the tree of $name"
+      }
+    }
+  }
+  return $tappable
+}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched 0
+    foreach bterm [$::block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      error "forward: no port matches $pattern"
+    }
+  }
+  return $names
+}
+
+# ARRIVALS
+proc pin_arrival {name} {
+  set pin [get_pins $name]
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+proc port_arrival {port clock} {
+  with_output_to_variable report [list report_arrival [get_ports $port]]
+  set head "($clock ^) r "
+  set at [string first $head $report]
+  if {$at < 0 || [scan [string range $report [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "forward: no rising arrival of $clock at $port"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {registers} {
+  set sum 0.0
+  foreach name [dict keys $registers] {
+    set sum [expr {$sum + [pin_arrival $name/CLK]}]
+  }
+  expr {$sum / [dict size $registers]}
+}
+
+proc balance {port registers} {
+  estimate_parasitics -placement
+  expr {[port_arrival $port $port] - [mean_arrival $registers]}
+}
+
+# BALANCE
+set report [open $out_dir/forward.txt w]
+foreach {port ports root_inst} $forwarded_clocks {
+  # Port buffering put a buffer between the wrapper's buffer and the pin.
+  # It is taken out, so the wrapper's buffer drives the pin alone.
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set buffer [[net_driver $port_net] getInst]
+  while {![string match $forward_buffer_name [$buffer getName]]} {
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      error "forward: [$buffer getName] drives $port, and no wrapper buffer is behind it"
+    }
+    set inner_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    set buffer [[net_driver $inner_net] getInst]
+    [$buffer findITerm Y] disconnect
+    if {[llength [$inner_net getITerms]] == 0} {
+      odb::dbNet_destroy $inner_net
+    }
+    [$buffer findITerm Y] connect $port_net
+  }
+  set input [$buffer findITerm A]
+  set registers [port_registers [ports_matching $ports]]
+  if {[dict size $registers] == 0} {
+    error "forward: no port registers found for $port"
+  }
+  set before [balance $port $registers]
+  puts $report [format "%s port_registers %d tree_builder_difference_ps %.1f" $port [dict size $registers] $before]
+
+  # The buffer stands at the pin, so its output wire is short and the tap
+  # wire runs from the tree to it.
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $dbu, ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  # Each tree net is tried with the buffer's present cell, then the best net
+  # with every cell in the list.
+  set best ""
+  dict for {name net} [tree_nets $registers $root_inst] {
+    $input disconnect
+    $input connect $net
+    set difference [balance $port $registers]
+    puts $report [format "%s try net %s buffer %s difference_ps %.1f" $port $name [[$buffer getMaster] getName] $difference]
+    if {$best eq "" || abs($difference) < abs([lindex $best 1])} {
+      set best [list $net $difference]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  set best_master [[$buffer getMaster] getName]
+  foreach master $forward_buffers {
+    $buffer swapMaster [$db findMaster $master]
+    set difference [balance $port $registers]
+    puts $report [format "%s try buffer %s difference_ps %.1f" $port $master $difference]
+    if {abs($difference) < abs([lindex $best 1])} {
+      set best [list [lindex $best 0] $difference]
+      set best_master $master
+    }
+  }
+  $buffer swapMaster [$db findMaster $best_master]
+  puts $report [format "%s tap %s buffer %s difference_ps %.1f" $port [[lindex $best 0] getName] $best_master [lindex $best 1]]
+}
+
+# The buffers are legalized, and the balance read again on the legal placement.
+detailed_placement
+check_placement
+foreach {port ports root_inst} $forwarded_clocks {
+  set registers [port_registers [ports_matching $ports]]
+  set difference [balance $port $registers]
+  puts $report [format "%s placed port_registers %d mean_ps %.1f difference_ps %.1f" $port [dict size $registers] \
+    [mean_arrival $registers] $difference]
+  if {abs($difference) > $forward_window} {
+    close $report
+    error "forward: $port lies [format %.1f $difference] ps from its port registers, over the $forward_window ps aim"
+  }
+}
+close $report
+
+save_stage -netlist
