@@ -100,13 +100,14 @@ clock (``tp_clk``).
    * - Clock muxes
      - ``dpin_clock_mux`` (two)
      - both sources
-     - Glitch-free mux of two PLL outputs, forwarded clock output
+     - Glitch-free mux of two PLL outputs
    * - Wrappers
-     - ``dpin_clock_gate``, ``dpin_clock_scan_mux``, ``dpin_sync``,
-       ``dpin_reset_sync``, ``dpin_sram_128x64``, ``dpin_sram_64x64``
+     - ``dpin_clock_gate``, ``dpin_clock_scan_mux``, ``dpin_clock_buffer``,
+       ``dpin_sync``, ``dpin_reset_sync``, ``dpin_sram_128x64``,
+       ``dpin_sram_64x64``
      -
-     - Each ICG, clock mux cell, synchronizer and SRAM sits behind one of
-       these
+     - Each ICG, clock mux cell, forwarded clock buffer, synchronizer and
+       SRAM sits behind one of these
 
 The number of streams is the parameter ``NUM_STREAMS``, which may be 3 or 4.
 It is 3, the value whose cell count came nearest 48,000 in the first synthesis
@@ -681,8 +682,6 @@ with the usual cross-coupled glitch-free structure:
   changes.
 - An OR2 cell (``u_out_or``) joins the two gated clocks. The generated clocks
   ls_clk and tp_clk are defined on its output pin.
-- A buffer (``u_fwd_buf``, BUFx4) drives the forwarded clock output
-  (``dp_ls_clk``, ``tl_tp_clk``) from the mux output, ahead of the scan mux.
 
 A rate change closes the old input's gate within three edges of the old clock
 and then opens the new one within three edges of the new clock, about 15 ns
@@ -719,6 +718,30 @@ scan_clk when ``scan_mode`` is 1, so in shift all registers run on scan_clk.
 The PDK has no 2:1 mux cell, so each is an AO22 (``u_mux``) with an inverter
 on ``scan_mode`` (``u_select_inv``). Both clock arcs stay positive unate, and
 the constraints name the pins of ``u_mux``.
+
+Forwarded clocks
+----------------
+
+The display engine launches the dp lanes on ``dp_ls_clk``, and the transport
+layer samples the tl lanes and launches the credit returns on ``tl_tp_clk``.
+Each is driven by a ``dpin_clock_buffer`` (``u_ls_fwd_buf``, ``u_tp_fwd_buf``)
+whose input lies behind the scan mux, on the same tree as the port
+registers. In shift both ports therefore carry scan_clk.
+
+The port budgets count from the mean clock arrival at the port registers, so
+the neighbour sees them as we state them only if the forwarded edge leaves the
+pin at that same mean. The layout taps each forwarded buffer from the net of
+its tree whose arrival, with the buffer and the wire to the pin, best matches
+the mean arrival of the interface's port registers, and picks the buffer cell
+that brings the two closest. The port registers are the dp input registers
+for ``dp_ls_clk``, and the tl output, ready and credit registers for
+``tl_tp_clk``. The difference must stay within the 30 ps window that sign-off
+holds the port registers to, at SS, TT and FF in high and low. The own clock
+check measures it on the routed layout with one corner loaded.
+
+The constraints define ``dp_ls_clk`` and ``tl_tp_clk`` as generated clocks on
+their ports, from ls_clk and tp_clk in the functional modes and from scan_clk
+in shift.
 
 Case analysis
 -------------
