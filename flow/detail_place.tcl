@@ -7,6 +7,23 @@ estimate_parasitics -placement
 # REPAIR AND LEGALIZE
 # Ports are buffered after stitching, so that the scan outputs get theirs.
 buffer_ports -inputs -outputs
+
+# Sign-off wants a buffer at every port that switches, and later timing
+# repair would take some of them out again, so the nets between the ports
+# and their buffers are held. Clock ports and forwarded clocks are left to
+# the tree stages.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $clock_ports && [$bterm getSigType] eq "SIGNAL"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 repair_design
 detailed_placement
 optimize_mirroring

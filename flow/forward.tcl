@@ -18,14 +18,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # NETLIST WALKS
-proc is_register {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return 0
-  }
-  expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}
-}
-
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -35,83 +27,75 @@ proc net_driver {net} {
   return ""
 }
 
-# Registers that take an input port, or drive an output port, through at
-# most a few gates.
-proc port_registers {port_names} {
+# Port registers are the registers that capture from the interface's inputs
+# or launch to its outputs, found from the timed paths as the own clock check
+# finds them. Each path is read with one start or end.
+proc register_of {pin} {
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+    return ""
+  }
+  return $inst
+}
+
+proc port_registers {inputs outputs} {
   set found {}
-  foreach name $port_names {
-    set bterm [$::block findBTerm $name]
-    set front [list [$bterm getNet]]
-    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-    for {set depth 0} {$depth < 6 && [llength $front] > 0} {incr depth} {
-      set next {}
-      foreach net $front {
-        if {$output} {
-          set driver [net_driver $net]
-          set iterms [expr {$driver eq "" ? {} : [list $driver]}]
-        } else {
-          set iterms {}
-          foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "INPUT"} {
-              lappend iterms $iterm
-            }
-          }
-        }
-        foreach iterm $iterms {
-          set inst [$iterm getInst]
-          if {[[$inst getMaster] isBlock]} {
-            continue
-          }
-          if {[is_register $inst]} {
-            dict set found [$inst getName] $inst
-            continue
-          }
-          foreach other [$inst getITerms] {
-            set type [$other getIoType]
-            if {($output && $type eq "INPUT") || (!$output && $type eq "OUTPUT")} {
-              set other_net [$other getNet]
-              if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"} {
-                lappend next $other_net
-              }
-            }
-          }
-        }
+  if {[llength $inputs] > 0} {
+    foreach path_end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set inst [register_of [$path_end pin]]
+      if {$inst ne ""} {
+        dict set found [$inst getName] $inst
       }
-      set front $next
+    }
+  }
+  if {[llength $outputs] > 0} {
+    foreach path_end [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set inst [register_of [lindex [[$path_end path] pins] 0]]
+      if {$inst ne ""} {
+        dict set found [$inst getName] $inst
+      }
     }
   }
   return $found
 }
 
-# Nets of the tree between the scan mux and the given registers that carry
-# the free-running clock. Nets behind a clock gate are left out, because a
-# port tapped there would stop with the gate.
+# The chain of clock nets from a register up to the scan mux, and whether a
+# clock gate stands in it. Only the nets above the last gate carry the
+# free-running clock.
+proc clock_chain {inst root_inst} {
+  set chain {}
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    lappend chain $net
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "forward: clock net [$net getName] has no driver"
+    }
+    set cell [$driver getInst]
+    if {[$cell getName] eq $root_inst} {
+      return $chain
+    }
+    set master [[$cell getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set chain {}
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      error "forward: unexpected $master [$cell getName] in the clock of [$inst getName]"
+    }
+  }
+}
+
+# Tree nets between the scan mux and the port registers that carry the
+# free-running clock, so that no gate can stop the forwarded clock.
 proc tree_nets {registers root_inst} {
   set tappable {}
   dict for {name inst} $registers {
-    set net [[$inst findITerm CLK] getNet]
-    set gated 0
-    while {$net ne "NULL"} {
-      if {!$gated} {
-        dict set tappable [$net getName] $net
-      }
-      set driver [net_driver $net]
-      if {$driver eq ""} {
-        error "forward: clock net [$net getName] has no driver"
-      }
-      set cell [$driver getInst]
-      if {[$cell getName] eq $root_inst} {
-        break
-      }
-      set master [[$cell getMaster] getName]
-      if {[string match BUF* $master]} {
-        set net [[$cell findITerm A] getNet]
-      } elseif {[string match ICG* $master]} {
-        set gated 1
-        set net [[$cell findITerm CLK] getNet]
-      } else {
-        error "forward: unexpected $master [$cell getName] in the tree of $name"
-      }
+    foreach net [clock_chain $inst $root_inst] {
+      dict set tappable [$net getName] $net
     }
   }
   return $tappable
@@ -165,7 +149,7 @@ proc balance {port registers} {
 
 # BALANCE
 set report [open $out_dir/forward.txt w]
-foreach {port ports root_inst} $forwarded_clocks {
+foreach {port inputs outputs root_inst} $forwarded_clocks {
   # Port buffering put a buffer between the wrapper's buffer and the pin.
   # It is taken out, so the wrapper's buffer drives the pin alone.
   set bterm [$block findBTerm $port]
@@ -185,7 +169,8 @@ foreach {port ports root_inst} $forwarded_clocks {
     [$buffer findITerm Y] connect $port_net
   }
   set input [$buffer findITerm A]
-  set registers [port_registers [ports_matching $ports]]
+  ports_matching [concat $inputs $outputs]
+  set registers [port_registers $inputs $outputs]
   if {[dict size $registers] == 0} {
     error "forward: no port registers found for $port"
   }
@@ -226,14 +211,28 @@ foreach {port ports root_inst} $forwarded_clocks {
     }
   }
   $buffer swapMaster [$db findMaster $best_master]
+  set forward_tap($port) [$buffer getName]
   puts $report [format "%s tap %s buffer %s difference_ps %.1f" $port [[lindex $best 0] getName] $best_master [lindex $best 1]]
 }
 
 # The buffers are legalized, and the balance read again on the legal placement.
 detailed_placement
 check_placement
-foreach {port ports root_inst} $forwarded_clocks {
-  set registers [port_registers [ports_matching $ports]]
+foreach {port inputs outputs root_inst} $forwarded_clocks {
+  set registers [port_registers $inputs $outputs]
+
+  # The tap must lie on the free-running part of the tree.
+  set tap_net [[[$block findInst $forward_tap($port)] findITerm A] getNet]
+  set on_tree 0
+  dict for {name inst} $registers {
+    if {$tap_net in [clock_chain $inst $root_inst]} {
+      set on_tree 1
+      break
+    }
+  }
+  if {!$on_tree} {
+    error "forward: the tap of $port, [$tap_net getName], is not a free-running net of its port registers' tree"
+  }
   set difference [balance $port $registers]
   puts $report [format "%s placed port_registers %d mean_ps %.1f difference_ps %.1f" $port [dict size $registers] \
     [mean_arrival $registers] $difference]

@@ -67,12 +67,12 @@ set cts_max_skew         80                ;# ps, the skew limit per domain
 set cts_clock_layer      M5
 
 # FORWARDED CLOCKS
-# Each port, the ports of its interface and the scan mux at the root of its
-# tree. The port is tapped from the tree at the mean arrival of the
-# interface's port registers.
+# Each port, the input and output ports of its interface and the scan mux
+# at the root of its tree. The port is tapped from the tree at the mean
+# arrival of the interface's port registers.
 set forwarded_clocks {
-  dp_ls_clk {dp_lane*} u_ls_scan_mux.u_mux
-  tl_tp_clk {tl_lane*_data* tl_lane*_valid tl_lane*_ready tl_credit_*} u_tp_scan_mux.u_mux
+  dp_ls_clk {dp_lane*} {} u_ls_scan_mux.u_mux
+  tl_tp_clk {tl_lane*_ready tl_credit_*} {tl_lane*_data* tl_lane*_valid} u_tp_scan_mux.u_mux
 }
 set forward_buffer_name {u_*_fwd_buf.*}   ;# the buffer of dpin_clock_buffer
 set forward_window       10                ;# ps at placement, a third of sign-off's port register window

@@ -156,7 +156,8 @@ proc register_clock_pin {pin} {
   set name [get_full_name $pin]
   set cell [get_cells -of_objects $pin]
   set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {[llength $clock_pin] == 0 || [get_property [get_lib_cells -of_objects $cell] is_memory]} {
+  set gate_pin [get_pins -quiet [get_full_name $cell]/GCLK]
+  if {[llength $clock_pin] == 0 || [llength $gate_pin] > 0 || [get_property [get_lib_cells -of_objects $cell] is_memory]} {
     return ""
   }
   return [get_full_name $clock_pin]
