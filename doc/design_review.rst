@@ -6,7 +6,10 @@ The plan was reviewed before design work began, by working concrete cases
 through it and recomputing its budgets. Each fault below was shown with a
 failing case, and the plan was fixed. Findings R1 to R9 come from the review
 of the plan, and S1 to S6 from a second review of the interfaces that those
-fixes settled.
+fixes settled. F1 comes from a review of the constraints, flow and run records
+after the first full sign-off, and C1 to C8 from a review of the change that
+fixed F1, by a reviewer who had no part in it and had the requirements, the
+specification's clocking section and the change.
 
 The last column names what covers each finding now: a run of the testbench
 (``test=NAME``), one of our scripts, or a sign-off check. The runs are
@@ -121,8 +124,8 @@ described in the verification notes.
      - high
      - Forwarded clocks ``dp_ls_clk`` and ``tl_tp_clk``.
      - Every run clocks its neighbour models from them, and
-       ``test=rate_switch`` switches both under traffic. The advance for
-       the abstract is planned, after clock tree synthesis.
+       ``test=rate_switch`` switches both under traffic. Their balance is
+       F1.
    * - S5
      - AHB writes in the reset window are acknowledged and lost.
      - medium
@@ -137,6 +140,81 @@ described in the verification notes.
        let go of them.
      - ``test=reset_core``, ``test=reset_ls`` and ``test=reset_tp`` (short
        resets at random phase).
+   * - F1
+     - The forwarded clocks left the mux ahead of the trees. At SS the dp
+       port registers were clocked 166 ps after ``dp_ls_clk`` left its pin
+       and the tl port registers 86 ps after ``tl_tp_clk``, so a lane bit
+       launched on the forwarded edge could change before our registers took
+       the previous one, and the lead came off the transport layer's setup
+       budget. Sign-off counts from the register mean and did not see it.
+     - high
+     - The forwarded buffers sit behind the scan muxes, and a flow stage
+       after the trees taps each from the net and with the cell that put
+       the pin at the mean arrival of its port registers.
+     - The own clock check, per corner and rate, fails beyond 30 ps and on
+       a layout with the tap moved ahead of the tree (run 013).
+   * - C1
+     - The tap search dropped the free-running nets above a clock gate and
+       offered the gated ones below it, so a port register behind a gate
+       could have put the tap where the gate stops the forwarded clock. No
+       port register is gated today.
+     - medium
+     - Nets below a gate are dropped, and the stage stops when the chosen
+       tap has a gate between it and the scan mux.
+     - The stage's own tap check (run 013).
+   * - C2
+     - The interface and integration notes still told the neighbours of an
+       advance to cover for hold, and that the forwarded pins carry the mux
+       outputs in shift.
+     - medium
+     - Both rewritten with the measured balance and scan_clk in shift.
+     - Read against run 013.
+   * - C3
+     - A change of ``scan_mode`` cuts a pulse at both forwarded pins (50 ps
+       high, then 120 ps low in simulation), since the scan mux is no
+       glitch-free mux.
+     - low
+     - None in the design, because ``scan_mode`` is static in every mode.
+       The integration notes require the neighbours' logic on these clocks
+       to be in reset or in test while it changes.
+     - No run. The clock mux simulation keeps ``scan_mode`` at 0.
+   * - C4
+     - The stage aims at the mean of the port registers, while the budgets
+       count from the register nearest the mean of the whole domain. The
+       two differ by 2 to 4 ps here, and sign-off's window would let that
+       grow to 30 ps unseen.
+     - low
+     - None. The port registers are the ones the neighbours meet, and both
+       differences are stated in the interface notes.
+     - Figures from the review on the run 013 layout.
+   * - C5
+     - The stage and the clock check found different port registers (145
+       against 149 on tl), because the stage walked at most six gates.
+     - low
+     - Both find them from the timed paths.
+     - Run 013: 136 dp and 149 tl registers in both.
+   * - C6
+     - The balance holds at the constrained 5 fF load. At SS ``dp_ls_clk``
+       moves 1.2 ps a femtofarad and ``tl_tp_clk`` 0.5, so 40 fF puts
+       ``dp_ls_clk`` outside the window.
+     - low
+     - The interface notes state the 5 fF condition and the slope.
+     - Figures from the review.
+   * - C7
+     - The figures in the change's first record came from an earlier state
+       of the stage.
+     - low
+     - The run record quotes the committed stage only.
+     - Run 013.
+   * - C8
+     - The mux select flops have no reset. If they power up with both
+       branches on, the forwarded pins carry low phases down to 50 ps for
+       about 5 ns of power-on reset. This was so before the change too.
+     - low
+     - None in the design. The integration notes tell the neighbours to
+       hold their interface logic in reset until the block's power-on reset
+       has ended.
+     - No run.
 
 The review's one open point, the margin for the second packet of a Gen4 burst,
 is closed. The workload run measures 17 cycles between the two packets.
