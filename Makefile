@@ -17,7 +17,7 @@ SIGNOFF      ?= signoff
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth floorplan place-global place cts forward route eco gds views views-bad equivalence fpcheck fpcheck-bad vt-share-bad \
+.PHONY: all synth floorplan place-global place cts forward route eco gds floorplan-image views views-bad equivalence fpcheck fpcheck-bad vt-share-bad \
         ci-flow ci check early signoff signoff-run clean FORCE
 .DELETE_ON_ERROR:
 
@@ -100,6 +100,16 @@ $(BUILD)/route/route.png: $(BUILD)/route/.key scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" \
 		IMAGE_DEF=$(BUILD)/route/route.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 IMAGE_ROUTES=1 \
 		openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/route/image.log 2>&1
+
+# The floorplan picture for the README, drawn from a copy of the routed DEF
+# with the routing left out.
+floorplan-image: $(BUILD)/picture/floorplan.png
+
+$(BUILD)/picture/floorplan.png: $(BUILD)/route/route.odb scripts/floorplan_image.py flow/settings.tcl
+	mkdir -p $(@D)
+	cp $(BUILD)/route/route.def $(@D)/route.def
+	$(PYTHON) scripts/floorplan_image.py $(@D)/route.def $@ $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MACRO_LEFS)
 
 # CLOCK TREE, ROUTING AND GDS
 cts: $(BUILD)/cts/cts.odb
