@@ -304,8 +304,11 @@ endif
 .NOTPARALLEL: signoff
 signoff: views own-checks signoff-run
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run's figures.
+SIGNOFF_ARGS ?=
+
 signoff-run: views
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)
