@@ -58,12 +58,18 @@ Forwarded clocks
 The block forwards the muxed link clocks as ``dp_ls_clk`` to the display
 engine and ``tl_tp_clk`` to the transport layer. Each neighbour must clock its
 side of the interface from the forwarded clock, so that it follows each rate
-change with the block. The forwarded clock is ahead of the clock at our port
-registers. This advance is set after clock tree synthesis and is given with the
-abstract, and the neighbour's launch path must be at least as long for hold
-(the interface specification, section Forwarded clocks). In shift the
-forwarded clocks still carry the functional mux outputs.
+change with the block. The forwarded edge leaves our pin at the mean clock
+arrival of the interface's port registers, within 2.5 ps for ``dp_ls_clk``
+and 1.7 ps for ``tl_tp_clk`` at SS, TT and FF and at both rates (run 013).
+The neighbour keeps 7 ps beyond each budget, as the interface specification
+(section Forwarded clocks) derives, and loads each pin with about 5 fF.
 
+In shift both pins carry scan_clk. ``scan_mode`` must change only while the
+neighbours' logic on these clocks is in reset or in test, because the scan mux
+can cut a pulse. The mux select flops have no reset, so during the first
+switch of power-on reset the forwarded clocks can carry low phases down to
+about 50 ps for some 5 ns. The neighbours must hold their interface logic in
+reset until the block's power-on reset has ended.
 
 Resets
 ======
@@ -197,6 +203,4 @@ Size and open figures
 The first synthesis gave 47,971 cells at three streams (run 001), and the
 RTL as laid out in run 008 gives 48,069. Its floorplan gives a bounding box of
 209.196 x 130.680 um, with the notch at x > 104.598 um and y > 65.340 um, and
-eight macros. The advance of the forwarded clocks and the power are not yet
-known. They come from clock tree synthesis of the three-stream layout and the
-workload run's activity, and neither has been taken into this note.
+eight macros. The power is not yet taken into this note.

@@ -274,17 +274,55 @@ writes need no wait state.
 Forwarded clocks
 ----------------
 
-``dp_ls_clk`` and ``tl_tp_clk`` are the outputs of the two clock muxes, taken
-ahead of the scan muxes through one buffer (``u_fwd_buf``). They do not pass
-through our clock trees, so an edge reaches the forwarded clock pin earlier
-than it reaches our port registers. Both delays are set after clock tree
-synthesis, and their difference (the advance of the forwarded clock) goes into the abstract.
+``dp_ls_clk`` and ``tl_tp_clk`` are copies of ls_clk and tp_clk for the
+display engine and the transport layer. Each is driven by its own buffer
+(``u_ls_fwd_buf``, ``u_tp_fwd_buf``) that the layout taps from our clock tree,
+so that the forwarded edge leaves the pin at the mean clock arrival of the
+interface's port registers: the dp input registers for ``dp_ls_clk``, and the
+tl output, ready and credit registers for ``tl_tp_clk``. The table gives the
+measured difference, pin less register mean, on the layout of run 013 with
+the 5 fF load of the constraints.
 
-A neighbour that times its side from the forwarded clock at our pin gets the
-budgets above plus that advance. Its shortest path from the forwarded clock edge
-to a change at our input pin must be at least the advance, or our port registers
-miss hold. In shift the forwarded clocks still carry the mux outputs.
+.. list-table:: Forwarded clock at the pin against its port registers (ps)
+   :header-rows: 1
 
+   * - Port
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - ``dp_ls_clk``
+     - 136
+     - +0.9
+     - -1.1
+     - -2.5
+   * - ``tl_tp_clk``
+     - 149
+     - +1.7
+     - +0.9
+     - +0.2
+
+The figures are the same at the high and the low rate to 0.1 ps. Sign-off
+holds the port registers within 30 ps of their mean, and the budgets above
+count from the register nearest the mean of the whole clock domain, which lies
+2 to 4 ps from the port registers' mean on this layout. A neighbour that times
+its side from the forwarded edge at our pin must therefore keep 7 ps beyond
+each budget:
+
+- Our inputs (dp lanes, tl ready and credit return) must not change sooner
+  than 7 ps after the forwarded edge at our pin, and must settle no later than
+  the budget less 7 ps (713 ps at 625 MHz, 1,433 ps at 312.5 MHz for the dp
+  lanes, 633 ps and 1,273 ps for the tl inputs).
+- For our tl outputs, the transport layer's setup requirement from our pin,
+  counted from the forwarded edge, must be at most the 40% budget less 7 ps,
+  and its hold requirement at most -7 ps.
+
+The balance holds for a load of 5 fF on the forwarded pin. At SS the pin moves
+1.2 ps later for each further femtofarad on ``dp_ls_clk`` and 0.5 ps on
+``tl_tp_clk``. In shift both ports carry scan_clk, because their buffers lie
+behind the scan muxes. A change of ``scan_mode`` can cut a short pulse at both
+pins, so it must change only while the neighbours' logic on these clocks is in
+reset or in test.
 
 Display lanes
 =============
