@@ -26,6 +26,7 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 010  power grid            sign-off IR     +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
 011  full sign-off         sign-off PASS   +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
 012  LVT clock tree        sign-off PASS   +43 (core)                  0    +7.0 (FF)  0.099     0      n/a
+013  forwarded clocks      route           +16 (core, flow)            0    +4.6 (fl.) 0.098     0      n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -67,3 +68,7 @@ Records
 - ``012-lvt-clock-tree.rst``: LVT clock buffers take ls_clk insertion to
   366 ps; sign-off and every own check pass; the picture is
   ``012-lvt-clock-tree.png``.
+- ``013-forwarded-clocks.rst``: the forwarded clocks tapped from the trees
+  at their port registers' mean (within 2.5 ps against up to 166 ps of lead),
+  and a buffer kept at every port; the picture is
+  ``013-forwarded-clocks.png``.
