@@ -26,12 +26,13 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 010  power grid            sign-off IR     +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
 011  full sign-off         sign-off PASS   +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
 012  LVT clock tree        sign-off PASS   +43 (core)                  0    +7.0 (FF)  0.099     0      n/a
-013  forwarded clocks      route           +16 (core, flow)            0    +4.6 (fl.) 0.098     0      n/a
+013  forwarded clocks      route           +16 (core, flow)            0    +4.6       0.098     0      n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
 ``report_design_area`` after placement for the others. From run 003 on, WNS
-and hold are sign-off's own (high mode, SS for setup; worst corner for hold).
+and hold are sign-off's own (high mode, SS for setup; worst corner for hold),
+except for run 013, whose figures are the flow's own extraction.
 
 TNS counts the clock groups. Until the flow constraints left ``scan_mode``
 untimed, during run 005, the flow's reports also showed a miss in the
