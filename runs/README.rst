@@ -27,6 +27,7 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 011  full sign-off         sign-off PASS   +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
 012  LVT clock tree        sign-off PASS   +43 (core)                  0    +7.0 (FF)  0.099     0      n/a
 013  forwarded clocks      route           +16 (core, flow)            0    +4.6       0.098     0      n/a
+014  kit macro view        sign-off route  n/a                         n/a  n/a        n/a       126    n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -39,7 +40,8 @@ untimed, during run 005, the flow's reports also showed a miss in the
 ``path delay`` group: the constraints bounded ``scan_mode``, and that bound
 reached the macro clock pins through the scan muxes. That group has met
 since. Overflow is that of global placement. DRC is the
-router's count of faults left after detailed routing.
+router's count of faults left after detailed routing, and for run 014 sign-off's
+routing check against the kit's 128x64 view.
 
 Records
 -------
@@ -73,3 +75,6 @@ Records
   at their port registers' mean (within 2.5 ps against up to 166 ps of lead),
   and a buffer kept at every port; the picture is
   ``013-forwarded-clocks.png``.
+- ``014-kit-macro-view.rst``: the run 013 layout against the kit's own
+  128x64 view gives 126 M4 spacing faults at the rail ends, so the real view
+  must keep its rails 96 nm inside both edges.
