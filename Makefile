@@ -149,8 +149,8 @@ $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/.key $(BUILD)/route/route.odb
 VIEWS        := $(BUILD)/views
 VIEW_WORK    := $(BUILD)/viewgen
 VIEW_CORNERS := SS TT FF
-HANDOFF_SDC  := $(foreach mode,high low shift,$(VIEWS)/$(DESIGN)_$(mode).sdc) \
-                $(foreach part,clocks ports crossings,$(VIEWS)/$(part).tcl)
+VIEW_MODES   := high low shift
+HANDOFF_SDC  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
 TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner)_low.lib)
 VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
                 $(TIMING_VIEWS) $(HANDOFF_SDC) $(VIEWS)/pins.rst
@@ -173,13 +173,23 @@ $(VIEWS)/pins.rst: $(BUILD)/route/route.odb scripts/pin_table.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/pin_table.py $(BUILD)/route/route.def > $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/%.tcl: constraints/%.tcl
-	mkdir -p $(@D)
-	cp $< $@
+# The hand-off constraints stand alone. Each mode's constraints are read on
+# the routed layout at one corner, and every port budget is written against
+# the register pin that the sign-off procedures chose at that corner, so
+# there is one file per mode and corner. openroad reads the DEF here, as
+# sign-off does, because the layout tool takes another branch of those
+# procedures, which chose other pins.
+# $(call handoff_sdc,MODE,CORNER)
+define handoff_sdc
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(BUILD)/route/route.odb $(wildcard constraints/*) flow/handoff_sdc.tcl flow/settings.tcl
+	mkdir -p $$(@D) $(VIEW_WORK)
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_FILE=$$@ \
+		VIEW_DEF=$(BUILD)/route/route.def VIEW_SPEF=$(BUILD)/route/route.spef \
+		openroad -exit -no_splash -threads 1 -log $(VIEW_WORK)/sdc_$(1)_$(2).log flow/handoff_sdc.tcl > /dev/null \
+		|| { tail -20 $(VIEW_WORK)/sdc_$(1)_$(2).log; exit 1; }
+	! grep -E 'WARNING STA-[0-9]+\] .*not found' $(VIEW_WORK)/sdc_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # The timing views are written from a copy of the mode constraints without
 # the input driving cell, because the model would count that cell into
@@ -209,29 +219,46 @@ VIEW_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO O
 	$(lastword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*))))) \
 	$(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
+# The hand-off constraints are read back in sessions of VIEW_JOBS at a time,
+# each with about 1.3 GB.
+VIEW_JOBS ?= 9
+
 # $(call check_views,VIEWS_DIR,WORK_DIR)
-check_views = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_views.py --def $(BUILD)/route/route.def \
+check_views = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/check_views.py --def $(BUILD)/route/route.def \
 	--design $(DESIGN) --settings flow/settings.tcl --views $(1) --work $(2) --cell-libs $(VIEW_CELL_LIBS) \
 	--mode high $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/$(DESIGN)_$(corner).lib) \
-	--mode low $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/$(DESIGN)_$(corner)_low.lib)
+	--mode low $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/$(DESIGN)_$(corner)_low.lib) \
+	--sdc-modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --constraints constraints --hidden $(SIGNOFF_SDC_DIR) --jobs $(VIEW_JOBS)
 
-$(VIEW_WORK)/check.log: $(VIEW_FILES) doc/handoff_pins.rst scripts/check_views.py scripts/lef_readback.tcl scripts/liberty_readback.tcl
+$(VIEW_WORK)/check.log: $(VIEW_FILES) doc/handoff_pins.rst scripts/check_views.py scripts/lef_readback.tcl scripts/liberty_readback.tcl \
+	scripts/sdc_readback.tcl $(wildcard constraints/*)
 	cmp $(VIEWS)/$(DESIGN).gds $(BUILD)/gds/$(DESIGN).gds
 	diff -u doc/handoff_pins.rst $(VIEWS)/pins.rst || { echo "views: doc/handoff_pins.rst is not the layout's pin table"; exit 1; }
 	$(call check_views,$(VIEWS),$(VIEW_WORK)/check) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
-# The same checks on copies with an obstruction over the notch and with the
-# slow view in place of the fast one must fail.
+# The same checks on a copy must fail. The copy has an obstruction over the
+# notch, the slow view in place of the fast one, and hand-off constraints
+# that source the sign-off procedures, change a budget, name a missing port,
+# end short or are missing.
+VIEWS_BAD := $(VIEW_WORK)/bad
+
 views-bad: views
-	rm -rf $(BUILD)/views_bad && cp -r $(VIEWS) $(BUILD)/views_bad
-	$(PYTHON) tests/cases/views_notch_obstruction/make_case.py $(VIEWS)/$(DESIGN).lef $(BUILD)/views_bad/$(DESIGN).lef
-	cp $(VIEWS)/$(DESIGN)_SS.lib $(BUILD)/views_bad/$(DESIGN)_FF.lib
-	sed -i 's/^library ($(DESIGN)_SS)/library ($(DESIGN)_FF)/' $(BUILD)/views_bad/$(DESIGN)_FF.lib
-	! $(call check_views,$(BUILD)/views_bad,$(BUILD)/views_bad/check) > $(BUILD)/views_bad/check.log 2>&1
-	grep "obstructions lie in the notch" $(BUILD)/views_bad/check.log
-	grep "high mode: .* clock-to-output arcs out of corner order" $(BUILD)/views_bad/check.log
+	rm -rf $(VIEWS_BAD) && cp -r $(VIEWS) $(VIEWS_BAD)
+	$(PYTHON) tests/cases/views_notch_obstruction/make_case.py $(VIEWS)/$(DESIGN).lef $(VIEWS_BAD)/$(DESIGN).lef
+	cp $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS_BAD)/$(DESIGN)_FF.lib
+	sed -i 's/^library ($(DESIGN)_SS)/library ($(DESIGN)_FF)/' $(VIEWS_BAD)/$(DESIGN)_FF.lib
+	$(PYTHON) tests/cases/views_handoff_sdc/make_case.py $(VIEWS_BAD) $(DESIGN)
+	! $(call check_views,$(VIEWS_BAD),$(VIEWS_BAD)/check) > $(VIEWS_BAD)/check.log 2>&1
+	grep "obstructions lie in the notch" $(VIEWS_BAD)/check.log
+	grep "high mode: .* clock-to-output arcs out of corner order" $(VIEWS_BAD)/check.log
+	grep "constraints high SS: line [0-9]*: not an SDC command: source" $(VIEWS_BAD)/check.log
+	grep "constraints high SS: line [0-9]*: not an SDC command: at_mean_arrival" $(VIEWS_BAD)/check.log
+	grep "constraints low FF: dp_inputs setup slack" $(VIEWS_BAD)/check.log
+	grep "constraints high TT: .*'ahb_hsel_n' not found" $(VIEWS_BAD)/check.log
+	grep "constraints shift FF: lines from [0-9]* on are not read" $(VIEWS_BAD)/check.log
+	grep "no hand-off constraints $(VIEWS_BAD)/$(DESIGN)_shift_TT.sdc" $(VIEWS_BAD)/check.log
 
 # EQUIVALENCE
 # The stitched netlist of global placement against the RTL, by way of the

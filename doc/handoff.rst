@@ -11,27 +11,30 @@ and the sign-off run.
 Views
 =====
 
-===================  ============================================  =================  =====
-File                 Content                                       Corner             Mode
-===================  ============================================  =================  =====
-``dpin.gds``         merged GDS with the kit's cell layouts        n/a                n/a
-``dpin.lef``         abstract with outline, pins and obstructions  n/a                n/a
-``dpin.v``           routed netlist with the scan chains           n/a                all
-``dpin.spef``        parasitics of the routed layout               kit's rules        n/a
-``dpin_SS.lib``      timing view                                   SS, 0.63 V, 100 C  high
-``dpin_TT.lib``      timing view                                   TT, 0.70 V, 25 C   high
-``dpin_FF.lib``      timing view                                   FF, 0.77 V, 0 C    high
-``dpin_SS_low.lib``  timing view                                   SS                 low
-``dpin_TT_low.lib``  timing view                                   TT                 low
-``dpin_FF_low.lib``  timing view                                   FF                 low
-``dpin_high.sdc``    constraints at high rate                      every corner       high
-``dpin_low.sdc``     constraints at low rate                       every corner       low
-``dpin_shift.sdc``   constraints in scan shift                     every corner       shift
-``clocks.tcl``       clocks, sourced by each mode file             every corner       all
-``ports.tcl``        port budgets, sourced by each mode file       every corner       all
-``crossings.tcl``    crossings, sourced by each mode file          every corner       all
-``pins.rst``         pin order table, as below                     n/a                n/a
-===================  ============================================  =================  =====
+=====================  ============================================  =================  =====
+File                   Content                                       Corner             Mode
+=====================  ============================================  =================  =====
+``dpin.gds``           merged GDS with the kit's cell layouts        n/a                n/a
+``dpin.lef``           abstract with outline, pins and obstructions  n/a                n/a
+``dpin.v``             routed netlist with the scan chains           n/a                all
+``dpin.spef``          parasitics of the routed layout               kit's rules        n/a
+``dpin_SS.lib``        timing view                                   SS, 0.63 V, 100 C  high
+``dpin_TT.lib``        timing view                                   TT, 0.70 V, 25 C   high
+``dpin_FF.lib``        timing view                                   FF, 0.77 V, 0 C    high
+``dpin_SS_low.lib``    timing view                                   SS                 low
+``dpin_TT_low.lib``    timing view                                   TT                 low
+``dpin_FF_low.lib``    timing view                                   FF                 low
+``dpin_high_SS.sdc``   constraints at high rate                      SS                 high
+``dpin_high_TT.sdc``   constraints at high rate                      TT                 high
+``dpin_high_FF.sdc``   constraints at high rate                      FF                 high
+``dpin_low_SS.sdc``    constraints at low rate                       SS                 low
+``dpin_low_TT.sdc``    constraints at low rate                       TT                 low
+``dpin_low_FF.sdc``    constraints at low rate                       FF                 low
+``dpin_shift_SS.sdc``  constraints in scan shift                     SS                 shift
+``dpin_shift_TT.sdc``  constraints in scan shift                     TT                 shift
+``dpin_shift_FF.sdc``  constraints in scan shift                     FF                 shift
+``pins.rst``           pin order table, as below                     n/a                n/a
+=====================  ============================================  =================  =====
 
 The GDS is a copy of the flow's merge and must be equal to it byte for byte.
 The register file macros stay as their LEF abstracts in it, because the kit
@@ -46,11 +49,9 @@ which has a single corner. The flow extracts no corner of its own, so there is
 one SPEF for all corners. Sign-off extracts SS, TT and FF for itself and
 keeps those files with its own reports.
 
-The constraint files are the mode files of ``constraints/`` with the three
-files that they source. The flow's own file, which leaves the scan controls
-free, is not handed over. ``ports.tcl`` sources the sign-off command's SDC
-procedures, which put each port budget against the mean clock arrival of the
-layout, so that file must be found where ``ports.tcl`` names it.
+The constraints are plain SDC, one file for each mode and corner, as
+described under Constraints below. The flow's own mode, which leaves the scan
+controls free, is not handed over.
 
 Abstract and notch
 ==================
@@ -97,6 +98,60 @@ so the views time those outputs as ordinary clocked outputs, which is tighter
 than the block's constraints. No view is written for shift, whose paths are
 judged on the block by sign-off.
 
+Constraints
+===========
+
+The project's mode constraints place each port budget against the mean clock
+arrival at the registers of its clock. ``ports.tcl`` gets that arrival from
+the sign-off procedures, which the top does not have, so the hand-off files
+carry the budgets resolved for the routed layout.
+
+``flow/handoff_sdc.tcl`` writes each file in an openroad session of its own.
+The session reads the corner's libraries, the routed DEF and the hand-off
+SPEF, takes the clock tree as built and sources the mode file unchanged, in
+the order that sign-off uses. Every constraint that a file of
+``constraints/`` sets is recorded with its line and written out with the
+comments that label it, its objects named by the query that found them.
+Loops, conditions and variables are resolved, so the file holds SDC commands
+alone and sources nothing. A budget is written with ``-reference_pin`` on the
+register clock pin that the procedures chose as nearest the mean, and the
+top's timer counts the budget from that pin's arrival. A comment above each
+clock's budgets names the pin and the mean.
+
+The chosen pin differs between SS, TT and FF for every clock with a budget,
+so each file holds for its own corner, and its header says so. As a trial we
+read the high file of SS at FF on the last layout before the forwarded clock
+stage, and the display lane hold slack moved by 4.1 ps, so no one file serves
+every corner. The header also names the generator and the DEF and SPEF by
+path and SHA-256, and the generator stops if either changes while it reads
+them. Times are in ps and loads in fF. Note that the pins are chosen on the
+hand-off SPEF, whereas sign-off extracts its own.
+
+``make views`` wrote and checked the files for the layout routed at 13:06
+after the forwarded clock stage (DEF SHA-256 ``f53a28a2...``, SPEF
+``1a07325f...``). Every file was read without a warning, and the timer wrote
+back the same constraints from it as from the project's mode file. The worst
+port group slacks below are those of both sessions.
+
+=====  ======  ========  =========================  =====================  ==========
+Mode   Corner  Commands  Worst port setup (ps)      Worst port hold (ps)   Difference
+=====  ======  ========  =========================  =====================  ==========
+high   SS      93        335.6, transport inputs    19.3, AHB inputs       0.000 ps
+high   TT      93        510.4, transport inputs    9.5, AHB inputs        0.000 ps
+high   FF      93        607.8, transport inputs    4.9, AHB inputs        0.000 ps
+low    SS      93        448.1, resets              19.3, AHB inputs       0.000 ps
+low    TT      93        628.7, resets              9.5, AHB inputs        0.000 ps
+low    FF      93        725.0, resets              4.9, AHB inputs        0.000 ps
+shift  SS      60        448.1, resets              73.9, scan inputs      0.000 ps
+shift  TT      60        628.7, resets              40.8, scan inputs      0.000 ps
+shift  FF      60        725.0, resets              21.3, scan inputs      0.000 ps
+=====  ======  ========  =========================  =====================  ==========
+
+The generator runs in openroad on the DEF, not in the layout tool on its
+database. The layout tool takes the procedures' simpler branch, which chose
+another register pin for every clock at SS, and for ``ls_clk`` and ``hclk``
+at FF, on the last layout before the forwarded clock stage.
+
 Pin order
 =========
 
@@ -124,12 +179,29 @@ Checks
   ports must be the layout's, and it must hold scan flops.
 - The SPEF must name the design and hold nets, and the GDS must equal the
   flow's.
+- openroad reads each constraint file at its corner on the hand-off netlist
+  and SPEF, in a session with an empty folder mounted over the sign-off
+  installation. The file is read one command at a time. A line that belongs
+  to no command read without error, a command other than SDC at the head of
+  a command, after a semicolon or in brackets (``source`` among them), and any
+  warning that a name matches nothing fail the check. A second session reads the project's
+  mode file as sign-off does. The worst setup and hold slack of each port
+  group (display lane inputs, transport inputs and outputs, AHB inputs and
+  outputs, scan inputs and outputs, resets and all paths) must agree within
+  1 ps, and the constraints that the timer writes back (``write_sdc``) must
+  be the same text. The project's session must time the display, transport
+  and AHB groups in the functional modes and the scan groups in shift. The
+  header must name the DEF's SHA-256 and the corner.
 
 ``make views-bad`` runs the same checks on a copy with an M3 obstruction over
-the whole notch and with the SS view in place of the FF view, and passes only
-when both faults are reported (``tests/cases/views_notch_obstruction``).
+the whole notch, with the SS view in place of the FF view and with constraint
+files that source the sign-off procedures, change a budget, name a missing
+port, end short or are missing. It passes only when every fault is reported
+(``tests/cases/views_notch_obstruction`` and
+``tests/cases/views_handoff_sdc``).
 
 Not checked here: the timing views against the layout's own timing, the
-abstract's obstructions against the routed metal inside the L, and the
-netlist against the layout by LVS. Sign-off judges the layout and the GDS,
-but not these views.
+abstract's obstructions against the routed metal inside the L, the netlist
+against the layout by LVS, the comments of the constraint files, and their
+reference pins against those that sign-off's own extraction would give.
+Sign-off judges the layout and the GDS, but not these views.
