@@ -191,22 +191,21 @@ $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(BUILD)/route/route.odb $(wildcard constraint
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
-# The timing views are written from a copy of the mode constraints without
-# the input driving cell, because the model would count that cell into
-# every arc and the top adds its own driver.
+# The timing views are written from a copy of the hand-off constraints of
+# their mode and corner without the input driving cell, because the model
+# would count that cell into every arc and the top adds its own driver.
 MODEL_SDC := $(VIEW_WORK)/sdc
 
-$(MODEL_SDC)/ports.tcl: $(wildcard constraints/*.tcl) constraints/$(DESIGN)_high.sdc constraints/$(DESIGN)_low.sdc
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp constraints/clocks.tcl constraints/crossings.tcl constraints/$(DESIGN)_high.sdc constraints/$(DESIGN)_low.sdc $(@D)
-	sed '/^ *set_driving_cell/d' constraints/ports.tcl > $@
-	! grep -n set_driving_cell $(@D)/*
+$(MODEL_SDC)/%.sdc: $(VIEWS)/%.sdc
+	mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+	! grep -n set_driving_cell $@
 
 # $(call timing_view,CORNER,MODE,FILE)
 define timing_view
-$(VIEWS)/$(3): $(BUILD)/route/route.odb $(MODEL_SDC)/ports.tcl flow/timing_model.tcl flow/settings.tcl
+$(VIEWS)/$(3): $(BUILD)/route/route.odb $(MODEL_SDC)/$(DESIGN)_$(2)_$(1).sdc flow/timing_model.tcl flow/settings.tcl
 	mkdir -p $$(@D)
-	export VIEW_CORNER=$(1) VIEW_SDC=$(MODEL_SDC)/$(DESIGN)_$(2).sdc VIEW_SPEF=$(BUILD)/route/route.spef VIEW_FILE=$$@; \
+	export VIEW_CORNER=$(1) VIEW_SDC=$(MODEL_SDC)/$(DESIGN)_$(2)_$(1).sdc VIEW_SPEF=$(BUILD)/route/route.spef VIEW_FILE=$$@; \
 	$$(call layout,flow/timing_model.tcl,$(BUILD)/route/route.odb,$(VIEW_WORK),$(basename $(3)))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),high,$(DESIGN)_$(corner).lib)))

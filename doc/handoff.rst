@@ -85,12 +85,13 @@ libraries loaded, because with two corners loaded the fast view takes the
 slow corner's clock-to-output and hides hold misses at the top. The register
 files have a typical view only, which is used at every corner.
 
-The views are written from a copy of the mode constraints without the
-``set_driving_cell`` line of ``ports.tcl``, because the model would count that
-driver into every arc and the top adds its own. Everything else in the mode
-file stands, so the arcs carry the block's derates (5% on cells and nets, 10%
-on the register files) and its propagated clock tree. The top should not
-derate the ``dpin`` cell again.
+Each view is written from a copy of the hand-off constraints of its mode and
+corner (below) without the ``set_driving_cell`` line, because the model would
+count that driver into every arc and the top adds its own. Everything else
+stands, so the arcs carry the block's derates (5% on cells and nets, 10% on
+the register files), its propagated clock tree and the port budgets on the
+same reference pins as the hand-off files. The top should not derate the
+``dpin`` cell again.
 
 The model writer leaves out path exceptions given with ``-to`` or
 ``-through``. In the functional modes these are the bounds on ``scan_out``,
@@ -151,6 +152,26 @@ The generator runs in openroad on the DEF, not in the layout tool on its
 database. The layout tool takes the procedures' simpler branch, which chose
 another register pin for every clock at SS, and for ``ls_clk`` and ``hclk``
 at FF, on the last layout before the forwarded clock stage.
+
+Register file views
+===================
+
+The kit gives the register files a typical Liberty view, a LEF view and no
+layout, so the GDS holds them as their LEF pins and the integrator must put
+the real memories in. The 128x64 macro is laid out with a run-time copy of the
+kit's view whose 88 M4 supply rails end 96 nm inside the macro's west (pin)
+and east edges, as the 64x64 view's do, where the kit's end 48 nm inside
+(run 006). Against the kit's own view the same layout gives 126 M4 spacing
+faults in sign-off's routing check, 114 of them at the rails' east ends beside
+the next channel's wires and 12 on the pin side, and 11 spacing markers in its
+DRC windows (run 014).
+
+The real 128x64 memory must therefore keep its M4 supply metal at least 96 nm
+inside both its west and its east edge, with pins, size and obstructions as in
+the kit's view. A real view that does not can only go in after the block is
+routed again against it. Timing through both memories rests on their
+typical-only views with a 10% derate, and is an estimate until the real
+memories' views at SS and FF replace them.
 
 Pin order
 =========
