@@ -98,7 +98,10 @@ Every run makes these checks all the time:
   of those queues at the end of the run,
 - at the end of most runs, PKT_COUNT equals the packets received per queue,
   DROP_COUNT equals the model's drops and ALIGN_ERRORS is 0. PKT_COUNT[3] and
-  DROP_COUNT[3] must read 0.
+  DROP_COUNT[3] must read 0. The counters are read through 16 snapshots, one
+  started at each phase of hclk modulo 16 cycles, which is one whole period of
+  hclk against core_clk and the UHBR20 ls_clk, so the held copies are taken at
+  every phase of their crossing.
 
 The grant to first beat bound of 7 core cycles is an assertion inside the
 packetizer. The bench fails when it fires, because the simulator is built with
@@ -142,7 +145,8 @@ failures.
 
 Source clocks are core_clk 1.0 ns, hclk 2.5 ns, ls_clk_uhbr20 and tp_clk_gen4
 1.6 ns, ls_clk_uhbr10 and tp_clk_gen3 3.2 ns. The registers run toggles
-scan_clk at 10 ns. scan_mode and scan_en are held at 0 in every run.
+scan_clk at 10 ns. scan_en is held at 0 in every run, and scan_mode is 0
+except for a short shift inside the power-on reset of the registers run.
 
 Every run starts with all four resets asserted together for 40 ns, selects
 the rates, writes the configuration, commits it and sends an ACT. Unallocated
@@ -182,12 +186,19 @@ have 21 slots each and stream 0 has 14.
        to 35% while the ls side is faster than the tp side.
      - R6 (periods)
    * - reset_core
-     - Two core resets at random times in traffic with slow credit returns,
-       two of 0.6 ns at random phase, then nine resets swept in steps of two tp cycles after the header of a
-       lone 256-byte packet leaves. A SNAPSHOT is written in the first hclk
-       cycle after each release. A last core reset with nothing in flight
-       must clear PKT_COUNT and PACKET_GAP, and PKT_COUNT must then count
-       every packet. Ends with the credit probe on every stream and SDP path.
+     - Two core resets at random times in traffic with slow credit returns
+       and lane readies of 70% and 55%, so that the sent counts which the
+       scheduler re-baselines from are built from lanes out of step. Two of
+       0.6 ns at random phase, then nine resets swept in steps of two tp
+       cycles after the header of a lone 256-byte packet leaves. Then one
+       reset of 300 ns per stream, started when half of a lone 256-byte packet
+       has been sent, so that the packet is cut while it is written into its
+       queue and closes while the queue is not ready. The next packet of that
+       stream starts after the loss window and must arrive. A SNAPSHOT is
+       written in the first hclk cycle after each release. A last core reset
+       with nothing in flight must clear PKT_COUNT and PACKET_GAP, and
+       PKT_COUNT must then count every packet. Ends with the credit probe on
+       every stream and SDP path.
      - R4, S6
    * - reset_ls
      - ls resets after one commit and after two (with a second slot table),
@@ -201,7 +212,9 @@ have 21 slots each and stream 0 has 14.
        packets of alternating kind in two slots with no valid drops. The
        packets of the second slot meet four waiting beats, at least one must
        be dropped, and DROP_COUNT[2] and IRQ bit 2 must show exactly the
-       packets lost.
+       packets lost. Last, four ls resets of 10 ns, each started 0 to 3 ns
+       after a SNAPSHOT write has completed, so that the reset meets the
+       snapshot on its way. SNAPSHOT must read 0 again within 2000 polls.
      - R4, R5, R6, S6
    * - reset_tp
      - Stream paths 7, 6 and 5 and SDP paths 3, 2 and 1, so that the probes
@@ -240,7 +253,14 @@ have 21 slots each and stream 0 has 14.
        of 34 credits carries less than the tunnel), and back.
      - S1
    * - registers
-     - Reset values, read back of every field, unmapped addresses and the
+     - A shift inside the power-on reset, where both forwarded clocks carry
+       scan_clk (the specification, section Forwarded clocks). scan_mode is
+       raised for four scan_clk periods while every reset is asserted, and
+       ``dp_ls_clk`` and ``tl_tp_clk`` must equal scan_clk at 400 points
+       (every 100 ps, 50 ps clear of its edges). The phase checks restart at
+       each change of scan_mode, which may cut a short pulse at both pins.
+       The resets are held for 40 ns more, because the reset synchronizers
+       are bypassed in shift. Then reset values, read back of every field, unmapped addresses and the
        read-only ID. Write, read, write, read back to back on each
        STREAM_CFG (zero, one, zero and one wait states). Byte and halfword
        sizes. At low rate with traffic: a write just after COMMIT must take
@@ -280,13 +300,16 @@ Results
 =======
 
 The runs below were made on the RTL at three streams in the sign-off bench
-check (``signoff run signoff/dpin.toml --only lock,design,bench``), which builds
-the bench with the sign-off simulator's timing support and the ASAP7 cell
-models. Concurrent assertions are on in that build. The check took 96 s, of
-which the bench build is most, and reports 9.9 s of simulation for the
-twelve runs. The wall time of each run is in the table. All twelve also pass
-with seeds 2 to 5 in the same simulator and with seeds 1 to 3 in the
-four-state simulator of the team.
+check (``signoff run signoff/dpin.toml --only design,bench --out
+build/signoff/mut_bench``), which builds the bench with the sign-off
+simulator's timing support and the ASAP7 cell models. Concurrent assertions are
+on in that build. The check took 130 s on a machine shared with layout runs, of
+which the bench build is most, and reports 17.7 s of simulation for the twelve
+runs (13.5 s in the first run of the same check, before the shift, snapshot
+phase, uneven lane and reset steps were added). The wall time of each run is in
+the table. All twelve also pass with seeds 2 to 5 and random initial values in
+a separate build with the sign-off simulator's options, and with seeds 1 to 3
+in the four-state simulator of the team.
 
 .. list-table:: Runs on the RTL at three streams (seed 1, sign-off bench check)
    :header-rows: 1
@@ -296,45 +319,46 @@ four-state simulator of the team.
      - Wall time
    * - workload
      - pass, ``FIGURE packet_cycles 17``
-     - 0.7 s
+     - 1.8 s
    * - low_rate
      - pass
-     - 1.1 s
+     - 1.4 s
    * - rate_switch
      - pass
-     - 0.6 s
+     - 1.0 s
    * - reset_core
      - pass
-     - 1.4 s
+     - 3.2 s
    * - reset_ls
      - pass, 4 of the 8 directed packets dropped by the packer
-     - 0.6 s
+     - 1.2 s
    * - reset_tp
      - pass
-     - 0.8 s
+     - 1.7 s
    * - reset_hclk
      - pass
-     - 0.4 s
+     - 0.6 s
    * - credits
      - pass
-     - 1.8 s
+     - 2.5 s
    * - slot_table
      - pass
-     - 0.4 s
+     - 0.9 s
    * - registers
-     - pass
-     - 0.5 s
+     - pass, 0 of 400 points off scan_clk on either forwarded clock
+     - 0.9 s
    * - lanes
      - pass
-     - 0.5 s
+     - 1.0 s
    * - errors
      - pass
-     - 1.1 s
+     - 2.0 s
 
 The low_rate bursts had a largest PACKET_GAP of 22 core cycles at Gen3.
 
 Together the runs reach 99.2% of the RTL's lines (1,392 of 1,403) and 98.6% of
-its branches (492 of 499) in the sign-off coverage check. Of the seven
+its branches (492 of 499) in the sign-off coverage check
+(``build/signoff/mut_2``), as before the new steps. Of the seven
 branches left, three are reset paths (a reset link that sees its peer in
 reset, a queue that discards after a reset, an SDP writer abort), two are a
 queue start that waits behind a packet still streaming, one is a lane FIFO
@@ -347,11 +371,22 @@ Mutants
 -------
 
 The sign-off mutant check (``signoff run signoff/dpin.toml --only
-coverage,mutants -j 6``) took 410 s of wall time. It reports 104 s for
-coverage and 407 s for mutants, which overlap. The draw is the default one. On the first run the bench
-caught 25 of the 30 mutants over all modules, one short of the bar of 26, and
-14 of the 20 in control logic. Three tests were added for survivors and the
-second run passed both bars.
+coverage,mutants``) uses the default draw. On the first run the bench caught
+25 of the 30 mutants over all modules, one short of the bar of 26, and 14 of
+the 20 in control logic. Three tests were added for survivors and the second
+run passed both bars.
+
+After the forwarded clocks were moved behind the scan muxes, a fresh check
+with ``-j 4`` (``build/signoff/mut_1``) left seven survivors: 15 and 25 over
+all modules, 90, 91, 104, 106 and 111 in control logic. Mutant 31 of the
+earlier draw, a rank bit of the SDP assembler of stream 1, is no longer drawn,
+and 31 is now an inverted admission check in a packer, which the bench
+catches. A copy of the RTL outside the repository with either reading of the
+old one (bit 1 of the lane rank or of the word rank at lane 1 held at 1, in
+the assembler of stream 1 only) fails workload, errors and credits on the SDP
+payload of HopID 17. Five tests were added, and the next check
+(``build/signoff/mut_2``) caught all but 91 and 111. It took 782 s for mutants
+and 258 s for coverage, which overlap.
 
 .. list-table:: Mutant check
    :header-rows: 1
@@ -359,14 +394,20 @@ second run passed both bars.
    * - Draw
      - First run
      - Second run
+     - ``mut_1``
+     - ``mut_2``
      - Bar
    * - All modules
      - 25 of 30
      - 27 of 30
+     - 28 of 30
+     - 30 of 30
      - 26
    * - Control logic
      - 14 of 20
      - 15 of 20
+     - 15 of 20
+     - 18 of 20
      - 14
 
 .. list-table:: Survivors of the first run that the new tests catch
@@ -387,20 +428,91 @@ second run passed both bars.
      - Traffic resumed only after an ACT
      - reset_ls, where traffic resumes before the ACT
 
-These remain after the second run:
+.. list-table:: Survivors of ``mut_1`` that the new tests catch
+   :header-rows: 1
 
-- 15, bit 6 of one held ls counter inverted (``u_ls_counters.held[70]``). By
-  its index it is bit 6 of DROP_COUNT[2], which the runs compare, yet every run
-  passed with it. We have not found out why.
-- 25, the scan mode input of the tp scan mux stuck at 0. Every run holds
-  ``scan_mode`` at 0, so no run can see it.
-- 31, bit 1 of the rank of lane 1 in the SDP assembler of stream 1 stuck at 1.
-  It was not analysed.
-- 90, 91, 104, 106 and 111 in control logic: the lane 0 lead in the lane
-  distributor, the restart flag of the credit sync at a lane reset, the abort
-  of a partly written packet in the packer of stream 2, the abort of the ls
-  snapshot sender and the finishing count of a queue's reset link. These were
-  not analysed. The last three need a reset at a given point of a handshake.
+   * - Mutant
+     - Why it survived
+     - Test that now catches it
+   * - 15, output of ``u_ls_counters.held[70]`` inverted, bit 6 of the held
+       DROP_COUNT[2]
+     - The held copy has no reset and keeps its value through a hold path
+       fed from the flop's output, so the mutant bit toggles on every ls
+       edge after a capture. hclk takes the copy a fixed number of hclk
+       edges after the capture, which spans three or four UHBR20 edges by
+       the phase of the request against ls_clk. An odd count cancels the
+       inversion. Each run read DROP_COUNT through one snapshot, and in every
+       run that snapshot fell on an odd count. A build of the mutated
+       netlist with a print at the capture and at the hclk sample showed the
+       burst snapshots of the workload run reading 64 and 0 in turn, and its
+       last snapshot reading 0.
+     - The 16-phase snapshot of the final counter check. reset_hclk fails
+       first in the check's order, with ``DROP_COUNT[2] is 64, expected 0,
+       snapshot at hclk phase 2``
+   * - 25, ``scan_mode`` stuck at 0 at the inverter of ``u_tp_scan_mux``
+     - Every run held ``scan_mode`` at 0
+     - registers, shift inside the power-on reset. The tl_tp_clk monitor
+       fails first on a phase of 0.23 ns, where the tp mux clock and
+       scan_clk are ORed, then 116 of 400 points are off scan_clk
+   * - 90, ``~lane0_lead[2]`` inverted in ``lane0_ahead`` of the lane
+       distributor
+     - With lane 0 ahead, a beat that lane 1 completes alone is not counted,
+       and with lane 1 ahead the count follows the wrong lane, so sent[p]
+       falls behind whenever the lanes are out of step. sent[p] is used
+       only to re-baseline, and the runs with resets kept both readies high
+     - reset_core, whose first core resets come with readies of 70% and
+       55%. The credit probe at its end gets a third 256-byte packet on path
+       0 (``arrived with 0 credits free``)
+   * - 104, the abort of a partly written packet lost in the packer of
+       stream 2 (``packet_written`` stuck at 0 in ``wr_abort``)
+     - Without the abort the queue still holds the cut packet open when the
+       write side clears, which sets its discard flag. If the packet's commit
+       also falls while the queue is not ready, nothing clears the flag, and
+       the next packet of the stream is thrown away whole. The resets in
+       traffic were short, so the cut packets committed after the queue was
+       back, and the packets behind them closed inside the 600 ns loss window
+     - reset_core, 300 ns reset per stream in the middle of a 256-byte
+       packet (``never arrived`` for the next packet of queue 2)
+   * - 106, the abort of the ls snapshot sender lost (``req & ~ack_sync``
+       stuck at 0)
+     - The request is withdrawn only when the ls counters' receiver loses
+       its armed flag in reset before it captures. No run reset the ls
+       domain while a snapshot was on its way, since SNAPSHOT was written
+       after the release. Without the abort the request stays high through
+       the reset, the receiver never arms again and SNAPSHOT stays 1
+     - reset_ls, ls resets started 0 to 3 ns after a SNAPSHOT write
+       (``snapshot that met an ls reset still in progress after 2000 polls``,
+       at the first of them)
+
+Mutants 91 and 111 remain. We found no test at the ports that can see them:
+
+- 91, ``tp_rst`` stuck at 0 where it sets ``restarted`` in the credit sync.
+  The restart flag of the first update after a tp reset is then 0. The
+  scheduler stops granting anyway, because every tp reset raises the lane
+  FIFO's in-reset flag on the first tp edge and so drops ``lf_ready`` in the
+  core. It grants again only on the second credit update after ``lf_ready``
+  has risen. That update was captured after the tp side had left reset and
+  its counts were cleared, so it carries the same counts with or without the
+  flag. The mutant can only let the grants resume one update earlier, which
+  the specification does not bound. The flag would matter only if an update
+  captured before or during the tp reset could reach the re-baselining, and
+  the second-update rule already excludes that.
+- 111, ``peer_count_next == 2'd3`` inverted in ``finishing`` of the write
+  side reset link of queue 2. The write side then clears and acknowledges in
+  the first cycle after it sees the read side's in-reset flag, instead of
+  after three cycles. On the write side of a queue ``finished`` is always 1,
+  ``grace`` and ``finishing`` are not used, and the port is not ready
+  through all of it. The read pointer that the three cycles let settle is
+  loaded only while the port is ready, and it is cleared at the same time.
+  What remains is that the write side is ready about three ls cycles earlier
+  after a core reset. A packet offered in those cycles is dropped without a
+  count in the design and kept by the mutant. Both are allowed around a
+  core reset (the specification, section Stream packets), and telling them
+  apart would take the packer's latency from the lanes to the queue port,
+  which the specification does not give.
+
+Both were run in reset_core, reset_tp, reset_ls and errors with the new tests
+and passed, as the analysis expects.
 
 The credits run found one design fault at four streams. With credit path 0 held and every
 stream running, queue 2 held seven packets of 18 beats in all (7 of its 8
@@ -439,9 +551,13 @@ with every one of these seeds.
 Checks seen to fail
 -------------------
 
-Each check of the list below was run once against a deliberately wrong input,
-in a copy of the bench outside the repository, and failed as it should. The
-last four were run in the four-state simulator at three streams.
+Each check of the list below was run once against a deliberately wrong input
+and failed as it should. The first seven faults were made in a copy of the
+bench outside the repository, and the last four of them were run in the
+four-state simulator at three streams. The scan mux fault was made in a copy of the RTL
+outside the repository and run in the sign-off simulator. The mutants are
+those of the mutant check in ``build/signoff/mut_2``, and each failure is the
+first line of its log there.
 
 .. list-table::
    :header-rows: 1
@@ -471,6 +587,25 @@ last four were run in the four-state simulator at three streams.
      - reset_ls
      - ``ahb_irq is 1 in a run without error events``, then ``a full packer
        ring dropped no packet``
+   * - ``u_ls_scan_mux`` select tied to 0
+     - registers
+     - ``dp_ls_clk differs from scan_clk at 200 of 400 points in shift``
+   * - Mutant 15
+     - reset_hclk
+     - ``DROP_COUNT[2] is 64, expected 0, snapshot at hclk phase 2``
+   * - Mutant 25
+     - registers
+     - ``tl_tp_clk phase of 0.230 ns ending at 70230``
+   * - Mutant 90
+     - reset_core
+     - ``packet 1110009e of 17 beats on credit path 0 arrived with 0 credits
+       free``
+   * - Mutant 104
+     - reset_core
+     - ``never arrived: #182 q2 s2 pdf 1 hop 10 path 2 256 bytes``
+   * - Mutant 106
+     - reset_ls
+     - ``snapshot that met an ls reset still in progress after 2000 polls``
 
 Before the RTL existed, a behavioural stand-in of the design (not kept) made
 the idle lane check, the interrupt watch and the packet order checks fire.

@@ -19,6 +19,7 @@ module dpin_tb;
 
   real  core_half = 0.5;
   bit   scan_toggle;
+  logic scan_mode     = 1'b0;
 
   // PORTS
   logic [3:0][31:0] dp_data;
@@ -94,7 +95,7 @@ module dpin_tb;
     .ahb_hreadyout   (ahb_hreadyout),
     .ahb_hresp       (ahb_hresp),
     .ahb_irq         (ahb_irq),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_en         (1'b0),
     .scan_in         (8'h00),
     .scan_out        (scan_out)
@@ -319,6 +320,37 @@ module dpin_tb;
     env.traffic.set_all(on);
   endtask
 
+  // SHIFT CLOCKS
+  // Called inside the power-on reset, which must go on for a while after scan_mode
+  // falls, because the reset synchronizers are bypassed in shift.
+  task automatic check_shift_clocks();
+    int ls_misses = 0;
+    int tp_misses = 0;
+    scan_toggle = 1'b1;
+    @(negedge scan_clk);
+    u_ls_monitor.rises = 0;
+    u_tp_monitor.rises = 0;
+    scan_mode = 1'b1;
+
+    // Samples fall 50 ps after each scan_clk edge and every 100 ps between them.
+    @(posedge scan_clk);
+    #0.05;
+    repeat (400) begin
+      if (dp_ls_clk !== scan_clk) ls_misses++;
+      if (tl_tp_clk !== scan_clk) tp_misses++;
+      #0.1;
+    end
+    if (ls_misses > 0) fail($sformatf("dp_ls_clk differs from scan_clk at %0d of 400 points in shift", ls_misses));
+    if (tp_misses > 0) fail($sformatf("tl_tp_clk differs from scan_clk at %0d of 400 points in shift", tp_misses));
+
+    @(negedge scan_clk);
+    u_ls_monitor.rises = 0;
+    u_tp_monitor.rises = 0;
+    scan_mode = 1'b0;
+    $display("[%0t] shift: %0d and %0d of 400 points off scan_clk on dp_ls_clk and tl_tp_clk", $realtime,
+             ls_misses, tp_misses);
+  endtask
+
   // DRAIN AND FINAL CHECKS
   task automatic drain(realtime limit = 20000.0);
     realtime start = $realtime;
@@ -353,28 +385,46 @@ module dpin_tb;
   // clears the count, and a tp reset flushes packets that were counted.
   int packet_offset[NUM_QUEUES];
 
+  longint hclk_edges;
+
+  always @(posedge hclk) hclk_edges++;
+
+  // The counters are read through one snapshot at each of 16 hclk phases. The held
+  // copies cross to hclk after a fixed number of hclk edges, and 16 hclk cycles are
+  // one whole period of hclk against the fast ls and core clocks, so every phase of
+  // the crossing is met.
   task automatic check_counters(bit packets, bit drops, bit align);
     logic [31:0] value;
-    snapshot();
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (packets) begin
-        int want = env.scoreboard.received[q] - packet_offset[q];
-        reg_read(REG_PKT_COUNT + 12'(4*q), value);
-        if (value != want) begin
-          fail($sformatf("PKT_COUNT[%0d] is %0d, expected %0d (%0d packets arrived)", q, value, want,
-                         env.scoreboard.received[q]));
+    int          failures_before = failures;
+    for (int phase = 0; phase < 16 && failures == failures_before; phase++) begin
+      while (hclk_edges % 16 != phase) @(posedge hclk);
+      snapshot();
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (packets) begin
+          int want = env.scoreboard.received[q] - packet_offset[q];
+          reg_read(REG_PKT_COUNT + 12'(4*q), value);
+          if (value != want) begin
+            fail($sformatf("PKT_COUNT[%0d] is %0d, expected %0d (%0d packets arrived), snapshot at hclk phase %0d",
+                           q, value, want, env.scoreboard.received[q], phase));
+          end
+        end
+        if (drops) begin
+          int want = (q == SDP_QUEUE) ? env.model.sdp_drops + env.scoreboard.lost[q] :
+                     env.scoreboard.lost[q];
+          reg_read(REG_DROP_COUNT + 12'(4*q), value);
+          if (value != want) begin
+            fail($sformatf("DROP_COUNT[%0d] is %0d, expected %0d, snapshot at hclk phase %0d", q, value, want,
+                           phase));
+          end
         end
       end
-      if (drops) begin
-        int want = (q == SDP_QUEUE) ? env.model.sdp_drops + env.scoreboard.lost[q] :
-                   env.scoreboard.lost[q];
-        reg_read(REG_DROP_COUNT + 12'(4*q), value);
-        if (value != want) fail($sformatf("DROP_COUNT[%0d] is %0d, expected %0d", q, value, want));
+      if (align) begin
+        reg_read(REG_ALIGN_ERRORS, value);
+        if (value != 0) begin
+          fail($sformatf("ALIGN_ERRORS is %0d in a run without alignment faults, snapshot at hclk phase %0d",
+                         value, phase));
+        end
       end
-    end
-    if (align) begin
-      reg_read(REG_ALIGN_ERRORS, value);
-      if (value != 0) fail($sformatf("ALIGN_ERRORS is %0d in a run without alignment faults", value));
     end
   endtask
 
@@ -650,8 +700,11 @@ module dpin_tb;
     int waits;
     bit all[NUM_STREAMS] = '{default: 1'b1};
     bring_up(1'b1, 1'b1);
-    // Slow returns keep credits outstanding at each reset.
+    // Slow returns keep credits outstanding at each reset. The lanes take beats out
+    // of step, so the sent counts that the resets re-baseline from are built from
+    // halves that leave in different cycles.
     u_router.return_permille = 120;
+    u_router.ready_pct = '{70, 55};
     traffic(1'b1, 40);
     #1000;
     for (int r = 0; r < 2; r++) begin
@@ -659,6 +712,8 @@ module dpin_tb;
       domain_reset("core", 5.0 + $urandom_range(0, 30), REG_SNAPSHOT, 32'h1, waits);
       #500;
     end
+    #1000;
+    u_router.ready_pct = '{100, 100};
 
     // Resets shorter than a core cycle at random phase.
     for (int r = 0; r < 2; r++) begin
@@ -681,6 +736,21 @@ module dpin_tb;
     end
     $display("core reset sweep: %0d padded packets, %0d lost", env.scoreboard.padded,
              env.scoreboard.lost[0]);
+
+    // A long reset cuts the packet that a stream is writing into its queue, and the
+    // packet closes while the queue is not ready. The next packet of that stream comes
+    // after the loss window and must arrive.
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      env.traffic.quota[s]    = PACKET_WORDS;
+      env.traffic.data_pct[s] = 100;
+      env.traffic.enable[s]   = 1'b1;
+      while (env.traffic.quota[s] > PACKET_WORDS / 2) @(negedge dp_ls_clk);
+      domain_reset("core", 300.0, REG_SNAPSHOT, 32'h1, waits);
+      env.traffic.quota[s] = PACKET_WORDS;
+      while (env.traffic.quota[s] > 0) @(negedge dp_ls_clk);
+      drain();
+      env.traffic.quota[s] = -1;
+    end
 
     // With nothing in flight, a core reset clears PKT_COUNT and PACKET_GAP, and the
     // count then follows every packet.
@@ -780,6 +850,21 @@ module dpin_tb;
       domain_reset("ls", 8.0 + 4 * k, REG_SNAPSHOT, 32'h1, waits);
       ls_recover();
       #700;
+    end
+
+    // Resets that meet a snapshot on its way to the ls domain, which must answer
+    // once it leaves reset. A snapshot that never ends blocks the later ones, so the
+    // sweep stops at the first.
+    for (int k = 0; k < 4; k++) begin
+      ahb_op op = u_ahb.post(1'b1, REG_SNAPSHOT, 32'h1);
+      int    failures_before = failures;
+      u_ahb.wait_done(op);
+      #(1.0 * k);
+      domain_reset("ls", 10.0, REG_SNAPSHOT, 32'h1, waits, 1'b0);
+      poll_clear(REG_SNAPSHOT, "snapshot that met an ls reset");
+      if (failures != failures_before) break;
+      ls_recover();
+      #300;
     end
     drain();
     check_counters(1'b1, 1'b0, 1'b0);
@@ -1291,8 +1376,13 @@ module dpin_tb;
       end
     join_none
 
-    // Power-on: every domain reset together.
+    // Power-on: every domain reset together. The registers run puts a short shift
+    // inside it.
     #40;
+    if (test_name == "registers") begin
+      check_shift_clocks();
+      #40;
+    end
     hresetn    = 1'b1;
     core_rst_n = 1'b1;
     ls_rst_n   = 1'b1;
