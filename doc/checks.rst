@@ -5,14 +5,15 @@ Vryheid-DPIN own checks
 The routed ``dpin`` layout has eight scan chains, four clock domains behind
 two glitch-free muxes and four scan muxes, and a reset port for each domain.
 Sign-off times the layout and runs the testbench, but it does not shift the
-chains, start the RTL from unknown values or measure the clock trees against
-our per-domain targets. Four checks of our own cover these. Each one reads
-what the flow has built and never rebuilds it, writes under ``build/checks``
-and fails when it can't read its inputs. Each has a bad-input target that must
-fail.
+chains, start the RTL from unknown values, measure the clock trees against
+our per-domain targets or hold the forwarded clocks to their port registers.
+Four checks of our own cover these. Each one reads what the flow has built and
+never rebuilds it, writes under ``build/checks`` and fails when it can't read
+its inputs. Each has a bad-input target that must fail.
 
 The figures below are from the routed layout of run 009 (the one-cycle
-scheduler loop) with its SPEF and chain list.
+scheduler loop) with its SPEF and chain list, except where a later run is
+named.
 
 Scan shift
 ==========
@@ -112,10 +113,10 @@ outputs ``tl_lane0_valid``, ``tl_lane1_valid``, ``ahb_hreadyout`` and
 ``ahb_irq`` must be unknown before the first clock edge.
 
 With seed 1 the run took 38,832 samples and 8 AHB transfers, and no control
-output was unknown. Seeds 2 to 5 were run by hand with the same result. Note
-that the RTL ties ``scan_out`` to 0 until the chains are stitched, so at RTL
-this output can't be unknown, and the scan shift simulation covers it on the
-netlist.
+output was unknown. Seeds 2 to 5 gave the same result outside ``make``, and
+no run record keeps them. Note that the RTL ties ``scan_out`` to 0 until the
+chains are stitched, so at RTL this output can't be unknown, and the scan
+shift simulation covers it on the netlist.
 
 Bad input
 ---------
@@ -131,10 +132,11 @@ Clock mux pulses
 
 ``tests/clock_mux/run.sh`` switches both muxes each way over five seeds and
 fails on an output pulse under 720 ps. ``make clock-mux-sim`` runs it with the
-project's simulator command. The shortest pulse seen was 0.800 ns. The script
-also runs a copy with a plain AND gate in place of the ICG and requires a
-pulse error there, and ``make clock-mux-sim-bad`` runs that copy once more on
-its own and requires it to fail with a pulse error.
+project's simulator command. The shortest pulse was 0.800 ns here and
+0.801 ns in run 012. The script also runs a copy with a plain AND gate in
+place of the ICG and requires a pulse error there, and
+``make clock-mux-sim-bad`` runs that copy once more on its own and requires
+it to fail with a pulse error.
 
 Clock skew and insertion
 ========================
@@ -205,24 +207,45 @@ shift  FF      scan_clk  17,924   36.3   232.7      38.1            244.3
 shift  TT      scan_clk  17,924   37.7   301.9      39.5            317.0
 =====  ======  ========  =======  =====  =========  ==============  =================
 
-Every target is met. The ls tree at SS meets its 420 ps by 0.2 ps in high
-and 0.6 ps in low, and with the derates it would be 440.8 ps. The core and ls
-domains each hold their eight macro clock pins (rclk and wclk). The hclk
-domain holds 1,191 sinks: its chain of 1,183, its reset synchronizer and the
-three power-on synchronizers of the registers (``u_regs.u_*_por_sync``), which
-are off the chains.
+Every target is met on this layout. The ls tree at SS meets its 420 ps by
+0.2 ps in high and 0.6 ps in low, and with the derates it would be 440.8 ps.
+The core and ls domains each hold their eight macro clock pins (rclk and
+wclk). The hclk domain holds 1,191 sinks: its chain of 1,183, its reset
+synchronizer and the three power-on synchronizers of the registers
+(``u_regs.u_*_por_sync``), which are off the chains.
+
+The margin did not last. On the layout of run 011 the ls insertion at SS was
+424.3 ps in high and 422.8 ps in low, a miss. LVT clock buffers took it to
+366.4 ps in run 012, and on the layout of run 013 it is 401.5 ps, with
+core_clk at 321.8 ps and skew at most 42.9 ps.
+
+Forwarded clocks
+----------------
+
+In high and low each session also reads the arrival of ``dp_ls_clk`` and
+``tl_tp_clk`` at their pins and the mean arrival of their port registers,
+which it finds from the timed paths of the interface's ports as the flow
+stage does. The pin less the mean is printed at nominal delay and with the
+derates, and the check fails when it lies outside 30 ps, the window that
+sign-off holds the port registers to. The figures of run 013 are given in the
+interface specification, section Forwarded clocks.
 
 Bad input
 ---------
 
-``make clock-check-bad`` does two things, and each must fail:
+``make clock-check-bad`` does three things, and each must fail:
 
 - it judges the figures above against a skew target of 1 ps
   (``--skew-ps 1``), which fails on all 27 rows,
 - ``tests/cases/clock_wrong_spef/make_case.py`` copies the SPEF and renames
   its 1,439 clock tree nets (``clknet_*``) in the name map, as another
   layout's extraction would name them, and one session (high, TT) on that
-  copy must fail on loaded drivers without parasitics.
+  copy must fail on loaded drivers without parasitics,
+- ``tests/cases/forward_untapped/make_case.py`` moves the input of the
+  ``dp_ls_clk`` buffer back to the ls scan mux output, ahead of the tree, in
+  copies of the DEF and SPEF, and one session (high, SS) on that copy must
+  fail on the forwarded clock. In run 013 it read -213.1 ps from the mean of
+  the 136 port registers.
 
 Make targets
 ============
@@ -233,7 +256,7 @@ Target                 Runs
 ``scan-sim``           scan shift simulation on ``route.v``
 ``reset-xcheck``       four-state reset simulation of the RTL
 ``clock-mux-sim``      ``tests/clock_mux/run.sh``
-``clock-check``        skew and insertion, nine sessions
+``clock-check``        skew, insertion and forwarded clocks, nine sessions
 ``own-checks``         the four above, each run even when one fails
 ``*-bad``              the bad input of each, which passes only when the
                        check fails with the expected message
@@ -254,3 +277,8 @@ What is not checked
   under valid is not exercised, and the scan outputs are tied off there.
 - The clock check reads one SPEF for all corners, since the PDK has one set
   of extraction rules.
+- The forwarded clocks are judged with the constraints' 5 fF load on their
+  pins alone.
+- Pulse width at the clock mux select gates and outputs is not in sign-off's
+  timing reports. The clock mux pulse simulation stands in for it, in RTL
+  with the cell models and without layout delays.

@@ -305,9 +305,10 @@ the 5 fF load of the constraints.
 The figures are the same at the high and the low rate to 0.1 ps. Sign-off
 holds the port registers within 30 ps of their mean, and the budgets above
 count from the register nearest the mean of the whole clock domain, which lies
-2 to 4 ps from the port registers' mean on this layout. A neighbour that times
-its side from the forwarded edge at our pin must therefore keep 7 ps beyond
-each budget:
+2 to 4 ps from the port registers' mean on this layout (Vryheid-DPIN design
+review, finding C4). A neighbour that times its side from the forwarded edge
+at our pin must therefore keep 7 ps beyond each budget, the 2.5 ps of the
+table and those 4 ps rounded up:
 
 - Our inputs (dp lanes, tl ready and credit return) must not change sooner
   than 7 ps after the forwarded edge at our pin, and must settle no later than
@@ -319,7 +320,9 @@ each budget:
 
 The balance holds for a load of 5 fF on the forwarded pin. At SS the pin moves
 1.2 ps later for each further femtofarad on ``dp_ls_clk`` and 0.5 ps on
-``tl_tp_clk``. In shift both ports carry scan_clk, because their buffers lie
+``tl_tp_clk``, as read in the review of the change on the layout of run 013
+(Vryheid-DPIN design review, finding C6). Run 013 judged the balance at 5 fF
+alone. In shift both ports carry scan_clk, because their buffers lie
 behind the scan muxes. A change of ``scan_mode`` can cut a short pulse at both
 pins, so it must change only while the neighbours' logic on these clocks is in
 reset or in test.

@@ -500,10 +500,10 @@ and ``first_beat_after_grant`` (every first beat has a grant before it).
 Synthesis ignores them, and they are off while the lane FIFO is not ready,
 because a packet granted then is dropped whole.
 
-The read data leaves the macro 218 ps after the clock in the typical-only
-model, 240 ps with the 10% derate (an estimate). That leaves about 700 ps of
-the 1.0 ns cycle, after 30 ps of uncertainty, for the wire to the read
-register.
+The read data leaves the macro 218 ps after the clock in the kit's
+typical-only Liberty view, 240 ps with the 10% derate (an estimate). That
+leaves about 700 ps of the 1.0 ns cycle, after 30 ps of uncertainty, for the
+wire to the read register.
 
 A 256-byte packet leaves the packetizer in 17 core cycles, and the next packet
 follows at once. The lanes drain 17 beats in 27.2 ns at Gen4 and 54.4 ns at
@@ -513,9 +513,10 @@ entries hold one packet of the largest size with 15 entries to spare.
 The second packet of a two-packet burst is granted in cycle 17 only if beats
 of the first have left the lane FIFO and the read pointer has come back to the
 core by then. To gain a cycle here, the transport side of the lane FIFO
-decodes the synchronized write pointer without a further register. The
-workload run measures 17 cycles at Gen4 (``FIGURE packet_cycles 17``), and the
-low_rate run a largest gap of 23 cycles at Gen3, which no target restricts.
+decodes the synchronized write pointer without a further register. In the
+sign-off bench check (Vryheid-DPIN verification, section Results) the workload
+run measures 17 cycles at Gen4 (``FIGURE packet_cycles 17``), and the low_rate
+run a largest gap of 22 cycles at Gen3, which no target restricts.
 
 ``PACKET_GAP`` holds the number of core cycles between the last two first
 beats written into the lane FIFO, 8 bits wide and saturating at 255. It reads
@@ -611,6 +612,13 @@ them carries a 10% derate on the typical view, and the figures that rest on
 this model are marked as estimates. The kit's Verilog models have the wrong
 ports, so we use behavioural models written for the project. For IR drop each
 macro is taken to draw 4 mW (128x64) or 2.5 mW (64x64), 29 mW for the eight.
+
+The layout uses a run-time copy of the 128x64 view whose M4 supply rails end
+96 nm inside the west and east edges, as in the 64x64 view, because the kit's
+rails beside the pins left 2,847 router faults (runs 005 and 006). Against the
+kit's own view the routed layout of run 013 has 126 M4 spacing faults, so the
+integrator's real view must keep its rails at least 96 nm inside both edges
+(run 014).
 
 Clocks and modes
 ================
@@ -735,9 +743,13 @@ its tree whose arrival, with the buffer and the wire to the pin, best matches
 the mean arrival of the interface's port registers, and picks the buffer cell
 that brings the two closest. The port registers are the dp input registers
 for ``dp_ls_clk``, and the tl output, ready and credit registers for
-``tl_tp_clk``. The difference must stay within the 30 ps window that sign-off
-holds the port registers to, at SS, TT and FF in high and low. The own clock
-check measures it on the routed layout with one corner loaded.
+``tl_tp_clk``. A flow stage after the clock trees makes this choice at
+nominal delay with the slow corner loaded, and fails when the pin lies more
+than 10 ps from the mean. The difference must stay within the 30 ps window
+that sign-off holds the port registers to, at SS, TT and FF in high and low.
+The own clock check measures it on the routed layout with one corner loaded,
+and on the layout of run 013 it is at most 2.5 ps (interface specification,
+section Forwarded clocks).
 
 The constraints define ``dp_ls_clk`` and ``tl_tp_clk`` as generated clocks on
 their ports, from ls_clk and tp_clk in the functional modes and from scan_clk
@@ -751,16 +763,20 @@ Case analysis
   which blocks the deselected source at that gate. The selected gate keeps
   its timed enable path.
 - Each select gate gets its clock gating checks in the mode that selects it,
-  at both corners. Pulse width is checked on both mux outputs at both rates
-  and both corners (Five techniques for OCC circuits at clock tree synthesis,
-  sections 4.2 and 5.3).
+  at every corner.
+- Pulse width must be clean on both mux outputs at both rates and every
+  corner (Five techniques for OCC circuits at clock tree synthesis, sections
+  4.2 and 5.3). Sign-off's timing reports give pulse width at register clock
+  pins only, so this check is pending at the select gates and mux outputs,
+  and the clock mux pulse simulation stands in for it.
 
 In shift the paths that cross domains in the functional modes become paths of
 one clock. The scan muxes follow the functional muxes, so scan_clk reaches the
-ls and tp trees through one mux fewer than their functional sources. The four
-trees are balanced from scan_clk as one group so that these paths need little
-hold repair (Five techniques for OCC circuits at clock tree synthesis,
-section 3.2).
+ls and tp trees through one mux fewer than their functional sources. The flow
+builds the four trees one at a time. It does not balance them from scan_clk
+as one group (the practice of Five techniques for OCC circuits at clock tree
+synthesis, section 3.2), so these paths rest on hold repair. The own clock
+check reads the skew from scan_clk over all registers in shift.
 
 Crossings
 ---------
@@ -798,7 +814,8 @@ The plan started from about 48,000 cells at 0.13 um2 on average (6,200 um2)
 and ten macros (2,715 um2), which gave an L of about 16,800 um2 in a box of
 189 x 118 um. The synthesis netlist holds more cell area than that estimate,
 and the floorplan script takes the areas from the three-stream netlist itself.
-On the frozen RTL (runs 009 and 010):
+On the frozen RTL, the floorplan stage's size report (not quoted in the run
+records) gives:
 
 - standard cells 8,472.9 um2, and eight macros 6 x 8.36 x 33.6 +
   2 x 8.36 x 28.0 = 2,153.5 um2 by their LEF outlines,
@@ -810,6 +827,9 @@ On the frozen RTL (runs 009 and 010):
   105.0 x 65.6 um and the die's L covers 20,662.4 um2,
 - starting utilization 0.528 of the L's core area (20,113.2 um2).
 
+The RTL change of run 013 moves the cell area a little but gives the same
+outline.
+
 RTL freeze
 ----------
 
@@ -818,7 +838,8 @@ an L-shaped die of 209.952 x 131.220 um, a bounding box of 27,549.9 um2, with
 the northeast quarter beyond x = 104.976 um and y = 65.610 um left to the
 transport layer. From here on an RTL change needs a reason from a report, a
 review finding or a failing test, and CI also holds the testbench to its
-coverage bar.
+coverage bar. The one change since is the forwarded clock buffer wrapper
+(run 013), for finding F1 (Vryheid-DPIN design review).
 
 Outline and pins
 ----------------
@@ -837,25 +858,25 @@ streams leave on the two inner edges of this notch.
      - Pins
      - um per pin
    * - West
-     - 130.7
+     - 131.2
      - ``dp_lane0`` to ``dp_lane3`` in lane order, ``dp_ls_clk``
      - 137
-     - 0.95
+     - 0.96
    * - Notch, west face
-     - 65.3
+     - 65.6
      - ``tl_lane0_*``
      - 66
      - 0.99
    * - Notch, south face
-     - 104.6
+     - 105.0
      - ``tl_lane1_*``, ``tl_credit_*``, ``tl_tp_clk``
      - 76
      - 1.38
    * - South
-     - 209.2
+     - 210.0
      - AHB, clocks, resets, scan
      - 116
-     - 1.80
+     - 1.81
 
 Pins on the west edge and the notch's west face use M4, and pins on the south
 edge and the notch's south face use M5. Both layers have a 48 nm track pitch,
@@ -868,15 +889,17 @@ Each queue's two macros stand stacked in one column in the west arm, in
 orientation R0 or MY only. Their pins face a channel that holds the queue's
 packer, write registers, read registers and pointers.
 
-A stream column is two macros with a small gap, 68.0 um from the north edge
-(y = 128.25 um) down to y = 60.21 um. That is 5 um taller than the northwest
-quarter, so its south end stands just below the notch's south face. The SDP
-column runs down to y = 71.55 um. The read mux and the corner pipeline lie
-south of the columns. Each macro has a halo of 2.16 um on its west side and
-1.08 um elsewhere.
+A stream column is two macros with a small gap, 68.0 um tall, from
+y = 128.79 um under the north edge down to y = 60.75 um. It is taller than the
+northwest quarter, so its south end stands 4.9 um below the notch's south
+face. The SDP column runs down to y = 72.09 um. The read mux and the corner
+pipeline lie south of the columns. Each macro has a halo of 2.16 um on its
+west side and 1.08 um elsewhere.
 
 Each channel is sized by the logic of the unit that owns its queue, at 60%
-fill over the column's height (run 008):
+fill over the column's height. The figures below are the floorplan stage's
+report on the frozen outline. The channels need what they needed in run 008,
+whose smaller box left 49.0 um in the arm.
 
 .. list-table::
    :header-rows: 1
@@ -888,13 +911,13 @@ fill over the column's height (run 008):
    * - Each of the three stream queues
      - 660.2
      - 16.24
-     - 14.42
+     - 14.53
    * - SDP queue and SDP writer
      - 157.7
      - 6.48
-     - 5.75
+     - 5.80
 
-The channels need 55.21 um, and the west arm leaves 49.02 um once the columns,
+The channels need 55.21 um, and the west arm leaves 49.40 um once the columns,
 their halos and an 8.1 um channel along the notch's west face for transport
 lane 0 are taken out. Each channel gets its share of what is left, and the
 logic that does not fit spills south of the columns.
@@ -1081,7 +1104,7 @@ Budgets
      - Measured by
    * - Cells
      - about 48,000 (47,971 at NUM_STREAMS 3 in run 001, 48,761 on the
-       frozen RTL)
+       frozen RTL in run 012)
      - synthesis count
    * - Setup at SS (0.63 V, 100 C), OCV 5%
      - 0 ps or better in every mode
@@ -1114,9 +1137,13 @@ Budgets
      - none under 720 ps, switching each way, also at reset assertion and
        release
      - own simulation
-   * - Gating and pulse width checks at both muxes
-     - clean at both rates and both corners
+   * - Gating checks at both muxes
+     - clean at both rates and every corner
      - sign-off
+   * - Pulse width at both mux outputs and select gates
+     - clean at both rates and every corner
+     - pending, since sign-off's reports lack it. The own pulse simulation
+       stands in
 
 The workload run measures ``packet_cycles`` over at least 20 bursts at high
 rate. Each burst is two 256-byte packets queued on one path with credits,

@@ -526,8 +526,10 @@ later drop with seed 6 came from nine short packets in one starvation, which
 the specification allows, so the starvations now run without control words. The
 directed capacity steps of the errors run, where stream 0 alone sends its
 eight packets in consecutive slots, had not shown the fault.
-At three streams the credits run passes with seeds 1 to 12 in the sign-off
-simulator.
+At three streams the credits run passed with seeds 1 to 12 in the sign-off
+simulator, on the bench as it was before the shift, snapshot phase, uneven
+lane and reset steps were added. The present bench has been run with seeds
+1 to 5 (section Results).
 
 At four streams, ``+test=reset_ls +seed=4`` had queue 2 drop two packets at
 7.45 us (IRQ_STATUS 0x4) while the queue held six short packets and had room.
@@ -544,9 +546,10 @@ and the fault lay in the bench, whose model and interrupt watch did not know
 the limit. The model now bounds the ring as described above, and the reset_ls
 run repeats the case on purpose. At three streams the random case shows in the
 four-state simulator with seed 1 at 5.7 us, where the bound marks the packet
-and the run passes. reset_ls passes with seeds 1 to 40 in the sign-off
-simulator, and the directed slots drop exactly four of their eight packets
-with every one of these seeds.
+and the run passes. reset_ls passed with seeds 1 to 40 in the sign-off
+simulator, and the directed slots dropped exactly four of their eight packets
+with every one of these seeds. That sweep, too, was made on the bench before
+the last steps were added.
 
 Checks seen to fail
 -------------------
