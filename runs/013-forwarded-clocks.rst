@@ -82,7 +82,7 @@ sinks and found no difference that explains it, and its cause is not known.
 Not checked here
 ----------------
 
-The full sign-off of this layout is the closure run's (run 014). The balance
+The full sign-off of this layout is the closure run's (run 015). The balance
 was not judged with loads other than the constraints' 5 fF; the review of
 the change gives the slopes (interface specification, section Forwarded
 clocks).
