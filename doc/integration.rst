@@ -71,6 +71,58 @@ switch of power-on reset the forwarded clocks can carry low phases down to
 about 50 ps for some 5 ns. The neighbours must hold their interface logic in
 reset until the block's power-on reset has ended.
 
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the block's port registers
+and holds at both corners. Inputs are taken as driven by BUFx2_ASAP7_75t_R and
+outputs as loaded with 5 fF. The neighbours on the forwarded clocks keep the
+7 ps that the interface specification (section Forwarded clocks) derives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 18 18 26
+
+   * - Ports
+     - Clock
+     - High rate
+     - Low rate
+     - The neighbour must
+   * - ``dp_lane*`` (in)
+     - ``dp_ls_clk``
+     - 720 ps
+     - 1,440 ps
+     - change them no sooner than 7 ps after the forwarded edge and settle
+       them within 713 ps (1,433 ps)
+   * - ``tl_lane*_ready``, ``tl_credit_*`` (in)
+     - ``tl_tp_clk``
+     - 640 ps
+     - 1,280 ps
+     - change them no sooner than 7 ps after the forwarded edge and settle
+       them within 633 ps (1,273 ps)
+   * - ``tl_lane*_data``, ``tl_lane*_valid`` (out)
+     - ``tl_tp_clk``
+     - 640 ps
+     - 1,280 ps
+     - need at most 633 ps (1,273 ps) of setup and at most -7 ps of hold
+       from the forwarded edge at our pin
+   * - ``ahb_*`` (in and out)
+     - ``hclk``
+     - 1,250 ps
+     - 1,250 ps
+     - meet 1,250 ps each way from our hclk arrival, which the timing views
+       carry, so the top times these paths through them
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk``
+     - shift only
+     - shift only
+     - meet 4 ns each way in shift
+
+``tl_lane0_ready`` and ``tl_lane1_ready`` drive their lane's output register
+enables through a few gates, so their budget is the tightest of the block's
+inputs.
+
+
 Resets
 ======
 
@@ -151,10 +203,14 @@ tp_clk rate.
 Abstract and pins
 =================
 
-The abstract describes the L, with the notch free on all layers. How the
-abstract expresses the L outline is settled when it is first written from the
-layout. The pin order below is planned. The pin placement script fixes it,
-and the abstract is written from the layout.
+The abstract's ``SIZE`` is the bounding box of the L, and the notch is left
+free of pins and obstructions on every layer. The block's own metal reaches
+past the notch's two faces by less than the 0.10 um notch clearance (the
+supply rails of the rows along the faces and the ends of wires that stop at
+them), and the abstract shows that metal as obstructions. The hand-off notes
+(section Abstract and notch) say how a placer must treat the notch. The pin
+order of the routed layout is the table in the hand-off notes, and it follows
+the plan below.
 
 .. list-table::
    :header-rows: 1
@@ -190,17 +246,115 @@ Power
 The supply pins are the block's M8 and M9 straps, which cover the whole L and
 nothing over the notch. The SoC grid connects to them from above.
 
+.. list-table:: Power from the workload run at TT (mW)
+   :header-rows: 1
+
+   * - Mode
+     - Total
+     - Register files
+     - Clock
+     - Leakage
+   * - high
+     - 77.1
+     - 65.0
+     - 4.2
+     - 1.07
+   * - low
+     - 77.1
+     - 65.0
+     - 4.2
+     - 1.07
+
+The figures come from sign-off's power check on the routed layout of run 015,
+with the activity of the workload run, which sends traffic on every stream at
+the high rate. The low row is the same check with the low mode's constraints
+(a power-only run on the same layout), so it carries the high rate's activity
+and is an estimate of the low rate's power. The register files count with
+their typical views' internal power and, on top, the 4 mW (128x64) and
+2.5 mW (64x64) that the specification assigns to each, so every row is an
+estimate. Shift was not measured.
+
 The block holds its static IR drop within 2% per rail, measured from its
-M8 and M9 pins, with the macros taken at 4 mW per 128x64 and 2.5 mW per 64x64
-(29 mW for the eight). The drop of the SoC grid down to those pins adds to it,
-so the SoC must keep its own share within the chip's limit less the block's
-2%.
+M8 and M9 pins at the high-rate power: 1.15% on VDD and 1.13% on
+VSS (run 015). The drop of the SoC grid down to those pins adds to it, so the
+SoC must keep its own share within the chip's limit less the block's 2%.
 
 
-Size and open figures
-=====================
+Scan
+====
 
-The first synthesis gave 47,971 cells at three streams (run 001), and the
-RTL as laid out in run 008 gives 48,069. Its floorplan gives a bounding box of
-209.196 x 130.680 um, with the notch at x > 104.598 um and y > 65.340 um, and
-eight macros. The power is not yet taken into this note.
+The block has eight scan chains, each inside one clock domain and stitched by
+location after the first placement. In shift, ``scan_mode`` and ``scan_en``
+are held at 1 and ``scan_clk`` runs at up to 100 MHz. Every register then runs
+on scan_clk through the scan muxes, the synchronized resets are held released,
+and the forwarded clocks carry scan_clk. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``, and the ports are constrained at 4 ns each way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+     - Inverts
+   * - 0
+     - core
+     - 2,393
+     - yes
+   * - 1
+     - core
+     - 2,393
+     - yes
+   * - 2
+     - core
+     - 2,392
+     - no
+   * - 3
+     - ls
+     - 2,891
+     - yes
+   * - 4
+     - ls
+     - 2,891
+     - yes
+   * - 5
+     - ls
+     - 2,889
+     - yes
+   * - 6
+     - tp
+     - 862
+     - no
+   * - 7
+     - hclk
+     - 1,183
+     - yes
+
+ASAP7's scan flop has an inverted output, so a chain with an odd number of
+flops delivers its input inverted. The reset synchronizers and the clock mux
+select flops are on no chain. The own scan shift simulation of the routed
+netlist shifts a marker and a pattern through every chain (run 015). No test
+patterns are delivered: the block is handed over ready for the SoC's own ATPG
+on the scan-inserted netlist.
+
+
+Register file views
+===================
+
+The eight register files are the kit's fakeregfile_128x64 and
+fakeregfile_64x64, which have a typical Liberty view, a LEF view and no
+layout. The SoC must put in the real memories. Their views must keep the
+kit's size, pins and obstructions, and the real 128x64 view must keep its M4
+supply metal at least 96 nm inside its west and east edges, as the view that
+the layout was made with does. Against the kit's own rails the layout gives
+126 M4 spacing faults (run 014). Timing and power through the memories are
+estimates until their real views at SS and FF replace the typical ones.
+
+
+Size
+====
+
+The block is built with three streams and eight register file macros.
+Synthesis gives 48,865 cells, and the routed layout holds
+58,209 placed cells. The die is the L in a 209.952 x 131.220 um box
+(27,549.9 um2), with the notch beyond x = 104.976 um and y = 65.610 um.

@@ -28,6 +28,8 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 012  LVT clock tree        sign-off PASS   +43 (core)                  0    +7.0 (FF)  0.099     0      n/a
 013  forwarded clocks      route           +16 (core, flow)            0    +4.6       0.098     0      n/a
 014  kit macro view        sign-off route  n/a                         n/a  n/a        n/a       126    n/a
+015  closure               sign-off PASS   +22 (core)                  0    +6.0 (FF)  0.098     0      n/a
+016  mux gating            sign-off slack  n/a                         n/a  n/a        n/a       n/a    n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -78,3 +80,9 @@ Records
 - ``014-kit-macro-view.rst``: the run 013 layout against the kit's own
   128x64 view gives 126 M4 spacing faults at the rail ends, so the real view
   must keep its rails 96 nm inside both edges.
+- ``015-closure.rst``: a clean ``make signoff`` gives SIGNOFF PASS in all
+  three modes with the die-area goal, and every own check passes; worst paths
+  per clock and mode; the picture is ``015-closure.png``.
+- ``016-mux-gating.rst``: enable setup and hold of each select gate and the
+  pulse width behind each mux, at both rates, SS and FF, from run 015's
+  reports, and the pulse width checks that the reports lack.
