@@ -6,7 +6,10 @@ The block is handed to chip integration as one hard macro, ``dpin``, laid out
 flat on ASAP7 with an L-shaped outline. Every view is written from the routed
 database that sign-off reads, by ``make views``, into ``build/dpin/views``.
 ``make signoff`` builds them too, after the layout and before the own checks
-and the sign-off run.
+and the sign-off run. The views of release 1.0 come from run 015: a clean
+checkout of commit a486e3f built the layout and the views and checked them,
+and the same folder then signed off at commit 4d0bbc9, which changed only the
+testbench and documents.
 
 Views
 =====
@@ -128,9 +131,9 @@ path and SHA-256, and the generator stops if either changes while it reads
 them. Times are in ps and loads in fF. Note that the pins are chosen on the
 hand-off SPEF, whereas sign-off extracts its own.
 
-``make views`` wrote and checked the files for the layout routed at 13:06
-after the forwarded clock stage (DEF SHA-256 ``f53a28a2...``, SPEF
-``1a07325f...``). Every file was read without a warning, and the timer wrote
+``make views`` wrote and checked the files for the layout of runs 013 to 015
+(DEF SHA-256 ``f53a28a2...``, SPEF ``1a07325f...``), once in the work tree
+and once in run 015's clean checkout, with the same result. Every file was read without a warning, and the timer wrote
 back the same constraints from it as from the project's mode file. The worst
 port group slacks below are those of both sessions.
 
