@@ -30,6 +30,7 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 014  kit macro view        sign-off route  n/a                         n/a  n/a        n/a       126    n/a
 015  closure               sign-off PASS   +22 (core)                  0    +6.0 (FF)  0.098     0      n/a
 016  mux gating            sign-off slack  n/a                         n/a  n/a        n/a       n/a    n/a
+017  release 1.0           sign-off PASS   +22 (core)                  0    +6.0 (FF)  0.098     0      n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -86,3 +87,5 @@ Records
 - ``016-mux-gating.rst``: enable setup and hold of each select gate and the
   pulse width behind each mux, at both rates, SS and FF, from run 015's
   reports, and the pulse width checks that the reports lack.
+- ``017-release.rst``: the release run on the run 015 layout passes with
+  nothing open, and its record check agrees with run 015's figures.
