@@ -37,11 +37,12 @@ set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* \
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 
 # RTL
-set params {}
-foreach assignment $env(SYNTH_PARAMS) {
-  lappend params -parameter $assignment
+# The design file's defines choose the cell (dpin4 for four streams).
+set defines {}
+foreach assignment $env(SYNTH_DEFINES) {
+  lappend defines -define $assignment
 }
-read_rtl -top $top {*}$params $env(SYNTH_FILES)
+read_rtl -top $top {*}$defines $env(SYNTH_FILES)
 
 # The lane FIFO and the packer buffers are flop arrays by design.
 set_memory_limit 65536

@@ -8,9 +8,9 @@ LAYOUT_HOOKS ?= tools/hooks.tcl
 # SYNTHESIS
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
-# $(call synthesize,OUT_DIR,SDC,PARAMS)
+# $(call synthesize,OUT_DIR,SDC,DEFINES)
 synthesize = mkdir -p $(1) && \
-	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_PARAMS="$(3)" \
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_DEFINES="$(3)" \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_MACROS="$(MACROS)" SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	$(SYNTH_TOOL) --run-record $(1)/synth.run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
@@ -54,10 +54,10 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,\
 equivalence_job = sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
 	-e "s|@LIBS@|$(foreach l,$(EQUIV_LIBS),'$(l)',)|" tools/equivalence_$(1).yaml.in | sed -e "s|,\]|]|"
 
-# $(call equivalence,WORK_DIR,SYNTH_NETLIST,LAYOUT_NETLIST,STAGES_DIR,PARAMS)
+# $(call equivalence,WORK_DIR,SYNTH_NETLIST,LAYOUT_NETLIST,STAGES_DIR,DEFINES)
 equivalence = rm -rf $(1) && mkdir -p $(1)/ref $(1)/synth $(1)/layout && \
 	cp -r $(4) $(1)/stages && \
-	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach p,$(5),-G $(p)) \
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach d,$(5),-D $(d)) \
 		$(foreach l,$(EQUIV_LIBS),--lib $(l)) --remove-port scan_out --findings $(1)/ref.findings \
 		-o $(1)/ref/$(DESIGN).v $(RTL_FILES) > $(1)/ref.log 2>&1 && \
 	$(PYTHON) scripts/drop_port.py scan_out $(2) $(1)/synth/$(DESIGN).v && \
