@@ -1,7 +1,11 @@
-DESIGN       := dpin
+# DESIGN selects the cell: dpin (three streams, the release) or dpin4 (four
+# streams), both from the same RTL. Each has its own design file, sign-off
+# configuration and build folder.
+DESIGN       ?= dpin
+DESIGN_JSON  := $(if $(filter dpin,$(DESIGN)),design.json,designs/$(DESIGN).json)
 BUILD        := build/$(DESIGN)
+export FLOW_DESIGN := $(DESIGN)
 THREADS      ?= 8
-NUM_STREAMS  ?= 3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
 MACROS       := fakeregfile_128x64 fakeregfile_64x64
@@ -10,7 +14,8 @@ MACROS       := fakeregfile_128x64 fakeregfile_64x64
 # supply rails stand back from the pins (scripts/macro_lef.py).
 MACRO_LEFS   := $(BUILD)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+RTL_DEFINES  := $(shell $(PYTHON) -c "import json; print(' '.join(f'{k}={v}' for k, v in (json.load(open('$(DESIGN_JSON)')).get('defines') or {}).items()))")
 FLOW_SDC     ?= constraints/dpin_flow.sdc
 SIGNOFF      ?= signoff
 
@@ -18,7 +23,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: all synth floorplan place-global place cts forward route eco gds floorplan-image views views-bad equivalence fpcheck fpcheck-bad vt-share-bad \
-        ci-flow ci check early signoff signoff-run clean FORCE
+        ci-flow ci ci-level check early signoff signoff-level signoff-run clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -35,9 +40,9 @@ $(1): $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/hooks.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/hooks.tcl $(wildcard flow/settings_$(DESIGN).tcl)
 
-$(eval $(call stage_key,$(BUILD)/synth/.key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,,NUM_STREAMS=$(NUM_STREAMS)))
+$(eval $(call stage_key,$(BUILD)/synth/.key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,,$(RTL_DEFINES)))
 $(eval $(call stage_key,$(BUILD)/floorplan/.floorplan.key,$(FLOW_COMMON) flow/floorplan.tcl scripts/macro_lef.py,$(BUILD)/synth/.key))
 $(eval $(call stage_key,$(BUILD)/floorplan/.pdn.key,flow/pdn.tcl,$(BUILD)/floorplan/.floorplan.key))
 $(eval $(call stage_key,$(BUILD)/floorplan/.scan.key,flow/scan_swap.tcl,$(BUILD)/floorplan/.pdn.key))
@@ -53,7 +58,7 @@ $(eval $(call stage_key,$(BUILD)/gds/.key,scripts/gds_merge.py,$(BUILD)/route/.k
 synth: $(BUILD)/synth/$(DESIGN).v
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/.key
-	$(call synthesize,$(BUILD)/synth,$(FLOW_SDC),NUM_STREAMS=$(NUM_STREAMS))
+	$(call synthesize,$(BUILD)/synth,$(FLOW_SDC),$(RTL_DEFINES))
 	$(PYTHON) scripts/vt_share.py $@ > $(BUILD)/synth/vt_share.txt || { cat $(BUILD)/synth/vt_share.txt; exit 1; }
 	cat $(BUILD)/synth/vt_share.txt
 
@@ -265,7 +270,7 @@ views-bad: views
 EQ_NETLIST ?= $(BUILD)/place/stitched.v
 
 equivalence: $(BUILD)/place/stitched.odb $(BUILD)/synth/$(DESIGN).v
-	@$(call equivalence,$(shell realpath -m $(BUILD))/equivalence,$(abspath $(BUILD)/synth/$(DESIGN).v),$(abspath $(EQ_NETLIST)),$(abspath $(BUILD)/synth/stages),NUM_STREAMS=$(NUM_STREAMS))
+	@$(call equivalence,$(shell realpath -m $(BUILD))/equivalence,$(abspath $(BUILD)/synth/$(DESIGN).v),$(abspath $(EQ_NETLIST)),$(abspath $(BUILD)/synth/stages),$(RTL_DEFINES))
 
 # FLOORPLAN AND SCAN TARGETS
 # Keep-outs and halos are read on the legal placement, since global
@@ -308,10 +313,18 @@ check:
 early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
 
-ci:
+# Both cells, one after the other, so that each keeps the threads it is given.
+LEVELS ?= dpin dpin4
+
+ci-level:
 	$(MAKE) check
 	$(MAKE) ci-flow
 	$(MAKE) early
+
+ci:
+	@status=0; for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory ci-level DESIGN=$$level || { echo "ci: $$level FAILED"; status=1; }; \
+	done; exit $$status
 
 # SIGN-OFF
 # Every stage whose key has changed is rebuilt, up to the GDS and the views,
@@ -322,13 +335,20 @@ ci:
 # The run is kept out of any recipe line that calls make, because make -n runs
 # such lines.
 ifeq ($(CI),true)
-ifneq ($(filter signoff signoff-run,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-level signoff-run,$(MAKECMDGOALS)),)
 $(error make signoff runs the full sign-off, which CI leaves out)
 endif
 endif
 
-.NOTPARALLEL: signoff
-signoff: views own-checks signoff-run
+# make signoff takes every level in turn; DESIGN=NAME with signoff-level
+# takes one.
+.NOTPARALLEL: signoff signoff-level
+signoff-level: views own-checks signoff-run
+
+signoff:
+	@status=0; for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory -k signoff-level DESIGN=$$level || { echo "signoff: $$level FAILED"; status=1; }; \
+	done; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run's figures.
 SIGNOFF_ARGS ?=

@@ -1,4 +1,4 @@
-set design        dpin
+set design        $::env(FLOW_DESIGN)   ;# dpin or dpin4, from make
 set platform      $::env(PLATFORM_DIR)
 
 # LIBRARIES
@@ -90,4 +90,11 @@ foreach tag $vt_tags {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend filler_masters ${cell}_ASAP7_75t_$tag
   }
+}
+
+# DERIVATIVES
+# A cell that differs from dpin in its settings has a file of its own, read
+# last so that its values win.
+if {[file exists flow/settings_$design.tcl]} {
+  source flow/settings_$design.tcl
 }

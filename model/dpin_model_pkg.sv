@@ -3,7 +3,11 @@
 package dpin_model_pkg;
 
   // SIZES
+`ifdef DPIN4
+  localparam int NUM_STREAMS   = 4;     // the design's default, which the bench cannot override
+`else
   localparam int NUM_STREAMS   = 3;     // the design's default, which the bench cannot override
+`endif
   localparam int MAX_STREAMS   = 4;     // STREAM_CFG and SDP_CFG entries in the register map
   localparam int NUM_QUEUES    = 5;
   localparam int SDP_QUEUE     = 4;

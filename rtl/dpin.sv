@@ -1,7 +1,13 @@
 // DisplayPort 2.x IN adapter: display lanes in, tunneled packets out on two transport lanes.
+`ifdef DPIN4
+module dpin4 #(
+  parameter int NUM_STREAMS = 4
+) (
+`else
 module dpin #(
   parameter int NUM_STREAMS = 3
 ) (
+`endif
   // CLOCKS AND RESETS
   input  logic        core_clk,
   input  logic        hclk,

@@ -2,7 +2,7 @@
 # They read the routed layout as the flow left it and never rebuild it. The
 # default goal is kept, because this file may be included ahead of it.
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
-CHECKS        := build/checks
+CHECKS        := build/checks/$(DESIGN)
 CELL_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 CHECK_NETLIST ?= $(BUILD)/route/route.v
 CHECK_DEF     ?= $(BUILD)/route/route.def
@@ -47,13 +47,13 @@ scan-sim-bad:
 
 # RESET X
 reset-xcheck:
-	$(PYTHON) scripts/reset_xcheck.py prepare --out $(CHECKS)/reset_x --cell-models $(CELL_MODELS)
+	$(PYTHON) scripts/reset_xcheck.py prepare --out $(CHECKS)/reset_x --cell-models $(CELL_MODELS) --design $(DESIGN_JSON)
 	$(call simulate_pinned,$(CHECKS)/reset_x/files.f,tb_reset_x,1,$(CHECKS)/reset_x/sim.log); \
 	$(PYTHON) scripts/reset_xcheck.py judge --out $(CHECKS)/reset_x --status $$?
 
 # The lane buffer loses the reset of its valid register.
 reset-xcheck-bad:
-	$(PYTHON) scripts/reset_xcheck.py prepare --out $(CHECKS)/reset_x_bad --cell-models $(CELL_MODELS) \
+	$(PYTHON) scripts/reset_xcheck.py prepare --out $(CHECKS)/reset_x_bad --cell-models $(CELL_MODELS) --design $(DESIGN_JSON) \
 		--case tests/cases/reset_x_lane_valid/dpin_lane_buffer.patch
 	! { $(call simulate_pinned,$(CHECKS)/reset_x_bad/files.f,tb_reset_x,1,$(CHECKS)/reset_x_bad/sim.log); \
 	$(PYTHON) scripts/reset_xcheck.py judge --out $(CHECKS)/reset_x_bad --status $$?; } > $(CHECKS)/reset_x_bad/judge.txt

@@ -22,8 +22,9 @@ KIT_MODELS = ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_2010
 def prepare(args):
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     sources = [ROOT / name for name in design["files"]]
+    defines = design.get("defines") or {}
 
     # Test mode: one RTL file is patched into the build folder and replaces
     # its original in the file list.
@@ -50,7 +51,8 @@ def prepare(args):
     missing = [str(path) for path in files if not path.exists()]
     if missing:
         sys.exit(f"reset_xcheck: missing {' '.join(missing)}")
-    (out / "files.f").write_text("\n".join(str(path) for path in files) + "\n")
+    lines = [f"+define+{name}={value}" for name, value in defines.items()] + [str(path) for path in files]
+    (out / "files.f").write_text("\n".join(lines) + "\n")
     print(f"reset_xcheck: {len(sources)} RTL files, bench in {out / 'files.f'}")
 
 
@@ -114,6 +116,7 @@ def main():
     step = sub.add_parser("prepare")
     step.add_argument("--out", required=True)
     step.add_argument("--cell-models", required=True)
+    step.add_argument("--design", default="design.json", help="design file with the RTL files and defines")
     step.add_argument("--case", help="patch of one RTL file, applied to a copy in the output folder")
     step = sub.add_parser("judge")
     step.add_argument("--out", required=True)

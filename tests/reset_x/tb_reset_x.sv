@@ -61,7 +61,11 @@ module tb_reset_x;
   logic        ahb_irq;
   logic [7:0]  scan_out;
 
+`ifdef DPIN4
+  dpin4 dut (
+`else
   dpin dut (
+`endif
     .core_clk        (core_clk),
     .hclk            (hclk),
     .ls_clk_uhbr20   (ls_clk_uhbr20),
