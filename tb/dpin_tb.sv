@@ -657,6 +657,26 @@ module dpin_tb;
     #(sustain_ns);
     u_router.idle_check = 1'b0;
     drain();
+
+    // Every stream and the SDPs of every stream must have carried traffic, so that a
+    // slot table or HopID plan that leaves one out cannot pass unseen.
+    begin
+      string counts = "";
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        counts = {counts, (s > 0) ? "," : "", $sformatf(" stream %0d %0d packets and %0d SDPs", s,
+                                                         env.scoreboard.received[s], env.scoreboard.received_sdp[s])};
+      end
+      $display("[%0t] sustained traffic:%s", $realtime, counts);
+    end
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (env.scoreboard.received[s] < 10) begin
+        fail($sformatf("stream %0d delivered %0d packets in sustained traffic", s, env.scoreboard.received[s]));
+      end
+      if (env.scoreboard.received_sdp[s] < 10) begin
+        fail($sformatf("stream %0d delivered %0d SDPs in sustained traffic", s, env.scoreboard.received_sdp[s]));
+      end
+    end
+
     bursts(20, 0, 1'b1);
     $display("FIGURE packet_cycles %0d", packet_cycles);
     if (bursts_measured < 20) fail($sformatf("only %0d bursts measured", bursts_measured));
@@ -1423,6 +1443,7 @@ module dpin_tb;
     $display("test %s: %0d packets expected, received per queue %p, lost %p, %0d AHB accesses",
              test_name, env.scoreboard.total_expected, env.scoreboard.received, env.scoreboard.lost,
              u_ahb.accesses);
+    $display("SDPs received per stream %p", env.scoreboard.received_sdp);
     $display("credits per path since the last tp reset: received %p, returned %p", env.credits.received,
              env.credits.returned);
     if (failures == 0) $display("BENCH PASS");

@@ -181,6 +181,7 @@ package dpin_tb_pkg;
     bit         pad_window;
     bit         loss_queue[NUM_QUEUES];   // drops expected on these queues
     int         received[NUM_QUEUES];
+    int         received_sdp[NUM_STREAMS];  // SDP queue arrivals by source stream
     int         lost[NUM_QUEUES];
     int         padded;
     int         total_expected;
@@ -201,6 +202,11 @@ package dpin_tb_pkg;
         awaiting_port[0].port_time = now;
         void'(awaiting_port.pop_front());
       end
+    endfunction
+
+    function void count_arrival(dpin_packet packet);
+      received[packet.queue]++;
+      if (packet.queue == SDP_QUEUE) received_sdp[packet.stream]++;
     endfunction
 
     function void mark_pending_losable(bit pad);
@@ -281,12 +287,12 @@ package dpin_tb_pkg;
         front = expected[hop][0];
         header_ok = (front.header() === header);
         if (header_ok && same_words(payload, front.words)) begin
-          received[front.queue]++;
+          count_arrival(front);
           void'(expected[hop].pop_front());
           return;
         end
         if (header_ok && front.pad_allowed && padded_words(payload, front.words)) begin
-          received[front.queue]++;
+          count_arrival(front);
           padded++;
           $display("[%0t] padded packet accepted: %s", now, front.describe());
           void'(expected[hop].pop_front());
@@ -304,7 +310,7 @@ package dpin_tb_pkg;
                            k, hop, expected[hop][k].describe(), now, front.describe(), front.port_time));
             for (int i = 0; i < k; i++) lost[expected[hop][0].queue]++;
             repeat (k) void'(expected[hop].pop_front());
-            received[expected[hop][0].queue]++;
+            count_arrival(expected[hop][0]);
             void'(expected[hop].pop_front());
             return;
           end
