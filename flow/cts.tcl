@@ -9,6 +9,18 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[flow_hook cts_options]
 
+# TRUNKS BY DOMAIN
+# The first call balances the gated branches within each tree, which only a
+# call that finds them itself does. Each listed domain's trunk is then built
+# again from its scan mux output on its own, so that it no longer waits for
+# the other trees.
+set block [ord::get_db_block]
+foreach mux $clock_trunks {
+  set net [[[$block findInst $mux.u_mux] findITerm Y] getNet]
+  clock_tree_synthesis -clk_nets [list [$net getName]] -root_buf $cts_root_buffer -buf_list $cts_buffer \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[flow_hook cts_options]
+}
+
 # The constraints are read again behind the tree, so that port budgets count
 # from the propagated clock arrival.
 set ::clock_tree_built 1

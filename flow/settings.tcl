@@ -65,6 +65,9 @@ set cts_buffer           BUFx12_ASAP7_75t_L
 set cts_root_buffer      BUFx16f_ASAP7_75t_L
 set cts_max_skew         80                ;# ps, the skew limit per domain
 set cts_clock_layer      M5
+set clock_root_cells     {}                ;# mux cells placed at a planned clock root, none in dpin
+set clock_root_ports     {}
+set clock_trunks         {}                ;# scan muxes whose trunks are rebuilt alone, none in dpin
 
 # FORWARDED CLOCKS
 # Each port, the input and output ports of its interface and the scan mux
