@@ -234,10 +234,13 @@ check_views = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) 
 	--mode low $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/$(DESIGN)_$(corner)_low.lib) \
 	--sdc-modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --constraints constraints --hidden $(SIGNOFF_SDC_DIR) --jobs $(VIEW_JOBS)
 
-$(VIEW_WORK)/check.log: $(VIEW_FILES) doc/handoff_pins.rst scripts/check_views.py scripts/lef_readback.tcl scripts/liberty_readback.tcl \
+# The hand-off notes keep each cell's pin table.
+HANDOFF_PINS := doc/handoff_pins$(if $(filter-out dpin,$(DESIGN)),_$(DESIGN)).rst
+
+$(VIEW_WORK)/check.log: $(VIEW_FILES) $(HANDOFF_PINS) scripts/check_views.py scripts/lef_readback.tcl scripts/liberty_readback.tcl \
 	scripts/sdc_readback.tcl $(wildcard constraints/*)
 	cmp $(VIEWS)/$(DESIGN).gds $(BUILD)/gds/$(DESIGN).gds
-	diff -u doc/handoff_pins.rst $(VIEWS)/pins.rst || { echo "views: doc/handoff_pins.rst is not the layout's pin table"; exit 1; }
+	diff -u $(HANDOFF_PINS) $(VIEWS)/pins.rst || { echo "views: $(HANDOFF_PINS) is not the layout's pin table"; exit 1; }
 	$(call check_views,$(VIEWS),$(VIEW_WORK)/check) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
