@@ -1,6 +1,10 @@
 include = "signoff/dpin.limits.toml"
 design = "design.json"
 
+[vars]
+power_run = "test=workload"
+power_mode = "high"
+
 [files]
 synth = "build/dpin/synth/dpin.v"
 def = "build/dpin/route/route.def"
@@ -40,8 +44,11 @@ stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after the first global placement"
 
 # POWER
+# Sign-off takes the high-rate workload. The low row of the power table is a
+# power-only run with -D power_mode=low -D power_run=test=low_rate.
 [power]
-workload = "test=workload"
+workload = "$power_run"
+mode = "$power_mode"
 
 # CROSSINGS
 # The AHB front end takes hresetn as a synchronous reset. Every other use of
