@@ -151,7 +151,7 @@ thread each), prints the table and fails on a miss.
 A domain's sinks are the clock pins of its edge-triggered registers and the
 macro clock pins that its clock reaches. The mux select flops and the
 per-source reset synchronizers are clocked by the sources and belong to no
-domain. For each domain we read the latest rising arrival at every sink:
+domain. For each domain the check reads the latest rising arrival at every sink:
 
 - skew is the latest arrival less the earliest one, against 80 ps,
 - insertion is the latest arrival from the source port, against 350 ps from
@@ -173,51 +173,52 @@ disabled by the constant 1 on SE, which leaves 11,787 of the 17,924 shift
 sinks with no rising arrival. The session takes the case analysis off
 ``scan_en`` in shift, because clock paths do not depend on it.
 
-Results in ps:
+Results in ps on the layout of run 015, the release 1.0 layout of ``dpin``
+(route DEF SHA-256 ``f53a28a2...``), from the run's ``make signoff``:
 
 =====  ======  ========  =======  =====  =========  ==============  =================
 Mode   Corner  Domain    Sinks    Skew   Insertion  Skew, derated   Insertion, derated
 =====  ======  ========  =======  =====  =========  ==============  =================
-high   SS      core_clk  7,188    35.0   329.4      36.7            345.9
-high   SS      hclk      1,191    4.1    229.3      4.4             240.8
-high   SS      ls_clk    8,681    32.6   419.8      34.2            440.8
-high   SS      tp_clk    864      16.0   306.2      16.8            321.5
-high   FF      core_clk  7,188    15.2   181.0      15.9            190.0
-high   FF      hclk      1,191    2.9    126.2      3.0             132.5
-high   FF      ls_clk    8,681    24.4   224.9      25.6            236.1
-high   FF      tp_clk    864      12.0   169.3      12.6            177.8
-high   TT      core_clk  7,188    20.4   233.2      21.5            244.9
-high   TT      hclk      1,191    2.7    163.1      2.8             171.2
-high   TT      ls_clk    8,681    25.8   294.6      27.1            309.4
-high   TT      tp_clk    864      13.5   218.8      14.2            229.7
-low    SS      core_clk  7,188    35.0   329.4      36.7            345.9
-low    SS      hclk      1,191    4.1    229.3      4.4             240.8
-low    SS      ls_clk    8,681    32.6   419.4      34.2            440.3
-low    SS      tp_clk    864      16.0   306.3      16.8            321.6
-low    FF      core_clk  7,188    15.2   181.0      15.9            190.0
-low    FF      hclk      1,191    2.9    126.2      3.0             132.5
-low    FF      ls_clk    8,681    24.4   224.7      25.6            236.0
-low    FF      tp_clk    864      12.0   169.1      12.6            177.5
-low    TT      core_clk  7,188    20.4   233.2      21.5            244.9
-low    TT      hclk      1,191    2.7    163.1      2.8             171.2
-low    TT      ls_clk    8,681    25.8   294.4      27.1            309.1
-low    TT      tp_clk    864      13.5   218.7      14.2            229.6
-shift  SS      scan_clk  17,924   46.7   428.1      49.1            449.5
-shift  FF      scan_clk  17,924   36.3   232.7      38.1            244.3
-shift  TT      scan_clk  17,924   37.7   301.9      39.5            317.0
+high   SS      core_clk  7,188    42.9   321.8      45.1            337.8
+high   SS      hclk      1,191    5.4    188.6      5.6             198.1
+high   SS      ls_clk    8,681    29.7   401.5      31.2            421.6
+high   SS      tp_clk    864      11.7   243.2      12.3            255.4
+high   FF      core_clk  7,188    24.2   191.5      25.4            201.1
+high   FF      hclk      1,191    4.1    111.7      4.3             117.3
+high   FF      ls_clk    8,681    18.4   238.0      19.3            249.9
+high   FF      tp_clk    864      10.6   141.8      11.1            148.9
+high   TT      core_clk  7,188    30.0   237.8      31.5            249.7
+high   TT      hclk      1,191    3.9    139.5      4.1             146.4
+high   TT      ls_clk    8,681    20.4   296.6      21.4            311.5
+high   TT      tp_clk    864      11.0   177.9      11.5            186.8
+low    SS      core_clk  7,188    42.9   321.8      45.1            337.8
+low    SS      hclk      1,191    5.4    188.6      5.6             198.1
+low    SS      ls_clk    8,681    29.7   399.8      31.2            419.8
+low    SS      tp_clk    864      11.7   242.8      12.3            255.0
+low    FF      core_clk  7,188    24.2   191.5      25.4            201.1
+low    FF      hclk      1,191    4.1    111.7      4.3             117.3
+low    FF      ls_clk    8,681    18.4   237.8      19.3            249.7
+low    FF      tp_clk    864      10.6   141.8      11.1            148.9
+low    TT      core_clk  7,188    30.0   237.8      31.5            249.7
+low    TT      hclk      1,191    3.9    139.5      4.1             146.4
+low    TT      ls_clk    8,681    20.4   295.9      21.4            310.7
+low    TT      tp_clk    864      11.0   177.8      11.5            186.7
+shift  SS      scan_clk  17,924   42.9   385.5      45.1            404.8
+shift  FF      scan_clk  17,924   25.7   232.5      27.0            244.1
+shift  TT      scan_clk  17,924   30.0   287.1      31.5            301.4
 =====  ======  ========  =======  =====  =========  ==============  =================
 
-Every target is met on this layout. The ls tree at SS meets its 420 ps by
-0.2 ps in high and 0.6 ps in low, and with the derates it would be 440.8 ps.
-The core and ls domains each hold their eight macro clock pins (rclk and
-wclk). The hclk domain holds 1,191 sinks: its chain of 1,183, its reset
-synchronizer and the three power-on synchronizers of the registers
-(``u_regs.u_*_por_sync``), which are off the chains.
+Every target is met on this layout. The ls tree at SS has 18.5 ps to spare in
+high (401.5 ps) and 20.2 ps in low, and 421.6 ps with the derates. The core
+and ls domains each hold their eight macro clock pins (rclk and wclk). The
+hclk domain holds 1,191 sinks: its chain of 1,183, its reset synchronizer and
+the three power-on synchronizers of the registers (``u_regs.u_*_por_sync``),
+which are off the chains.
 
-The margin did not last. On the layout of run 011 the ls insertion at SS was
-424.3 ps in high and 422.8 ps in low, a miss. LVT clock buffers took it to
-366.4 ps in run 012, and on the layout of run 013 it is 401.5 ps, with
-core_clk at 321.8 ps and skew at most 42.9 ps.
+The ls insertion moved between layouts. It was 424.3 ps in high on the layout
+of run 011, a miss, and LVT clock buffers took it to 366.4 ps in run 012. It
+rose to 401.5 ps in run 013, because the placer moved the ls clock mux 90 um
+east of its ports (run 018).
 
 Forwarded clocks
 ----------------

@@ -66,7 +66,7 @@ LEF has no outline other than a rectangle, and the kit's technology LEF leaves
 out the ``OVERLAP`` layer that could carry one, so the notch is described by
 what the abstract leaves out.
 
-We keep the northeast quarter free of obstructions and pins. In the layout that
+The abstract keeps the northeast quarter free of obstructions and pins. In the layout that
 quarter is obstructed on M1 to M9, which keeps the block's own router out of
 it. Those obstructions are dropped in the session that writes the abstract,
 and only there, because the quarter belongs to the transport layer at the top
@@ -123,8 +123,8 @@ top's timer counts the budget from that pin's arrival. A comment above each
 clock's budgets names the pin and the mean.
 
 The chosen pin differs between SS, TT and FF for every clock with a budget,
-so each file holds for its own corner, and its header says so. As a trial we
-read the high file of SS at FF on the last layout before the forwarded clock
+so each file holds for its own corner, and its header says so. In a trial the
+high file of SS was read at FF on the last layout before the forwarded clock
 stage, and the display lane hold slack moved by 4.1 ps, so no one file serves
 every corner. The header also names the generator and the DEF and SPEF by
 path and SHA-256, and the generator stops if either changes while it reads

@@ -610,7 +610,7 @@ in the other, both at the same address. The macros are not reset.
 The kit gives these macros one typical Liberty view and no GDS. Timing through
 them carries a 10% derate on the typical view, and the figures that rest on
 this model are marked as estimates. The kit's Verilog models have the wrong
-ports, so we use behavioural models written for the project. For IR drop each
+ports, so the benches use behavioural models written for the project. For IR drop each
 macro is taken to draw 4 mW (128x64) or 2.5 mW (64x64), 29 mW for the eight.
 
 The layout uses a run-time copy of the 128x64 view whose M4 supply rails end
@@ -705,8 +705,8 @@ sources must therefore run during power-on reset.
 
 The select gates are ICGs of the active-high, latch-based kind. Their enable
 must be stable before the rising edge of the source clock and through the high
-phase (Clock gating timing checks, section 2). We keep the library's gating
-checks on and do not disable them (same reference, section 3). The select is
+phase (Clock gating timing checks, section 2). The library's gating checks
+stay on and nothing disables them (same reference, section 3). The select is
 synchronized in the source clock before it reaches the enable, since an
 enable that comes from another domain unsynchronized cannot be mended in the
 layout (Timing problems of ICG cells, section 3.4). The select flops are
@@ -737,7 +737,7 @@ whose input lies behind the scan mux, on the same tree as the port
 registers. In shift both ports therefore carry scan_clk.
 
 The port budgets count from the mean clock arrival at the port registers, so
-the neighbour sees them as we state them only if the forwarded edge leaves the
+the neighbour sees them as stated here only if the forwarded edge leaves the
 pin at that same mean. The layout taps each forwarded buffer from the net of
 its tree whose arrival, with the buffer and the wire to the pin, best matches
 the mean arrival of the interface's port registers, and picks the buffer cell

@@ -22,7 +22,7 @@ up to 8 um. The SDP column (x = 88.6 to 96.9 um) has the M9 pair at 86.5 to
 91.3 um along its west edge, and the next pair to the east stops at the
 notch's south face, so its macros were fed from the west alone.
 
-We rebuilt the grid on the sign-off layout and solved it with one layer's
+The grid was rebuilt on the sign-off layout and solved with one layer's
 resistance set to almost zero each time (VDD, the run 009 grid):
 
 ===================  ========
@@ -55,7 +55,7 @@ On the run 009 layout with the grid rebuilt, the M7 pairs alone gave 1.70% and
 1.69%. With the M8 pitch as well the result was 1.15% and 1.13%. M7 at half
 the pitch over the whole block gave no more than the macro pairs alone. Finer
 M9 straps would have lowered the figure further, but only by adding ideal feed
-points, so we left them alone.
+points, so they were left as they are.
 
 Results
 -------
@@ -84,7 +84,7 @@ Hold, worst corner     +8.5 ps (FF)                     +7.5 ps (FF)
   PASS  routing      5 of 5 items passed, 409 s
   PASS  slack        63 of 63 items passed, 461 s
 
-Both rails pass. VSS has the margin we aimed at (1.6% or less), VDD does not.
+Both rails pass. VSS has the margin that the grid aimed at (1.6% or less), VDD does not.
 
 What is left
 ------------
@@ -95,8 +95,8 @@ The worst VDD point is now the top row under the notch's south face
 only 3 via stacks from M2 up to M5 east of x = 104 um, where the rows below it
 keep 20, because the stacks would reach into the notch obstructions that start
 0.1 um above it. It is fed along the thin M1 and M2 rails from the west. The
-grid rebuilt on the run 009 layout did not show this, and we have not found
-why. A fix belongs to the floorplan (the notch clearance or the last row under
+grid rebuilt on the run 009 layout did not show this, and the reason was not
+found. A fix belongs to the floorplan (the notch clearance or the last row under
 the notch) and was not tried here.
 
 Not checked: the other sign-off groups, among them drc, grid and electrical,
