@@ -9,7 +9,10 @@ of the plan, and S1 to S6 from a second review of the interfaces that those
 fixes settled. F1 comes from a review of the constraints, flow and run records
 after the first full sign-off, and C1 to C8 from a review of the change that
 fixed F1, by a reviewer who had no part in it and had the requirements, the
-specification's clocking section and the change.
+specification's clocking section and the change. D1 to D3 come from the
+review of the plan for the four-stream cell ``dpin4``, which had the
+requirements and the plan alone, and F8 to F11 from the review of
+release 1.0.
 
 The last column names what covers each finding now: a run of the testbench
 (``test=NAME``), one of our scripts, or a sign-off check. The runs are
@@ -215,6 +218,63 @@ described in the verification notes.
        hold their interface logic in reset until the block's power-on reset
        has ended.
      - No run.
+   * - D1
+     - The ``dpin4`` outline is not at 53%: 57,000 cells at the plan's
+       0.13 um2 each and 2,715 um2 of macros fill 41.9% of a 227 x 142 um
+       L.
+     - medium
+     - Not upheld as stated, because the cells average 0.17 um2 here. The
+       floorplan sizes the L from the netlist's own cell and macro area,
+       which gives 226.476 x 141.480 um at 52.8% of the L's core.
+     - The floorplan's size report and the floorplan check of ``dpin4`` in
+       CI (run 019).
+   * - D2
+     - The scheduler's one-cycle loop over five queues gains one or two
+       logic levels over ``dpin``'s four, where it met by 21.8 ps.
+     - high
+     - Timed at the first placement before other work, with the one-hot
+       restructuring held in reserve. It met by 71.5 ps there, so the loop
+       was kept.
+     - Run 019 (placement), run 021 (sign-off slack of ``dpin4``).
+   * - D3
+     - A change to shared RTL or flow files for ``dpin4`` moves the
+       released ``dpin``.
+     - high
+     - The define that makes ``dpin4`` leaves ``dpin``'s synthesis netlist
+       byte-identical, and ``dpin4``'s clock plan is set in its own
+       settings file.
+     - ``dpin`` rebuilt through routing gives run 015's route DEF
+       (SHA-256 ``f53a28a2...``, run 020).
+   * - F8
+     - The power table's low row was the high-rate activity timed with the
+       low mode's constraints.
+     - low
+     - The low row is a power-only sign-off run with the low mode and the
+       bench's low-rate run. Shift power is not measured, because no bench
+       run gives a shift activity.
+     - Integration notes, section Power (run 021).
+   * - F9
+     - Documents said that a person had done the checks ("we read", "we
+       found", "we keep").
+     - low
+     - Reworded to say what was run or read.
+     - No run.
+   * - F10
+     - The clock check table in the own-check notes named no layout and was
+       not the one of the run that the README cites.
+     - low
+     - The table is run 015's, with its route DEF, and ``dpin4``'s comes
+       from its closing run.
+     - Run 015 and run 021.
+   * - F11
+     - The ls insertion of ``dpin`` rose from 366.4 to 401.5 ps at SS with
+       the forwarded clock change, for a reason not found, and ``dpin4``'s
+       larger ls domain could cross 420 ps.
+     - medium
+     - The rise comes from the placer's choice of the ls mux position, 90 um
+       east of the ls ports. ``dpin4`` places its ls root, and ``dpin``
+       stays as released at 401.5 ps.
+     - Run 018 (cause), run 020 (``dpin4``: 365.2 ps at SS).
 
 The review's one open point, the margin for the second packet of a Gen4 burst,
 is closed. The workload run measures 17 cycles between the two packets.

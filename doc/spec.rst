@@ -9,8 +9,10 @@ queues them in two-clock SRAMs. On the core clock it puts a 32-bit tunnel
 header in front of each packet and stripes the packets onto two bonded 64-bit
 transport lanes. A client SoC carries two of these blocks, one per USB4 port.
 
-The block is one flat ASAP7 level, ``dpin``, with a 1.0 GHz core clock. One
-layout is signed off in three modes: high rate, low rate and scan shift.
+The block is one flat ASAP7 level, ``dpin``, with a 1.0 GHz core clock and
+three streams. One layout is signed off in three modes: high rate, low rate
+and scan shift. A second cell, ``dpin4``, is the same RTL with four streams
+and ten register files on its own layout (section Four-stream cell dpin4).
 
 The ports, the register map and the outcome of each case where requests meet
 are given in the interface specification. Integration is covered in the
@@ -933,7 +935,10 @@ Other units
 - The credit sync sits near the credit pins on the notch's south face.
 - The read mux, corner pipeline, packetizer and scheduler fill the south arm
   between the columns and the inner corner.
-- The registers and the clock muxes sit near their pins on the south edge.
+- The registers sit in the south arm by the south edge. The placer puts
+  each clock mux and scan mux where the pull of its nets leaves it, in
+  ``dpin`` up to 90 um from its pins (run 018). ``dpin4`` places its ls
+  clock root (section Four-stream cell dpin4).
 
 Power grid and layers
 ---------------------
@@ -1152,6 +1157,121 @@ cycles between the first beats of the two packets of a burst entering the
 lane FIFO. The run fails when a burst stalls or fewer than 20 are measured. The
 same run asserts that, in sustained traffic, no tp cycle passes idle on a lane
 while a whole packet is queued with credits and ready is high.
+
+
+Four-stream cell dpin4
+======================
+
+``dpin4`` is the same RTL built with four streams, as a second hand-off cell
+beside ``dpin``. The define ``DPIN4`` names the top ``dpin4`` and sets
+NUM_STREAMS to 4, and nothing else in the RTL differs. Ports, clocks, modes,
+the register map, port budgets and throughput are those of ``dpin``. The
+register map already holds four STREAM_CFG and SDP_CFG entries, and in
+``dpin4`` the fourth stream's entries, counters and IRQ bit are live.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``dpin``
+     - ``dpin4``
+   * - Streams, packers, stream queues
+     - 3
+     - 4
+   * - Scheduler queues (streams and SDP)
+     - 4
+     - 5
+   * - Register file macros
+     - 6 x 128x64, 2 x 64x64
+     - 8 x 128x64, 2 x 64x64
+   * - Register file power for IR drop
+     - 29 mW
+     - 37 mW
+   * - Cells after synthesis
+     - 48,873
+     - 55,205 (run 019)
+   * - Die box and notch
+     - 209.952 x 131.220 um, notch beyond (104.976, 65.610)
+     - 226.476 x 141.480 um, notch beyond (113.238, 70.740)
+   * - Limits
+     - ``signoff/dpin.limits.toml``
+     - ``signoff/dpin4.limits.toml``, cell ceiling 114,000
+
+Outline
+-------
+
+The floorplan sizes the L from the four-stream netlist exactly as for
+``dpin``:
+
+- standard cells 9,654.4 um2 and ten macros 8 x 8.36 x 33.6 +
+  2 x 8.36 x 28.0 = 2,715.3 um2 by their LEF outlines,
+- L area (9,654.4 + 2,715.3) / 0.53 = 23,339.2 um2,
+- a die of 226.476 x 141.480 um (32,041.8 um2 of box, 24,031.4 um2 of L),
+  with the notch beyond x = 113.238 um and y = 70.740 um,
+- starting utilization 0.528 of the L's core area (23,438.8 um2).
+
+The plan's estimate from 57,000 cells at 0.13 um2 each would have given a
+smaller L. The cells of this design average 0.17 um2, so the outline comes
+from their measured area (design review, D1). The outline is frozen at the
+layout of run 021.
+
+Pins keep their sides and order. On the larger box the pitch grows:
+
+.. list-table:: Pins by edge in dpin4
+   :header-rows: 1
+   :widths: 20 12 48 10 10
+
+   * - Edge
+     - Length (um)
+     - Ports
+     - Pins
+     - um per pin
+   * - West
+     - 141.5
+     - ``dp_lane0`` to ``dp_lane3`` in lane order, ``dp_ls_clk``
+     - 137
+     - 1.03
+   * - Notch, west face
+     - 70.7
+     - ``tl_lane0_*``
+     - 66
+     - 1.07
+   * - Notch, south face
+     - 113.2
+     - ``tl_lane1_*``, ``tl_credit_*``, ``tl_tp_clk``
+     - 76
+     - 1.49
+   * - South
+     - 226.5
+     - AHB, clocks, resets, scan
+     - 116
+     - 1.95
+
+Macro columns
+-------------
+
+Five columns stand in the west arm: the four stream queues by index from the
+west, then the SDP queue. A stream column runs from y = 139.05 um down to
+71.01 um, 0.27 um above the notch's south face, and the SDP column down to
+82.35 um. The stream channels need 16.24 um each and the SDP channel 6.48 um,
+71.46 um in all, against the 46.06 um that the arm leaves, so each stream
+channel gets 10.47 um and the SDP channel 4.18 um. More of each queue's logic
+spills south of its column than in ``dpin``.
+
+Clock roots and trunks
+----------------------
+
+About 10,800 ls sinks fill the west arm, most of them below y = 75 um. The
+placer would leave the ls clock mux and scan mux where the pull of their
+nets puts them, which in ``dpin`` was 90 um east of the ls ports and cost
+35 ps of ls insertion (run 018). In ``dpin4`` those cells are placed after
+global placement on the south edge, halfway between the ls ports and the
+middle of the west arm, and legalized there. After the first tree call,
+which balances the gated branches of every tree, each domain's trunk is
+built again from its scan mux output alone. Both steps are set in
+``flow/settings_dpin4.tcl`` and are off for ``dpin``. The reasoning and the
+figures are in run 020, where ls insertion at SS fell from 394.2 to 365.2 ps.
 
 
 References
