@@ -7,11 +7,13 @@ engine, the transport layer and the AHB master would, and checks every packet
 against a reference model. It was written from the Vryheid-DPIN specification
 and the Vryheid-DPIN interface specification, not from the RTL.
 
-The design is built with three streams. The bench cannot override the
-parameter, so the model package holds the same value in ``NUM_STREAMS`` and
-every stream count, array and loop of the bench is derived from it. The
-register map keeps four STREAM_CFG and SDP_CFG entries (``MAX_STREAMS``), and
-the model reads the entries of streams that are not built as 0.
+The released cell ``dpin`` is built with three streams. The cell ``dpin4``
+is built from the same RTL with four, and the define ``DPIN4`` selects it. The
+bench cannot override the parameter, so the model package takes the same value
+in ``NUM_STREAMS`` from that define, the bench instantiates the top of the
+cell, and every stream count, array and loop of the bench is derived from it.
+The register map keeps four STREAM_CFG and SDP_CFG entries (``MAX_STREAMS``),
+and the model reads the entries of streams that are not built as 0.
 
 Structure
 =========
@@ -97,8 +99,8 @@ Every run makes these checks all the time:
   full packer ring bound, and then IRQ_STATUS may hold only the overflow bits
   of those queues at the end of the run,
 - at the end of most runs, PKT_COUNT equals the packets received per queue,
-  DROP_COUNT equals the model's drops and ALIGN_ERRORS is 0. PKT_COUNT[3] and
-  DROP_COUNT[3] must read 0. The counters are read through 16 snapshots, one
+  DROP_COUNT equals the model's drops and ALIGN_ERRORS is 0. At three streams
+  PKT_COUNT[3] and DROP_COUNT[3] must read 0. The counters are read through 16 snapshots, one
   started at each phase of hclk modulo 16 cycles, which is one whole period of
   hclk against core_clk and the UHBR20 ls_clk, so the held copies are taken at
   every phase of their crossing.
@@ -154,7 +156,8 @@ slots carry FILL until that ACT and random words (including SS, SE and control
 codes, never MTPH) after it, which must all be dropped. The default slot table
 gives slot i to stream i mod 3 and leaves every ninth slot out, four of them
 with 0 and three with codes 4, 5 and 6 above NUM_STREAMS. Streams 1 and 2
-have 21 slots each and stream 0 has 14.
+have 21 slots each and stream 0 has 14. At four streams slot i goes to stream
+i mod 4, the three codes are 5, 6 and 7, and every stream has 14 slots.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +167,12 @@ have 21 slots each and stream 0 has 14.
      - What it does
      - Review findings
    * - workload
-     - Gen4 and UHBR20. Sustained traffic on all three streams (8 us) under
+     - Gen4 and UHBR20. Sustained traffic on every stream (8 us) under
        the idle lane check, with an SDP on each stream about every other MTP
        and control words, half of which repeat the bits of the data word
-       before them. Then 20 bursts follow.
+       before them. The packets and SDPs that each stream delivered are then
+       printed, and every stream must have delivered at least 10 of each.
+       Then 20 bursts follow.
        For each, a commit disables the scheduler, two 256-byte packets are
        queued on stream 0 while the lane FIFO is empty and all credits are
        home, a commit enables the scheduler, and PACKET_GAP is read through a
@@ -484,7 +489,7 @@ and 258 s for coverage, which overlap.
        (``snapshot that met an ls reset still in progress after 2000 polls``,
        at the first of them)
 
-Mutants 91 and 111 remain. We found no test at the ports that can see them:
+Mutants 91 and 111 remain. No test at the ports was found that can see them:
 
 - 91, ``tp_rst`` stuck at 0 where it sets ``restarted`` in the credit sync.
   The restart flag of the first update after a tp reset is then 0. The
@@ -533,8 +538,8 @@ lane and reset steps were added. The present bench has been run with seeds
 
 At four streams, ``+test=reset_ls +seed=4`` had queue 2 drop two packets at
 7.45 us (IRQ_STATUS 0x4) while the queue held six short packets and had room.
-We repeated the run on a copy of the RTL with four streams and the bench as it
-was then, outside the repository, and traced the packer of stream 2 there. One slot brought the 16th
+The run was repeated on a copy of the RTL with four streams and the bench as it
+was then, outside the repository, and the packer of stream 2 was traced there. One slot brought the 16th
 and 17th words of a data packet, a one-word control packet and the first word
 of a data packet. That started three beats on top of the fourth beat of the
 open packet, which the packer had held because a packet's partial last beat is
@@ -560,7 +565,9 @@ bench outside the repository, and the last four of them were run in the
 four-state simulator at three streams. The scan mux fault was made in a copy of the RTL
 outside the repository and run in the sign-off simulator. The mutants are
 those of the mutant check in ``build/signoff/mut_2``, and each failure is the
-first line of its log there.
+first line of its log there. The last fault was made at four streams in a copy
+of the bench outside the repository, built with the sign-off simulator's
+options.
 
 .. list-table::
    :header-rows: 1
@@ -609,9 +616,140 @@ first line of its log there.
    * - Mutant 106
      - reset_ls
      - ``snapshot that met an ls reset still in progress after 2000 polls``
+   * - Stream 3 left without traffic in the workload run
+     - workload
+     - ``stream 3 delivered 0 packets in sustained traffic``, then the same
+       for its SDPs
 
 Before the RTL existed, a behavioural stand-in of the design (not kept) made
 the idle lane check, the interrupt watch and the packet order checks fire.
+
+Four-stream cell
+================
+
+``dpin4`` runs the same bench and reference model. The define ``DPIN4`` sets
+``NUM_STREAMS`` to 4 in the model package and makes the bench instantiate
+``dpin4``, and no parameter is overridden. The twelve runs are those of the
+three-stream cell. Queue 3 is then a stream queue, so PKT_COUNT[3],
+DROP_COUNT[3] and IRQ bit 3 are checked as the others are, and the STREAM_CFG
+and SDP_CFG entries of stream 3 must read back what was written. The runs that
+set a path per stream give stream 3 its own: path 4 and SDP path 0 in
+reset_tp, path 3 and SDP path 7 in the last part of credits. The 300 ns core
+resets of reset_core cut a packet on stream 3 too, and the credit probes of
+reset_core and reset_tp hold each of its paths in turn.
+
+The workload run prints what each stream delivered in its sustained part,
+before the bursts, and fails when a stream or its SDPs delivered fewer than 10
+packets. With stream 3 left without traffic in a copy of the bench, the run
+failed on both counts (section Checks seen to fail). The counts of the sign-off
+bench checks are below. Every SDP is counted by the stream that sent it.
+
+.. list-table:: Sustained part of the workload run (seed 1)
+   :header-rows: 1
+
+   * - Cell, run folder
+     - Stream 0
+     - Stream 1
+     - Stream 2
+     - Stream 3
+   * - ``dpin4``, ``build/signoff/dpin4.tb``
+     - 69 packets, 36 SDPs
+     - 65 packets, 35 SDPs
+     - 69 packets, 33 SDPs
+     - 60 packets, 32 SDPs
+   * - ``dpin``, ``build/signoff/dpin.tb``
+     - 69 packets, 33 SDPs
+     - 106 packets, 37 SDPs
+     - 107 packets, 38 SDPs
+     - not built
+
+All twelve runs pass in both cells. The sign-off bench check reports 18.5 s of
+simulation for the twelve runs of ``dpin4`` and 17.6 s for those of
+``dpin``, against the 40 s that the bench may take. reset_core is the longest
+run in both (3.5 s and 3.6 s of wall time).
+
+Coverage and mutants
+--------------------
+
+Both cells were checked on commit ``a053a93`` of the bench with ``signoff run
+signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 4``. The
+mutant numbers below are those of each cell's own draw, so a number names a
+different mutant in each cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Run folder
+     - Lines
+     - Branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - ``dpin4``
+     - ``build/signoff/dpin4.tb``
+     - 99.2% (1,393 of 1,404)
+     - 98.6% (492 of 499)
+     - 29 of 30
+     - 18 of 20
+   * - ``dpin``
+     - ``build/signoff/dpin.tb``
+     - 99.2% (1,392 of 1,403)
+     - 98.6% (492 of 499)
+     - 30 of 30
+     - 18 of 20
+   * - Bar
+     -
+     - 90%
+     - 90%
+     - 26
+     - 14
+
+The seven branches that ``dpin4`` leaves are those listed for three streams
+in section Results. ``dpin`` keeps the figures of release 1.0, and its
+survivors are again 91 and 111 (section Mutants).
+
+Three mutants of the four-stream draw survive. No test at the ports can catch
+them, for the reasons below. Each of them also passed reset_ls, reset_core,
+reset_tp and errors with seeds 2 to 4 on the mutant build of an earlier check
+(``build/signoff/dpin4.tb0``), whose bench differs from ``a053a93`` only in the
+format of the printed counts.
+
+.. list-table:: Survivors at four streams
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no test at the ports can catch it
+   * - 17, the acknowledge synchronizer of the write side reset link of
+       queue 3 (``u_wr_link.u_ack_sync``) reads its first flop instead of its
+       last
+     - The simulator has no metastability, so the mutant only shortens the
+       path of the read side's acknowledge by one ls cycle. The write side
+       resets only with the ls domain. After an ls reset it sees the
+       acknowledge rise one cycle sooner and fall one cycle sooner, so queue
+       3 is ready for writes about two ls cycles earlier. A packet of
+       stream 3 that starts in those cycles is dropped without a count by the
+       design and kept by the mutant. The specification (section Stream
+       packets) allows that drop while the reset handshake has not finished,
+       and it gives no latency for the handshake at the ports.
+   * - 91, the tp reset stuck at 0 where it sets ``restarted`` in the credit
+       sync (the net is named after ``u_lane_dist.u_lane0.rst``, which
+       shares it)
+     - The same mutant as 91 of the three-stream draw, with the same reason
+       (section Mutants). The scheduler waits for the second credit update
+       after the lane FIFO is ready again, and that update carries the same
+       counts with or without the flag.
+   * - 106, ``run`` stuck at 1 in the condition of the credit update of
+       ``avail`` in the scheduler
+     - ``avail`` and ``seen`` then follow the credit returns while ``run``
+       is low too. Nothing reads ``avail`` while ``run`` is low, because a
+       grant and a deficit refill both need ``run``. ``run`` rises only in
+       the cycle after a re-baselining, which writes ``avail`` and ``seen``
+       of every path, so the mutant has the same state as the design from
+       then on. The mutant is equivalent, and the mutant check's proof did
+       not decide it within its time. The same change is mutant 105 of the
+       three-stream draw in ``build/signoff/dpin.tb``, where the proof showed
+       it equivalent.
 
 Limits and open points
 ======================
