@@ -335,7 +335,7 @@ def check_constraints(args, work):
                     fail(f"no hand-off constraints {handoff}")
                     continue
                 check_handoff_file(handoff, layout_hash, corner)
-                project = os.path.join(args.constraints, f"{args.design}_{mode}.sdc")
+                project = os.path.join(args.constraints, f"{args.constraints_name}_{mode}.sdc")
                 jobs[(mode, corner)] = (pool.submit(sdc_session, args, work, mode, corner, "project", project),
                                         pool.submit(sdc_session, args, work, mode, corner, "handoff", handoff))
 
@@ -397,6 +397,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--design", required=True)
+    parser.add_argument("--constraints-name", default="dpin", help="the mode files are NAME_MODE.sdc, one set for both cells")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--work", required=True)
