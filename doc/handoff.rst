@@ -3,7 +3,8 @@ Vryheid-DPIN hand-off views
 =============================
 
 The block is handed to chip integration as one hard macro, ``dpin``, laid out
-flat on ASAP7 with an L-shaped outline. Every view is written from the routed
+flat on ASAP7 with an L-shaped outline, and its four-stream cell ``dpin4``
+the same way (section The four-stream cell). Every view is written from the routed
 database that sign-off reads, by ``make views``, into ``build/dpin/views``.
 ``make signoff`` builds them too, after the layout and before the own checks
 and the sign-off run. The views of release 1.0 come from run 015: a clean
@@ -186,6 +187,37 @@ shown. The supply pins ``VDD`` and ``VSS`` are straps on M9 over the L, and are
 not listed.
 
 .. include:: handoff_pins.rst
+
+The four-stream cell
+====================
+
+``dpin4`` is handed over the same way, by ``make views DESIGN=dpin4`` into
+``build/dpin4/views``, with every file named ``dpin4`` in place of ``dpin``
+and the cell named ``dpin4`` in the GDS, LEF, Liberty, netlist, SPEF and
+constraints. The constraint files are written from the same mode files, since
+both cells share them. Its views come from the layout of run 021 (route DEF
+SHA-256 ``fb31ae27...``, SPEF ``80fe0e5c...``), which the work tree and run
+021's clean checkout built identically. The checks above passed on it, with
+these worst port groups:
+
+=====  ======  ========  =========================  =====================  ==========
+Mode   Corner  Commands  Worst port setup (ps)      Worst port hold (ps)   Difference
+=====  ======  ========  =========================  =====================  ==========
+high   SS      93        275.5, resets              26.6, AHB inputs       0.000 ps
+high   TT      93        512.1, resets              16.7, AHB inputs       0.000 ps
+high   FF      93        613.9, transport inputs    9.8, AHB inputs        0.000 ps
+low    SS      93        275.5, resets              26.6, AHB inputs       0.000 ps
+low    TT      93        512.1, resets              16.7, AHB inputs       0.000 ps
+low    FF      93        641.2, resets              9.8, AHB inputs        0.000 ps
+shift  SS      60        275.5, resets              39.8, scan inputs      0.000 ps
+shift  TT      60        512.1, resets              19.3, scan inputs      0.000 ps
+shift  FF      60        641.2, resets              5.4, scan inputs       0.000 ps
+=====  ======  ========  =========================  =====================  ==========
+
+Its abstract is 226.476 x 141.480 um with the notch beyond x = 113.238 um and
+y = 70.740 um, and its pin table, with the same order as ``dpin``'s, is:
+
+.. include:: handoff_pins_dpin4.rst
 
 Checks
 ======

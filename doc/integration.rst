@@ -2,8 +2,12 @@
 Vryheid-DPIN integration notes
 ================================
 
-The block is one flat hard macro, ``dpin``, with an L-shaped outline whose
-northeast quarter is left to the router's transport layer. It connects to the
+The block is one flat hard macro with an L-shaped outline whose northeast
+quarter is left to the router's transport layer. It comes as two cells from
+the same RTL: ``dpin`` (three streams, eight register files, release 1.0) and
+``dpin4`` (four streams, ten register files, on a larger L). Both have the
+same ports, pin order, clocks, modes, register map and budgets, so these
+notes hold for both except where a cell is named. It connects to the
 display engine on its west side, to the transport layer on the two faces of
 the notch, and to the fabric, clocks, resets and scan on its south side. These
 notes collect what the SoC must provide and observe. The ports and their
@@ -218,22 +222,25 @@ the plan below.
 
    * - Edge
      - Pins, in order
-   * - West, north to south
+   * - West, south to north
      - ``dp_lane0_data[0]`` to ``[31]``, ``dp_lane0_ctrl``,
-       ``dp_lane0_valid``, then lanes 1, 2 and 3 the same way, then
-       ``dp_ls_clk``
-   * - Notch west face, north to south
+       ``dp_lane0_valid``, then lane 1 the same way, ``dp_ls_clk``, then
+       lanes 2 and 3
+   * - Notch west face, south to north
      - ``tl_lane0_data[0]`` to ``[63]``, ``tl_lane0_valid``,
        ``tl_lane0_ready``
    * - Notch south face, west to east
-     - ``tl_tp_clk``, ``tl_lane1_data[0]`` to ``[63]``, ``tl_lane1_valid``,
-       ``tl_lane1_ready``, ``tl_credit_valid``, ``tl_credit_path``,
-       ``tl_credit_count``
+     - ``tl_tp_clk``, ``tl_credit_valid``, ``tl_credit_path``,
+       ``tl_credit_count``, ``tl_lane1_ready``, ``tl_lane1_valid``,
+       ``tl_lane1_data[0]`` to ``[63]``
    * - South, west to east
      - ``ls_clk_uhbr20``, ``ls_clk_uhbr10``, ``ls_rst_n``, ``scan_mode``,
-       ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``, ``core_clk``,
-       ``core_rst_n``, ``hclk``, ``hresetn``, the AHB inputs, the AHB
-       outputs, ``tp_rst_n``, ``tp_clk_gen3``, ``tp_clk_gen4``
+       ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``, ``hclk``,
+       ``hresetn``, the AHB inputs, the AHB outputs, ``core_clk``,
+       ``core_rst_n``, ``tp_rst_n``, ``tp_clk_gen3``, ``tp_clk_gen4``
+
+Both cells have this order. The positions differ with the outline, and each
+cell's table in the hand-off notes gives them.
 
 Signal pins are on M4 on the west edge and the notch's west face, and on M5
 on the south edge and the notch's south face. The block routes its signals on
@@ -246,37 +253,63 @@ Power
 The supply pins are the block's M8 and M9 straps, which cover the whole L and
 nothing over the notch. The SoC grid connects to them from above.
 
-.. list-table:: Power from the workload run at TT (mW)
+.. list-table:: Power at TT (mW)
    :header-rows: 1
 
-   * - Mode
+   * - Cell
+     - Mode
+     - Workload
      - Total
      - Register files
      - Clock
      - Leakage
-   * - high
+   * - ``dpin``
+     - high
+     - ``test=workload``
      - 77.1
      - 65.0
      - 4.2
      - 1.07
-   * - low
-     - 77.1
-     - 65.0
-     - 4.2
+   * - ``dpin``
+     - low
+     - ``test=low_rate``
+     - 67.1
+     - 58.3
+     - 3.3
      - 1.07
+   * - ``dpin4``
+     - high
+     - ``test=workload``
+     - 95.5
+     - 82.0
+     - 4.9
+     - 1.45
+   * - ``dpin4``
+     - low
+     - ``test=low_rate``
+     - 83.3
+     - 73.6
+     - 3.8
+     - 1.45
 
-The figures come from sign-off's power check on the routed layout of run 015,
-with the activity of the workload run, which sends traffic on every stream at
-the high rate. The low row is the same check with the low mode's constraints
-(a power-only run on the same layout), so it carries the high rate's activity
-and is an estimate of the low rate's power. The register files count with
+The high rows come from sign-off's power check on the routed layouts, run 015
+for ``dpin`` and run 021 for ``dpin4``, with the activity of the workload run,
+which sends traffic on every stream at the high rate. The low rows are
+power-only sign-off runs on the same layouts with the low mode's constraints
+and the activity of the low-rate run (``-D power_mode=low -D
+power_run=test=low_rate``, each with its own output folder). That run carries
+sustained traffic at UHBR10 and Gen3 and then bursts on one stream, so its
+average load is lighter than the workload's. The register files count with
 their typical views' internal power and, on top, the 4 mW (128x64) and
 2.5 mW (64x64) that the specification assigns to each, so every row is an
-estimate. Shift was not measured.
+estimate. Shift power is not measured. Sign-off runs a testbench run on the
+final netlist with ``scan_en`` and ``scan_mode`` held at 0, and no run of the
+testbench shifts the chains, so no shift activity exists for it to take.
 
 The block holds its static IR drop within 2% per rail, measured from its
-M8 and M9 pins at the high-rate power: 1.15% on VDD and 1.13% on
-VSS (run 015). The drop of the SoC grid down to those pins adds to it, so the
+supply pins at the high-rate power: 1.15% on VDD and 1.13% on VSS in ``dpin``
+(run 015), and 0.98% on VDD and 1.08% on VSS in ``dpin4`` (run 021), whose
+worst point is the SDP queue's low macro. The drop of the SoC grid down to those pins adds to it, so the
 SoC must keep its own share within the chip's limit less the block's 2%.
 
 
@@ -341,7 +374,7 @@ on the scan-inserted netlist.
 Register file views
 ===================
 
-The eight register files are the kit's fakeregfile_128x64 and
+The register files (eight in ``dpin``, ten in ``dpin4``) are the kit's fakeregfile_128x64 and
 fakeregfile_64x64, which have a typical Liberty view, a LEF view and no
 layout. The SoC must put in the real memories. Their views must keep the
 kit's size, pins and obstructions, and the real 128x64 view must keep its M4
@@ -354,7 +387,13 @@ estimates until their real views at SS and FF replace the typical ones.
 Size
 ====
 
-The block is built with three streams and eight register file macros.
+``dpin`` is built with three streams and eight register file macros.
 Synthesis gives 48,865 cells, and the routed layout holds
 58,209 placed cells. The die is the L in a 209.952 x 131.220 um box
 (27,549.9 um2), with the notch beyond x = 104.976 um and y = 65.610 um.
+
+``dpin4`` is built with four streams and ten register file macros. Synthesis
+gives 55,195 cells (run 019), and the die is the L in a 226.476 x 141.480 um
+box (32,041.8 um2), with the notch beyond x = 113.238 um and y = 70.740 um.
+Its register files are the eight 128x64 and two 64x64 views above, with the
+same conditions.

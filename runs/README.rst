@@ -2,7 +2,9 @@ Runs
 ====
 
 Each run below was made from this repository with ``make``, on the full
-``dpin`` design, at the RTL and flow commits that its record names. Runs 002
+``dpin`` design, at the RTL and flow commits that its record names. Runs 019
+to 021 are of the four-stream cell ``dpin4``, and run 018 reads two
+``dpin`` layouts. Runs 002
 to 007 lay out four streams and ten register file macros, and runs 008 and
 009 the three streams and eight macros that the design has since.
 
@@ -31,12 +33,18 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 015  closure               sign-off PASS   +22 (core)                  0    +6.0 (FF)  0.098     0      n/a
 016  mux gating            sign-off slack  n/a                         n/a  n/a        n/a       n/a    n/a
 017  release 1.0           sign-off PASS   +22 (core)                  0    +6.0 (FF)  0.098     0      n/a
+018  ls insertion cause    analysis        n/a                         n/a  n/a        n/a       n/a    n/a
+019  dpin4 first pass      placement       +72 / -30 / +193 / +763     -31  n/a        0.099     n/a    14,447
+020  dpin4 clock plan      route           +35 (core, flow)            0    +8.8       0.099     0      14,447
+021  dpin4 closure         sign-off PASS   +42 (core)                  0    +4.3 (FF)  0.099     0      14,447
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
 ``report_design_area`` after placement for the others. From run 003 on, WNS
 and hold are sign-off's own (high mode, SS for setup; worst corner for hold),
-except for run 013, whose figures are the flow's own extraction.
+except for runs 013 and 020, whose figures are the flow's own extraction.
+Run 019's WNS is by clock (core / ls / tp / hclk) after placement, and its
+TNS the ls miss that the tree stage's repair closed.
 
 TNS counts the clock groups. Until the flow constraints left ``scan_mode``
 untimed, during run 005, the flow's reports also showed a miss in the
@@ -89,3 +97,16 @@ Records
   reports, and the pulse width checks that the reports lack.
 - ``017-release.rst``: the release run on the run 015 layout passes with
   nothing open, and its record check agrees with run 015's figures.
+- ``018-ls-insertion.rst``: ``dpin``'s ls insertion rose from 366.4 to
+  401.5 ps because the placer left the ls clock mux and scan mux 80 to 90 um
+  east of the ls ports.
+- ``019-dpin4-first-pass.rst``: ``dpin4``'s first synthesis (55,205 cells),
+  the five-queue scheduler loop at +71.5 ps after placement, and its
+  226.5 x 141.5 um L; the picture is ``019-dpin4-placement.png``.
+- ``020-dpin4-clock-plan.rst``: the ls clock root placed and each domain's
+  trunk rebuilt; ls insertion at SS falls from 394.2 to 365.2 ps.
+- ``021-dpin4-closure.rst``: a clean ``make signoff LEVELS=dpin4`` gives
+  SIGNOFF PASS in all three modes, and every own check passes; worst paths
+  per clock and mode, the clock check table, power per mode and the mux
+  gating record; the pictures are ``021-dpin4-layout.png`` and
+  ``021-dpin4-floorplan.png``.
