@@ -546,8 +546,9 @@ The slave decodes a 4 KB window of 32-bit registers.
      - [4j+2:4j], j = 0 to 7
      - slot 8i + j
      - RW
-     - 0. 0 leaves the slot unallocated, s + 1 gives it to stream s, and 4
-       to 7 act as 0
+     - 0. 0 leaves the slot unallocated, s + 1 gives it to stream s, and
+       values above the stream count act as 0 (4 to 7 in ``dpin``, 5 to 7
+       in ``dpin4``)
    * - 0x200 + 4q
      - PKT_COUNT[q], q = 0 to 4
      - [31:0]
@@ -589,10 +590,13 @@ The first configuration that the ls domain receives after its reset, and so
 the first COMMIT after power-on, makes the slot table active at once. The
 other registers act at once.
 
-The block is built with three streams (``NUM_STREAMS`` = 3). The registers of
+``dpin`` is built with three streams (``NUM_STREAMS`` = 3). The registers of
 stream 3 (STREAM_CFG[3], SDP_CFG[3], PKT_COUNT[3] and DROP_COUNT[3]) read 0
 and ignore writes. Bit 3 of IRQ_STATUS and IRQ_ENABLE is masked and reads 0.
-Slot value 4 leaves a slot unallocated.
+Slot value 4 leaves a slot unallocated. ``dpin4`` is built with four streams,
+so these registers and bit 3 are live there, slot value 4 allocates a slot to
+stream 3, and values 5 to 7 leave it unallocated. The map and every other
+register are the same in both cells.
 
 The counters are 32 bits wide and wrap. Each clears on the reset of the domain
 that counts it (core for PKT_COUNT and PACKET_GAP, ls for DROP_COUNT and
