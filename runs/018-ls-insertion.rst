@@ -139,7 +139,17 @@ The ls clock mux and scan mux cells should be placed before global placement
 on the south edge between the ls clock ports and the x of the sink centroid
 (x = 20 to 50 um in this outline), with a firm status so that the placer
 keeps them there. No flow file was changed in this run, so the release
-layout keeps its 401.5 ps.
+layout keeps its 401.5 ps. The four-stream cell takes the fix up after
+global placement instead, where the cells are moved and legalized (run 020).
+
+The pictures of runs 012 and 015 show those layouts. The first was drawn
+from run 012's own build, not from the rebuild of its flow read here:
+
+.. image:: 012-lvt-clock-tree.png
+   :width: 400
+
+.. image:: 015-closure.png
+   :width: 400
 
 Not checked
 -----------

@@ -76,29 +76,59 @@ Placement
 Clock      WNS (ps)   Worst endpoint
 =========  =========  ===================================================
 core_clk   +71.5      ``u_scheduler.avail[127]``
-ls_clk     -29.7      ``u_regs.u_ls_counters.count[159]``
-tp_clk     +193.3     ``u_lane_dist.u_lane0.out_data[48]``
+ls_clk     -29.2      ``u_regs.u_ls_counters.count[159]``
+tp_clk     +192.7     ``u_lane_dist.u_lane0.out_data[48]``
 hclk       +762.6     ``u_regs.phase_addr[0]``
 =========  =========  ===================================================
 
 The one ls miss is the SDP drop counter. Its increment is the sum of the four
 packers' SDP drop counts in the same cycle, and it runs 71 um from the stream
 1 packer in the west arm to the register block in the south arm, then through
-the 32-bit increment. At 1.9% of the period it lies within the 5% that the
+the 32-bit increment. At 1.8% of the period it lies within the 5% that the
 placement stage allows, and timing repair after the clock tree closes it
 (+171 ps on ls_clk in the tree stage), so the RTL was not changed. Doing so
 would have changed ``dpin`` too.
 
 Design area after placement is 14,447 um2 (46% of the box), global placement
-overflow 0.099, and the eight chains hold core 3 x 2,495, ls 3 x 3,586, tp
-862 and hclk 1,307 flops. The placement picture showed even density over both
-arms and no hot spot at the column feet.
+overflow 0.099, and the eight chains hold core 2 x 2,495 and 2,494, ls
+3 x 3,586, tp 862 and hclk 1,307 flops. The placement picture shows even
+density over both arms and no hot spot at the column feet, and the floorplan
+picture shows each queue's logic spilling from its channel into the south
+arm below the columns.
+
+The pictures and the early sign-off below are of the placement after the
+clock plan of run 020 (commit cb94fc5), which differs from this one only in
+the 13 cells of the ls clock root: ls then reads -29.7 ps and tp +193.3 ps.
+
+Early sign-off
+--------------
+
+The early sign-off run on the placed DEF (``make early DESIGN=dpin4``, which
+CI runs) holds the constraints and taps to the limits in every mode and
+corner with ideal clocks::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  placement    2 of 2 items passed, 14 s
+  PASS  exceptions   3 of 3 items passed, 658 s
+  PASS  sdc          35 of 35 items passed, 658 s
+  PASS  constrained  26 of 26 items passed, 658 s
+  SIGNOFF PARTIAL dpin4 (not signed off): 5 passed; not run: design, bench, ...
+
+The floorplan check (``make fpcheck DESIGN=dpin4``) passed: 0.528 of the L
+core, the notch clear on rows, cells, supply wires and blockages, 395 pins on
+their sides, ten macros in five columns with their orientations and halos,
+and the eight chains.
 
 What was not checked
 --------------------
 
-Sign-off was not run on this placement. The floorplan check, equivalence and
-the early sign-off of ``dpin4`` run in CI from this commit on.
+Sign-off's slack, clock and layout checks need a routed layout and were not
+run on this placement, and there is no clock tree to hold to the clock
+targets yet. Run 020 builds and measures the trees, and run 021 signs the
+cell off. The equivalence of the stitched netlist runs in CI.
 
 .. image:: 019-dpin4-placement.png
+   :width: 600
+
+.. image:: 019-dpin4-floorplan.png
    :width: 600

@@ -34,7 +34,7 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 016  mux gating            sign-off slack  n/a                         n/a  n/a        n/a       n/a    n/a
 017  release 1.0           sign-off PASS   +22 (core)                  0    +6.0 (FF)  0.098     0      n/a
 018  ls insertion cause    analysis        n/a                         n/a  n/a        n/a       n/a    n/a
-019  dpin4 first pass      placement       +72 / -30 / +193 / +763     -31  n/a        0.099     n/a    14,447
+019  dpin4 first pass      placement       +72 / -29 / +193 / +763     -31  n/a        0.099     n/a    14,447
 020  dpin4 clock plan      route           +35 (core, flow)            0    +8.8       0.099     0      14,447
 021  dpin4 closure         sign-off PASS   +42 (core)                  0    +4.3 (FF)  0.099     0      14,447
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
@@ -99,10 +99,11 @@ Records
   nothing open, and its record check agrees with run 015's figures.
 - ``018-ls-insertion.rst``: ``dpin``'s ls insertion rose from 366.4 to
   401.5 ps because the placer left the ls clock mux and scan mux 80 to 90 um
-  east of the ls ports.
+  east of the ls ports; its pictures are those of runs 012 and 015.
 - ``019-dpin4-first-pass.rst``: ``dpin4``'s first synthesis (55,205 cells),
   the five-queue scheduler loop at +71.5 ps after placement, and its
-  226.5 x 141.5 um L; the picture is ``019-dpin4-placement.png``.
+  226.5 x 141.5 um L with its early sign-off; the pictures are
+  ``019-dpin4-placement.png`` and ``019-dpin4-floorplan.png``.
 - ``020-dpin4-clock-plan.rst``: the ls clock root placed and each domain's
   trunk rebuilt; ls insertion at SS falls from 394.2 to 365.2 ps.
 - ``021-dpin4-closure.rst``: a clean ``make signoff LEVELS=dpin4`` gives
