@@ -220,6 +220,46 @@ of run 011, a miss, and LVT clock buffers took it to 366.4 ps in run 012. It
 rose to 401.5 ps in run 013, because the placer moved the ls clock mux 90 um
 east of its ports (run 018).
 
+Results in ps on the layout of run 021, ``dpin4`` (route DEF SHA-256
+``fb31ae27...``), from the run's ``make signoff``:
+
+=====  ======  ========  =======  =====  =========  ==============  =================
+Mode   Corner  Domain    Sinks    Skew   Insertion  Skew, derated   Insertion, derated
+=====  ======  ========  =======  =====  =========  ==============  =================
+high   SS      core_clk  7,496    23.4   311.4      24.6            326.9
+high   SS      hclk      1,315    5.5    202.7      5.8             212.8
+high   SS      ls_clk    10,770   56.4   365.2      59.2            383.5
+high   SS      tp_clk    864      10.6   249.4      11.1            261.9
+high   FF      core_clk  7,496    19.3   193.9      20.2            203.6
+high   FF      hclk      1,315    4.4    123.9      4.7             130.1
+high   FF      ls_clk    10,770   30.6   206.3      32.1            216.7
+high   FF      tp_clk    864      9.6    149.3      10.0            156.7
+high   TT      core_clk  7,496    20.1   234.9      21.1            246.7
+high   TT      hclk      1,315    4.0    152.1      4.2             159.7
+high   TT      ls_clk    10,770   37.9   261.2      39.8            274.3
+high   TT      tp_clk    864      10.0   185.1      10.5            194.3
+low    SS      core_clk  7,496    23.4   311.4      24.6            326.9
+low    SS      hclk      1,315    5.5    202.7      5.8             212.8
+low    SS      ls_clk    10,770   56.4   365.1      59.2            383.3
+low    SS      tp_clk    864      10.6   247.4      11.1            259.8
+low    FF      core_clk  7,496    19.3   193.9      20.2            203.6
+low    FF      hclk      1,315    4.4    123.9      4.7             130.1
+low    FF      ls_clk    10,770   30.6   206.5      32.1            216.9
+low    FF      tp_clk    864      9.6    148.6      10.0            156.0
+low    TT      core_clk  7,496    20.1   234.9      21.1            246.7
+low    TT      hclk      1,315    4.0    152.1      4.2             159.7
+low    TT      ls_clk    10,770   37.9   261.2      39.8            274.3
+low    TT      tp_clk    864      10.0   183.9      10.5            193.1
+shift  SS      scan_clk  20,445   58.8   380.4      61.7            399.4
+shift  FF      scan_clk  20,445   48.5   239.1      50.9            251.1
+shift  TT      scan_clk  20,445   50.8   288.7      53.3            303.2
+=====  ======  ========  =======  =====  =========  ==============  =================
+
+Every target is met on this layout, with the clock plan of run 020. The ls
+tree at SS has 54.8 ps to spare in high (365.2 ps) and 383.5 ps with the
+derates. The core and ls domains each hold their ten macro clock pins, and
+the hclk domain 1,315 sinks.
+
 Forwarded clocks
 ----------------
 

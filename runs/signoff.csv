@@ -13,3 +13,17 @@ dpin,setup_slack_ns,0.021835
 dpin,synth_cells,48865
 dpin,timed_endpoints,110515
 dpin,wire_length_um,444678
+dpin4,bench_packet_cycles,17
+dpin4,cell_area_um2,12379
+dpin4,core_area_um2,31251.7
+dpin4,die_area_um2,32041.8
+dpin4,excepted_endpoints,8012
+dpin4,exceptions,58
+dpin4,hold_slack_ns,0.004338
+dpin4,max_delays_ns,12.3
+dpin4,period_ns,1
+dpin4,power_mw,95.5013
+dpin4,setup_slack_ns,0.041904
+dpin4,synth_cells,55195
+dpin4,timed_endpoints,126349
+dpin4,wire_length_um,524413
