@@ -71,22 +71,22 @@ Setup at SS and hold at FF, per clock group, from sign-off's reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``). The low mode gives the
 same core, hclk and hold figures as the high mode.
 
-=====  =============  =========  =============================================================
-Mode   Clock          Slack      What limits it
-=====  =============  =========  =============================================================
-high   core_clk       +41.9 ps   setup: the scheduler loop, ``u_scheduler.avail[96]`` to ``deficit[17]``
-high   ls_clk         +88.5 ps   setup: the stream 1 packer's SDP drop count into the ls counter snapshot
-high   tp_clk         +224.6 ps  setup: lane FIFO write pointer synchronizer to the lane 0 output register
-high   hclk           +752.5 ps  setup: ``ahb_hsel`` into the address phase register
-low    ls_clk         +1372.4 ps setup: a display lane input into its port register
-low    tp_clk         +1274.9 ps setup: ``tl_lane0_ready`` into the lane 0 output register
-shift  scan_clk       +5342.5 ps setup: lane 0 output register to ``scan_out[6]``
-high   core_clk       +9.0 ps    hold: within one lane FIFO entry
-high   hclk           +9.3 ps    hold: ``ahb_hwdata[12]`` into its write data register
-high   ls_clk         +10.8 ps   hold: a queue's synchronized read pointer, bit to bit
-high   tp_clk         +11.7 ps   hold: between two bits of a credit sent count
-shift  scan_clk       +4.3 ps    hold: ``scan_in[2]`` into the first flop of its chain
-=====  =============  =========  =============================================================
+=====  =============  ==========  ===========================================================================
+Mode   Clock          Slack       What limits it
+=====  =============  ==========  ===========================================================================
+high   core_clk       +41.9 ps    setup: the scheduler loop, ``u_scheduler.avail[96]`` to ``deficit[17]``
+high   ls_clk         +88.5 ps    setup: the stream 1 packer's SDP drop count into the ls counter snapshot
+high   tp_clk         +224.6 ps   setup: lane FIFO write pointer synchronizer to the lane 0 output register
+high   hclk           +752.5 ps   setup: ``ahb_hsel`` into the address phase register
+low    ls_clk         +1372.4 ps  setup: a display lane input into its port register
+low    tp_clk         +1274.9 ps  setup: ``tl_lane0_ready`` into the lane 0 output register
+shift  scan_clk       +5342.5 ps  setup: lane 0 output register to ``scan_out[6]``
+high   core_clk       +9.0 ps     hold: within one lane FIFO entry
+high   hclk           +9.3 ps     hold: ``ahb_hwdata[12]`` into its write data register
+high   ls_clk         +10.8 ps    hold: a queue's synchronized read pointer, bit to bit
+high   tp_clk         +11.7 ps    hold: between two bits of a credit sent count
+shift  scan_clk       +4.3 ps     hold: ``scan_in[2]`` into the first flop of its chain
+=====  =============  ==========  ===========================================================================
 
 The core clock keeps 41.9 ps on the scheduler's one-cycle loop over five
 queues, 20 ps more than ``dpin``'s loop over four (run 015), so the loop
@@ -151,12 +151,12 @@ keeps open.
 Power and IR drop
 -----------------
 
-=====  ================  ========  ==============  =====  =======
-Mode   Workload          Total     Register files  Clock  Leakage
-=====  ================  ========  ==============  =====  =======
-high   ``test=workload`` 95.5 mW   82.0 mW         4.9    1.45
-low    ``test=low_rate`` 83.3 mW   73.6 mW         3.8    1.45
-=====  ================  ========  ==============  =====  =======
+=====  =================  ========  ==============  =====  =======
+Mode   Workload           Total     Register files  Clock  Leakage
+=====  =================  ========  ==============  =====  =======
+high   ``test=workload``  95.5 mW   82.0 mW         4.9    1.45
+low    ``test=low_rate``  83.3 mW   73.6 mW         3.8    1.45
+=====  =================  ========  ==============  =====  =======
 
 The high row is this run's power check at TT. The low row is a power-only run
 on the same layout (``--only power -D power_mode=low -D
