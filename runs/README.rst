@@ -3,8 +3,8 @@ Runs
 
 Each run below was made from this repository with ``make``, on the full
 ``dpin`` design, at the RTL and flow commits that its record names. Runs 019
-to 021 are of the four-stream cell ``dpin4``, and run 018 reads two
-``dpin`` layouts. Runs 002
+to 021 are of the four-stream cell ``dpin4``, run 018 reads two ``dpin``
+layouts, and run 022 builds and releases both cells. Runs 002
 to 007 lay out four streams and ten register file macros, and runs 008 and
 009 the three streams and eight macros that the design has since.
 
@@ -37,6 +37,8 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 019  dpin4 first pass      placement       +72 / -29 / +193 / +763     -31  n/a        0.099     n/a    14,447
 020  dpin4 clock plan      route           +35 (core, flow)            0    +8.8       0.099     0      14,447
 021  dpin4 closure         sign-off PASS   +42 (core)                  0    +4.3 (FF)  0.099     0      14,447
+022  release 1.1, dpin     sign-off PASS   +22 (core)                  0    +6.0 (FF)  0.098     0      n/a
+022  release 1.1, dpin4    sign-off PASS   +42 (core)                  0    +4.3 (FF)  0.099     0      n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -111,3 +113,9 @@ Records
   per clock and mode, the clock check table, power per mode and the mux
   gating record; the pictures are ``021-dpin4-layout.png`` and
   ``021-dpin4-floorplan.png``.
+- ``022-release-1.1.rst``: a clean ``make signoff`` of both cells gives
+  SIGNOFF PASS for each with both goals and the record check passing, on the
+  route DEFs of runs 015 and 021, and both release runs pass with nothing
+  open; worst paths per clock and mode, the clock check tables and the mux
+  gating record of both cells; the pictures are ``022-dpin-layout.png`` and
+  ``022-dpin4-layout.png``.
