@@ -227,7 +227,8 @@ described in the verification notes.
        floorplan sizes the L from the netlist's own cell and macro area,
        which gives 226.476 x 141.480 um at 52.8% of the L's core.
      - The floorplan's size report and the floorplan check of ``dpin4`` in
-       CI (run 019).
+       CI (run 019), and the die-area goal of the frozen outline in
+       ``dpin4``'s limits (run 022).
    * - D2
      - The scheduler's one-cycle loop over five queues gains one or two
        logic levels over ``dpin``'s four, where it met by 21.8 ps.
@@ -244,7 +245,7 @@ described in the verification notes.
        byte-identical, and ``dpin4``'s clock plan is set in its own
        settings file.
      - ``dpin`` rebuilt through routing gives run 015's route DEF
-       (SHA-256 ``f53a28a2...``, run 020).
+       (SHA-256 ``f53a28a2...``, runs 020 and 022).
    * - F8
      - The power table's low row was the high-rate activity timed with the
        low mode's constraints.

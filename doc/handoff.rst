@@ -7,10 +7,10 @@ flat on ASAP7 with an L-shaped outline, and its four-stream cell ``dpin4``
 the same way (section The four-stream cell). Every view is written from the routed
 database that sign-off reads, by ``make views``, into ``build/dpin/views``.
 ``make signoff`` builds them too, after the layout and before the own checks
-and the sign-off run. The views of release 1.0 come from run 015: a clean
-checkout of commit a486e3f built the layout and the views and checked them,
-and the same folder then signed off at commit 4d0bbc9, which changed only the
-testbench and documents.
+and the sign-off run. The views of release 1.1 come from run 022: a clean
+checkout of commit ea77910 built both cells' layouts and views, checked them
+and signed both off. ``dpin``'s layout, and so its views, are those of
+release 1.0 (run 015).
 
 Views
 =====
@@ -134,7 +134,8 @@ hand-off SPEF, whereas sign-off extracts its own.
 
 ``make views`` wrote and checked the files for the layout of runs 013 to 015
 (DEF SHA-256 ``f53a28a2...``, SPEF ``1a07325f...``), once in the work tree
-and once in run 015's clean checkout, with the same result. Every file was read without a warning, and the timer wrote
+once in run 015's clean checkout and once in run 022's, with the same
+result. Every file was read without a warning, and the timer wrote
 back the same constraints from it as from the project's mode file. The worst
 port group slacks below are those of both sessions.
 
@@ -196,8 +197,9 @@ The four-stream cell
 and the cell named ``dpin4`` in the GDS, LEF, Liberty, netlist, SPEF and
 constraints. The constraint files are written from the same mode files, since
 both cells share them. Its views come from the layout of run 021 (route DEF
-SHA-256 ``fb31ae27...``, SPEF ``80fe0e5c...``), which the work tree and run
-021's clean checkout built identically. The checks above passed on it, with
+SHA-256 ``fb31ae27...``, SPEF ``80fe0e5c...``), which the work tree and the
+clean checkouts of runs 021 and 022 built identically. The checks above
+passed on it in runs 021 and 022, with
 these worst port groups:
 
 =====  ======  ========  =========================  =====================  ==========

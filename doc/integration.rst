@@ -4,8 +4,8 @@ Vryheid-DPIN integration notes
 
 The block is one flat hard macro with an L-shaped outline whose northeast
 quarter is left to the router's transport layer. It comes as two cells from
-the same RTL: ``dpin`` (three streams, eight register files, release 1.0) and
-``dpin4`` (four streams, ten register files, on a larger L). Both have the
+the same RTL: ``dpin`` (three streams, eight register files) and ``dpin4``
+(four streams, ten register files, on a larger L), both in release 1.1. Both have the
 same ports, pin order, clocks, modes, register map and budgets, so these
 notes hold for both except where a cell is named. It connects to the
 display engine on its west side, to the transport layer on the two faces of
@@ -393,7 +393,7 @@ Synthesis gives 48,865 cells, and the routed layout holds
 (27,549.9 um2), with the notch beyond x = 104.976 um and y = 65.610 um.
 
 ``dpin4`` is built with four streams and ten register file macros. Synthesis
-gives 55,195 cells (run 019), and the die is the L in a 226.476 x 141.480 um
+gives 55,195 standard cells besides the ten macros (run 021), and the die is the L in a 226.476 x 141.480 um
 box (32,041.8 um2), with the notch beyond x = 113.238 um and y = 70.740 um.
 Its register files are the eight 128x64 and two 64x64 views above, with the
 same conditions.

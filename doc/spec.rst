@@ -1188,15 +1188,16 @@ register map already holds four STREAM_CFG and SDP_CFG entries, and in
    * - Register file power for IR drop
      - 29 mW
      - 37 mW
-   * - Cells after synthesis
-     - 48,873
+   * - Cells after synthesis, macros included
+     - 48,873 (run 019)
      - 55,205 (run 019)
    * - Die box and notch
      - 209.952 x 131.220 um, notch beyond (104.976, 65.610)
      - 226.476 x 141.480 um, notch beyond (113.238, 70.740)
    * - Limits
-     - ``signoff/dpin.limits.toml``
-     - ``signoff/dpin4.limits.toml``, cell ceiling 114,000
+     - ``signoff/dpin.limits.toml``, die area at most 27,550 um2
+     - ``signoff/dpin4.limits.toml``, cell ceiling 114,000, die area at
+       most 32,042 um2
 
 Outline
 -------
