@@ -21,6 +21,8 @@ SIGNOFF      ?= signoff
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/shift_power.mk
+include scripts/shift_ir.mk
 
 .PHONY: all synth floorplan place-global place cts forward route eco gds floorplan-image views views-bad equivalence fpcheck fpcheck-bad vt-share-bad \
         ci-flow ci ci-level check early signoff signoff-level signoff-run clean FORCE
@@ -47,7 +49,8 @@ $(eval $(call stage_key,$(BUILD)/floorplan/.floorplan.key,$(FLOW_COMMON) flow/fl
 $(eval $(call stage_key,$(BUILD)/floorplan/.pdn.key,flow/pdn.tcl,$(BUILD)/floorplan/.floorplan.key))
 $(eval $(call stage_key,$(BUILD)/floorplan/.scan.key,flow/scan_swap.tcl,$(BUILD)/floorplan/.pdn.key))
 $(eval $(call stage_key,$(BUILD)/place/.global.key,flow/place.tcl,$(BUILD)/floorplan/.scan.key))
-$(eval $(call stage_key,$(BUILD)/place/.stitched.key,flow/scan_stitch.tcl,$(BUILD)/place/.global.key))
+$(eval $(call stage_key,$(BUILD)/place/.spares.key,flow/spares.tcl flow/scan_domains.tcl,$(BUILD)/place/.global.key))
+$(eval $(call stage_key,$(BUILD)/place/.stitched.key,flow/scan_stitch.tcl flow/scan_domains.tcl,$(BUILD)/place/.spares.key))
 $(eval $(call stage_key,$(BUILD)/place/.placed.key,flow/detail_place.tcl,$(BUILD)/place/.stitched.key))
 $(eval $(call stage_key,$(BUILD)/cts/.key,flow/cts.tcl,$(BUILD)/place/.placed.key))
 $(eval $(call stage_key,$(BUILD)/forward/.key,flow/forward.tcl,$(BUILD)/cts/.key))
@@ -86,8 +89,13 @@ place: $(BUILD)/place/placed.png
 $(BUILD)/place/global.odb: $(BUILD)/place/.global.key $(BUILD)/floorplan/scan.odb
 	$(call layout,flow/place.tcl,$(BUILD)/floorplan/scan.odb,$(BUILD)/place,global)
 
-$(BUILD)/place/stitched.odb: $(BUILD)/place/.stitched.key $(BUILD)/place/global.odb
-	$(call layout,flow/scan_stitch.tcl,$(BUILD)/place/global.odb,$(BUILD)/place,stitched)
+# Spare cell clusters go in after global placement, so that their flops
+# join the chains and the clock trees.
+$(BUILD)/place/spares.odb: $(BUILD)/place/.spares.key $(BUILD)/place/global.odb
+	$(call layout,flow/spares.tcl,$(BUILD)/place/global.odb,$(BUILD)/place,spares)
+
+$(BUILD)/place/stitched.odb: $(BUILD)/place/.stitched.key $(BUILD)/place/spares.odb
+	$(call layout,flow/scan_stitch.tcl,$(BUILD)/place/spares.odb,$(BUILD)/place,stitched)
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/.placed.key $(BUILD)/place/stitched.odb
 	$(call layout,flow/detail_place.tcl,$(BUILD)/place/stitched.odb,$(BUILD)/place,placed)

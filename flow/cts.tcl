@@ -21,6 +21,18 @@ foreach mux $clock_trunks {
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[flow_hook cts_options]
 }
 
+# SPARE FLOPS
+# The trees have taken the spare flops as sinks, so they are held from here
+# on like the rest of each cluster.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "CTS $held spare flops held"
+
 # The constraints are read again behind the tree, so that port budgets count
 # from the propagated clock arrival.
 set ::clock_tree_built 1

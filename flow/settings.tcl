@@ -65,9 +65,17 @@ set cts_buffer           BUFx12_ASAP7_75t_L
 set cts_root_buffer      BUFx16f_ASAP7_75t_L
 set cts_max_skew         80                ;# ps, the skew limit per domain
 set cts_clock_layer      M5
-set clock_root_cells     {}                ;# mux cells placed at a planned clock root, none in dpin
-set clock_root_ports     {}
-set clock_trunks         {}                ;# scan muxes whose trunks are rebuilt alone, none in dpin
+# The ls tree's insertion follows where its mux and scan mux stand. Left to
+# the placer they sit about 90 um east of the ls ports, which cost 35 ps at
+# SS (run 018), so they go between the ls ports on the south edge and the
+# middle of the west arm, where the ls sinks are. Each domain's trunk is
+# then rebuilt from its scan mux after the first call, so that it no longer
+# waits for the other trees: in dpin4 core and hclk gained about 12 ps each
+# (run 020). Release 1.1 of dpin had neither, and its ls insertion reached
+# 401.5 ps at SS (421.6 ps with the 5% derate) against 420 (run 022).
+set clock_root_cells     {u_ls_mux.* u_ls_scan_mux.*}
+set clock_root_ports     {ls_clk_uhbr20 ls_clk_uhbr10}
+set clock_trunks         {u_ls_scan_mux u_core_scan_mux u_tp_scan_mux u_hclk_scan_mux}
 
 # FORWARDED CLOCKS
 # Each port, the input and output ports of its interface and the scan mux
@@ -85,6 +93,35 @@ foreach size {x2 x3 x4 x5 x6f x8 x10 x12 x12f x16f} {
     lappend forward_buffers BUF${size}_ASAP7_75t_$tag
   }
 }
+
+# SPARE CELLS
+# A square grid of pitch P leaves no point further than P / sqrt(2) from a
+# grid point: 14.1 um at 20 um, and 9.9 um at 14 um over the control logic.
+set spare_pitch          20.0
+set spare_control_pitch  14.0
+set spare_control_units  {u_scheduler u_packetizer u_credit_sync}
+set spare_search         4.0               ;# um round a grid point for the least crowded spot
+set spare_reach          15.0              ;# um from a cell of the region to its nearest cluster
+# Five hold buffers of a macro input (0.4 um each) and a write or read
+# register (1.35 um) beside each pin, with room for legalization.
+set spare_pin_strip      4.32
+set spare_fill_limit     20                ;# clusters added beyond the grid to close gaps
+set spare_prefix         spare_
+# Function, count and drive of the gates of one cluster, taken at regular
+# threshold voltage. Two scan flops are in every cluster and a clock gate
+# in every second one.
+set spare_gates {
+  inverter 2 x2
+  buffer   1 x4
+  nand2    2 x1
+  nor2     2 x1
+  aoi22    1 x1
+  oai22    1 x1
+  xor2     1 x1
+}
+set spare_vt             R
+set spare_flops          2
+set spare_clock_gate_every 2
 
 # ROUTING
 set hold_margin          10                ;# ps, sign-off read scan_in hold 1 ps below the flow at FF
