@@ -215,6 +215,7 @@ proc in_excluded {x y} {
   return 0
 }
 
+set pin_strips {}
 set columns {}
 foreach box $macro_boxes {
   dict lappend columns [lindex $box 0] $box
@@ -243,6 +244,7 @@ foreach x [lsort -integer [dict keys $columns]] {
   if {$strip_south - [$core yMin] < 2 * $row_dbu} { set strip_south [$core yMin] }
   if {[$core yMax] - $strip_north < 2 * $row_dbu} { set strip_north [$core yMax] }
   lappend excluded [list $strip_west $strip_south $channel_east $strip_north]
+  lappend pin_strips [list $strip_west $strip_south $channel_east $strip_north]
   puts [format "SPARE pin channel %.2f to %.2f um, y %.2f to %.2f um" \
     [expr {$strip_west / double($dbu)}] [expr {$channel_east / double($dbu)}] [expr {$strip_south / double($dbu)}] [expr {$strip_north / double($dbu)}]]
   set channel_west [expr {$x1 + [um $halo_e]}]
@@ -266,6 +268,7 @@ proc percentile {values fraction} {
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 set control {}
+set control_units {}
 foreach unit $spare_control_units {
   set xs {}
   set ys {}
@@ -281,6 +284,7 @@ foreach unit $spare_control_units {
   }
   set area [list [percentile $xs 0.1] [percentile $ys 0.1] [percentile $xs 0.9] [percentile $ys 0.9]]
   lappend control $area
+  lappend control_units $unit $area
   puts [format "SPARE control %-14s %4d registers, %.1f %.1f to %.1f %.1f um" $unit [llength $xs] \
     {*}[lmap value $area {expr {$value / double($dbu)}}]]
 }
@@ -415,6 +419,18 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # scan_en and their domain's clock; their scan input and output are left to
 # the chain stitching that follows.
 set report [open $out_dir/spares.txt w]
+proc in_um {box} {
+  return [join [lmap value $box {format %.3f [expr {$value / double($::dbu)}]}]]
+}
+foreach box $notch {
+  puts $report "notch [in_um $box]"
+}
+foreach box $pin_strips {
+  puts $report "pin_channel [in_um $box]"
+}
+foreach {unit box} $control_units {
+  puts $report "control $unit [in_um $box]"
+}
 set cluster 0
 set area 0.0
 set centres {}
@@ -471,8 +487,7 @@ proc insert_cluster {px py where} {
   lappend centres [list [expr {$sx + $width / 2}] [expr {$sy + $row_dbu}]]
   $tie_net setDoNotTouch 1
 
-  puts $report [format "%s %s %.3f %.3f %.3f %.3f %s %s" $name $where \
-    [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}] $domain $with_gate]
+  puts $report "cluster $name $where [in_um [list $px $py $sx $sy $width]] $domain $with_gate"
   incr cluster
   return 1
 }
