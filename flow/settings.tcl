@@ -102,6 +102,10 @@ set spare_control_pitch  14.0
 set spare_control_units  {u_scheduler u_packetizer u_credit_sync}
 set spare_search         4.0               ;# um round a grid point for the least crowded spot
 set spare_reach          15.0              ;# um from a cell of the region to its nearest cluster
+# Clusters are set out at global placement. Legalization, the clock trees
+# and repair later moved cells up to 0.31 um further out (run 023), so the
+# stage aims inside the reach by this margin.
+set spare_reach_margin   0.5
 # Five hold buffers of a macro input (0.4 um each) and a write or read
 # register (1.35 um) beside each pin, with room for legalization.
 set spare_pin_strip      4.32

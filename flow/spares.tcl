@@ -522,7 +522,7 @@ proc furthest_bin {} {
   return [list $worst $worst_bin]
 }
 
-set reach [um $spare_reach]
+set reach [um [expr {$spare_reach - $spare_reach_margin}]]
 for {set round 0} {$round < $spare_fill_limit} {incr round} {
   lassign [furthest_bin] worst worst_bin
   puts [format "SPARE furthest occupied bin %.1f um from a cluster" [expr {$worst / double($dbu)}]]
@@ -534,13 +534,13 @@ for {set round 0} {$round < $spare_fill_limit} {incr round} {
   set served [expr {hypot([lindex $worst_bin 0] - [lindex $centre 0], [lindex $worst_bin 1] - [lindex $centre 1])}]
   if {$served > $reach} {
     error [format "the nearest free spot is %.1f um from cells at %.1f %.1f um, more than %.1f um" \
-      [expr {$served / double($dbu)}] {*}[lmap value $worst_bin {expr {$value / double($dbu)}}] $spare_reach]
+      [expr {$served / double($dbu)}] {*}[lmap value $worst_bin {expr {$value / double($dbu)}}] [expr {$reach / double($dbu)}]]
   }
 }
 close $report
 lassign [furthest_bin] worst worst_bin
 if {$worst > $reach} {
-  error [format "a cell lies %.1f um from every cluster, more than %.1f um" [expr {$worst / double($dbu)}] $spare_reach]
+  error [format "a cell lies %.1f um from every cluster, more than %.1f um" [expr {$worst / double($dbu)}] [expr {$reach / double($dbu)}]]
 }
 
 if {$cluster == 0} {
