@@ -23,8 +23,10 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/shift_power.mk
 include scripts/shift_ir.mk
+include scripts/spares.mk
 
 .PHONY: all synth floorplan place-global place cts forward route eco gds floorplan-image views views-bad equivalence fpcheck fpcheck-bad vt-share-bad \
+        metal-check metal-check-bad \
         ci-flow ci ci-level check early signoff signoff-level signoff-run clean FORCE
 .DELETE_ON_ERROR:
 
@@ -165,14 +167,19 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES   := high low shift
 HANDOFF_SDC  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
 TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner)_low.lib)
-VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
-                $(TIMING_VIEWS) $(HANDOFF_SDC) $(VIEWS)/pins.rst
+VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+                $(TIMING_VIEWS) $(HANDOFF_SDC) $(VIEWS)/pins.rst $(VIEWS)/spares.rst
 
 views: $(VIEW_FILES) $(VIEW_WORK)/check.log
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/gds/$(DESIGN).gds
 	mkdir -p $(@D)
 	cp $< $@
+
+# The routed DEF is the start of any metal-only change (signoff/NAME_metal.toml).
+$(VIEWS)/$(DESIGN).def: $(BUILD)/route/route.odb
+	mkdir -p $(@D)
+	cp $(BUILD)/route/route.def $@
 
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/route/route.odb
 	mkdir -p $(@D)
@@ -181,6 +188,10 @@ $(VIEWS)/$(DESIGN).spef: $(BUILD)/route/route.odb
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(BUILD)/route/route.odb flow/abstract.tcl flow/settings.tcl
 	mkdir -p $(VIEWS)
 	export VIEWS_DIR=$(VIEWS); $(call layout,flow/abstract.tcl,$(BUILD)/route/route.odb,$(VIEW_WORK),abstract)
+
+$(VIEWS)/spares.rst: $(BUILD)/route/route.odb scripts/spare_report.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/spare_report.py table --def $(BUILD)/route/route.def --out $@ $(SPARE_INPUTS)
 
 $(VIEWS)/pins.rst: $(BUILD)/route/route.odb scripts/pin_table.py
 	mkdir -p $(@D)
@@ -366,6 +377,27 @@ SIGNOFF_ARGS ?=
 
 signoff-run: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS)
+
+# METAL-ONLY CONFIGURATION
+# Each cell's metal-only configuration is run on the released layout and on
+# a copy with one spare cell moved by one site, which must fail. Sign-off
+# refuses a start that is the final layout itself, so the released layout
+# is given as a copy that differs by one DEF comment line.
+METAL_WORK := build/metal/$(DESIGN)
+
+metal-check: $(VIEWS)/$(DESIGN).def
+	mkdir -p $(METAL_WORK)
+	sed '/^DESIGN /a # copy of the released layout, no change' $(BUILD)/route/route.def > $(METAL_WORK)/unchanged.def
+	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only frozen -D layout_def=$(METAL_WORK)/unchanged.def \
+		--out build/signoff/$(DESIGN)_metal.unchanged
+
+metal-check-bad: $(VIEWS)/$(DESIGN).def
+	mkdir -p $(METAL_WORK)
+	$(PYTHON) tests/cases/metal_spare_moved/make_case.py $(BUILD)/route/route.def $(METAL_WORK)/moved.def
+	! $(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only frozen -D layout_def=$(METAL_WORK)/moved.def \
+		--out build/signoff/$(DESIGN)_metal.moved > $(METAL_WORK)/moved.log 2>&1
+	cat $(METAL_WORK)/moved.log
+	grep -q "FAIL frozen" $(METAL_WORK)/moved.log
 
 clean:
 	rm -rf $(BUILD)

@@ -11,7 +11,7 @@ CHECK_CHAINS  ?= $(BUILD)/place/chains.txt
 OPENROAD      ?= openroad
 CLOCK_JOBS    ?= 3
 
-OWN_CHECKS := scan-sim reset-xcheck clock-mux-sim clock-check
+OWN_CHECKS := scan-sim reset-xcheck clock-mux-sim clock-check spare-report
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 

@@ -4,10 +4,11 @@ design = "design.json"
 [vars]
 power_run = "test=workload"
 power_mode = "high"
+layout_def = "build/dpin/route/route.def"     # a metal-only change names its own layout here
 
 [files]
 synth = "build/dpin/synth/dpin.v"
-def = "build/dpin/route/route.def"
+def = "$layout_def"
 gds = "build/dpin/gds/dpin.gds"
 
 # MODES
