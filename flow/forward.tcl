@@ -186,30 +186,44 @@ foreach {port inputs outputs root_inst} $forwarded_clocks {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  # Each tree net is tried with the buffer's present cell, then the best net
-  # with every cell in the list.
-  set best ""
+  # Each tree net is tried with the buffer's present cell, then the nets
+  # nearest the mean with every cell in the list, because a net that is
+  # late by some ps can be met by a faster cell.
+  set tried {}
   dict for {name net} [tree_nets $registers $root_inst] {
     $input disconnect
     $input connect $net
     set difference [balance $port $registers]
     puts $report [format "%s try net %s buffer %s difference_ps %.1f" $port $name [[$buffer getMaster] getName] $difference]
+    lappend tried [list $net $difference]
+  }
+  set first_master [[$buffer getMaster] getName]
+  set best ""
+  set best_master $first_master
+  set candidates 4
+  foreach candidate [lrange [lsort -command {apply {{a b} {
+    expr {abs([lindex $a 1]) < abs([lindex $b 1]) ? -1 : (abs([lindex $a 1]) > abs([lindex $b 1]) ? 1 : 0)}
+  }}} $tried] 0 [expr {$candidates - 1}]] {
+    lassign $candidate net difference
     if {$best eq "" || abs($difference) < abs([lindex $best 1])} {
       set best [list $net $difference]
+      set best_master $first_master
     }
+    $input disconnect
+    $input connect $net
+    foreach master $forward_buffers {
+      $buffer swapMaster [$db findMaster $master]
+      set difference [balance $port $registers]
+      puts $report [format "%s try net %s buffer %s difference_ps %.1f" $port [$net getName] $master $difference]
+      if {abs($difference) < abs([lindex $best 1])} {
+        set best [list $net $difference]
+        set best_master $master
+      }
+    }
+    $buffer swapMaster [$db findMaster $first_master]
   }
   $input disconnect
   $input connect [lindex $best 0]
-  set best_master [[$buffer getMaster] getName]
-  foreach master $forward_buffers {
-    $buffer swapMaster [$db findMaster $master]
-    set difference [balance $port $registers]
-    puts $report [format "%s try buffer %s difference_ps %.1f" $port $master $difference]
-    if {abs($difference) < abs([lindex $best 1])} {
-      set best [list [lindex $best 0] $difference]
-      set best_master $master
-    }
-  }
   $buffer swapMaster [$db findMaster $best_master]
   set forward_tap($port) [$buffer getName]
   puts $report [format "%s tap %s buffer %s difference_ps %.1f" $port [[lindex $best 0] getName] $best_master [lindex $best 1]]
