@@ -20,6 +20,7 @@ PIN_GROUPS = [
 ]
 QUEUE_COLOURS = [0x1f5fa8, 0x2a8f2a, 0x7b4fb0, 0xb07800]
 CELL_GREY = 0xd4d4d4
+SPARE_BLACK = 0x000000
 NOTCH_GREY = 0x8a8a8a
 INK = 0x202020
 
@@ -381,6 +382,7 @@ def draw(design, settings, columns, groups, notch, path):
     layers = {
         "cells": picture.layer(CELL_GREY),
         "queue cells": [picture.layer(lighter(column["colour"], 0.62)) for column in columns],
+        "spares": picture.layer(SPARE_BLACK),
         "notch": picture.layer(NOTCH_GREY, NOTCH_GREY, dither=9),
         "halos": [picture.layer(lighter(column["colour"], 0.75), column["colour"]) for column in columns],
         "macros": [picture.layer(column["colour"]) for column in columns],
@@ -402,9 +404,17 @@ def draw(design, settings, columns, groups, notch, path):
     # Standard cells
     # Spacers and well taps are left out, because fillers cover every free
     # site of a routed layout and would hide where the logic sits.
+    # Spare cells are drawn as one box a cluster, grown by 0.5 um, so that
+    # a cluster of two rows shows at the picture's scale.
+    clusters = {}
     for component in design["components"]:
         kind = component["class"]
         if not kind.startswith("CORE") or "SPACER" in kind or "WELLTAP" in kind:
+            continue
+        spare = re.match(r"(spare_\d+)_", component["name"])
+        if spare:
+            box = clusters.get(spare.group(1), component["box"])
+            clusters[spare.group(1)] = box + component["box"]
             continue
         target = layers["cells"]
         for index, column in enumerate(columns):
@@ -412,6 +422,9 @@ def draw(design, settings, columns, groups, notch, path):
                 target = layers["queue cells"][index]
                 break
         target.insert(component["box"])
+
+    for box in clusters.values():
+        layers["spares"].insert(box.enlarged(um(0.5), um(0.5)))
 
     # Macros, halos and channels
     for index, column in enumerate(columns):
@@ -445,7 +458,7 @@ def draw(design, settings, columns, groups, notch, path):
              f"drawn by scripts/floorplan_image.py from {os.path.basename(path)}")
     width = picture.text_width(title, SMALL_TEXT)
     picture.text(layers["ink"], title, db.Point(die.left + width // 2, die.top + um(5)), SMALL_TEXT)
-    legend(picture, layers, settings, die, picture.top.bbox().bottom - um(4))
+    legend(picture, layers, settings, die, picture.top.bbox().bottom - um(4), len(clusters))
     return picture
 
 
@@ -497,7 +510,7 @@ def label_sides(picture, pin_layers, runs):
             picture.text(pin_layers[group], group, where, TEXT, vertical=side["vertical"])
 
 
-def legend(picture, layers, settings, die, top):
+def legend(picture, layers, settings, die, top, spare_clusters):
     um = picture.um
     swatch = um(4.0)
     gap = um(2.0)
@@ -538,6 +551,9 @@ def legend(picture, layers, settings, die, top):
     item(lambda box: layers["channels"][0].insert(box), "queue channel")
     item(lambda box: split(box, layers["queue cells"]), "queue unit logic")
     item(lambda box: layers["cells"].insert(box), "other cells")
+    if spare_clusters:
+        item(lambda box: layers["spares"].insert(box.enlarged(0, -swatch // 4)),
+             f"spare cell cluster ({spare_clusters})")
     item(lambda box: layers["notch"].insert(box), "transport layer")
     new_line()
     for name, _, _ in PIN_GROUPS:
