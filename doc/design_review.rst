@@ -12,7 +12,9 @@ fixed F1, by a reviewer who had no part in it and had the requirements, the
 specification's clocking section and the change. D1 to D3 come from the
 review of the plan for the four-stream cell ``dpin4``, which had the
 requirements and the plan alone, and F8 to F11 from the review of
-release 1.0.
+release 1.0. E1 to E4 come from the review of the plan for release 1.2
+(spare cells and scan shift power), which had the requirements and the plan
+alone.
 
 The last column names what covers each finding now: a run of the testbench
 (``test=NAME``), one of our scripts, or a sign-off check. The runs are
@@ -276,6 +278,52 @@ described in the verification notes.
        east of the ls ports. ``dpin4`` places its ls root, and ``dpin``
        stays as released at 401.5 ps.
      - Run 018 (cause), run 020 (``dpin4``: 365.2 ps at SS).
+   * - E1
+     - About 100 spare scan flops with the clock tied low are register clock
+       pins without a clock, which the timing checks refuse in every mode,
+       and a later use must add a sink to a balanced leaf against hold
+       margins of +6.0 ps (``dpin``) and +4.3 ps (``dpin4``).
+     - high
+     - Each spare flop is clocked from the root of the nearest domain
+       before clock tree synthesis, balanced as a sink and stitched into
+       that domain's chain. A metal-only change connects D and QN only.
+     - The flow's constraint check after stitching, sign-off's
+       ``constrained``, ``clocks`` and ``slack`` on the first routed
+       layouts with spare cells (run 023), and the own clock check with the
+       added sinks.
+   * - E2
+     - A refusal of the spare cells by sign-off filed as a pending row
+       leaves the run open and fails the release run.
+     - high
+     - A refusal is a fault of the spare cell form, to be fixed by changing
+       the form or by a setting that the sign-off help names for the case.
+       No pending row is added for spare cells.
+     - The early sign-off run on the first routed layouts with spare cells
+       (run 023), and both release runs with only the existing gating row
+       pending.
+   * - E3
+     - An own static IR analysis with its own feed points and resistances
+       can disagree with sign-off, as a grid rebuild already did at the row
+       under the notch, so its shift figure has no basis.
+     - medium
+     - The own analysis is first run on the high-mode power of the same
+       layout with sign-off's per-instance power, feed points and the kit's
+       resistances, and must reproduce sign-off's figure per rail and its
+       worst point within a tolerance stated beforehand. Only then is the
+       shift figure taken.
+     - ``make ir-calibrate`` and ``make shift-ir``, with both figures side
+       by side per cell in the release run record.
+   * - E4
+     - An own GDS compare of the base layers duplicates sign-off's frozen
+       check, passes a moved signal pin, and compares only abstracts of the
+       register files.
+     - medium
+     - A metal-only configuration per cell with ``[frozen]`` from the
+       released route DEF, keeping base layers, pins, pin order and outline.
+       No own compare.
+     - ``make metal-check`` passes on the released layout and
+       ``make metal-check-bad`` fails on a copy with one spare cell moved by
+       one site, for each cell.
 
 The review's one open point, the margin for the second packet of a Gen4 burst,
 is closed. The workload run measures 17 cycles between the two packets.

@@ -19,6 +19,8 @@ Views
 File                   Content                                       Corner             Mode
 =====================  ============================================  =================  =====
 ``dpin.gds``           merged GDS with the kit's cell layouts        n/a                n/a
+``dpin.def``           routed layout, the start of a metal-only      n/a                n/a
+                       change
 ``dpin.lef``           abstract with outline, pins and obstructions  n/a                n/a
 ``dpin.v``             routed netlist with the scan chains           n/a                all
 ``dpin.spef``          parasitics of the routed layout               kit's rules        n/a
@@ -38,9 +40,16 @@ File                   Content                                       Corner     
 ``dpin_shift_TT.sdc``  constraints in scan shift                     TT                 shift
 ``dpin_shift_FF.sdc``  constraints in scan shift                     FF                 shift
 ``pins.rst``           pin order table, as below                     n/a                n/a
+``spares.rst``         spare cell table: instance, function,         n/a                n/a
+                       master, location, cluster, clock domain and
+                       chain
 =====================  ============================================  =================  =====
 
 The GDS is a copy of the flow's merge and must be equal to it byte for byte.
+The DEF is a copy of the routed DEF that sign-off reads. It is kept with the
+release so that a metal-only change can be judged against it (integration
+notes, section Spare cells and metal-only changes). The spare cell table is
+written by ``scripts/spare_report.py`` from the same DEF and the chains.
 The register file macros stay as their LEF abstracts in it, because the kit
 has no layout for them.
 

@@ -371,6 +371,39 @@ patterns are delivered: the block is handed over ready for the SoC's own ATPG
 on the scan-inserted netlist.
 
 
+Spare cells and metal-only changes
+==================================
+
+Both cells carry clusters of spare cells for changes in the metal layers
+after hand-off (specification, section Spare cells). ``make views`` writes
+a table of every spare cell (``spares.rst``: instance, function, master,
+location, cluster, clock domain and chain) beside the other views, and the
+routed DEF of the released layout (``NAME.def``), which is the start of any
+metal-only change.
+
+A change is made as follows:
+
+1. Pick the cluster nearest to the logic that changes, from the spare cell
+   table. A spare flop is used through D and QN only. Its clock, its scan
+   enable and its place in its domain's chain stay as built, so it keeps the
+   timing of its domain's tree.
+2. Take the used inputs off the cluster's tie net and connect them, and the
+   used outputs, on M2 to M7, on the released routed database. Nothing is
+   added, removed, moved or resized in the base layers.
+3. Extract the parasitics again and time the changed layout in every mode and
+   corner.
+4. Run the cell's metal-only configuration on the changed DEF, with the
+   released DEF kept apart as its start::
+
+     signoff run signoff/dpin_metal.toml -D layout_def=CHANGED.def \
+       -D released_def=RELEASED.def --out build/signoff/dpin_metal.change
+
+   It fails when any cell, tap or fill of the base layers, a pin, the pin
+   order or the outline differs from the release. The full configuration
+   (``signoff/dpin.toml`` with ``-D layout_def=CHANGED.def``) then signs off
+   the changed function.
+
+
 Register file views
 ===================
 

@@ -1270,9 +1270,130 @@ nets puts them, which in ``dpin`` was 90 um east of the ls ports and cost
 global placement on the south edge, halfway between the ls ports and the
 middle of the west arm, and legalized there. After the first tree call,
 which balances the gated branches of every tree, each domain's trunk is
-built again from its scan mux output alone. Both steps are set in
-``flow/settings_dpin4.tcl`` and are off for ``dpin``. The reasoning and the
-figures are in run 020, where ls insertion at SS fell from 394.2 to 365.2 ps.
+built again from its scan mux output alone. The reasoning and the figures
+are in run 020, where ls insertion at SS fell from 394.2 to 365.2 ps. Both
+steps were first taken for ``dpin4`` alone. From release 1.2 they are the
+flow's settings for both cells, because ``dpin`` as released in 1.1 had an ls
+insertion of 401.5 ps at SS, 421.6 ps with the 5% derate, against 420 ps
+through a mux (run 022).
+
+
+Spare cells
+===========
+
+Both cells carry spare cells from release 1.2 on, so that a change of
+function after hand-off can be made in the metal layers alone. They are not
+part of the function: they are added to the placed layout by a flow stage,
+never appear in the RTL or the synthesis netlist, and are counted apart from
+the function's cells in every table.
+
+Cluster
+-------
+
+Each cluster holds the cells that a small logic change needs most, taken at
+regular threshold voltage (RVT). The flow finds each combinational master in
+the kit by its truth table and drive, and the flop, clock gate and tie cell
+by their pins and function, so no cell name is typed into the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30
+
+   * - Function
+     - Count
+     - Master (as found)
+   * - Inverter
+     - 2
+     - INVx2
+   * - Buffer
+     - 1
+     - BUFx4
+   * - NAND2, NOR2
+     - 2 each
+     - NAND2x1, NOR2x1
+   * - AOI22, OAI22, XOR2
+     - 1 each
+     - AOI22x1, OAI22x1, XOR2x1
+   * - Scan flop
+     - 2
+     - SDFHx1
+   * - Clock gate
+     - 1 in every second cluster
+     - ICGx1
+   * - Tie low
+     - 1
+     - TIELOx1
+
+Every input of a cluster is tied low by the cluster's own tie cell, so no
+input floats and none is tied to a rail directly. No function in the cluster
+needs a high input to rest in a defined state, so there is no tie-high cell.
+The outputs are left open. A cluster takes two rows and about 3.4 to 3.9 um,
+about 1.8 um2 (2.1 um2 with the clock gate).
+
+Region and grid
+---------------
+
+The stage reads the floorplan from the database. Clusters may stand in the
+rows of the L, less the notch, the macros with their halos (the placement
+blockages) and a strip of 4.32 um in front of each macro column's pin edge.
+That strip holds the macro pins' hold buffers (about five of 0.4 um per
+input) and the write and read registers. Where a channel leaves less than a
+cluster's width beside its strip, as ``dpin``'s SDP channel does, the whole
+channel is left out.
+
+- A coarse grid of 20 um covers the L. A square grid of pitch P leaves no
+  point further than P / sqrt(2) from a grid point, 14.1 um here.
+- A fine grid of 14 um (9.9 um reach) covers the control logic: the
+  scheduler, the packetizer with the queue read mux, and the credit sync.
+  Each area is found from its unit's registers after global placement, as
+  the middle 80% of their spread in x and in y.
+- Each grid point outside the notch takes one cluster, at the least crowded
+  free spot within 4 um (further for points on a macro). Crowding is the
+  function's cell area in 1 um bins after global placement, so the clusters
+  displace as few of the scheduler loop's cells as the grid allows.
+- Points that move off a macro leave gaps in the channels. The stage then adds
+  a cluster beside the furthest occupied bin until every cell of the region
+  lies within 15 um of a cluster, and fails if that cannot be reached. Cells
+  inside the pin strips are served from beside them.
+
+In run 023 this gave 71 clusters and 137.8 um2 in ``dpin`` and 85 clusters
+and 165.0 um2 in ``dpin4``, 1.4% of each cell's standard-cell area at global
+placement, against about 1% planned. The fine grid over the control logic
+and the clusters added to close the gaps account for the difference.
+
+Insertion and protection
+------------------------
+
+- The stage runs after the function's global placement and before scan
+  stitching and clock tree synthesis. Clusters are placed fixed, and detailed
+  placement legalizes the function around them.
+- Each spare flop has D tied low and SE on ``scan_en``. Its clock pin is on
+  the root clock of the domain whose registers are nearest to the cluster
+  (the output of that domain's scan mux), so clock tree synthesis balances it
+  as a sink of that domain, and chain stitching puts it in that domain's
+  chain. The chain count stays eight.
+- The clock gate has its clock, enable and test enable tied low.
+- Every spare gate, the tie cells and their nets are marked do-not-touch when
+  inserted, so timing repair, buffer removal and resizing leave them alone,
+  and filler insertion goes round them. The spare flops are marked once the
+  clock trees are built, because the tree builder stops at a flop that must
+  not be touched.
+
+A spare flop with a tied clock would be a register clock pin without a
+clock, which the timing checks refuse, and a later use would have to add a
+sink to a balanced leaf against hold margins of a few ps. Clocking each flop
+from the start avoids both.
+
+Metal-only changes
+------------------
+
+A change that uses spare cells connects their inputs and outputs on M2 to
+M7 and changes nothing else. A spare flop is used through D and QN only: its
+clock and its place in the chain stay as built. Sign-off judges such a
+change with the cell's metal-only configuration (``signoff/dpin_metal.toml``
+and ``signoff/dpin4_metal.toml``), which starts from the released route DEF
+and keeps the base layers (every cell, tap and fill in its place), the pins,
+the pin order and the outline. The procedure is in the integration notes.
 
 
 References
