@@ -397,7 +397,8 @@ metal-check-bad: $(VIEWS)/$(DESIGN).def
 	! $(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only frozen -D layout_def=$(METAL_WORK)/moved.def \
 		--out build/signoff/$(DESIGN)_metal.moved > $(METAL_WORK)/moved.log 2>&1
 	cat $(METAL_WORK)/moved.log
-	grep -q "FAIL frozen" $(METAL_WORK)/moved.log
+	grep -q "^FAIL  *frozen" $(METAL_WORK)/moved.log
+	grep -q "fail base_layers: .*spare_" $(METAL_WORK)/moved.log
 
 clean:
 	rm -rf $(BUILD)
