@@ -28,6 +28,15 @@ layout = mkdir -p $(3) && \
 	if grep -E 'WARNING STA-[0-9]+\] .*(not found|does nothing)' $(3)/$(4).log; then \
 		echo "layout: a constraint names what the design lacks"; exit 1; fi
 
+# GRID ANALYSIS
+# A static IR drop session on a routed DEF. The script takes its other inputs
+# from the environment.
+# $(call grid_analysis,SCRIPT,LOG)
+GRID_THREADS ?= 4
+grid_analysis = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" \
+	$(LAYOUT_TOOL) -exit -no_splash -threads $(GRID_THREADS) -log $(2) $(1) > /dev/null \
+	|| { tail -20 $(2); exit 1; }
+
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
