@@ -430,3 +430,42 @@ gives 55,195 standard cells besides the ten macros (run 021), and the die is the
 box (32,041.8 um2), with the notch beyond x = 113.238 um and y = 70.740 um.
 Its register files are the eight 128x64 and two 64x64 views above, with the
 same conditions.
+
+
+Shift conditions
+================
+
+While the chains shift, the tester holds every port other than ``scan_clk``
+and ``scan_in`` at a fixed value. The own shift power measurement simulates
+the routed netlist with the same values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Held at
+   * - ``scan_mode``, ``scan_en``
+     - 1
+   * - ``scan_clk``
+     - running at 100 MHz with a 50% duty cycle
+   * - ``scan_in``
+     - shift data, changed once per cycle after the rising edge of
+       ``scan_clk``
+   * - ``core_clk``, ``hclk``, ``ls_clk_uhbr20``, ``ls_clk_uhbr10``,
+       ``tp_clk_gen4``, ``tp_clk_gen3``
+     - 0
+   * - ``core_rst_n``, ``ls_rst_n``, ``tp_rst_n``, ``hresetn``
+     - 1 (deasserted)
+   * - ``dp_lane*`` (data, ctrl, valid), ``tl_lane0_ready``,
+       ``tl_lane1_ready``, ``tl_credit_*``, AHB inputs
+     - 0
+
+The functional clocks are held low, because in scan mode the scan muxes pass
+scan_clk alone and a running functional clock would reach nothing but the
+clock mux select logic. The select flops are then never clocked and keep
+their power-on state, which the scan muxes do not pass on. The resets are
+held deasserted so that no register is cleared while the chains load. The
+synchronized resets are held released in scan mode anyway, so the reset ports
+reach only the reset synchronizers. The functional inputs are held at 0, so
+the only data that moves in the block comes from the chains.
