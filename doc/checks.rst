@@ -5,11 +5,12 @@ Vryheid-DPIN own checks
 The routed ``dpin`` layout has eight scan chains, four clock domains behind
 two glitch-free muxes and four scan muxes, and a reset port for each domain.
 Sign-off times the layout and runs the testbench, but it does not shift the
-chains, start the RTL from unknown values, measure the clock trees against
-our per-domain targets or hold the forwarded clocks to their port registers.
-Four checks of our own cover these. Each one reads what the flow has built and
-never rebuilds it, writes under ``build/checks`` and fails when it can't read
-its inputs. Each has a bad-input target that must fail.
+chains, start the RTL from unknown values, measure the clock trees against our
+per-domain targets or hold the forwarded clocks to their port registers. Four
+checks of our own cover these, and a fifth the spare cells. Each one reads
+what the flow has built and never rebuilds it, writes under ``build/checks``
+and fails when it can't read its inputs. Each has a bad-input target that must
+fail.
 
 The figures below are from the routed layout of run 009 (the one-cycle
 scheduler loop) with its SPEF and chain list, except where a later run is
@@ -288,6 +289,55 @@ Bad input
   fail on the forwarded clock. In run 013 it read -213.1 ps from the mean of
   the 136 port registers.
 
+Spare cells
+===========
+
+``scripts/spare_report.py`` reads the routed DEF, the spare stage's region
+file (``place/spares.txt``: the notch, the pin strips, the control areas and
+each cluster with its grid point) and the chain list. It fails when a listed
+cluster is incomplete or missing, a spare cell is not fixed or not where its
+cluster stands, a spare input has no driven net, or a spare flop's clock does
+not trace back through the tree to its domain's scan mux or the flop is not
+on a chain of that domain. It counts the spare cells by function and by grid
+region, their area against the function's standard-cell area, and the
+largest distance from a cell of the function to the centre of its nearest
+cluster:
+
+- cells in the control areas and all other cells, against the 15 um reach
+  of the flow settings,
+- cells in the pin strips, against the reach plus the widest strip and the
+  widest macro column with its halos, because a channel that is strip
+  throughout is served from across its neighbouring column.
+
+On the layouts of release 1.2 (run 024):
+
+=======  ========  =====  =========  ======  =======  =======  ===========
+Cell     Clusters  Cells  Area       Share   Reach    Reach    Reach, pin
+                          (um2)                       control  strips
+=======  ========  =====  =========  ======  =======  =======  ===========
+dpin     78        1053   151.25     1.39%   14.62    13.44    21.30
+dpin4    89        1202   172.71     1.41%   14.41    13.52    21.16
+=======  ========  =====  =========  ======  =======  =======  ===========
+
+Reaches are in um. The bound for the pin strips is 32.71 um in ``dpin`` and
+30.98 um in ``dpin4``. The same script writes the spare cell table of the
+hand-off views (``spare_report.py table``), and refuses to when a structural
+check fails.
+
+The bad input (``tests/cases/spare_cluster_removed``) is a copy of the layout
+without the cluster whose cells would then lie furthest from any other. The
+report must name the missing cluster and fail the reach on the cell that the
+case generator found worst. On the layouts of release 1.2 (run 024) the
+removed cluster (``spare_034`` in ``dpin``, ``spare_040`` in ``dpin4``) left
+152 cells of ``dpin`` up to 25.06 um and 234 cells of ``dpin4`` up to
+28.52 um from a cluster.
+
+The metal-only rule is sign-off's, not ours: ``make metal-check`` runs
+``signoff/NAME_metal.toml`` with ``--only frozen`` on the released layout, and
+``make metal-check-bad`` on a copy with one spare cell moved by one site,
+which must fail its ``base_layers`` item. No own base-layer compare is made.
+
+
 Make targets
 ============
 
@@ -298,10 +348,11 @@ Target                 Runs
 ``reset-xcheck``       four-state reset simulation of the RTL
 ``clock-mux-sim``      ``tests/clock_mux/run.sh``
 ``clock-check``        skew, insertion and forwarded clocks, nine sessions
-``own-checks``         the four above, each run even when one fails
+``spare-report``       spare cell report on ``route.def``
+``own-checks``         the five above, each run even when one fails
 ``*-bad``              the bad input of each, which passes only when the
                        check fails with the expected message
-``own-checks-bad``     the four bad-input targets
+``own-checks-bad``     the five bad-input targets
 =====================  ===================================================
 
 The targets are defined in ``scripts/checks.mk``. ``CHECK_NETLIST``,

@@ -1353,13 +1353,21 @@ channel is left out.
   displace as few of the scheduler loop's cells as the grid allows.
 - Points that move off a macro leave gaps in the channels. The stage then adds
   a cluster beside the furthest occupied bin until every cell of the region
-  lies within 15 um of a cluster, and fails if that cannot be reached. Cells
-  inside the pin strips are served from beside them.
+  lies within 14.5 um of a cluster, and fails if that cannot be reached. The
+  0.5 um margin inside the 15 um reach covers the moves of legalization, the
+  clock trees and repair, which took cells up to 0.31 um further out in the
+  first layouts (run 023).
+- Cells inside the pin strips are served from beside them. A channel that is
+  strip throughout (between the last stream column and the SDP column in
+  both cells) is served from across its neighbouring column, about 21 um
+  away.
 
-In run 023 this gave 71 clusters and 137.8 um2 in ``dpin`` and 85 clusters
-and 165.0 um2 in ``dpin4``, 1.4% of each cell's standard-cell area at global
-placement, against about 1% planned. The fine grid over the control logic
-and the clusters added to close the gaps account for the difference.
+On the layouts of release 1.2 (run 024) this gives 78 clusters (1,053
+cells, 151.3 um2) in ``dpin`` and 89 clusters (1,202 cells, 172.7 um2) in
+``dpin4``, 1.39% and 1.41% of the function's standard-cell area, against
+about 1% planned. The fine grid over the control logic and the clusters
+added to close the gaps account for the difference. Outside the pin strips
+no cell lies further than 14.6 um from a cluster.
 
 Insertion and protection
 ------------------------
