@@ -247,7 +247,9 @@ described in the verification notes.
        byte-identical, and ``dpin4``'s clock plan is set in its own
        settings file.
      - ``dpin`` rebuilt through routing gives run 015's route DEF
-       (SHA-256 ``f53a28a2...``, runs 020 and 022).
+       (SHA-256 ``f53a28a2...``, runs 020 and 022). Release 1.2 changes
+       ``dpin`` on purpose (spare cells and ``dpin4``'s clock plan), with
+       its RTL unchanged: it is laid out and signed off again (run 024).
    * - F8
      - The power table's low row was the high-rate activity timed with the
        low mode's constraints.
@@ -277,7 +279,8 @@ described in the verification notes.
      - The rise comes from the placer's choice of the ls mux position, 90 um
        east of the ls ports. ``dpin4`` places its ls root, and ``dpin``
        stays as released at 401.5 ps.
-     - Run 018 (cause), run 020 (``dpin4``: 365.2 ps at SS).
+     - Run 018 (cause), run 020 (``dpin4``: 365.2 ps at SS), run 024
+       (``dpin`` on ``dpin4``'s clock plan: 350.0 ps at SS).
    * - E1
      - About 100 spare scan flops with the clock tied low are register clock
        pins without a clock, which the timing checks refuse in every mode,
@@ -312,7 +315,10 @@ described in the verification notes.
        worst point within a tolerance stated beforehand. Only then is the
        shift figure taken.
      - ``make ir-calibrate`` and ``make shift-ir``, with both figures side
-       by side per cell in the release run record.
+       by side per cell in run 024: ``dpin4`` passes (+2.5% VDD, +3.0% VSS,
+       same worst points), ``dpin`` fails on VDD (+37.5% at the same worst
+       point, in the row under the notch), so its shift figure is not
+       counted.
    * - E4
      - An own GDS compare of the base layers duplicates sign-off's frozen
        check, passes a moved signal pin, and compares only abstracts of the

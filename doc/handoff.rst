@@ -10,7 +10,10 @@ database that sign-off reads, by ``make views``, into ``build/dpin/views``.
 and the sign-off run. The views of release 1.1 come from run 022: a clean
 checkout of commit ea77910 built both cells' layouts and views, checked them
 and signed both off. ``dpin``'s layout, and so its views, are those of
-release 1.0 (run 015).
+release 1.0 (run 015). The views of release 1.2, with the spare cells, are
+written the same way from the layouts of run 024 and checked against them;
+release 1.2 is not released until its release runs pass (the README, section
+Status).
 
 Views
 =====

@@ -708,8 +708,10 @@ The seven branches that ``dpin4`` leaves are those listed for three streams
 in section Results. ``dpin`` keeps the figures of release 1.0, and its
 survivors are again 91 and 111 (section Mutants).
 
-Three mutants of the four-stream draw survive. No test at the ports can catch
-them, for the reasons below. Each of them also passed reset_ls, reset_core,
+Three mutants of the four-stream draw survived on the layout of release
+1.1. On the layout of release 1.2 (run 024) sign-off proved mutant 106
+equivalent and 17 and 91 survived. No test at the ports can catch them, for
+the reasons below. Each of them also passed reset_ls, reset_core,
 reset_tp and errors with seeds 2 to 4 on the mutant build of an earlier check
 (``build/signoff/dpin4.tb0``), whose bench differs from ``a053a93`` only in the
 format of the printed counts.

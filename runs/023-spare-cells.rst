@@ -1,5 +1,5 @@
 023 Spare cells: first layouts and the early sign-off run
-========================================================
+=========================================================
 
 Release 1.2 adds clusters of spare cells to both cells, and moves ``dpin``
 to the clock plan of ``dpin4`` (ls root placed between the ls ports and the
@@ -27,13 +27,13 @@ Spare stage
 From the stage's own report (``build/NAME/place/spares.log``), at global
 placement:
 
-=======  ========  ========  ========  ====  =============  ==================
-Cell     Coarse    Control   Added     All   Spare area     Share of cells at
-         grid      grid      for reach       (um2)          global placement
-=======  ========  ========  ========  ====  =============  ==================
-dpin     35        25        11        71    137.8          1.37%
-dpin4    41        33        11        85    165.0          1.43%
-=======  ========  ========  ========  ====  =============  ==================
+=======  ======  =======  =========  ===  ==========  ==================
+Cell     Coarse  Control  Added for  All  Spare area  Share of cells at
+         grid    grid     reach           (um2)       global placement
+=======  ======  =======  =========  ===  ==========  ==================
+dpin     35      25       11         71   137.8       1.37%
+dpin4    41      33       11         85   165.0       1.43%
+=======  ======  =======  =========  ===  ==========  ==================
 
 The coarse grid gives 35 clusters in ``dpin``, the 14 um grid over the
 scheduler, packetizer and credit sync 25 more, and 11 were added beside the

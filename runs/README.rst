@@ -4,7 +4,8 @@ Runs
 Each run below was made from this repository with ``make``, on the full
 ``dpin`` design, at the RTL and flow commits that its record names. Runs 019
 to 021 are of the four-stream cell ``dpin4``, run 018 reads two ``dpin``
-layouts, and run 022 builds and releases both cells. Runs 002
+layouts, run 022 builds and releases both cells, and runs 023 to 025 build
+both cells with spare cells for release 1.2. Runs 002
 to 007 lay out four streams and ten register file macros, and runs 008 and
 009 the three streams and eight macros that the design has since.
 
@@ -39,6 +40,10 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 021  dpin4 closure         sign-off PASS   +42 (core)                  0    +4.3 (FF)  0.099     0      14,447
 022  release 1.1, dpin     sign-off PASS   +22 (core)                  0    +6.0 (FF)  0.098     0      n/a
 022  release 1.1, dpin4    sign-off PASS   +42 (core)                  0    +4.3 (FF)  0.099     0      n/a
+023  spare cells, dpin     sign-off early  +38 (core)                  0    +8.5 (FF)  0.098     0      n/a
+023  spare cells, dpin4    sign-off early  +21 (core)                  0    +5.3 (FF)  0.099     0      n/a
+024  release 1.2, dpin     sign-off PASS   +32 (core)                  0    +5.4 (FF)  0.098     0      12,562
+024  release 1.2, dpin4    sign-off PASS   +67 (core)                  0    +9.4 (FF)  0.099     0      14,621
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -119,3 +124,14 @@ Records
   open; worst paths per clock and mode, the clock check tables and the mux
   gating record of both cells; the pictures are ``022-dpin-layout.png`` and
   ``022-dpin4-layout.png``.
+- ``023-spare-cells.rst``: the first layouts of both cells with spare
+  clusters and the early sign-off run on them (equiv, rtl, structure,
+  placement, constrained, clocks and slack pass), ``dpin``'s ls insertion at
+  345 ps on ``dpin4``'s clock plan, and what those layouts changed in the
+  spare stage, the forwarded clock tap and the layout equivalence job.
+- ``024-release-1.2-layouts.rst``: the layouts of release 1.2 and their
+  recorded sign-off (SIGNOFF PASS for both), worst paths against release 1.1,
+  clock check tables, spare cell reports, the metal-only configurations,
+  shift power and the calibrated shift IR drop; the pictures are
+  ``floorplan.png``, ``024-dpin4-floorplan.png``, ``024-dpin-layout.png``
+  and ``024-dpin4-layout.png``.
