@@ -338,6 +338,66 @@ The metal-only rule is sign-off's, not ours: ``make metal-check`` runs
 which must fail its ``base_layers`` item. No own base-layer compare is made.
 
 
+Shift power
+===========
+
+Sign-off's testbench runs hold ``scan_en`` and ``scan_mode`` at 0, so scan
+shift power is measured by ``make shift-power``. ``scripts/shift_activity.py``
+writes a testbench for the routed netlist that holds the ports at the
+tester's values (integration notes, section Shift conditions), drives random
+data on all eight ``scan_in`` bits and clocks ``scan_clk`` at 10 ns. The
+chains are filled once, then two loads of the longest chain are recorded,
+with every net read at settled points of each cycle, so the toggles are those
+of a zero-delay simulation without glitches. The bench also counts each
+register file's write and read enables at its clock edges. OpenSTA then
+measures the window at TT under the hand-off shift constraints with the
+flow's extraction (``scripts/shift_power.tcl``), with the four link source
+clocks removed, because the tester holds their ports still. Every cycle is
+ranked by its toggles weighted with net capacitance, and the three heaviest
+are measured alone over their own 10 ns; the peak is the highest of them.
+
+The measurement fails when less than 95% of the pins are annotated, when a
+pin that scan_clk reaches has no activity, when a loaded driver has no
+parasitics, and on a report it cannot read or instances that do not add up
+to the total. Four bad inputs must fail it (``make shift-power-bad``): a
+cut-short activity file, an activity without the clock tree buffers, renamed
+cells (45% annotated) and a group report without its register file row. The
+figures of release 1.2 are in run 024.
+
+Static IR drop in shift
+=======================
+
+``make ir-calibrate`` and ``make shift-ir`` analyse the static drop of each
+rail on the routed DEF. The layout tool writes the resistive network of each
+rail (``scripts/shift_ir.tcl``), with the kit's layer file for M1 to M7 and
+the vias and its extraction rules for M8 and M9, which the layer file lacks.
+``scripts/shift_ir.py`` puts each instance's power divided by 0.7 V on its
+supply pin, adds the register files' 4 mW (128x64) and 2.5 mW (64x64) to
+their own power as sign-off does, holds every grid node on the rail's own
+M9 block pins at the rail, and solves the network by a sparse LU
+factorisation (SciPy). It stops on a placed cell without a power row, a row
+for no placed instance, a pin or node with no path to a feed, a singular
+matrix, a residual over 1e-9 or a current balance off by more than 1e-6.
+
+The analysis must first reproduce sign-off's ``ir`` figure of the same
+layout from sign-off's per-instance high-mode power: each rail's drop within
+10% of sign-off's and its worst point within 5 um of sign-off's. The
+tolerance was set before the first comparison. The 10% keeps the error of a
+figure near the 2% limit under 1.4 mV, and 5 um is under half the smallest
+spacing of two register file centres. Only behind a passed calibration on
+the same route DEF does ``make shift-ir`` count a shift figure, against 2%
+per rail. ``make ir-calibrate-bad`` must fail on a doubled power, a reworded
+sign-off report, a layout without VDD pins, a pin cut from the grid and a
+floating piece of grid, and ``make shift-ir-bad`` on a power table with rows
+missing.
+
+On release 1.2 (run 024) the calibration passes for ``dpin4`` and for
+``dpin``'s VSS, and fails ``dpin``'s VDD: at the same worst point, a spare
+flop in the row under the notch, the analysis reads 11.52 mV against
+sign-off's 8.38 mV. The cause is not found, and ``dpin``'s shift figure does
+not count.
+
+
 Make targets
 ============
 
@@ -349,6 +409,9 @@ Target                 Runs
 ``clock-mux-sim``      ``tests/clock_mux/run.sh``
 ``clock-check``        skew, insertion and forwarded clocks, nine sessions
 ``spare-report``       spare cell report on ``route.def``
+``shift-power``        shift activity and power at TT, outside make signoff
+``ir-calibrate``       own IR analysis against sign-off's figure
+``shift-ir``           own IR analysis in shift, behind a passed calibration
 ``own-checks``         the five above, each run even when one fails
 ``*-bad``              the bad input of each, which passes only when the
                        check fails with the expected message
