@@ -409,13 +409,13 @@ Target                 Runs
 ``clock-mux-sim``      ``tests/clock_mux/run.sh``
 ``clock-check``        skew, insertion and forwarded clocks, nine sessions
 ``spare-report``       spare cell report on ``route.def``
-``shift-power``        shift activity and power at TT, outside make signoff
-``ir-calibrate``       own IR analysis against sign-off's figure
-``shift-ir``           own IR analysis in shift, behind a passed calibration
 ``own-checks``         the five above, each run even when one fails
 ``*-bad``              the bad input of each, which passes only when the
                        check fails with the expected message
 ``own-checks-bad``     the five bad-input targets
+``shift-power``        shift activity and power at TT, outside make signoff
+``ir-calibrate``       own IR analysis against sign-off's figure
+``shift-ir``           own IR analysis in shift, behind a passed calibration
 =====================  ===================================================
 
 The targets are defined in ``scripts/checks.mk``. ``CHECK_NETLIST``,
