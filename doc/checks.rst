@@ -393,9 +393,11 @@ missing.
 
 On release 1.2 (run 024) the calibration passes for ``dpin4`` and for
 ``dpin``'s VSS, and fails ``dpin``'s VDD: at the same worst point, a spare
-flop in the row under the notch, the analysis reads 11.52 mV against
-sign-off's 8.38 mV. The cause is not found, and ``dpin``'s shift figure does
-not count.
+flop in the top row under the notch, the analysis reads 11.52 mV against
+sign-off's 8.38 mV, so ``dpin``'s shift figure does not count. That rail is
+fed from one end, and sign-off's grid model carries about a third of its
+current along the rail through the M1 to M2 via arrays, where our network
+joins both ends of each cut at one point (run 024).
 
 
 Make targets

@@ -317,8 +317,8 @@ described in the verification notes.
      - ``make ir-calibrate`` and ``make shift-ir``, with both figures side
        by side per cell in run 024: ``dpin4`` passes (+2.5% VDD, +3.0% VSS,
        same worst points), ``dpin`` fails on VDD (+37.5% at the same worst
-       point, in the row under the notch), so its shift figure is not
-       counted.
+       point, in the row under the notch, traced to sign-off's via model on
+       a rail fed from one end), so its shift figure is not counted.
    * - E4
      - An own GDS compare of the base layers duplicates sign-off's frozen
        check, passes a moved signal pin, and compares only abstracts of the

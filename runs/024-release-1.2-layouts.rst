@@ -244,14 +244,38 @@ dpin4    VSS   7.803       7.579       +3.0%    0 um (SDP queue)       pass
 
 ``dpin4``'s calibration passes, so its shift figure counts: 0.46% on VDD
 (3.24 mV) and 0.51% on VSS (3.57 mV), at 52.2 mW with the register files'
-4 and 2.5 mW added, against 2%. ``dpin``'s fails on VDD. Both analyses put
-the worst point on the same spare flop in the row under the notch, but ours
-reads 37.5% more drop there, while it agrees within 2.8% on VSS. The cause is
-not found; the review of the plan (E3) saw an own grid rebuild disagree at
-that row before. ``dpin``'s shift figure (0.83% VDD, 0.54% VSS) is therefore
-not counted. On release 1.1 the same analysis had failed ``dpin``'s VDD
-worst point too (86.8 um away at a row under the notch) and passed
-``dpin4``.
+4 and 2.5 mW added, against 2%. ``dpin``'s fails on VDD, and its shift
+figure (0.83% VDD, 0.54% VSS) is not counted. On release 1.1 the analysis
+had failed ``dpin``'s VDD too (86.8 um from sign-off's worst point, in a row
+under the notch) and passed ``dpin4``.
+
+The ``dpin`` VDD mismatch was traced afterwards on this layout:
+
+- Both analyses put the worst point in the top row under the notch's south
+  face. Its VDD rail runs on M1 and M2 from x = 81.4 to 208.9 um but has
+  stacks up to M5 only as far as x = 115.0 um: east of that the VDD M5
+  straps stop at y = 65.09 um, one rail lower. About 94 um of rail is fed
+  from its west end, so its drop rests on the rail's own resistance. Our
+  network and an OpenROAD network written from the same DEF hold the same
+  15 stacks on that rail and the same M1 and M2 resistances.
+- The two differ in the M1 to M2 via arrays under the rail. In the OpenROAD
+  network each cut joins an M1 node to an M2 node 0.072 um along the rail,
+  which forms a path along the rail through the cuts of about 59.7 ohm/um
+  beside the metal's 27.9 ohm/um. Sign-off's own currents (``ir/VDD.current.csv``)
+  show 32% of the rail current on such via links at x = 120 um. Our network
+  joins both ends of a cut at one point, so no current runs along the rail
+  through the cuts.
+- With that path added to a copy of our network, our figure became 8.083 mV
+  at the same spare flop (-3.5% against sign-off), and the rest of the block
+  moved by less than 2%.
+
+We keep our model, whose reading of that row is the physical one: 11.52 mV
+(1.65% of the supply) at the high-rate power, under the 2% limit. So
+sign-off's ``ir`` figure for ``dpin`` is about 30% low in that row, its
+verdict is unchanged, and the calibration rule leaves ``dpin``'s shift
+figure uncounted. The rail that hangs from one end is a weakness of the
+grid in both analyses: the east VDD M5 straps should reach the top rail
+under the notch in the next layout.
 
 Pictures
 --------
@@ -273,7 +297,8 @@ What was not checked
 
 - The release runs (``signoff run --release``) were not made on these
   layouts in this run.
-- ``dpin``'s shift IR drop is not counted, since its calibration fails.
+- ``dpin``'s shift IR drop is not counted, since its calibration fails on
+  VDD (traced to sign-off's via model under a rail fed from one end).
 - The shift power has no glitch power (the simulation has no delays), uses
   one random seed, and leaves the register files at their typical views.
 - The own IR analysis reads the macros' current at their pin metal, as
