@@ -8,7 +8,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift import read_chains, write_flavours  # noqa: E402
+from scan_shift import escaped, plain, read_chains, write_flavours  # noqa: E402
 
 PERIOD_PS = 10000              # scan_clk
 INPUT_CHANGE_PS = 2000         # scan_in moves this long after each rising edge
@@ -22,17 +22,6 @@ CONSTANT = re.compile(r"\d+'[bhd]")
 
 def fail(message):
     sys.exit(f"shift_activity: FAIL {message}")
-
-
-def plain(name):
-    name = name.strip()
-    if name.startswith("\\"):
-        name = name[1:]
-    return name.replace("\\", "")
-
-
-def escaped(name):
-    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
 
 
 def reference(name, port_bits):
