@@ -44,6 +44,7 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 023  spare cells, dpin4    sign-off early  +21 (core)                  0    +5.3 (FF)  0.099     0      n/a
 024  release 1.2, dpin     sign-off PASS   +32 (core)                  0    +5.4 (FF)  0.098     0      12,562
 024  release 1.2, dpin4    sign-off PASS   +67 (core)                  0    +9.4 (FF)  0.099     0      14,621
+025  release 1.2 build     sign-off PASS   as 024 (same route DEFs)    0    as 024     0.098     0      n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -135,3 +136,6 @@ Records
   shift power and the calibrated shift IR drop; the pictures are
   ``floorplan.png``, ``024-dpin4-floorplan.png``, ``024-dpin-layout.png``
   and ``024-dpin4-layout.png``.
+- ``025-release-1.2-build.rst``: a clean clone builds both layouts to run
+  024's route DEFs, and ``make signoff`` gives SIGNOFF PASS for each with the
+  record check comparing every figure.
