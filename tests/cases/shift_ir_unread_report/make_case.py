@@ -12,7 +12,7 @@ def main():
     target.mkdir(parents=True, exist_ok=True)
 
     # The VDD item of the ir check is written the other way round, millivolts
-    # first, as another issue of the report might write it. The voltage files
+    # first, as another version of the report might write it. The voltage files
     # are reached through a link.
     report = json.loads((source / "report.json").read_text())
     for item in report["checks"]["ir"]["items"]:
