@@ -41,8 +41,6 @@ add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid macros -layers {M7 M8}
 
-pdngen
-
 # PINS CLEAR OF STRAPS
 # A signal pin on the track of a strap of its own layer can't be reached
 # past the strap's end. Such pins move along their edge to the nearest
@@ -72,38 +70,54 @@ proc blocked {pin_box boxes clearance} {
   return 0
 }
 
-set clearance [expr {int(0.3 * [$block getDefUnits])}]
-set track [expr {int(0.048 * [$block getDefUnits])}]
-set moved 0
-foreach layer {M4 M5} {
-  set boxes [strap_boxes $layer]
-  set along [expr {$layer eq "M5" ? "0 2" : "1 3"}]
-  foreach bterm [$block getBTerms] {
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        set tech_layer [$box getTechLayer]
-        if {[$tech_layer getName] ne $layer} { continue }
-        set original [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {![blocked $original $boxes $clearance]} { continue }
-        for {set step 1} {$step <= 40} {incr step} {
-          set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $track}]
-          set trial $original
-          foreach index $along {
-            lset trial $index [expr {[lindex $original $index] + $shift}]
+proc move_pins_clear {clearance track} {
+  set moved 0
+  foreach layer {M4 M5} {
+    set boxes [strap_boxes $layer]
+    set along [expr {$layer eq "M5" ? "0 2" : "1 3"}]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          set tech_layer [$box getTechLayer]
+          if {[$tech_layer getName] ne $layer} { continue }
+          set original [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {![blocked $original $boxes $clearance]} { continue }
+          for {set step 1} {$step <= 40} {incr step} {
+            set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $track}]
+            set trial $original
+            foreach index $along {
+              lset trial $index [expr {[lindex $original $index] + $shift}]
+            }
+            if {![blocked $trial $boxes $clearance]} { break }
           }
-          if {![blocked $trial $boxes $clearance]} { break }
+          if {$step > 40} {
+            error "no clear track near pin [$bterm getName]"
+          }
+          odb::dbBox_destroy $box
+          odb::dbBox_create $pin $tech_layer {*}$trial
+          incr moved
         }
-        if {$step > 40} {
-          error "no clear track near pin [$bterm getName]"
-        }
-        odb::dbBox_destroy $box
-        odb::dbBox_create $pin $tech_layer {*}$trial
-        incr moved
       }
     }
   }
+  return $moved
 }
-puts "PDN $moved pins moved clear of straps"
+
+# pdngen cuts a strap back to its last via where it meets a pin, and the pins
+# along the notch's south face left the top row under the notch fed from its
+# west end only. The grid is built again until no pin has to move.
+set clearance [expr {int(0.3 * [$block getDefUnits])}]
+set track [expr {int(0.048 * [$block getDefUnits])}]
+for {set round 1} {$round <= 4} {incr round} {
+  pdngen
+  set moved [move_pins_clear $clearance $track]
+  puts "PDN grid $round: $moved pins moved clear of straps"
+  if {$moved == 0} { break }
+  pdngen -ripup
+}
+if {$moved > 0} {
+  error "pins still meet straps after [expr {$round - 1}] grids"
+}
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
