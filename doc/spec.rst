@@ -950,6 +950,13 @@ Power grid and layers
   thin M6 straps alone carried it sideways for up to 8 um (run 010).
 - M8 straps every 8.1 um and M9 straps every 16.2 um over the whole L. The
   M9 straps form the block's supply pins.
+- Every M5 strap in the south arm reaches the rail on the notch's south
+  face. The grid tool cuts a strap back to its last via where it meets a
+  signal pin, and the notch-face pins move clear of the straps only after
+  the grid is built, so the grid is built again until no pin moves. Before
+  release 1.2's final layouts, 15 of ``dpin``'s 16 VDD straps there stopped
+  one row short, and the top row under the notch was fed from its west end
+  only (run 026).
 - Nothing of ours in the notch, on any layer.
 - Signals are routed on M1 to M7.
 
