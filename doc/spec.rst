@@ -955,8 +955,8 @@ Power grid and layers
   signal pin, and the notch-face pins move clear of the straps only after
   the grid is built, so the grid is built again until no pin moves. Before
   release 1.2's final layouts, 15 of ``dpin``'s 16 VDD straps there stopped
-  one row short, and the top row under the notch was fed from its west end
-  only (run 026).
+  0.54 um short of the face, and the top row under the notch had its VDD
+  rail fed from its west end only (run 026).
 - Nothing of ours in the notch, on any layer.
 - Signals are routed on M1 to M7.
 
