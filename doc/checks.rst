@@ -309,14 +309,14 @@ cluster:
   widest macro column with its halos, because a channel that is strip
   throughout is served from across its neighbouring column.
 
-On the layouts of release 1.2 (run 024):
+On the layouts of release 1.2 (run 026):
 
 =======  ========  =====  =========  ======  =======  =======  ===========
 Cell     Clusters  Cells  Area       Share   Reach    Reach    Reach, pin
                           (um2)                       control  strips
 =======  ========  =====  =========  ======  =======  =======  ===========
-dpin     78        1053   151.25     1.39%   14.62    13.44    21.30
-dpin4    89        1202   172.71     1.41%   14.41    13.52    21.16
+dpin     73        986    141.69     1.32%   14.29    13.67    23.21
+dpin4    91        1229   176.59     1.42%   14.77    13.16    19.65
 =======  ========  =====  =========  ======  =======  =======  ===========
 
 Reaches are in um. The bound for the pin strips is 32.71 um in ``dpin`` and
@@ -327,8 +327,8 @@ check fails.
 The bad input (``tests/cases/spare_cluster_removed``) is a copy of the layout
 without the cluster whose cells would then lie furthest from any other. The
 report must name the missing cluster and fail the reach on the cell that the
-case generator found worst. On the layouts of release 1.2 (run 024) the
-removed cluster (``spare_034`` in ``dpin``, ``spare_040`` in ``dpin4``) left
+case generator found worst. On the first layouts of release 1.2 with the
+final spare stage (run 024) the removed cluster (``spare_034`` in ``dpin``, ``spare_040`` in ``dpin4``) left
 152 cells of ``dpin`` up to 25.06 um and 234 cells of ``dpin4`` up to
 28.52 um from a cluster.
 
@@ -361,8 +361,9 @@ pin that scan_clk reaches has no activity, when a loaded driver has no
 parasitics, and on a report it cannot read or instances that do not add up
 to the total. Four bad inputs must fail it (``make shift-power-bad``): a
 cut-short activity file, an activity without the clock tree buffers, renamed
-cells (45% annotated) and a group report without its register file row. The
-figures of release 1.2 are in run 024.
+cells (45% annotated) and a group report without its register file row,
+and each did on the layouts of run 024. The figures of release 1.2 are in
+run 026.
 
 Static IR drop in shift
 =======================
@@ -391,13 +392,16 @@ sign-off report, a layout without VDD pins, a pin cut from the grid and a
 floating piece of grid, and ``make shift-ir-bad`` on a power table with rows
 missing.
 
-On release 1.2 (run 024) the calibration passes for ``dpin4`` and for
-``dpin``'s VSS, and fails ``dpin``'s VDD: at the same worst point, a spare
-flop in the top row under the notch, the analysis reads 11.52 mV against
-sign-off's 8.38 mV, so ``dpin``'s shift figure does not count. That rail is
-fed from one end, and sign-off's grid model carries about a third of its
-current along the rail through the M1 to M2 via arrays, where our network
-joins both ends of each cut at one point (run 024).
+On the first layouts of release 1.2 (run 024) the calibration passed for
+``dpin4`` and for ``dpin``'s VSS, and failed ``dpin``'s VDD: at the same
+worst point, a spare flop in the top row under the notch, the analysis read
+11.52 mV against sign-off's 8.38 mV. That row's VDD rail was fed from one
+end, because the M5 straps above it had been cut short by the notch-face
+pins, and sign-off's grid model carries about a third of such a rail's
+current through the M1 to M2 via arrays, where our network joins both ends
+of each cut at one point. With the straps reaching the face (run 026) every
+calibration passes: ``dpin`` -4.2% on VDD and -2.8% on VSS, ``dpin4`` +2.5%
+and +3.0%, each at sign-off's worst point, and both shift figures count.
 
 
 Make targets

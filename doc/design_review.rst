@@ -249,7 +249,8 @@ described in the verification notes.
      - ``dpin`` rebuilt through routing gives run 015's route DEF
        (SHA-256 ``f53a28a2...``, runs 020 and 022). Release 1.2 changes
        ``dpin`` on purpose (spare cells and ``dpin4``'s clock plan), with
-       its RTL unchanged: it is laid out and signed off again (run 024).
+       its RTL unchanged: it is laid out and signed off again (runs 024 and
+       026).
    * - F8
      - The power table's low row was the high-rate activity timed with the
        low mode's constraints.
@@ -280,7 +281,8 @@ described in the verification notes.
        east of the ls ports. ``dpin4`` places its ls root, and ``dpin``
        stays as released at 401.5 ps.
      - Run 018 (cause), run 020 (``dpin4``: 365.2 ps at SS), run 024
-       (``dpin`` on ``dpin4``'s clock plan: 350.0 ps at SS).
+       (``dpin`` on ``dpin4``'s clock plan: 350.0 ps at SS), run 026 (347.4 ps
+       on the final layout).
    * - E1
      - About 100 spare scan flops with the clock tied low are register clock
        pins without a clock, which the timing checks refuse in every mode,
@@ -315,10 +317,12 @@ described in the verification notes.
        worst point within a tolerance stated beforehand. Only then is the
        shift figure taken.
      - ``make ir-calibrate`` and ``make shift-ir``, with both figures side
-       by side per cell in run 024: ``dpin4`` passes (+2.5% VDD, +3.0% VSS,
-       same worst points), ``dpin`` fails on VDD (+37.5% at the same worst
-       point, in the row under the notch, traced to sign-off's via model on
-       a rail fed from one end), so its shift figure is not counted.
+       by side per cell. In run 024 ``dpin`` failed on VDD (+37.5% at the
+       same worst point, in the row under the notch, whose rail was fed
+       from one end because the notch-face pins had cut its straps short).
+       With the grid fixed, run 026 passes both cells (``dpin`` -4.2% VDD,
+       -2.8% VSS; ``dpin4`` +2.5%, +3.0%; same worst points), and both
+       shift figures count.
    * - E4
      - An own GDS compare of the base layers duplicates sign-off's frozen
        check, passes a moved signal pin, and compares only abstracts of the

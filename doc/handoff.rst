@@ -11,9 +11,8 @@ and the sign-off run. The views of release 1.1 come from run 022: a clean
 checkout of commit ea77910 built both cells' layouts and views, checked them
 and signed both off. ``dpin``'s layout, and so its views, are those of
 release 1.0 (run 015). The views of release 1.2, with the spare cells, are
-written the same way from the layouts of run 024 and checked against them;
-release 1.2 is not released until its release runs pass (the README, section
-Status).
+written the same way from the layouts of run 026 and checked against them
+in the clean build of run 027.
 
 Views
 =====

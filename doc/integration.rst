@@ -303,8 +303,8 @@ average load is lighter than the workload's. The register files count with
 their typical views' internal power and, on top, the 4 mW (128x64) and
 2.5 mW (64x64) that the specification assigns to each, so every row is an
 estimate. The table is of the layouts of release 1.1. On the layouts of
-release 1.2, with the spare cells, sign-off's high rows are 77.5 mW for
-``dpin`` and 95.8 mW for ``dpin4`` (run 024); the low rows were not measured
+release 1.2, with the spare cells, sign-off's high rows are 77.4 mW for
+``dpin`` and 95.7 mW for ``dpin4`` (run 026); the low rows were not measured
 again.
 
 Sign-off's testbench runs hold ``scan_en`` and ``scan_mode`` at 0, so shift
@@ -312,19 +312,18 @@ power is our own measurement (``make shift-power``): the routed netlist is
 simulated in shift with the port values of section Shift conditions and
 random scan data, over two loads of the longest chain after one fill, and
 timed for power at TT with the flow's extraction. On the layouts of release
-1.2 (run 024) it gives 12.73 mW on average and 12.86 mW in the highest
-single scan_clk cycle for ``dpin`` (registers 3.73, combinational 1.37,
-clock 2.30, register files 5.34 mW), and 15.23 and 15.38 mW for ``dpin4``.
+1.2 (run 026) it gives 12.72 mW on average and 12.88 mW in the highest
+single scan_clk cycle for ``dpin`` (registers 3.73, combinational 1.32,
+clock 2.34, register files 5.34 mW), and 15.19 and 15.35 mW for ``dpin4``.
 In shift the register files are clocked by scan_clk and their enables follow
 the chain data; their figure is the kit's typical view alone.
 
 The block holds its static IR drop within 2% per rail, measured from its
-supply pins at the high-rate power: 1.20% on VDD and 1.13% on VSS in ``dpin``,
-and 0.98% on VDD and 1.08% on VSS in ``dpin4``, whose worst point is the SDP
-queue's low macro (run 024). In shift, our own analysis gives ``dpin4``
-0.46% on VDD and 0.51% on VSS. It counts for ``dpin4`` only, because on
-``dpin``'s VDD it does not yet reproduce sign-off's high-rate figure (the
-README, section Status). The drop of the SoC grid down to those pins adds to it, so the
+supply pins at the high-rate power: 1.15% on VDD and 1.13% on VSS in ``dpin``,
+and 0.98% on VDD and 1.08% on VSS in ``dpin4``, whose worst points are the
+SDP queue's macros (run 026). In shift, our own analysis, held first to
+sign-off's high-rate figures on the same layouts, gives 0.51% on VDD and
+0.50% on VSS in ``dpin``, and 0.46% and 0.51% in ``dpin4``. The drop of the SoC grid down to those pins adds to it, so the
 SoC must keep its own share within the chip's limit less the block's 2%.
 
 
@@ -349,60 +348,60 @@ and the forwarded clocks carry scan_clk. Chain k runs from ``scan_in[k]`` to
      - Inverts
    * - 0
      - core
-     - 2,416
+     - 2,410
      - no
-     - 2,521
-     - yes
+     - 2,518
+     - no
    * - 1
      - core
-     - 2,416
+     - 2,410
      - no
-     - 2,521
-     - yes
+     - 2,518
+     - no
    * - 2
      - core
-     - 2,414
+     - 2,408
      - no
-     - 2,520
+     - 2,516
      - no
    * - 3
      - ls
-     - 2,915
+     - 2,911
      - yes
-     - 3,613
-     - yes
+     - 3,616
+     - no
    * - 4
      - ls
-     - 2,915
+     - 2,911
      - yes
-     - 3,613
-     - yes
+     - 3,616
+     - no
    * - 5
      - ls
-     - 2,913
+     - 2,911
      - yes
-     - 3,612
+     - 3,614
      - no
    * - 6
      - tp
-     - 868
+     - 882
      - no
-     - 874
+     - 876
      - no
    * - 7
      - hclk
-     - 1,193
+     - 1,197
      - yes
-     - 1,315
+     - 1,319
      - yes
 
-The counts are those of release 1.2 (run 024), with the spare flops, which
+The counts are those of release 1.2 (run 026), with the spare flops, which
 sit on the chain of the domain that clocks them.
 
 ASAP7's scan flop has an inverted output, so a chain with an odd number of
 flops delivers its input inverted. The reset synchronizers and the clock mux
 select flops are on no chain. The own scan shift simulation of the routed
-netlist shifts a marker and a pattern through every chain (run 024). No test
+netlist shifts a marker and a pattern through every chain (run 026). No test
 patterns are delivered: the block is handed over ready for the SoC's own ATPG
 on the scan-inserted netlist.
 
@@ -458,13 +457,13 @@ Size
 
 ``dpin`` is built with three streams and eight register file macros.
 Synthesis gives 48,865 cells, and the routed layout of release 1.2 holds
-59,349 placed cells, 1,053 of them spare cells (run 024). The die is the L in a 209.952 x 131.220 um box
+57,822 placed cells, 986 of them spare cells (run 026). The die is the L in a 209.952 x 131.220 um box
 (27,549.9 um2), with the notch beyond x = 104.976 um and y = 65.610 um.
 
 ``dpin4`` is built with four streams and ten register file macros. Synthesis
 gives 55,195 standard cells besides the ten macros (run 021), the routed
-layout of release 1.2 holds 65,445 placed cells, 1,202 of them spare cells
-(run 024), and the die is the L in a 226.476 x 141.480 um box (32,041.8 um2), with the notch beyond x = 113.238 um and y = 70.740 um.
+layout of release 1.2 holds 66,720 placed cells, 1,229 of them spare cells
+(run 026), and the die is the L in a 226.476 x 141.480 um box (32,041.8 um2), with the notch beyond x = 113.238 um and y = 70.740 um.
 Its register files are the eight 128x64 and two 64x64 views above, with the
 same conditions.
 

@@ -1369,12 +1369,14 @@ channel is left out.
   both cells) is served from across its neighbouring column, about 21 um
   away.
 
-On the layouts of release 1.2 (run 024) this gives 78 clusters (1,053
-cells, 151.3 um2) in ``dpin`` and 89 clusters (1,202 cells, 172.7 um2) in
-``dpin4``, 1.39% and 1.41% of the function's standard-cell area, against
+On the layouts of release 1.2 (run 026) this gives 73 clusters (986 cells,
+141.7 um2) in ``dpin`` and 91 clusters (1,229 cells, 176.6 um2) in
+``dpin4``, 1.32% and 1.42% of the function's standard-cell area, against
 about 1% planned. The fine grid over the control logic and the clusters
 added to close the gaps account for the difference. Outside the pin strips
-no cell lies further than 14.6 um from a cluster.
+no cell lies further than 14.8 um from a cluster. The clusters added to
+close the gaps follow the global placement, so their count moves from one
+layout to the next (78 and 89 clusters in run 024).
 
 Insertion and protection
 ------------------------

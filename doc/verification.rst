@@ -709,7 +709,7 @@ in section Results. ``dpin`` keeps the figures of release 1.0, and its
 survivors are again 91 and 111 (section Mutants).
 
 Three mutants of the four-stream draw survived on the layout of release
-1.1. On the layout of release 1.2 (run 024) sign-off proved mutant 106
+1.1. On the layouts of release 1.2 (runs 024 and 026) sign-off proved mutant 106
 equivalent and 17 and 91 survived. No test at the ports can catch them, for
 the reasons below. Each of them also passed reset_ls, reset_core,
 reset_tp and errors with seeds 2 to 4 on the mutant build of an earlier check
