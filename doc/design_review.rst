@@ -305,7 +305,7 @@ described in the verification notes.
        No pending row is added for spare cells.
      - The early sign-off run on the first routed layouts with spare cells
        (run 023), and both release runs with only the existing gating row
-       pending.
+       pending (run 027).
    * - E3
      - An own static IR analysis with its own feed points and resistances
        can disagree with sign-off, as a grid rebuild already did at the row

@@ -5,7 +5,8 @@ Each run below was made from this repository with ``make``, on the full
 ``dpin`` design, at the RTL and flow commits that its record names. Runs 019
 to 021 are of the four-stream cell ``dpin4``, run 018 reads two ``dpin``
 layouts, run 022 builds and releases both cells, and runs 023 to 025 build
-both cells with spare cells for release 1.2. Runs 002
+both cells with spare cells for release 1.2, run 026 builds them again
+with the grid fixed at the notch face, and run 027 releases them. Runs 002
 to 007 lay out four streams and ten register file macros, and runs 008 and
 009 the three streams and eight macros that the design has since.
 
@@ -45,6 +46,9 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 024  release 1.2, dpin     sign-off PASS   +32 (core)                  0    +5.4 (FF)  0.098     0      12,562
 024  release 1.2, dpin4    sign-off PASS   +67 (core)                  0    +9.4 (FF)  0.099     0      14,621
 025  release 1.2 build     sign-off PASS   as 024 (same route DEFs)    0    as 024     0.098     0      n/a
+026  notch straps, dpin    sign-off PASS   +33 (core)                  0    +9.4 (FF)  0.100     0      12,540
+026  notch straps, dpin4   sign-off PASS   +50 (core)                  0    +9.8 (FF)  0.100     0      14,559
+027  release 1.2           sign-off PASS   as 026 (same route DEFs)    0    as 026     as 026    0      n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -139,3 +143,14 @@ Records
 - ``025-release-1.2-build.rst``: a clean clone builds both layouts to run
   024's route DEFs, and ``make signoff`` gives SIGNOFF PASS for each with the
   record check comparing every figure.
+- ``026-full-notch-straps.rst``: the grid's M5 straps reach the notch face
+  once the grid is built again after the pins move; both cells signed off
+  again with the figures recorded, worst paths against release 1.1, clock
+  check tables, spare cell reports, the metal-only configurations, shift
+  power, and the shift IR drop with both calibrations passing; the pictures
+  are ``floorplan.png``, ``026-dpin4-floorplan.png``, ``026-dpin-layout.png``
+  and ``026-dpin4-layout.png``.
+- ``027-release-1.2.rst``: a clean clone builds both layouts to run 026's
+  route DEFs, ``make signoff`` gives SIGNOFF PASS for each with the record
+  check comparing every figure, and both release runs pass with nothing
+  open.
