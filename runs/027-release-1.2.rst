@@ -228,6 +228,15 @@ points (tolerance 10% and 5 um). 99.69% (``dpin``) and 99.67% (``dpin4``) of
 the pins were annotated, every clock pin among them. The shift power
 measurements took 19 and 24 minutes here.
 
+Pending gating row
+------------------
+
+``scripts/gating_record.py`` was run again on both release runs' timing
+reports. Each still lists 16 places without a pulse width check, the
+clock pins of the four select gates and both mux outputs at both rates, at
+SS and FF (for example ``MISS ls u_gate_low low FF: no pulse width check at
+u_ls_mux.u_out_or/Y``), so the row stays as a fault of the command.
+
 CI
 --
 
