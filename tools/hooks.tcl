@@ -6,3 +6,9 @@ proc hook_after_detail_place {} {
 proc hook_cts_options {} {
   return [list -max_skew $::cts_max_skew]
 }
+
+# The router keeps the nets of a metal-only change to the layers that the
+# change may use.
+proc hook_eco_net_layers {} {
+  set_net_routing -layers $::eco_layers $::eco_nets
+}

@@ -16,6 +16,13 @@ synthesize = mkdir -p $(1) && \
 	$(SYNTH_TOOL) --run-record $(1)/synth.run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
+# A cone of an ECO, synthesized on the given cells alone.
+# $(call synthesize_cone,OUT_DIR,TOP,FILES,CELLS)
+synthesize_cone = mkdir -p $(1) && \
+	CONE_OUT=$(1) CONE_TOP=$(2) CONE_FILES="$(3)" CONE_CELLS="$(4)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(SYNTH_TOOL) --run-record $(1)/cone.run.json tools/cone.tcl > $(1)/cone.log 2>&1 \
+	|| { tail -20 $(1)/cone.log; exit 1; }
+
 # LAYOUT
 # A stage fails where laypnr fails, and where OpenSTA warns that a constraint
 # names an object that is not there or does nothing.
