@@ -24,6 +24,7 @@ include scripts/checks.mk
 include scripts/shift_power.mk
 include scripts/shift_ir.mk
 include scripts/spares.mk
+include eco/source.mk
 
 .PHONY: all synth floorplan place-global place cts forward route eco gds floorplan-image views views-bad equivalence fpcheck fpcheck-bad vt-share-bad \
         metal-check metal-check-bad \
@@ -402,3 +403,49 @@ metal-check-bad: $(VIEWS)/$(DESIGN).def
 
 clean:
 	rm -rf $(BUILD)
+
+# RELEASE 1.3: METAL-ONLY ECO
+# PACKET_GAP reads the largest gap of the snapshot interval. The change is
+# made on the spare cells of the release 1.2 layout as make rebuilds it, and
+# stops unless that layout's route DEF is release 1.2's. The patched RTL and
+# bench come from eco/packet_gap.patch (make eco-source).
+ECO_DIR         := $(BUILD)/packet_gap
+ECO_DESIGN_JSON  = build/eco/src/$(DESIGN).json
+ECO_RTL_FILES    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN_JSON)'))['files']))")
+RELEASE_1_2_DEF := $(if $(filter dpin4,$(DESIGN)),d8a261df63f1cb5cf0883479ee9c8da3e21bfc30cd599327034340c8b304c538,5a4401389b3f25ce41887aaa63730c1c0c88b7f5d916926aa4fbe5d377a18f01)
+
+.PHONY: eco-layout eco-synth eco-checks eco-signoff-run
+
+eco-layout: $(ECO_DIR)/$(DESIGN).gds
+
+$(ECO_DIR)/base.sha256: $(BUILD)/route/route.odb
+	mkdir -p $(@D)
+	sha256sum $(BUILD)/route/route.def | cut -d' ' -f1 > $@.new
+	if [ "$$(cat $@.new)" != "$(RELEASE_1_2_DEF)" ]; then \
+		echo "eco: $(BUILD)/route/route.def (sha256 $$(cat $@.new)) is not the release 1.2 layout of $(DESIGN) ($(RELEASE_1_2_DEF)); build release 1.2 from its commit at 8 threads first"; \
+		rm -f $@.new; exit 1; fi
+	mv $@.new $@
+
+# The cone is synthesized on the masters of the spare gates that the
+# spare stage placed.
+ECO_CONE_CELLS = $(shell sed -n 's/^SPARE cell \(inverter\|buffer\|nand2\|nor2\|aoi22\|oai22\|xor2\)_[0-9]* *//p' $(BUILD)/place/spares.log | sort -u)
+
+$(ECO_DIR)/cone/cone.v: eco/packet_gap_select.sv tools/cone.tcl $(BUILD)/place/spares.odb
+	$(call synthesize_cone,$(ECO_DIR)/cone,packet_gap_select,eco/packet_gap_select.sv,$(ECO_CONE_CELLS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/base.sha256 $(ECO_DIR)/cone/cone.v flow/packet_gap_eco.tcl flow/wire_edit.tcl \
+	$(FLOW_COMMON)
+	export ECO_CONE=$(ECO_DIR)/cone/cone.v; $(call layout,flow/packet_gap_eco.tcl,$(BUILD)/route/route.odb,$(ECO_DIR),eco)
+	cat $(ECO_DIR)/eco_report.txt | sed -n '/^router faults/p'
+
+$(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/eco.odb scripts/gds_merge.py
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/gds_merge.py $(ECO_DIR)/eco.def $@ > $(ECO_DIR)/gds.log 2>&1
+
+# The patched RTL as synthesis makes it, which sign-off's equivalence
+# compares with the ECO layout.
+eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
+
+$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DESIGN_JSON) $(FLOW_SDC) tools/synth.tcl
+	$(call synthesize,$(ECO_DIR)/synth,$(FLOW_SDC),$(RTL_DEFINES))
+
+$(ECO_DIR)/synth/$(DESIGN).v: RTL_FILES = $(ECO_RTL_FILES)
