@@ -70,12 +70,13 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO OA,\
 equivalence_job = sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
 	-e "s|@LIBS@|$(foreach l,$(EQUIV_LIBS),'$(l)',)|" tools/equivalence_$(1).yaml.in | sed -e "s|,\]|]|"
 
-# $(call equivalence,WORK_DIR,SYNTH_NETLIST,LAYOUT_NETLIST,STAGES_DIR,DEFINES)
+# The RTL files are the design file's unless RTL_FILES is given.
+# $(call equivalence,WORK_DIR,SYNTH_NETLIST,LAYOUT_NETLIST,STAGES_DIR,DEFINES[,RTL_FILES])
 equivalence = rm -rf $(1) && mkdir -p $(1)/ref $(1)/synth $(1)/layout && \
 	cp -r $(4) $(1)/stages && \
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach d,$(5),-D $(d)) \
 		$(foreach l,$(EQUIV_LIBS),--lib $(l)) --remove-port scan_out --findings $(1)/ref.findings \
-		-o $(1)/ref/$(DESIGN).v $(RTL_FILES) > $(1)/ref.log 2>&1 && \
+		-o $(1)/ref/$(DESIGN).v $(or $(6),$(RTL_FILES)) > $(1)/ref.log 2>&1 && \
 	$(PYTHON) scripts/drop_port.py scan_out $(2) $(1)/synth/$(DESIGN).v && \
 	$(PYTHON) scripts/drop_port.py scan_out $(3) $(1)/layout/$(DESIGN).v && \
 	$(call equivalence_job,rtl) > $(1)/rtl.yaml && \
@@ -85,6 +86,16 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/ref $(1)/synth $(1)/layout && \
 		grep "Verdict" $$proof.log; \
 		if [ $$status -ne 0 ]; then echo "equivalence $$proof: exit $$status, not proved"; exit 1; fi; \
 	done
+
+# The figures that a layout proof's unread instances are held against, in
+# words of our own: the job's libraries and held inputs, and the report's
+# dropped instances and stores, golden first.
+# $(call equivalence_figures,WORK_DIR,PROOF)
+equivalence_figures = $(PYTHON) -c 'import json, sys, yaml; \
+	job = yaml.safe_load(open(sys.argv[1] + ".yaml")); counted = json.load(open(sys.argv[1] + ".json"))["counted"]; \
+	print("\n".join(["library " + path for path in job["liberty_files"]] \
+		+ [f"held {name} {value}" for name, value in job["constants"].items()] \
+		+ ["dropped %d %d" % tuple(counted["instances_dropped"]), "stores %d %d" % tuple(counted["stores"])]))' $(1)/$(2)
 
 # TOOLS PRESENT
 # CI asks for this before it builds anything. The default goal is kept,
