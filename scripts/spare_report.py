@@ -84,6 +84,19 @@ def read_settings(paths):
     if not roots or len(roots) % 2:
         raise InputError("scan_domain_roots is not a list of domain and scan mux")
     settings["scan_domain_roots"] = dict(zip(roots[::2], roots[1::2]))
+    # A bar on the reach of each function's free spares is optional, given as
+    # function and um pairs. A function without one has that reach reported
+    # and not judged.
+    bars = settings.get("spare_free_reach", "").split()
+    if len(bars) % 2:
+        raise InputError(f"spare_free_reach is not a list of function and reach: {settings['spare_free_reach']!r}")
+    try:
+        settings["spare_free_reach"] = {bars[i]: float(bars[i + 1]) for i in range(0, len(bars), 2)}
+    except ValueError as error:
+        raise InputError(f"spare_free_reach holds a reach that is not a number ({error})")
+    for kind in settings["spare_free_reach"]:
+        if kind not in STEMS:
+            raise InputError(f"spare_free_reach names {kind}, which is no spare function")
     return settings
 
 
@@ -404,6 +417,7 @@ def check(layout, libraries, spares, chains, settings):
         name = cell["name"]
         domain = cell["cluster"]["domain"]
         cell["chain"] = None
+        cell["follower"] = None
         if name not in places:
             failures.append(f"{name} is on no scan chain")
         else:
@@ -420,6 +434,7 @@ def check(layout, libraries, spares, chains, settings):
                 failures.append(f"{name} SI comes from {' '.join(found) if found else 'nothing'}, "
                                 f"chain {chain['index']} puts {' '.join(wanted)} ahead of it")
             follower = (behind, "SI") if behind else ("PIN", chain["scan_out"])
+            cell["follower"] = follower
             net = layout["pin_nets"].get(follower)
             found = source(layout, libraries, net) if net else None
             if found != (name, "QN"):
@@ -429,7 +444,123 @@ def check(layout, libraries, spares, chains, settings):
         if found is None or found[0] != muxes.get(domain):
             failures.append(f"{name} CLK traces back to {' '.join(found) if found else 'no driver'}, "
                             f"not the {domain} scan mux {muxes.get(domain)}")
+
+    # USE: each spare free, used or neither
+    for cluster in clusters:
+        own = judge_cluster(layout, libraries, cluster)
+        for cell in cluster["cells"]:
+            cell["tie_net"] = own
+    tie_nets = {cell["tie_net"] for cell in cells}
+    for cell in cells:
+        failure = judge(layout, libraries, cell, tie_nets)
+        if failure:
+            failures.append(failure)
     return clusters, cells, flops, failures
+
+
+# USE
+# A spare is free while every input it is judged by sits on its cluster's
+# tie net (or on none) and its output drives no pin, and used once its output
+# drives a pin and those inputs are on signal nets. Anything between is an
+# error. A spare flop keeps its clock, scan enable and place in the chain
+# when it is used, so it is judged by D and by the loads of QN other than the
+# chain. The tie cell has no input; it is used when its net reaches a pin
+# outside its own cluster.
+JUDGED_INPUTS = {"flop": ("D",), "tie_low": ()}
+
+
+def judge_cluster(layout, libraries, cluster):
+    """Tie net of a cluster: the net on its tie cell's output, else the name the spare stage gives it."""
+    for cell in cluster["cells"]:
+        if cell["kind"] == "tie_low":
+            for pin in signal_pins(libraries[cell["master"]], "OUTPUT"):
+                net = layout["pin_nets"].get((cell["name"], pin))
+                if net:
+                    return net
+    return f"{cluster['name']}_low"
+
+
+def chain_pins(layout, libraries, cell, output):
+    """Pins that carry a spare flop's output along its chain (the follower's
+    scan input and the repeaters between, when the chain reaches the flop)
+    and the nets that those repeaters drive."""
+    follower = cell.get("follower")
+    if not follower:
+        return set(), []
+    path = {follower}
+    nets = []
+    net = layout["pin_nets"].get(follower)
+    for _ in range(TRACE_DEPTH):
+        found = driver(layout, libraries, net) if net else None
+        if found == (cell["name"], output):
+            return path, nets
+        if found is None or found[0] == "PIN" or not is_repeater(libraries[layout["components"][found[0]]["master"]]):
+            break
+        path |= {found, (found[0], "A")}
+        nets.append(net)
+        net = layout["pin_nets"].get((found[0], "A"))
+    return {follower}, []
+
+
+def judge(layout, libraries, cell, tie_nets):
+    name = cell["name"]
+    master = libraries[cell["master"]]
+    outputs = signal_pins(master, "OUTPUT")
+    loads = []
+    drives = []
+    for pin in outputs:
+        net = layout["pin_nets"].get((name, pin))
+        if net is None:
+            continue
+        skip, nets = set(), []
+        if cell["kind"] == "tie_low":
+            skip = {(other["name"], each) for other in cell["cluster"]["cells"]
+                    for each in libraries[other["master"]]["pins"]}
+        elif cell["kind"] == "flop":
+            skip, nets = chain_pins(layout, libraries, cell, pin)
+        found = [item for each in [net] + nets for item in layout["nets"].get(each, [])
+                 if item != (name, pin) and item not in skip]
+        if found:
+            loads += found
+            drives.append(net)
+    cell["loads"] = len(loads)
+    cell["drives"] = drives
+    cell["state"] = None
+
+    wanted = JUDGED_INPUTS.get(cell["kind"], signal_pins(master, "INPUT"))
+    tied, open_, signal, foreign = [], [], [], []
+    for pin in wanted:
+        net = layout["pin_nets"].get((name, pin))
+        if net is None:
+            open_.append(pin)
+        elif net == cell["tie_net"]:
+            tied.append(pin)
+        elif net in tie_nets:
+            foreign.append(f"{pin} on {net}")
+        else:
+            signal.append(f"{pin} on {net}")
+    cell["inputs"] = signal
+    output = "/".join(outputs)
+    if foreign:
+        return (f"{name} has {', '.join(foreign)}, the tie net of another cluster, "
+                f"not its own {cell['tie_net']}")
+    if not loads:
+        if signal:
+            return (f"{name} has {', '.join(signal)} but its output {output} drives no pin: "
+                    f"neither free nor used")
+        cell["state"] = "free"
+        return None
+    count = f"{len(loads)} pin{'s' if len(loads) > 1 else ''}"
+    if tied:
+        return (f"{name} {output} drives {count} on {', '.join(drives)}, but its "
+                f"input{'s' if len(tied) > 1 else ''} {', '.join(tied)} {'are' if len(tied) > 1 else 'is'} "
+                f"still on the tie net {cell['tie_net']}: neither free nor used")
+    if open_:
+        return (f"{name} {output} drives {count} on {', '.join(drives)}, but its "
+                f"input{'s' if len(open_) > 1 else ''} {', '.join(open_)} {'are' if len(open_) > 1 else 'is'} "
+                f"on no net: neither free nor used")
+    cell["state"] = "used"
+    return None
 
 
 # AREA
@@ -474,26 +605,11 @@ def cell_centre(component, master):
     return x + width / 2, y + height / 2
 
 
-def reach(function_cells, clusters, spares, settings, failures, column):
-    centres = [(cluster["x"] + cluster["width"] / 2, cluster["y"] + ROW_UM, cluster["name"])
-               for cluster in clusters if cluster["complete"]]
-    if not centres:
-        failures.append("no complete cluster to measure the reach from")
-        return None
+def cell_regions(function_cells, spares, failures):
+    """Centre and region keys of every placed function cell."""
     channels = spares["pin_channel"]
     controls = [box for _, box in spares["control"]]
-    widest = max((box[2] - box[0] for box in channels), default=0.0)
-    # A channel that is pin strip throughout is served from the open rows
-    # across its neighbouring macro column.
-    bounds = {"control": settings["spare_reach"], "pin_channel": settings["spare_reach"] + widest + column,
-              "other": settings["spare_reach"]}
-    records = {key: {"cells": 0, "over": 0, "distance": 0.0, "cell": None, "at": None, "cluster": None}
-               for key in list(bounds) + list(range(len(channels)))}
-
-    bucket = 10.0
-    grid = {}
-    for centre in centres:
-        grid.setdefault((int(centre[0] // bucket), int(centre[1] // bucket)), []).append(centre)
+    placed = []
     for name, component, master in function_cells:
         if component["location"] is None:
             failures.append(f"{name} is not placed")
@@ -506,14 +622,50 @@ def reach(function_cells, clusters, spares, settings, failures, column):
             keys = ("control",)
         else:
             keys = ("other",)
+        placed.append((name, cx, cy, keys))
+    return placed
+
+
+def farthest(placed, centres, bounds, keys, bucket):
+    """Cells per region, the cells over the region's bound (when it has one)
+    and the cell furthest from its nearest centre."""
+    records = {key: {"cells": 0, "over": 0, "distance": 0.0, "cell": None, "at": None, "cluster": None}
+               for key in keys}
+    grid = {}
+    for centre in centres:
+        grid.setdefault((int(centre[0] // bucket), int(centre[1] // bucket)), []).append(centre)
+    for name, cx, cy, cell_keys in placed:
         distance, cluster = nearest_centre(grid, bucket, cx, cy)
-        for key in keys:
-            record = records[key]
+        bound = bounds.get(cell_keys[0])
+        for key in cell_keys:
+            record = records.get(key)
+            if record is None:
+                continue
             record["cells"] += 1
-            if distance > bounds[keys[0]]:
+            if bound is not None and distance > bound:
                 record["over"] += 1
             if distance > record["distance"]:
                 record.update(distance=distance, cell=name, at=(cx, cy), cluster=cluster)
+    return records
+
+
+def centre_of(cluster):
+    return (cluster["x"] + cluster["width"] / 2, cluster["y"] + ROW_UM, cluster["name"])
+
+
+def reach(function_cells, clusters, spares, settings, failures, column):
+    centres = [centre_of(cluster) for cluster in clusters if cluster["complete"]]
+    if not centres:
+        failures.append("no complete cluster to measure the reach from")
+        return None
+    channels = spares["pin_channel"]
+    widest = max((box[2] - box[0] for box in channels), default=0.0)
+    # A channel that is pin strip throughout is served from the open rows
+    # across its neighbouring macro column.
+    bounds = {"control": settings["spare_reach"], "pin_channel": settings["spare_reach"] + widest + column,
+              "other": settings["spare_reach"]}
+    placed = cell_regions(function_cells, spares, failures)
+    records = farthest(placed, centres, bounds, list(bounds) + list(range(len(channels))), 10.0)
     for region, bound in bounds.items():
         record = records[region]
         record["bound"] = bound
@@ -521,7 +673,48 @@ def reach(function_cells, clusters, spares, settings, failures, column):
             failures.append(f"reach {region.replace('_', ' ')}: {record['over']} cells lie further than "
                             f"{bound:.2f} um from every cluster, worst {record['distance']:.2f} um "
                             f"({record['cell']} at {record['at'][0]:.2f} {record['at'][1]:.2f} um)")
-    return {"records": records, "widest": widest, "column": column, "channels": channels}
+    return {"records": records, "widest": widest, "column": column, "channels": channels, "placed": placed}
+
+
+# REACH OF THE FREE SPARES
+# The same measure as the reach, to the centres of the clusters that still
+# hold a free spare of the function. It is judged only where the settings
+# give that function a bar (spare_free_reach), with the pin channel bound
+# widened as for the reach.
+def free_reach(coverage, clusters, cells, settings, failures):
+    placed = coverage["placed"]
+    xs = [item[1] for item in placed] or [0.0]
+    ys = [item[2] for item in placed] or [0.0]
+    spread = (max(xs) - min(xs)) * (max(ys) - min(ys))
+    results = {}
+    for kind in STEMS:
+        members = [cell for cell in cells if cell["kind"] == kind]
+        if not members:
+            continue
+        holders = {cell["cluster"]["name"]: cell["cluster"] for cell in members if cell["state"] == "free"}
+        bar = settings["spare_free_reach"].get(kind)
+        bounds = {"control": bar, "pin_channel": bar + coverage["widest"] + coverage["column"], "other": bar} \
+            if bar is not None else {}
+        result = {"free": sum(1 for cell in members if cell["state"] == "free"), "clusters": len(holders),
+                  "bounds": bounds, "records": None}
+        results[kind] = result
+        if not holders:
+            if bar is not None:
+                failures.append(f"free reach {kind.replace('_', ' ')}: no free spare of the function is left")
+            continue
+        # Buckets grow as the centres thin out, so that the ring search
+        # stays short; the distances found do not depend on them.
+        bucket = max(10.0, math.sqrt(spread / len(holders)))
+        centres = [centre_of(cluster) for cluster in holders.values()]
+        result["records"] = farthest(placed, centres, bounds, ("control", "pin_channel", "other"), bucket)
+        for region, bound in bounds.items():
+            record = result["records"][region]
+            if record["over"]:
+                failures.append(f"free reach {kind.replace('_', ' ')} {region.replace('_', ' ')}: "
+                                f"{record['over']} cells lie further than {bound:.2f} um from every free "
+                                f"{kind.replace('_', ' ')}, worst {record['distance']:.2f} um ({record['cell']} "
+                                f"at {record['at'][0]:.2f} {record['at'][1]:.2f} um)")
+    return results
 
 
 # REPORT
@@ -532,6 +725,76 @@ def table(header, rows):
     for row in rows:
         lines.append("  ".join(str(item).rjust(width) if isinstance(item, (int, float)) or re.fullmatch(r"[\d.]+", str(item))
                                else str(item).ljust(width) for item, width in zip(row, widths)).rstrip())
+    return lines
+
+
+def use_sections(cells, clusters, free, settings):
+    lines = ["", "USED AND FREE SPARES BY FUNCTION"]
+    rows = []
+    for kind in STEMS:
+        members = [cell for cell in cells if cell["kind"] == kind]
+        if members:
+            used = sum(1 for cell in members if cell["state"] == "used")
+            idle = sum(1 for cell in members if cell["state"] == "free")
+            rows.append((kind, len(members), used, idle, len(members) - used - idle))
+    rows.append(("all", len(cells), sum(row[2] for row in rows), sum(row[3] for row in rows),
+                 sum(row[4] for row in rows)))
+    lines += table(("function", "total", "used", "free", "neither"), rows)
+    lines += ["A spare is free while the inputs it is judged by are on its cluster's tie net (or on no net) "
+              "and its output drives no pin,",
+              "and used once its output drives a pin and those inputs are on signal nets; any other spare is "
+              "neither and fails the check.",
+              "A spare flop is judged by D and by the loads of QN other than its chain, a clock gate by all "
+              "its inputs, a tie cell by",
+              "the pins its net reaches outside its own cluster."]
+
+    lines += ["", "CLUSTERS WITH A USED SPARE"]
+    rows = []
+    for cluster in clusters:
+        used = [cell for cell in cluster["cells"] if cell["state"] == "used"]
+        if used:
+            rows.append((cluster["name"], cluster["region"], len(cluster["cells"]), len(used),
+                         sum(1 for cell in cluster["cells"] if cell["state"] == "free"),
+                         " ".join(cell["name"] for cell in used)))
+    if rows:
+        lines += table(("cluster", "region", "cells", "used", "free", "used cells"), rows)
+    else:
+        lines.append("none: no spare cell is used")
+
+    lines += ["", "USED SPARE CELLS"]
+    rows = [(cell["name"], cell["kind"], " ".join(cell["drives"]), cell["loads"], ", ".join(cell["inputs"]) or "-")
+            for cell in sorted(cells, key=lambda item: item["name"]) if cell["state"] == "used"]
+    if rows:
+        lines += table(("cell", "function", "output net", "loads", "inputs"), rows)
+    else:
+        lines.append("none")
+
+    lines += ["", "REACH TO THE NEAREST FREE SPARE BY FUNCTION"]
+    if free is None:
+        lines.append("not measured: no complete cluster to measure from")
+        return lines
+    rows = []
+    for kind, result in free.items():
+        for region, label in (("control", "control areas"), ("pin_channel", "pin channels"),
+                              ("other", "all other cells")):
+            bound = result["bounds"].get(region)
+            record = result["records"][region] if result["records"] else None
+            if record is None:
+                rows.append((kind, label, result["free"], result["clusters"], "-", "no free spare",
+                             f"{bound:.2f}" if bound is not None else "none", "-", "-", "-", "-"))
+                continue
+            where = f"{record['at'][0]:.2f} {record['at'][1]:.2f}" if record["at"] else "-"
+            rows.append((kind, label, result["free"], result["clusters"], record["cells"],
+                         f"{record['distance']:.2f}", f"{bound:.2f}" if bound is not None else "none",
+                         record["over"] if bound is not None else "-", record["cell"] or "-", where,
+                         record["cluster"] or "-"))
+    lines += table(("function", "region", "free", "clusters", "cells", "worst_um", "bound_um", "over",
+                    "worst cell", "at_um", "nearest"), rows)
+    judged = ", ".join(f"{kind} {bar:.2f} um" for kind, bar in settings["spare_free_reach"].items())
+    lines += ["Distances run from the centre of each function cell to the centre of the nearest cluster that "
+              "still holds a free spare of the function.",
+              f"Bars from the settings (spare_free_reach): {judged}." if judged else
+              "The settings set no bar on these reaches (spare_free_reach), so they are reported and not judged."]
     return lines
 
 
@@ -557,6 +820,7 @@ def report(args):
     halo = settings["macro_halo"]
     column = max(macros) + halo[0] + halo[2]
     coverage = reach(function_cells, clusters, spares, settings, failures, column)
+    free = free_reach(coverage, clusters, cells, settings, failures) if coverage else None
 
     lines = [f"Spare cells of {layout['design']} in {args.layout}", ""]
     regions = ("coarse", "control", "fill")
@@ -609,11 +873,15 @@ def report(args):
                   f"({coverage['column']:.3f} um), because a channel that is pin strip throughout is served "
                   "from across its neighbouring column."]
 
+    lines += use_sections(cells, clusters, free, settings)
+
     chained = sum(1 for cell in flops if cell.get("chain"))
+    decided = sum(1 for cell in cells if cell["state"])
     lines += ["", "CHECKS",
               f"clusters complete      {sum(1 for cluster in clusters if cluster['complete'])} of {len(clusters)}",
               f"cells FIXED            {sum(1 for cell in cells if cell['status'] == 'FIXED')} of {len(cells)}",
-              f"flops on a chain       {chained} of {len(flops)}"]
+              f"flops on a chain       {chained} of {len(flops)}",
+              f"cells used or free     {decided} of {len(cells)}"]
 
     lines.append("")
     lines += [f"FAIL {failure}" for failure in failures]
@@ -627,6 +895,12 @@ def report(args):
         lines += [f"FIGURE spare_reach_um {records['other']['distance']:.2f}",
                   f"FIGURE spare_reach_control_um {records['control']['distance']:.2f}",
                   f"FIGURE spare_reach_pin_channel_um {records['pin_channel']['distance']:.2f}"]
+    lines += [f"FIGURE spare_used {sum(1 for cell in cells if cell['state'] == 'used')}",
+              f"FIGURE spare_free {sum(1 for cell in cells if cell['state'] == 'free')}"]
+    for kind, result in (free or {}).items():
+        if result["records"]:
+            for region, suffix in (("other", ""), ("control", "_control"), ("pin_channel", "_pin_channel")):
+                lines.append(f"FIGURE spare_free_reach_{kind}{suffix}_um {result['records'][region]['distance']:.2f}")
     lines.append(f"SPARE REPORT FAIL ({len(failures)} findings)" if failures else "SPARE REPORT PASS")
     text = "\n".join(lines) + "\n"
     if args.out:
@@ -662,17 +936,22 @@ def handoff(args):
             index, place, count = cell["chain"]
             chain = str(index)
             position = f"{place} of {count}"
+        drives = " ".join(f"``{net}``" for net in cell["drives"]) if cell["state"] == "used" else ""
         rows.append((f"``{cell['name']}``", cell["kind"].replace("_", " "), cell["master"], f"{x:.3f}", f"{y:.3f}",
-                     cell["cluster"]["name"], domain, chain, position))
+                     cell["cluster"]["name"], domain, chain, position, cell["state"], drives))
+    used = sum(1 for cell in cells if cell["state"] == "used")
     lines = [".. Generated by scripts/spare_report.py from the routed DEF, the spare stage report and the "
              "chain list. Do not edit.",
              "",
-             f"The {layout['design']} cell holds {len(cells)} spare cells in {len(clusters)} clusters. "
+             f"The {layout['design']} cell holds {len(cells)} spare cells in {len(clusters)} clusters, "
+             f"{used} of them used. "
              "The location is the lower-left corner of the cell. Spare flops are listed with their clock "
-             "domain and their place in that domain's scan chain, counted from the scan input.",
+             "domain and their place in that domain's scan chain, counted from the scan input. A used spare "
+             "has its output connected to a net with loads, named in the last column; a free one still has "
+             "its inputs on its cluster's tie net and no load.",
              ""]
     lines += rst_table(("Instance", "Function", "Master", "x (um)", "y (um)", "Cluster", "Domain", "Chain",
-                        "Position"), rows)
+                        "Position", "State", "Output net"), rows)
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"spare_report: {len(cells)} spare cells of {len(clusters)} clusters written to {args.out}")
