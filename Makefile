@@ -4,6 +4,7 @@
 DESIGN       ?= dpin
 DESIGN_JSON  := $(if $(filter dpin,$(DESIGN)),design.json,designs/$(DESIGN).json)
 BUILD        := build/$(DESIGN)
+ECO_DIR      := $(BUILD)/packet_gap
 export FLOW_DESIGN := $(DESIGN)
 THREADS      ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -160,8 +161,13 @@ $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/.key $(BUILD)/route/route.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/gds_merge.py $(BUILD)/route/route.def $@ > $(@D)/gds.log 2>&1
 
 # HAND-OFF VIEWS
-# Every view comes from the routed database that sign-off reads. The timing
-# views are written one corner a session, in the high and the low mode.
+# Every view comes from the layout that sign-off reads for the release, the
+# release 1.3 ECO layout. The timing views are written one corner a session,
+# in the high and the low mode.
+HANDOFF_ODB  = $(ECO_DIR)/eco.odb
+HANDOFF_DEF  = $(ECO_DIR)/eco.def
+HANDOFF_SPEF = $(ECO_DIR)/eco.spef
+HANDOFF_GDS  = $(ECO_DIR)/$(DESIGN).gds
 VIEWS        := $(BUILD)/views
 VIEW_WORK    := $(BUILD)/viewgen
 VIEW_CORNERS := SS TT FF
@@ -173,30 +179,30 @@ VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN)
 
 views: $(VIEW_FILES) $(VIEW_WORK)/check.log
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/gds/$(DESIGN).gds
+$(VIEWS)/$(DESIGN).gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-# The routed DEF is the start of any metal-only change (signoff/NAME_metal.toml).
-$(VIEWS)/$(DESIGN).def: $(BUILD)/route/route.odb
+# The routed DEF is the start of any later metal-only change (signoff/NAME_eco.toml).
+$(VIEWS)/$(DESIGN).def: $(HANDOFF_ODB)
 	mkdir -p $(@D)
-	cp $(BUILD)/route/route.def $@
+	cp $(HANDOFF_DEF) $@
 
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/route/route.odb
+$(VIEWS)/$(DESIGN).spef: $(HANDOFF_ODB)
 	mkdir -p $(@D)
-	cp $(BUILD)/route/route.spef $@
+	cp $(HANDOFF_SPEF) $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(BUILD)/route/route.odb flow/abstract.tcl flow/settings.tcl
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(HANDOFF_ODB) flow/abstract.tcl flow/settings.tcl
 	mkdir -p $(VIEWS)
-	export VIEWS_DIR=$(VIEWS); $(call layout,flow/abstract.tcl,$(BUILD)/route/route.odb,$(VIEW_WORK),abstract)
+	export VIEWS_DIR=$(VIEWS); $(call layout,flow/abstract.tcl,$(HANDOFF_ODB),$(VIEW_WORK),abstract)
 
-$(VIEWS)/spares.rst: $(BUILD)/route/route.odb scripts/spare_report.py
+$(VIEWS)/spares.rst: $(HANDOFF_ODB) scripts/spare_report.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/spare_report.py table --def $(BUILD)/route/route.def --out $@ $(SPARE_INPUTS)
+	$(PYTHON) scripts/spare_report.py table --def $(HANDOFF_DEF) --out $@ $(SPARE_INPUTS)
 
-$(VIEWS)/pins.rst: $(BUILD)/route/route.odb scripts/pin_table.py
+$(VIEWS)/pins.rst: $(HANDOFF_ODB) scripts/pin_table.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/pin_table.py $(BUILD)/route/route.def > $@
+	$(PYTHON) scripts/pin_table.py $(HANDOFF_DEF) > $@
 
 # The hand-off constraints stand alone. Each mode's constraints are read on
 # the routed layout at one corner, and every port budget is written against
@@ -206,10 +212,10 @@ $(VIEWS)/pins.rst: $(BUILD)/route/route.odb scripts/pin_table.py
 # procedures, which chose other pins.
 # $(call handoff_sdc,MODE,CORNER)
 define handoff_sdc
-$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(BUILD)/route/route.odb $(wildcard constraints/*) flow/handoff_sdc.tcl flow/settings.tcl
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(HANDOFF_ODB) $(wildcard constraints/*) flow/handoff_sdc.tcl flow/settings.tcl
 	mkdir -p $$(@D) $(VIEW_WORK)
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_FILE=$$@ \
-		VIEW_DEF=$(BUILD)/route/route.def VIEW_SPEF=$(BUILD)/route/route.spef \
+		VIEW_DEF=$(HANDOFF_DEF) VIEW_SPEF=$(HANDOFF_SPEF) \
 		openroad -exit -no_splash -threads 1 -log $(VIEW_WORK)/sdc_$(1)_$(2).log flow/handoff_sdc.tcl > /dev/null \
 		|| { tail -20 $(VIEW_WORK)/sdc_$(1)_$(2).log; exit 1; }
 	! grep -E 'WARNING STA-[0-9]+\] .*not found' $(VIEW_WORK)/sdc_$(1)_$(2).log
@@ -228,10 +234,10 @@ $(MODEL_SDC)/%.sdc: $(VIEWS)/%.sdc
 
 # $(call timing_view,CORNER,MODE,FILE)
 define timing_view
-$(VIEWS)/$(3): $(BUILD)/route/route.odb $(MODEL_SDC)/$(DESIGN)_$(2)_$(1).sdc flow/timing_model.tcl flow/settings.tcl
+$(VIEWS)/$(3): $(HANDOFF_ODB) $(MODEL_SDC)/$(DESIGN)_$(2)_$(1).sdc flow/timing_model.tcl flow/settings.tcl
 	mkdir -p $$(@D)
-	export VIEW_CORNER=$(1) VIEW_SDC=$(MODEL_SDC)/$(DESIGN)_$(2)_$(1).sdc VIEW_SPEF=$(BUILD)/route/route.spef VIEW_FILE=$$@; \
-	$$(call layout,flow/timing_model.tcl,$(BUILD)/route/route.odb,$(VIEW_WORK),$(basename $(3)))
+	export VIEW_CORNER=$(1) VIEW_SDC=$(MODEL_SDC)/$(DESIGN)_$(2)_$(1).sdc VIEW_SPEF=$(HANDOFF_SPEF) VIEW_FILE=$$@; \
+	$$(call layout,flow/timing_model.tcl,$(HANDOFF_ODB),$(VIEW_WORK),$(basename $(3)))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),high,$(DESIGN)_$(corner).lib)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),low,$(DESIGN)_$(corner)_low.lib)))
@@ -248,7 +254,7 @@ VIEW_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,SEQ INVBUF SIMPLE AO O
 VIEW_JOBS ?= 9
 
 # $(call check_views,VIEWS_DIR,WORK_DIR)
-check_views = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/check_views.py --def $(BUILD)/route/route.def \
+check_views = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/check_views.py --def $(HANDOFF_DEF) \
 	--design $(DESIGN) --settings flow/settings.tcl --views $(1) --work $(2) --cell-libs $(VIEW_CELL_LIBS) \
 	--mode high $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/$(DESIGN)_$(corner).lib) \
 	--mode low $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/$(DESIGN)_$(corner)_low.lib) \
@@ -259,7 +265,7 @@ HANDOFF_PINS := doc/handoff_pins$(if $(filter-out dpin,$(DESIGN)),_$(DESIGN)).rs
 
 $(VIEW_WORK)/check.log: $(VIEW_FILES) $(HANDOFF_PINS) scripts/check_views.py scripts/lef_readback.tcl scripts/liberty_readback.tcl \
 	scripts/sdc_readback.tcl $(wildcard constraints/*)
-	cmp $(VIEWS)/$(DESIGN).gds $(BUILD)/gds/$(DESIGN).gds
+	cmp $(VIEWS)/$(DESIGN).gds $(HANDOFF_GDS)
 	diff -u $(HANDOFF_PINS) $(VIEWS)/pins.rst || { echo "views: $(HANDOFF_PINS) is not the layout's pin table"; exit 1; }
 	$(call check_views,$(VIEWS),$(VIEW_WORK)/check) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
@@ -294,6 +300,47 @@ EQ_NETLIST ?= $(BUILD)/place/stitched.v
 
 equivalence: $(BUILD)/place/stitched.odb $(BUILD)/synth/$(DESIGN).v
 	@$(call equivalence,$(shell realpath -m $(BUILD))/equivalence,$(abspath $(BUILD)/synth/$(DESIGN).v),$(abspath $(EQ_NETLIST)),$(abspath $(BUILD)/synth/stages),$(RTL_DEFINES))
+
+# The release 1.3 ECO layout in the same two proofs: the synthesis of the
+# patched RTL against that RTL, and the routed ECO netlist against that
+# synthesis.
+.PHONY: eco-equivalence
+
+eco-equivalence: $(ECO_DIR)/eco.odb $(ECO_DIR)/synth/$(DESIGN).v eco-source
+	@$(call equivalence,$(shell realpath -m $(ECO_DIR))/equivalence,$(abspath $(ECO_DIR)/synth/$(DESIGN).v),$(abspath $(ECO_DIR)/eco.v),$(abspath $(ECO_DIR)/synth/stages),$(RTL_DEFINES),$(ECO_RTL_FILES))
+
+# UNREAD INSTANCES
+# The instances of a layout proof's candidate that reach no output port, box
+# pin or read register pin with the proof's inputs held, by kind. The count is
+# held against the proof's own figures and reads the netlists that the proof
+# took, so make equivalence or make eco-equivalence must run first.
+# $(call unread_instances,PROOF_DIR,OUT_DIR,CANDIDATE)
+unread_instances = mkdir -p $(2) && $(call equivalence_figures,$(1),layout) > $(2)/layout.figures && \
+	$(PYTHON) scripts/unread_instances.py --figures $(2)/layout.figures --golden $(1)/synth/$(DESIGN).v \
+		--candidate $(3) > $(2)/unread.log
+
+.PHONY: unread-instances eco-unread-instances unread-instances-bad
+
+unread-instances:
+	$(call unread_instances,$(BUILD)/equivalence,$(BUILD)/unread,$(BUILD)/equivalence/layout/$(DESIGN).v) \
+		|| { cat $(BUILD)/unread/unread.log; exit 1; }
+	cat $(BUILD)/unread/unread.log
+
+eco-unread-instances:
+	$(call unread_instances,$(ECO_DIR)/equivalence,$(ECO_DIR)/unread,$(ECO_DIR)/equivalence/layout/$(DESIGN).v) \
+		|| { cat $(ECO_DIR)/unread/unread.log; exit 1; }
+	cat $(ECO_DIR)/unread/unread.log
+
+# A copy of the placement proof's candidate in which one spare flop drives a
+# register's D pin must fail, because one more register is then read than in
+# the golden.
+unread-instances-bad:
+	mkdir -p $(BUILD)/unread_bad
+	$(PYTHON) tests/cases/unread_spare_flop_read/make_case.py $(BUILD)/equivalence/layout/$(DESIGN).v \
+		$(BUILD)/unread_bad/read.v
+	! { $(call unread_instances,$(BUILD)/equivalence,$(BUILD)/unread_bad,$(BUILD)/unread_bad/read.v); }
+	cat $(BUILD)/unread_bad/unread.log
+	grep "FAIL registers read: " $(BUILD)/unread_bad/unread.log
 
 # FLOORPLAN AND SCAN TARGETS
 # Keep-outs and halos are read on the legal placement, since global
@@ -343,6 +390,12 @@ ci-level:
 	$(MAKE) check
 	$(MAKE) ci-flow
 	$(MAKE) early
+	$(MAKE) eco-check
+
+# The patched bench of release 1.3 on the cell's ECO configuration. Its
+# coverage and mutants, and the ECO layout, are left to make signoff.
+eco-check: eco-source
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/$(DESIGN)_eco.check
 
 ci:
 	@status=0; for level in $(LEVELS); do \
@@ -350,11 +403,12 @@ ci:
 	done; exit $$status
 
 # SIGN-OFF
-# Every stage whose key has changed is rebuilt, up to the GDS and the views,
-# then the own checks and the full sign-off run follow, in that order, since
-# the own checks read the layout without rebuilding it. The ECO target is left
-# out, because no ECO has been asked for and the GDS is made from the routed
-# stage. With make -k the sign-off run still follows a failed own check.
+# Every stage whose key has changed is rebuilt, up to the GDS, the release
+# 1.3 ECO and the views, then the own checks and the full sign-off run of
+# release 1.2's layout follow, and the same of the ECO layout, in that order,
+# since the own checks read a layout without rebuilding it. The timing repair
+# round (make eco) is left out. With make -k the sign-off runs still follow a
+# failed own check.
 # The run is kept out of any recipe line that calls make, because make -n runs
 # such lines.
 ifeq ($(CI),true)
@@ -366,7 +420,7 @@ endif
 # make signoff takes every level in turn; DESIGN=NAME with signoff-level
 # takes one.
 .NOTPARALLEL: signoff signoff-level
-signoff-level: views own-checks signoff-run
+signoff-level: views own-checks signoff-run eco-checks eco-signoff-run eco-slack
 
 signoff:
 	@status=0; for level in $(LEVELS); do \
@@ -379,6 +433,9 @@ SIGNOFF_ARGS ?=
 signoff-run: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS)
 
+eco-signoff-run: $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/synth/$(DESIGN).v eco-source
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_ARGS)
+
 # METAL-ONLY CONFIGURATION
 # Each cell's metal-only configuration is run on the released layout and on
 # a copy with one spare cell moved by one site, which must fail. Sign-off
@@ -386,16 +443,16 @@ signoff-run: views
 # is given as a copy that differs by one DEF comment line.
 METAL_WORK := build/metal/$(DESIGN)
 
-metal-check: $(VIEWS)/$(DESIGN).def
+metal-check: $(BUILD)/route/route.odb
 	mkdir -p $(METAL_WORK)
 	sed '/^DESIGN /a # copy of the released layout, no change' $(BUILD)/route/route.def > $(METAL_WORK)/unchanged.def
-	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only frozen -D layout_def=$(METAL_WORK)/unchanged.def \
+	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only frozen -D layout_def=$(METAL_WORK)/unchanged.def -D released_def=$(BUILD)/route/route.def \
 		--out build/signoff/$(DESIGN)_metal.unchanged
 
-metal-check-bad: $(VIEWS)/$(DESIGN).def
+metal-check-bad: $(BUILD)/route/route.odb
 	mkdir -p $(METAL_WORK)
 	$(PYTHON) tests/cases/metal_spare_moved/make_case.py $(BUILD)/route/route.def $(METAL_WORK)/moved.def
-	! $(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only frozen -D layout_def=$(METAL_WORK)/moved.def \
+	! $(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only frozen -D layout_def=$(METAL_WORK)/moved.def -D released_def=$(BUILD)/route/route.def \
 		--out build/signoff/$(DESIGN)_metal.moved > $(METAL_WORK)/moved.log 2>&1
 	cat $(METAL_WORK)/moved.log
 	grep -q "^FAIL  *frozen" $(METAL_WORK)/moved.log
@@ -409,14 +466,22 @@ clean:
 # made on the spare cells of the release 1.2 layout as make rebuilds it, and
 # stops unless that layout's route DEF is release 1.2's. The patched RTL and
 # bench come from eco/packet_gap.patch (make eco-source).
-ECO_DIR         := $(BUILD)/packet_gap
 ECO_DESIGN_JSON  = build/eco/src/$(DESIGN).json
 ECO_RTL_FILES    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN_JSON)'))['files']))")
 RELEASE_1_2_DEF := $(if $(filter dpin4,$(DESIGN)),d8a261df63f1cb5cf0883479ee9c8da3e21bfc30cd599327034340c8b304c538,5a4401389b3f25ce41887aaa63730c1c0c88b7f5d916926aa4fbe5d377a18f01)
 
-.PHONY: eco-layout eco-synth eco-checks eco-signoff-run
+.PHONY: eco-layout eco-synth eco-checks eco-signoff-run eco-check eco-slack eco-image
 
-eco-layout: $(ECO_DIR)/$(DESIGN).gds
+# The own checks on the ECO layout, with the patched RTL where they read RTL.
+eco-checks: $(ECO_DIR)/$(DESIGN).gds eco-source
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/eco.v CHECK_DEF=$(ECO_DIR)/eco.def \
+		CHECK_SPEF=$(ECO_DIR)/eco.spef CHECKS=build/checks/$(DESIGN)_eco DESIGN_JSON=$(ECO_DESIGN_JSON) || status=1; \
+	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(ECO_DIR)/eco.def || status=1; \
+	$(PYTHON) scripts/vt_share.py $(ECO_DIR)/eco.v || status=1; \
+	exit $$status
+
+eco-layout: $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/masks.txt
 
 $(ECO_DIR)/base.sha256: $(BUILD)/route/route.odb
 	mkdir -p $(@D)
@@ -430,13 +495,30 @@ $(ECO_DIR)/base.sha256: $(BUILD)/route/route.odb
 # spare stage placed.
 ECO_CONE_CELLS = $(shell sed -n 's/^SPARE cell \(inverter\|buffer\|nand2\|nor2\|aoi22\|oai22\|xor2\)_[0-9]* *//p' $(BUILD)/place/spares.log | sort -u)
 
-$(ECO_DIR)/cone/cone.v: eco/packet_gap_select.sv tools/cone.tcl $(BUILD)/place/spares.odb
+$(eval $(call stage_key,$(ECO_DIR)/cone/.key,eco/packet_gap_select.sv tools/cone.tcl,$(BUILD)/place/.spares.key))
+$(eval $(call stage_key,$(ECO_DIR)/.key,$(FLOW_COMMON) flow/packet_gap_eco.tcl flow/wire_edit.tcl,$(BUILD)/route/.key $(ECO_DIR)/cone/.key))
+
+$(ECO_DIR)/cone/cone.v: $(ECO_DIR)/cone/.key $(BUILD)/place/spares.odb
 	$(call synthesize_cone,$(ECO_DIR)/cone,packet_gap_select,eco/packet_gap_select.sv,$(ECO_CONE_CELLS))
 
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/base.sha256 $(ECO_DIR)/cone/cone.v flow/packet_gap_eco.tcl flow/wire_edit.tcl \
-	$(FLOW_COMMON)
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/.key $(ECO_DIR)/base.sha256 $(ECO_DIR)/cone/cone.v
 	export ECO_CONE=$(ECO_DIR)/cone/cone.v; $(call layout,flow/packet_gap_eco.tcl,$(BUILD)/route/route.odb,$(ECO_DIR),eco)
 	cat $(ECO_DIR)/eco_report.txt | sed -n '/^router faults/p'
+
+# The floorplan picture of the ECO layout with the used spare cells marked.
+eco-image: $(ECO_DIR)/floorplan.png
+
+$(ECO_DIR)/floorplan.png: $(ECO_DIR)/eco.odb scripts/floorplan_image.py flow/settings.tcl
+	grep "^gate" $(ECO_DIR)/eco_report.txt | awk '{print $$5}' > $(ECO_DIR)/used_spares.list
+	$(PYTHON) scripts/floorplan_image.py --mark $(ECO_DIR)/used_spares.list $(ECO_DIR)/eco.def $@ \
+		$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MACRO_LEFS)
+
+# Nets edited and masks changed against release 1.2.
+$(ECO_DIR)/masks.txt: $(ECO_DIR)/eco.odb scripts/eco_masks.py
+	$(PYTHON) scripts/eco_masks.py $(BUILD)/route/route.def $(ECO_DIR)/eco.def > $@.new
+	mv $@.new $@
+	cat $@
 
 $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/eco.odb scripts/gds_merge.py
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/gds_merge.py $(ECO_DIR)/eco.def $@ > $(ECO_DIR)/gds.log 2>&1
@@ -449,3 +531,23 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DESIGN_JSON) $(FLOW_SDC) tools/synth.tcl
 	$(call synthesize,$(ECO_DIR)/synth,$(FLOW_SDC),$(RTL_DEFINES))
 
 $(ECO_DIR)/synth/$(DESIGN).v: RTL_FILES = $(ECO_RTL_FILES)
+
+# Worst slack per clock group and mode of the ECO layout against release
+# 1.2, each timed at SS (setup) and FF (hold) on sign-off's extraction of it,
+# so after both sign-off runs.
+SLACK_WORK := $(ECO_DIR)/slack
+SLACK_RUNS := high:SS high:FF low:SS low:FF shift:SS shift:FF
+
+# $(call clock_slack,MODE,CORNER,DEF,SPEF,OUT)
+clock_slack = SLACK_MODE=$(1) SLACK_CORNER=$(2) SLACK_DEF=$(3) SLACK_SPEF=$(4) FLOW_DESIGN=$(DESIGN) \
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" openroad -exit -no_splash -threads 1 scripts/clock_slack.tcl > $(5) 2>&1
+
+eco-slack: $(ECO_DIR)/eco.odb scripts/clock_slack.tcl scripts/clock_slack.py
+	mkdir -p $(SLACK_WORK)
+	for run in $(SLACK_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
+		$(call clock_slack,$$mode,$$corner,$(BUILD)/route/route.def,build/signoff/$(DESIGN)/parasitics/$$corner.spef,$(SLACK_WORK)/base_$${mode}_$$corner.txt) & \
+		$(call clock_slack,$$mode,$$corner,$(ECO_DIR)/eco.def,build/signoff/$(DESIGN)_eco/parasitics/$$corner.spef,$(SLACK_WORK)/eco_$${mode}_$$corner.txt) & \
+	done; wait
+	$(PYTHON) scripts/clock_slack.py --base $(foreach run,$(SLACK_RUNS),$(run)=$(SLACK_WORK)/base_$(subst :,_,$(run)).txt) \
+		--changed $(foreach run,$(SLACK_RUNS),$(run)=$(SLACK_WORK)/eco_$(subst :,_,$(run)).txt) > $(SLACK_WORK)/slack.txt
+	cat $(SLACK_WORK)/slack.txt

@@ -638,8 +638,14 @@ foreach name [lsort [concat [dict keys $losing] [dict keys $gaining]]] {
   set before($name) [wire_elements $net]
 }
 
+# Every signal net's release 1.2 wiring, to find neighbours that the router
+# moves.
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set original([$net getName]) [wire_elements $net]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set unloaded_before([$net getName]) 1
   }
 }
@@ -666,6 +672,7 @@ foreach name [dict keys $losing] {
     $iterm disconnect
   }
   write_elements $net $alive
+  set cut_state($name) $alive
   note [format "cut %-28s %3d elements removed, %3d kept" $name [llength $dropped] [llength $alive]]
 }
 
@@ -687,10 +694,64 @@ foreach connection $connections {
 set eco_layers M2-M$eco_top_level
 set eco_nets [lsort [dict keys $gaining]]
 flow_hook eco_net_layers
-global_route -start_incremental
-global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $out_dir/eco_drc.rpt -verbose 0
+set changed_nets [lsort -unique [concat [dict keys $losing] [dict keys $gaining]]]
+
+proc route_branches {} {
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer \
+    -output_drc $::out_dir/eco_drc.rpt -verbose 0
+}
+
+# NEIGHBOURS
+# The router may move a neighbour's wiring to make way for a new branch.
+# Each neighbour that moved is put back as it was and held, and the branches
+# are routed again from the cut nets, up to three attempts.
+proc moved_neighbours {} {
+  set moved {}
+  foreach name [array names ::original] {
+    if {$name in $::changed_nets} {
+      continue
+    }
+    set net [$::block findNet $name]
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[wire_elements $net] ne $::original($name)} {
+      lappend moved $name
+    }
+  }
+  return [lsort $moved]
+}
+
+set held {}
+for {set attempt 1} {1} {incr attempt} {
+  route_branches
+  set moved [moved_neighbours]
+  note "attempt $attempt: [llength $moved] neighbours moved[expr {[llength $moved] ? ": [join $moved {, }]" : ""}]"
+  if {[llength $moved] == 0 || $attempt == 3} {
+    break
+  }
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {[info exists cut_state($name)]} {
+      write_elements $net $cut_state($name)
+    } elseif {[info exists before($name)]} {
+      write_elements $net $before($name)
+    } else {
+      write_elements $net {}
+    }
+  }
+  foreach name $moved {
+    hold_net [$block findNet $name] $original($name)
+    lappend held $name
+  }
+}
+foreach name $held {
+  release_net [$block findNet $name] $original($name)
+}
+set still_moved [moved_neighbours]
+
 global_connect
 foreach inst [dict values $spare_of] {
   $inst setDoNotTouch 1
@@ -753,7 +814,8 @@ if {[file exists $out_dir/eco_drc.rpt]} {
   set faults [regexp -all {violation type:} [read $handle]]
   close $handle
 }
-note "\nrouter faults $faults, changes above M$eco_top_level $upper_changes"
+note "\nneighbours moved after the last attempt: [llength $still_moved][expr {[llength $still_moved] ? " ([join $still_moved {, }])" : ""}]"
+note "router faults $faults, changes above M$eco_top_level $upper_changes"
 close $report
 
 save_stage -netlist

@@ -347,3 +347,42 @@ proc wire_layers {elements} {
 proc compare_layers {a b} {
   return [expr {[layer_level $a] < [layer_level $b] ? -1 : ([layer_level $a] > [layer_level $b] ? 1 : 0)}]
 }
+
+# HELD NETS
+# A net is held by turning its wiring into special wiring, which the router
+# neither moves nor routes, and released by writing its elements back.
+proc hold_net {net elements} {
+  set tech [ord::get_db_tech]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach element $elements {
+    lassign $element kind name x1 y1 x2 y2
+    set layer [$tech findLayer $name]
+    switch $kind {
+      seg {
+        set half [expr {[$layer getWidth] / 2}]
+        odb::dbSBox_create $swire $layer [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+          [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}] NONE
+      }
+      via {
+        odb::dbSBox_create $swire [find_via [lindex $element 4]] $x1 $y1 NONE
+      }
+      patch {
+        lassign $element - - x y dx1 dy1 dx2 dy2
+        odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
+      }
+    }
+  }
+}
+
+proc release_net {net elements} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  write_elements $net $elements
+}

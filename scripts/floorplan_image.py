@@ -21,6 +21,7 @@ PIN_GROUPS = [
 QUEUE_COLOURS = [0x1f5fa8, 0x2a8f2a, 0x7b4fb0, 0xb07800]
 CELL_GREY = 0xd4d4d4
 SPARE_BLACK = 0x000000
+MARK_RED = 0xe00000
 NOTCH_GREY = 0x8a8a8a
 INK = 0x202020
 
@@ -372,7 +373,7 @@ def lighter(colour, share):
     return (mixed[0] << 16) | (mixed[1] << 8) | mixed[2]
 
 
-def draw(design, settings, columns, groups, notch, path):
+def draw(design, settings, columns, groups, notch, path, marked=()):
     dbu = 1.0 / design["units"]
     picture = Picture(design["name"], dbu)
     um = picture.um
@@ -383,6 +384,7 @@ def draw(design, settings, columns, groups, notch, path):
         "cells": picture.layer(CELL_GREY),
         "queue cells": [picture.layer(lighter(column["colour"], 0.62)) for column in columns],
         "spares": picture.layer(SPARE_BLACK),
+        "marked": picture.layer(MARK_RED),
         "notch": picture.layer(NOTCH_GREY, NOTCH_GREY, dither=9),
         "halos": [picture.layer(lighter(column["colour"], 0.75), column["colour"]) for column in columns],
         "macros": [picture.layer(column["colour"]) for column in columns],
@@ -426,6 +428,11 @@ def draw(design, settings, columns, groups, notch, path):
     for box in clusters.values():
         layers["spares"].insert(box.enlarged(um(0.5), um(0.5)))
 
+    # Spare cells that a change uses, grown by 1.5 um so that each shows
+    for component in design["components"]:
+        if component["name"] in marked:
+            layers["marked"].insert(component["box"].enlarged(um(1.5), um(1.5)))
+
     # Macros, halos and channels
     for index, column in enumerate(columns):
         layers["channels"][index].insert(column["channel"])
@@ -458,7 +465,8 @@ def draw(design, settings, columns, groups, notch, path):
              f"drawn by scripts/floorplan_image.py from {os.path.basename(path)}")
     width = picture.text_width(title, SMALL_TEXT)
     picture.text(layers["ink"], title, db.Point(die.left + width // 2, die.top + um(5)), SMALL_TEXT)
-    legend(picture, layers, settings, die, picture.top.bbox().bottom - um(4), len(clusters))
+    used = sum(1 for component in design["components"] if component["name"] in marked)
+    legend(picture, layers, settings, die, picture.top.bbox().bottom - um(4), len(clusters), used)
     return picture
 
 
@@ -510,7 +518,7 @@ def label_sides(picture, pin_layers, runs):
             picture.text(pin_layers[group], group, where, TEXT, vertical=side["vertical"])
 
 
-def legend(picture, layers, settings, die, top, spare_clusters):
+def legend(picture, layers, settings, die, top, spare_clusters, used=0):
     um = picture.um
     swatch = um(4.0)
     gap = um(2.0)
@@ -554,6 +562,8 @@ def legend(picture, layers, settings, die, top, spare_clusters):
     if spare_clusters:
         item(lambda box: layers["spares"].insert(box.enlarged(0, -swatch // 4)),
              f"spare cell cluster ({spare_clusters})")
+    if used:
+        item(lambda box: layers["marked"].insert(box.enlarged(0, -swatch // 4)), f"spare cell used ({used})")
     item(lambda box: layers["notch"].insert(box), "transport layer")
     new_line()
     for name, _, _ in PIN_GROUPS:
@@ -564,6 +574,7 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan picture of a placed or routed DEF.")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--width", type=int, default=WIDTH_PX, help="picture width in pixels")
+    parser.add_argument("--mark", metavar="FILE", help="instances to mark, one a line")
     parser.add_argument("def_path", metavar="LAYOUT.def")
     parser.add_argument("png_path", metavar="OUT.png")
     parser.add_argument("lefs", metavar="LEF", nargs="+", help="technology, cell and macro LEFs")
@@ -576,7 +587,16 @@ def main():
         notch = find_notch(design)
         columns = find_columns(design, settings, 1.0 / design["units"])
         groups = group_pins(design)
-        picture = draw(design, settings, columns, groups, notch, args.def_path)
+        marked = set()
+        if args.mark:
+            try:
+                marked = set(open(args.mark).read().split())
+            except OSError as error:
+                raise PictureError(f"cannot read {args.mark} ({error.strerror})")
+            missing = marked - {component["name"] for component in design["components"]}
+            if missing:
+                raise PictureError(f"{len(missing)} instances to mark are not in the layout, first {sorted(missing)[0]}")
+        picture = draw(design, settings, columns, groups, notch, args.def_path, marked)
         picture.save(args.png_path, args.width)
     except PictureError as error:
         sys.exit(f"floorplan_image: {error}")
