@@ -332,6 +332,28 @@ final spare stage (run 024) the removed cluster (``spare_034`` in ``dpin``, ``sp
 152 cells of ``dpin`` up to 25.06 um and 234 cells of ``dpin4`` up to
 28.52 um from a cluster.
 
+After a metal-only change the report also sorts every spare into used and
+free, by function and by cluster, and gives the reach of each function's
+free spares. A spare is used once its output drives a pin and the inputs it
+is judged by are on signal nets, free while those inputs are on its
+cluster's tie net and its output drives nothing, and any other state fails
+the check. A spare flop is judged by D and by its QN loads other than its
+chain. The hand-off table marks each used spare and the net it drives. A
+second bad input (``tests/cases/spare_used_input_tied``) is a copy of an ECO
+layout in which a used gate keeps one input on the tie net, which must fail.
+
+On the ECO layouts of release 1.3 (run 028), in um:
+
+=======  ====  =====  =======================  =======================
+Cell     Used  Free   Reach of free INV, NOR2  Reach of free AOI22, OAI22
+=======  ====  =====  =======================  =======================
+dpin     19    967    19.97, 21.32             24.19
+dpin4    18    1211   18.49, 21.09             23.91
+=======  ====  =====  =======================  =======================
+
+The functions that the change did not use keep the reach of release 1.2.
+No bar is set on the reach of a free function.
+
 The metal-only rule is sign-off's, not ours: ``make metal-check`` runs
 ``signoff/NAME_metal.toml`` with ``--only frozen`` on the released layout, and
 ``make metal-check-bad`` on a copy with one spare cell moved by one site,
@@ -407,22 +429,27 @@ and +3.0%, each at sign-off's worst point, and both shift figures count.
 Make targets
 ============
 
-=====================  ===================================================
-Target                 Runs
-=====================  ===================================================
-``scan-sim``           scan shift simulation on ``route.v``
-``reset-xcheck``       four-state reset simulation of the RTL
-``clock-mux-sim``      ``tests/clock_mux/run.sh``
-``clock-check``        skew, insertion and forwarded clocks, nine sessions
-``spare-report``       spare cell report on ``route.def``
-``own-checks``         the five above, each run even when one fails
-``*-bad``              the bad input of each, which passes only when the
-                       check fails with the expected message
-``own-checks-bad``     the five bad-input targets
-``shift-power``        shift activity and power at TT, outside make signoff
-``ir-calibrate``       own IR analysis against sign-off's figure
-``shift-ir``           own IR analysis in shift, behind a passed calibration
-=====================  ===================================================
+========================  ===================================================
+Target                    Runs
+========================  ===================================================
+``scan-sim``              scan shift simulation on ``route.v``
+``reset-xcheck``          four-state reset simulation of the RTL
+``clock-mux-sim``         ``tests/clock_mux/run.sh``
+``clock-check``           skew, insertion and forwarded clocks, nine sessions
+``spare-report``          spare cell report on ``route.def``
+``own-checks``            the five above, each run even when one fails
+``*-bad``                 the bad input of each, which passes only when the
+                          check fails with the expected message
+``own-checks-bad``        the five bad-input targets
+``eco-checks``            the five on the release 1.3 ECO layout, with the
+                          floorplan and scan check and the SLVT share
+``eco-slack``             worst slack per clock group and mode of the ECO
+                          layout against release 1.2
+``eco-unread-instances``  unread instances of the ECO layout proof by kind
+``shift-power``           shift activity and power at TT, outside make signoff
+``ir-calibrate``          own IR analysis against sign-off's figure
+``shift-ir``              own IR analysis in shift, behind a passed calibration
+========================  ===================================================
 
 The targets are defined in ``scripts/checks.mk``. ``CHECK_NETLIST``,
 ``CHECK_DEF``, ``CHECK_SPEF`` and ``CHECK_CHAINS`` point them at another

@@ -13,8 +13,10 @@ specification's clocking section and the change. D1 to D3 come from the
 review of the plan for the four-stream cell ``dpin4``, which had the
 requirements and the plan alone, and F8 to F11 from the review of
 release 1.0. E1 to E4 come from the review of the plan for release 1.2
-(spare cells and scan shift power), which had the requirements and the plan
-alone.
+(spare cells and scan shift power), and K1 to K5 from the review of the plan
+for release 1.3 (PACKET_GAP changed as a metal-only ECO), each of which had
+the requirements and the plan alone. I1 is a weakness of the flow's own
+layout proof that release 1.2 left open.
 
 The last column names what covers each finding now: a run of the testbench
 (``test=NAME``), one of our scripts, or a sign-off check. The runs are
@@ -334,6 +336,77 @@ described in the verification notes.
      - ``make metal-check`` passes on the released layout and
        ``make metal-check-bad`` fails on a copy with one spare cell moved by
        one site, for each cell.
+
+   * - K1
+     - A net that gains a load is routed again in full, so any of its M5 to
+       M7 wiring or V4 vias moves, and a new branch can land on M5 or M6.
+     - high
+     - A changed net is edited: the wiring that served a removed pin is cut
+       on M4 and below, new pins are joined on M2 to M4 to nets whose 1.2
+       wiring lies on M4 and below, and a neighbour that the router moved
+       is put back and held. The interval rule keeps the nets from the gap
+       register to the snapshot copy.
+     - ``frozen`` of each ECO configuration, with M5 to M9 and V4 to V9
+       frozen (run 028): no change above M4 in either cell. The first
+       ``dpin4`` layout failed it through a neighbour moved on M5 to M7,
+       the second passed.
+   * - K2
+     - With every gap 17 cycles a first beat on the capture cycle reads 17
+       in both intervals whichever side the RTL puts it on, and a gap of
+       exactly 255 reads 255 from a count that wraps at 256.
+     - high
+     - One long gap (100 among 17s) ends in the capture cycle, one cycle
+       before and one after it, with both intervals read. Saturation uses
+       gaps of 256 and 1,000.
+     - The patched bench at three and four streams, and the mutant runs of
+       both ECO configurations (run 029).
+   * - K3
+     - Capture, a 240-cycle gap, a core reset and gaps of 17: "every gap
+       counts in one interval" gives 240, a reset that clears the running
+       value gives 17, and the in-flight resets have no stated result.
+     - high
+     - A core reset clears the running value and ends the open interval
+       without a report. The patched interface specification gives the
+       results of a core reset between request and capture, between
+       capture and copy, and of an hclk reset after a capture.
+     - The patched bench's reset cases at three and four streams (run
+       029). The reading after the reset also holds the count from the end
+       of the reset to the first beat after it, which the definition
+       includes.
+   * - K4
+     - Under "gaps that ended" a stall of 10 us with snapshots every 1 us
+       reads 0 nine times, like an idle link.
+     - high
+     - The register reads the largest value that the gap count reached, so
+       an open gap counts with its elapsed part. A stall reads 255 once it
+       has lasted 255 cycles, and so does an idle link, which the
+       integration notes explain.
+     - A stall across three snapshots and an idle link in the patched bench
+       (run 029).
+   * - K5
+     - The 1.2 notes prove one procedure (nearest cluster, M2 to M7, base
+       layers kept) while 1.3 runs another (M1 to M4, upper layers frozen,
+       equivalence against a patched RTL, a cone over several clusters).
+     - medium
+     - The integration notes give the procedure that 1.3 ran, and each
+       cell's ECO configuration is handed off as the form for later
+       changes.
+     - Both ECO runs (runs 028 and 029) and the integration notes, section
+       Spare cells and metal-only changes.
+   * - I1
+     - The flow's own layout proof runs in mode settled since release 1.2
+       and reports 3,893 instances of ``dpin`` as dropped without listing
+       them, so a dropped functional cell would go unseen.
+     - medium
+     - The unread instances are counted by kind, and the count of cells
+       without a library view must equal the proof's dropped figure. The
+       3,893 are the tap cells, and the spare cells are kept by the proof
+       (tools notes, section on equivalence).
+     - ``make eco-equivalence`` and ``make eco-unread-instances`` on both
+       ECO layouts, with ``make unread-instances-bad`` failing on a spare
+       flop that drives a register. An unused gate that drives a register
+       changes none of the proof's figures, so only the proof itself catches
+       it.
 
 The review's one open point, the margin for the second packet of a Gen4 burst,
 is closed. The workload run measures 17 cycles between the two packets.

@@ -412,31 +412,44 @@ Spare cells and metal-only changes
 Both cells carry clusters of spare cells for changes in the metal layers
 after hand-off (specification, section Spare cells). ``make views`` writes
 a table of every spare cell (``spares.rst``: instance, function, master,
-location, cluster, clock domain and chain) beside the other views, and the
-routed DEF of the released layout (``NAME.def``), which is the start of any
-metal-only change.
+location, cluster, clock domain, chain, and whether release 1.3 uses it)
+beside the other views, and the routed DEF of the released layout
+(``NAME.def``), which is the start of any later metal-only change.
 
-A change is made as follows:
+Release 1.3 made the first such change (specification, section Release
+1.3), and its procedure replaces the one of release 1.2. Each cell's ECO
+configuration (``signoff/dpin_eco.toml``, ``signoff/dpin4_eco.toml``) is the
+form for a later change: the cell's limits and modes, ``[frozen]`` from the
+released route DEF with the base layers, pins, pin order, outline and the
+layers above M4 kept, the patched RTL and bench, and the synthesis of the
+patched RTL. A change is made as follows:
 
-1. Pick the cluster nearest to the logic that changes, from the spare cell
-   table. A spare flop is used through D and QN only. Its clock, its scan
-   enable and its place in its domain's chain stay as built, so it keeps the
-   timing of its domain's tree.
-2. Take the used inputs off the cluster's tie net and connect them, and the
-   used outputs, on M2 to M7, on the released routed database. Nothing is
-   added, removed, moved or resized in the base layers.
-3. Extract the parasitics again and time the changed layout in every mode and
-   corner.
-4. Run the cell's metal-only configuration on the changed DEF, with the
-   released DEF kept apart as its start::
+1. Write the change as a patch to a copy of the RTL, the reference model,
+   the testbench and the register text (``eco/``), and run the patched
+   bench with mutants and coverage on the ECO configuration.
+2. Synthesize the changed cone from the patched RTL on the spare gates'
+   masters alone. Where the release layout already has the right cells in
+   the cone, keep them and give them new inputs.
+3. Put each new gate on the nearest free spare of its master, from the
+   spare cell table. A spare flop is used through D and QN only. Its clock,
+   its scan enable and its place in its domain's chain stay as built.
+4. Edit each net that gains or loses a pin, on the released routed
+   database: cut the wiring that served only a removed pin on M4 and below,
+   and join each new pin on M2 to M4 to a net that carries the value and
+   whose wiring lies on M4 and below. Route the new nets on M2 to M4. Hold
+   every other wire as it is, and put back any neighbour that the router
+   moved. Nothing is added, removed, moved or resized in the base layers.
+5. Extract the parasitics and run the ECO configuration,
+   ``--only frozen,equiv,rtl,structure,constrained,clocks,slack`` first and
+   then in full. ``frozen`` fails when a cell, tap or fill of the base
+   layers, a pin, the pin order, the outline or any shape of M5 to M9 and V4
+   to V9 differs from the release.
 
-     signoff run signoff/dpin_metal.toml -D layout_def=CHANGED.def \
-       -D released_def=RELEASED.def --out build/signoff/dpin_metal.change
-
-   It fails when any cell, tap or fill of the base layers, a pin, the pin
-   order or the outline differs from the release. The full configuration
-   (``signoff/dpin.toml`` with ``-D layout_def=CHANGED.def``) then signs off
-   the changed function.
+Release 1.3 also shows how PACKET_GAP reads on an idle link: the gap count
+runs from the last first beat, or from the end of the core reset, and
+saturates, so a link that has sent nothing for 255 core cycles reads 255 in
+every snapshot. Software that looks for stalls must read 255 together with
+the packet counts, which do not move on an idle link.
 
 
 Register file views

@@ -6,7 +6,8 @@ Each run below was made from this repository with ``make``, on the full
 to 021 are of the four-stream cell ``dpin4``, run 018 reads two ``dpin``
 layouts, run 022 builds and releases both cells, and runs 023 to 025 build
 both cells with spare cells for release 1.2, run 026 builds them again
-with the grid fixed at the notch face, and run 027 releases them. Runs 002
+with the grid fixed at the notch face, and run 027 releases them. Run 028
+makes the first ECO layouts of release 1.3 on both cells. Runs 002
 to 007 lay out four streams and ten register file macros, and runs 008 and
 009 the three streams and eight macros that the design has since.
 
@@ -49,6 +50,8 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 026  notch straps, dpin    sign-off PASS   +33 (core)                  0    +9.4 (FF)  0.100     0      12,540
 026  notch straps, dpin4   sign-off PASS   +50 (core)                  0    +9.8 (FF)  0.100     0      14,559
 027  release 1.2           sign-off PASS   as 026 (same route DEFs)    0    as 026     as 026    0      n/a
+028  ECO layouts, dpin     sign-off slack  +33 (core)                  0    +9.3 (FF)  n/a       0      n/a
+028  ECO layouts, dpin4    sign-off slack  +50 (core)                  0    +9.8 (FF)  n/a       0      n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -154,3 +157,9 @@ Records
   route DEFs, ``make signoff`` gives SIGNOFF PASS for each with the record
   check comparing every figure, and both release runs pass with nothing
   open.
+- ``028-eco-first-layouts.rst``: the PACKET_GAP change mapped onto 19 and 18
+  spare gates of the release 1.2 layouts, the attempts at keeping M5 and
+  above and V4 and above unchanged, and sign-off's frozen, equivalence and
+  timing checks passing on both ECO layouts; slack per clock against 1.2;
+  the pictures are ``028-dpin-eco-floorplan.png`` and
+  ``028-dpin4-eco-floorplan.png``.
