@@ -26,6 +26,7 @@ include scripts/shift_power.mk
 include scripts/shift_ir.mk
 include scripts/spares.mk
 include eco/source.mk
+include tests/packet_gap/gap_sim.mk
 
 .PHONY: all synth floorplan place-global place cts forward route eco gds floorplan-image views views-bad equivalence fpcheck fpcheck-bad vt-share-bad \
         metal-check metal-check-bad \
@@ -479,6 +480,7 @@ eco-checks: $(ECO_DIR)/$(DESIGN).gds eco-source
 		CHECK_SPEF=$(ECO_DIR)/eco.spef CHECKS=build/checks/$(DESIGN)_eco DESIGN_JSON=$(ECO_DESIGN_JSON) || status=1; \
 	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(ECO_DIR)/eco.def || status=1; \
 	$(PYTHON) scripts/vt_share.py $(ECO_DIR)/eco.v || status=1; \
+	$(MAKE) --no-print-directory gap-sim || status=1; \
 	exit $$status
 
 eco-layout: $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/masks.txt
