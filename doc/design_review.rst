@@ -358,8 +358,11 @@ described in the verification notes.
      - One long gap (100 among 17s) ends in the capture cycle, one cycle
        before and one after it, with both intervals read. Saturation uses
        gaps of 256 and 1,000.
-     - The patched bench at three and four streams, and the mutant runs of
-       both ECO configurations (run 029).
+     - The own simulation of the patched bench with probes at the capture
+       cycle, both cells (``make gap-sim``), which a copy whose held copy
+       takes the capture cycle's count fails (``make gap-sim-bad``). No port
+       shows the capture cycle, so the sign-off bench cannot place a gap
+       against it. The mutant runs of both ECO configurations (run 029).
    * - K3
      - Capture, a 240-cycle gap, a core reset and gaps of 17: "every gap
        counts in one interval" gives 240, a reset that clears the running
@@ -369,10 +372,12 @@ described in the verification notes.
        without a report. The patched interface specification gives the
        results of a core reset between request and capture, between
        capture and copy, and of an hclk reset after a capture.
-     - The patched bench's reset cases at three and four streams (run
-       029). The reading after the reset also holds the count from the end
-       of the reset to the first beat after it, which the definition
-       includes.
+     - The patched bench's reset cases at three and four streams, placed
+       from the ports in the sign-off bench and against the capture in
+       ``make gap-sim`` (run 029). The reading after the reset also holds the
+       count from the end of the reset to the first beat after it, which the
+       definition includes (102 cycles in ``dpin``, 142 in ``dpin4``), so
+       it is not 17.
    * - K4
      - Under "gaps that ended" a stall of 10 us with snapshots every 1 us
        reads 0 nine times, like an idle link.

@@ -790,3 +790,32 @@ Limits and open points
 - The specification (section Slot table) lets the first COMMIT after power-on
   load the active copy. The bench still sends FILL in unallocated slots until
   the first ACT after power-on, so that load is checked only after ls resets.
+
+
+Release 1.3
+===========
+
+Release 1.3 changes PACKET_GAP to the largest gap of the snapshot interval
+(specification, section Release 1.3). Its bench is the copy of this bench
+that ``eco/packet_gap.patch`` changes, and the verification notes of that
+copy give its cases, their readings and the figures of its runs. In short:
+
+- The sign-off bench checks PACKET_GAP from the ports alone, since sign-off
+  refuses a bench that reaches inside the design and runs it on netlists for
+  mutants, gates and power. It covers an idle link, stalls of 256 and 1,000
+  cycles, a stall across three snapshots, several gaps with the largest not
+  the last, a core reset after a long gap, both in-flight core resets, an
+  hclk reset after a capture and a read in the first hclk cycle after a
+  snapshot, each against the range that the ports allow. ``packet_cycles``
+  is taken from PACKET_GAP by a sweep of snapshot placements over repeated
+  bursts, whose smallest reading is the burst's largest spacing.
+- The cases that need the capture cycle itself (a long gap ending one cycle
+  before, in and one cycle after the capture, with both intervals read, and
+  resets placed against the capture) run in an own simulation of the same
+  bench with probes inside the design (``make gap-sim``, both cells). A copy
+  of the RTL whose held copy also takes the capture cycle's count must fail
+  it (``make gap-sim-bad``).
+- Mutants and coverage run on the patched RTL in both ECO configurations
+  (run 029). ``dpin`` leaves release 1.2's survivors (mutants 91 and
+  111), and ``dpin4`` leaves 17, 91 and 106, the last of which release
+  1.2's layouts had proved equivalent.

@@ -7,7 +7,8 @@ to 021 are of the four-stream cell ``dpin4``, run 018 reads two ``dpin``
 layouts, run 022 builds and releases both cells, and runs 023 to 025 build
 both cells with spare cells for release 1.2, run 026 builds them again
 with the grid fixed at the notch face, and run 027 releases them. Run 028
-makes the first ECO layouts of release 1.3 on both cells. Runs 002
+makes the first ECO layouts of release 1.3 on both cells, and run 029 signs
+them off. Runs 002
 to 007 lay out four streams and ten register file macros, and runs 008 and
 009 the three streams and eight macros that the design has since.
 
@@ -52,6 +53,8 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 027  release 1.2           sign-off PASS   as 026 (same route DEFs)    0    as 026     as 026    0      n/a
 028  ECO layouts, dpin     sign-off slack  +33 (core)                  0    +9.3 (FF)  n/a       0      n/a
 028  ECO layouts, dpin4    sign-off slack  +50 (core)                  0    +9.8 (FF)  n/a       0      n/a
+029  1.3 sign-off, dpin    sign-off PASS   +33 (core)                  0    +9.3 (FF)  n/a       0      n/a
+029  1.3 sign-off, dpin4   sign-off PASS   +50 (core)                  0    +9.8 (FF)  n/a       0      n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -163,3 +166,7 @@ Records
   timing checks passing on both ECO layouts; slack per clock against 1.2;
   the pictures are ``028-dpin-eco-floorplan.png`` and
   ``028-dpin4-eco-floorplan.png``.
+- ``029-eco-signoff.rst``: the patched bench split into a sign-off bench
+  that reads only the ports and an own simulation with probes, then SIGNOFF
+  PASS for both ECO configurations with their figures recorded, and the
+  split release 1.2 configurations passing again.
