@@ -110,6 +110,16 @@ the SLVT share pass for both cells (``dpin`` 5.0%, ``dpin4`` 4.4% SLVT). The
 views of ``dpin`` were written from its ECO layout and the view check passed
 (every view agrees with the layout).
 
+The own simulation with probes (``make gap-sim``) passes its six runs in
+each cell, and its bad case fails as it must::
+
+  [17139460] BENCH FAIL PACKET_GAP is 47 after a placed snapshot, expected 46
+
+Two of six wrong versions of the PACKET_GAP logic, both one cycle off at an
+interval's edge, pass the sign-off bench and fail only the own simulation,
+which runs on RTL. The sign-off bench's windows for first beats and captures
+(4 to 5, 8 to 12 and 7 to 9 core cycles) were measured with the probes.
+
 What was not run: the release runs of the ECO configurations and a build of
 both cells from a clean clone of the release commit, which are left for the
 release of 1.3.
