@@ -431,7 +431,8 @@ signoff:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run's figures.
 SIGNOFF_ARGS ?=
 
-signoff-run: views
+# The views come from the ECO layout, so release 1.2's GDS is named here.
+signoff-run: views $(BUILD)/gds/$(DESIGN).gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS)
 
 eco-signoff-run: $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/synth/$(DESIGN).v eco-source
