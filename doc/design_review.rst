@@ -349,7 +349,8 @@ described in the verification notes.
      - ``frozen`` of each ECO configuration, with M5 to M9 and V4 to V9
        frozen (run 028): no change above M4 in either cell. The first
        ``dpin4`` layout failed it through a neighbour moved on M5 to M7,
-       the second passed.
+       the second passed. The release runs pass it again on the layouts
+       that a clean clone rebuilt (run 030).
    * - K2
      - With every gap 17 cycles a first beat on the capture cycle reads 17
        in both intervals whichever side the RTL puts it on, and a gap of
@@ -396,8 +397,9 @@ described in the verification notes.
      - The integration notes give the procedure that 1.3 ran, and each
        cell's ECO configuration is handed off as the form for later
        changes.
-     - Both ECO runs (runs 028 and 029) and the integration notes, section
-       Spare cells and metal-only changes.
+     - Both ECO runs (runs 028 and 029), the release runs on the ECO
+       configurations (run 030) and the integration notes, section Spare
+       cells and metal-only changes.
    * - I1
      - The flow's own layout proof runs in mode settled since release 1.2
        and reports 3,893 instances of ``dpin`` as dropped without listing

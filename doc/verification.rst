@@ -816,6 +816,7 @@ copy give its cases, their readings and the figures of its runs. In short:
   of the RTL whose held copy also takes the capture cycle's count must fail
   it (``make gap-sim-bad``).
 - Mutants and coverage run on the patched RTL in both ECO configurations
-  (run 029). ``dpin`` leaves release 1.2's survivors (mutants 91 and
+  (run 029, and again in the release runs of run 030 with the same
+  figures). ``dpin`` leaves release 1.2's survivors (mutants 91 and
   111), and ``dpin4`` leaves 17, 91 and 106, the last of which release
   1.2's layouts had proved equivalent.

@@ -7,8 +7,8 @@ to 021 are of the four-stream cell ``dpin4``, run 018 reads two ``dpin``
 layouts, run 022 builds and releases both cells, and runs 023 to 025 build
 both cells with spare cells for release 1.2, run 026 builds them again
 with the grid fixed at the notch face, and run 027 releases them. Run 028
-makes the first ECO layouts of release 1.3 on both cells, and run 029 signs
-them off. Runs 002
+makes the first ECO layouts of release 1.3 on both cells, run 029 signs
+them off, and run 030 releases them. Runs 002
 to 007 lay out four streams and ten register file macros, and runs 008 and
 009 the three streams and eight macros that the design has since.
 
@@ -55,6 +55,7 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 028  ECO layouts, dpin4    sign-off slack  +50 (core)                  0    +9.8 (FF)  n/a       0      n/a
 029  1.3 sign-off, dpin    sign-off PASS   +33 (core)                  0    +9.3 (FF)  n/a       0      n/a
 029  1.3 sign-off, dpin4   sign-off PASS   +50 (core)                  0    +9.8 (FF)  n/a       0      n/a
+030  release 1.3           sign-off PASS   as 029 (same route DEFs)    0    as 029     n/a       0      n/a
 ===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -170,3 +171,7 @@ Records
   that reads only the ports and an own simulation with probes, then SIGNOFF
   PASS for both ECO configurations with their figures recorded, and the
   split release 1.2 configurations passing again.
+- ``030-release-1.3.rst``: a clean clone builds release 1.2 and the ECO
+  for both cells to the same route DEFs, ``make signoff`` and the release
+  runs of the ECO configurations pass; a first try failed the base runs on
+  a missing GDS.
