@@ -64,8 +64,9 @@ the patched copy's key file, and ``dpin``'s stopped::
 Its release run, already started without the ECO netlist, was stopped with
 no result, and ran again after ``make eco-synth DESIGN=dpin``. Both ECO
 netlists equal those of the first try byte for byte. The copy is shared by
-both cells in one tree, so the README now says to make it first when two
-cells are built side by side.
+both cells in one tree. Commit 1da6e48, after this run, makes the makes take
+turns on it through a lock, and three ``make eco-source`` calls started
+together then made one copy.
 
 Release runs
 ------------
