@@ -4,7 +4,6 @@
 DESIGN       ?= dpin
 DESIGN_JSON  := $(if $(filter dpin,$(DESIGN)),design.json,designs/$(DESIGN).json)
 BUILD        := build/$(DESIGN)
-ECO_DIR      := $(BUILD)/packet_gap
 export FLOW_DESIGN := $(DESIGN)
 THREADS      ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -25,7 +24,6 @@ include scripts/checks.mk
 include scripts/shift_power.mk
 include scripts/shift_ir.mk
 include scripts/spares.mk
-include eco/source.mk
 include tests/packet_gap/gap_sim.mk
 
 .PHONY: all synth floorplan place-global place cts forward route eco gds floorplan-image views views-bad equivalence fpcheck fpcheck-bad vt-share-bad \
@@ -162,13 +160,12 @@ $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/.key $(BUILD)/route/route.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/gds_merge.py $(BUILD)/route/route.def $@ > $(@D)/gds.log 2>&1
 
 # HAND-OFF VIEWS
-# Every view comes from the layout that sign-off reads for the release, the
-# release 1.3 ECO layout. The timing views are written one corner a session,
-# in the high and the low mode.
-HANDOFF_ODB  = $(ECO_DIR)/eco.odb
-HANDOFF_DEF  = $(ECO_DIR)/eco.def
-HANDOFF_SPEF = $(ECO_DIR)/eco.spef
-HANDOFF_GDS  = $(ECO_DIR)/$(DESIGN).gds
+# Every view comes from the routed database that sign-off reads. The timing
+# views are written one corner a session, in the high and the low mode.
+HANDOFF_ODB  = $(BUILD)/route/route.odb
+HANDOFF_DEF  = $(BUILD)/route/route.def
+HANDOFF_SPEF = $(BUILD)/route/route.spef
+HANDOFF_GDS  = $(BUILD)/gds/$(DESIGN).gds
 VIEWS        := $(BUILD)/views
 VIEW_WORK    := $(BUILD)/viewgen
 VIEW_CORNERS := SS TT FF
@@ -184,7 +181,7 @@ $(VIEWS)/$(DESIGN).gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-# The routed DEF is the start of any later metal-only change (signoff/NAME_eco.toml).
+# The routed DEF is the start of any later metal-only change (signoff/NAME_metal.toml).
 $(VIEWS)/$(DESIGN).def: $(HANDOFF_ODB)
 	mkdir -p $(@D)
 	cp $(HANDOFF_DEF) $@
@@ -302,35 +299,22 @@ EQ_NETLIST ?= $(BUILD)/place/stitched.v
 equivalence: $(BUILD)/place/stitched.odb $(BUILD)/synth/$(DESIGN).v
 	@$(call equivalence,$(shell realpath -m $(BUILD))/equivalence,$(abspath $(BUILD)/synth/$(DESIGN).v),$(abspath $(EQ_NETLIST)),$(abspath $(BUILD)/synth/stages),$(RTL_DEFINES))
 
-# The release 1.3 ECO layout in the same two proofs: the synthesis of the
-# patched RTL against that RTL, and the routed ECO netlist against that
-# synthesis.
-.PHONY: eco-equivalence
-
-eco-equivalence: $(ECO_DIR)/eco.odb $(ECO_DIR)/synth/$(DESIGN).v eco-source
-	@$(call equivalence,$(shell realpath -m $(ECO_DIR))/equivalence,$(abspath $(ECO_DIR)/synth/$(DESIGN).v),$(abspath $(ECO_DIR)/eco.v),$(abspath $(ECO_DIR)/synth/stages),$(RTL_DEFINES),$(ECO_RTL_FILES))
-
 # UNREAD INSTANCES
 # The instances of a layout proof's candidate that reach no output port, box
 # pin or read register pin with the proof's inputs held, by kind. The count is
 # held against the proof's own figures and reads the netlists that the proof
-# took, so make equivalence or make eco-equivalence must run first.
+# took, so make equivalence must run first.
 # $(call unread_instances,PROOF_DIR,OUT_DIR,CANDIDATE)
 unread_instances = mkdir -p $(2) && $(call equivalence_figures,$(1),layout) > $(2)/layout.figures && \
 	$(PYTHON) scripts/unread_instances.py --figures $(2)/layout.figures --golden $(1)/synth/$(DESIGN).v \
 		--candidate $(3) > $(2)/unread.log
 
-.PHONY: unread-instances eco-unread-instances unread-instances-bad
+.PHONY: unread-instances unread-instances-bad
 
 unread-instances:
 	$(call unread_instances,$(BUILD)/equivalence,$(BUILD)/unread,$(BUILD)/equivalence/layout/$(DESIGN).v) \
 		|| { cat $(BUILD)/unread/unread.log; exit 1; }
 	cat $(BUILD)/unread/unread.log
-
-eco-unread-instances:
-	$(call unread_instances,$(ECO_DIR)/equivalence,$(ECO_DIR)/unread,$(ECO_DIR)/equivalence/layout/$(DESIGN).v) \
-		|| { cat $(ECO_DIR)/unread/unread.log; exit 1; }
-	cat $(ECO_DIR)/unread/unread.log
 
 # A copy of the placement proof's candidate in which one spare flop drives a
 # register's D pin must fail, because one more register is then read than in
@@ -391,12 +375,6 @@ ci-level:
 	$(MAKE) check
 	$(MAKE) ci-flow
 	$(MAKE) early
-	$(MAKE) eco-check
-
-# The patched bench of release 1.3 on the cell's ECO configuration. Its
-# coverage and mutants, and the ECO layout, are left to make signoff.
-eco-check: eco-source
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/$(DESIGN)_eco.check
 
 ci:
 	@status=0; for level in $(LEVELS); do \
@@ -404,11 +382,10 @@ ci:
 	done; exit $$status
 
 # SIGN-OFF
-# Every stage whose key has changed is rebuilt, up to the GDS, the release
-# 1.3 ECO and the views, then the own checks and the full sign-off run of
-# release 1.2's layout follow, and the same of the ECO layout, in that order,
-# since the own checks read a layout without rebuilding it. The timing repair
-# round (make eco) is left out. With make -k the sign-off runs still follow a
+# Every stage whose key has changed is rebuilt, up to the GDS and the views,
+# then the own checks and the full sign-off run follow, in that order, since
+# the own checks read the layout without rebuilding it. The timing repair
+# round (make eco) is left out. With make -k the sign-off run still follows a
 # failed own check.
 # The run is kept out of any recipe line that calls make, because make -n runs
 # such lines.
@@ -421,7 +398,7 @@ endif
 # make signoff takes every level in turn; DESIGN=NAME with signoff-level
 # takes one.
 .NOTPARALLEL: signoff signoff-level
-signoff-level: views own-checks signoff-run eco-checks eco-signoff-run eco-slack
+signoff-level: views own-checks layout-checks signoff-run
 
 signoff:
 	@status=0; for level in $(LEVELS); do \
@@ -431,12 +408,19 @@ signoff:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run's figures.
 SIGNOFF_ARGS ?=
 
-# The views come from the ECO layout, so release 1.2's GDS is named here.
-signoff-run: views $(BUILD)/gds/$(DESIGN).gds
+signoff-run: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS)
 
-eco-signoff-run: $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/synth/$(DESIGN).v eco-source
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_ARGS)
+# The floorplan and scan check and the SLVT share on the routed layout, and
+# the cycle-exact PACKET_GAP cases.
+.PHONY: layout-checks
+
+layout-checks: $(BUILD)/route/route.odb
+	@status=0; \
+	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/route/route.def || status=1; \
+	$(PYTHON) scripts/vt_share.py $(BUILD)/route/route.v || status=1; \
+	$(MAKE) --no-print-directory gap-sim || status=1; \
+	exit $$status
 
 # METAL-ONLY CONFIGURATION
 # Each cell's metal-only configuration is run on the released layout and on
@@ -462,95 +446,3 @@ metal-check-bad: $(BUILD)/route/route.odb
 
 clean:
 	rm -rf $(BUILD)
-
-# RELEASE 1.3: METAL-ONLY ECO
-# PACKET_GAP reads the largest gap of the snapshot interval. The change is
-# made on the spare cells of the release 1.2 layout as make rebuilds it, and
-# stops unless that layout's route DEF is release 1.2's. The patched RTL and
-# bench come from eco/packet_gap.patch (make eco-source).
-ECO_DESIGN_JSON  = build/eco/src/$(DESIGN).json
-ECO_RTL_FILES    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN_JSON)'))['files']))")
-RELEASE_1_2_DEF := $(if $(filter dpin4,$(DESIGN)),d8a261df63f1cb5cf0883479ee9c8da3e21bfc30cd599327034340c8b304c538,5a4401389b3f25ce41887aaa63730c1c0c88b7f5d916926aa4fbe5d377a18f01)
-
-.PHONY: eco-layout eco-synth eco-checks eco-signoff-run eco-check eco-slack eco-image
-
-# The own checks on the ECO layout, with the patched RTL where they read RTL.
-eco-checks: $(ECO_DIR)/$(DESIGN).gds eco-source
-	@status=0; \
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/eco.v CHECK_DEF=$(ECO_DIR)/eco.def \
-		CHECK_SPEF=$(ECO_DIR)/eco.spef CHECKS=build/checks/$(DESIGN)_eco DESIGN_JSON=$(ECO_DESIGN_JSON) || status=1; \
-	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(ECO_DIR)/eco.def || status=1; \
-	$(PYTHON) scripts/vt_share.py $(ECO_DIR)/eco.v || status=1; \
-	$(MAKE) --no-print-directory gap-sim || status=1; \
-	exit $$status
-
-eco-layout: $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/masks.txt
-
-$(ECO_DIR)/base.sha256: $(BUILD)/route/route.odb
-	mkdir -p $(@D)
-	sha256sum $(BUILD)/route/route.def | cut -d' ' -f1 > $@.new
-	if [ "$$(cat $@.new)" != "$(RELEASE_1_2_DEF)" ]; then \
-		echo "eco: $(BUILD)/route/route.def (sha256 $$(cat $@.new)) is not the release 1.2 layout of $(DESIGN) ($(RELEASE_1_2_DEF)); build release 1.2 from its commit at 8 threads first"; \
-		rm -f $@.new; exit 1; fi
-	mv $@.new $@
-
-# The cone is synthesized on the masters of the spare gates that the
-# spare stage placed.
-ECO_CONE_CELLS = $(shell sed -n 's/^SPARE cell \(inverter\|buffer\|nand2\|nor2\|aoi22\|oai22\|xor2\)_[0-9]* *//p' $(BUILD)/place/spares.log | sort -u)
-
-$(eval $(call stage_key,$(ECO_DIR)/cone/.key,eco/packet_gap_select.sv tools/cone.tcl,$(BUILD)/place/.spares.key))
-$(eval $(call stage_key,$(ECO_DIR)/.key,$(FLOW_COMMON) flow/packet_gap_eco.tcl flow/wire_edit.tcl,$(BUILD)/route/.key $(ECO_DIR)/cone/.key))
-
-$(ECO_DIR)/cone/cone.v: $(ECO_DIR)/cone/.key $(BUILD)/place/spares.odb
-	$(call synthesize_cone,$(ECO_DIR)/cone,packet_gap_select,eco/packet_gap_select.sv,$(ECO_CONE_CELLS))
-
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/.key $(ECO_DIR)/base.sha256 $(ECO_DIR)/cone/cone.v
-	export ECO_CONE=$(ECO_DIR)/cone/cone.v; $(call layout,flow/packet_gap_eco.tcl,$(BUILD)/route/route.odb,$(ECO_DIR),eco)
-	cat $(ECO_DIR)/eco_report.txt | sed -n '/^router faults/p'
-
-# The floorplan picture of the ECO layout with the used spare cells marked.
-eco-image: $(ECO_DIR)/floorplan.png
-
-$(ECO_DIR)/floorplan.png: $(ECO_DIR)/eco.odb scripts/floorplan_image.py flow/settings.tcl
-	grep "^gate" $(ECO_DIR)/eco_report.txt | awk '{print $$5}' > $(ECO_DIR)/used_spares.list
-	$(PYTHON) scripts/floorplan_image.py --mark $(ECO_DIR)/used_spares.list $(ECO_DIR)/eco.def $@ \
-		$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MACRO_LEFS)
-
-# Nets edited and masks changed against release 1.2.
-$(ECO_DIR)/masks.txt: $(ECO_DIR)/eco.odb scripts/eco_masks.py
-	$(PYTHON) scripts/eco_masks.py $(BUILD)/route/route.def $(ECO_DIR)/eco.def > $@.new
-	mv $@.new $@
-	cat $@
-
-$(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/eco.odb scripts/gds_merge.py
-	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/gds_merge.py $(ECO_DIR)/eco.def $@ > $(ECO_DIR)/gds.log 2>&1
-
-# The patched RTL as synthesis makes it, which sign-off's equivalence
-# compares with the ECO layout.
-eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
-
-$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DESIGN_JSON) $(FLOW_SDC) tools/synth.tcl
-	$(call synthesize,$(ECO_DIR)/synth,$(FLOW_SDC),$(RTL_DEFINES))
-
-$(ECO_DIR)/synth/$(DESIGN).v: RTL_FILES = $(ECO_RTL_FILES)
-
-# Worst slack per clock group and mode of the ECO layout against release
-# 1.2, each timed at SS (setup) and FF (hold) on sign-off's extraction of it,
-# so after both sign-off runs.
-SLACK_WORK := $(ECO_DIR)/slack
-SLACK_RUNS := high:SS high:FF low:SS low:FF shift:SS shift:FF
-
-# $(call clock_slack,MODE,CORNER,DEF,SPEF,OUT)
-clock_slack = SLACK_MODE=$(1) SLACK_CORNER=$(2) SLACK_DEF=$(3) SLACK_SPEF=$(4) FLOW_DESIGN=$(DESIGN) \
-	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" openroad -exit -no_splash -threads 1 scripts/clock_slack.tcl > $(5) 2>&1
-
-eco-slack: $(ECO_DIR)/eco.odb scripts/clock_slack.tcl scripts/clock_slack.py
-	mkdir -p $(SLACK_WORK)
-	for run in $(SLACK_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
-		$(call clock_slack,$$mode,$$corner,$(BUILD)/route/route.def,build/signoff/$(DESIGN)/parasitics/$$corner.spef,$(SLACK_WORK)/base_$${mode}_$$corner.txt) & \
-		$(call clock_slack,$$mode,$$corner,$(ECO_DIR)/eco.def,build/signoff/$(DESIGN)_eco/parasitics/$$corner.spef,$(SLACK_WORK)/eco_$${mode}_$$corner.txt) & \
-	done; wait
-	$(PYTHON) scripts/clock_slack.py --base $(foreach run,$(SLACK_RUNS),$(run)=$(SLACK_WORK)/base_$(subst :,_,$(run)).txt) \
-		--changed $(foreach run,$(SLACK_RUNS),$(run)=$(SLACK_WORK)/eco_$(subst :,_,$(run)).txt) > $(SLACK_WORK)/slack.txt
-	cat $(SLACK_WORK)/slack.txt

@@ -574,9 +574,8 @@ The slave decodes a 4 KB window of 32-bit registers.
      - [7:0]
      - cycles
      - RO
-     - 0. Core cycles between the first beats of the last two packets
-       written into the lane FIFO, saturating at 255, as of the last
-       snapshot
+     - 0. Largest value of the gap count in the last snapshot interval,
+       saturating at 255 (section PACKET_GAP)
 
 With the reset values, STREAM_CFG[s] reads 0x0011_0008 + 0x0101 x s,
 SDP_CFG[s] reads 0x0000_0410 + 0x0101 x s (s = 0 to 2), SDP_QUEUE_CFG reads
@@ -598,9 +597,91 @@ so these registers and bit 3 are live there, slot value 4 allocates a slot to
 stream 3, and values 5 to 7 leave it unallocated. The map and every other
 register are the same in both cells.
 
-The counters are 32 bits wide and wrap. Each clears on the reset of the domain
-that counts it (core for PKT_COUNT and PACKET_GAP, ls for DROP_COUNT and
-ALIGN_ERRORS), and the cleared value shows at the next snapshot.
+The counters PKT_COUNT, DROP_COUNT and ALIGN_ERRORS are 32 bits wide and wrap.
+Each clears on the reset of the domain that counts it (core for PKT_COUNT, ls
+for DROP_COUNT and ALIGN_ERRORS), and the cleared value shows at the next
+snapshot.
+
+PACKET_GAP
+----------
+
+The gap count is the number of core cycles since the last first beat of a
+packet was written into the lane FIFO, or since the end of the last core reset
+when no first beat has followed it. It saturates at 255. In the cycle in which
+a first beat is written the count still holds the gap that this beat ends, and
+it is 1 in the next cycle. After a core reset it is 0 in the first cycle out
+of reset. Two 256-byte packets back to back leave a gap of 17.
+
+PACKET_GAP reads the largest value that the gap count reached during the
+snapshot interval. The core keeps the running largest value of the count.
+The snapshot copy takes the running value as it stands in the capture cycle,
+which is the largest count of the cycles from the previous capture cycle up to
+the cycle before this capture. The capture cycle's own count is the first of
+the next interval. A gap that ended in the interval counts with its full
+length, and a gap still open at the capture counts with its elapsed part. A
+stall in progress therefore reads 255 once it has lasted 255 cycles, and an
+idle link reads 255. PACKET_GAP cannot give the spacing of an isolated
+burst, because the open gap before the burst and the one after its last
+first beat count too.
+
+A gap of 100 cycles among gaps of 17 reads as follows, by where it ends
+against the capture cycle. The next interval is read at the following
+snapshot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - First beat that ends the gap
+     - Interval up to the capture
+     - Next interval
+   * - One cycle before the capture cycle
+     - 100
+     - the largest count after the gap
+   * - In the capture cycle
+     - 99
+     - 100
+   * - One cycle after the capture cycle
+     - 98
+     - 100
+
+The table gives the outcome of a reset that meets the gap count or a snapshot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Core reset alone
+     - The gap count and the running value clear, which ends the open
+       interval without a report. The next snapshot reads the largest count
+       from the end of the reset to the cycle before its capture, and the
+       count from the end of the reset to the next first beat is part of it.
+   * - Core reset between the SNAPSHOT request leaving hclk and the core
+       capture
+     - The request is withdrawn and sent again once the core is out of
+       reset, and SNAPSHOT reads 1 until then. PACKET_GAP then reads the
+       largest count from the end of the reset to the cycle before the new
+       capture. The interval before the reset is lost.
+   * - Core reset between the capture and the copy into hclk
+     - Either of two outcomes, and the order is free. When hclk has seen the
+       core's acknowledge before the reset clears it, the copy takes the
+       captured value, and the running value that restarted at the capture is
+       lost in the reset. Otherwise the request is withdrawn and sent again
+       after the reset, PACKET_GAP reads the largest count from the end of the
+       reset to the cycle before the new capture, and the captured value is
+       lost. A reset that reaches the core in the capture cycle itself always
+       gives the second outcome.
+   * - hclk reset after a capture
+     - PACKET_GAP reads 0 until the next snapshot, which reads the interval
+       from that capture to its own. When the reset comes before the copy
+       into hclk, the value of the interval that ended at the capture is
+       lost, because the core restarted its running value at the capture.
+   * - hclk reset after the SNAPSHOT request has left hclk
+     - The core still captures, since the request stays high for at least
+       one hclk cycle, and the outcome is that of an hclk reset after a
+       capture.
 
 
 Where requests meet

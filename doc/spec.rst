@@ -518,12 +518,17 @@ core by then. To gain a cycle here, the transport side of the lane FIFO
 decodes the synchronized write pointer without a further register. In the
 sign-off bench check (Vryheid-DPIN verification, section Results) the workload
 run measures 17 cycles at Gen4 (``FIGURE packet_cycles 17``), and the low_rate
-run a largest gap of 22 cycles at Gen3, which no target restricts.
+run a largest reading of 22 cycles at Gen3, which no target restricts.
 
-``PACKET_GAP`` holds the number of core cycles between the last two first
-beats written into the lane FIFO, 8 bits wide and saturating at 255. It reads
-0 until two packets have been written since the core reset. The testbench
-reads it after each two-packet burst and prints ``FIGURE packet_cycles N``.
+``PACKET_GAP`` holds the largest value of the gap count in the last snapshot
+interval, 8 bits wide and saturating at 255 (Vryheid-DPIN interface
+specification, section PACKET_GAP). The gap count is the number of core cycles
+since the last first beat was written into the lane FIFO. The core keeps the
+running largest value of the count, which each snapshot capture copies and
+then restarts from the capture cycle's own count. Since the open gap before a
+burst and the one after it count too, one snapshot cannot give the spacing of
+an isolated burst. The testbench places the interval between two snapshots on
+the burst instead (section Budgets) and prints ``FIGURE packet_cycles N``.
 
 
 Configuration and counters
@@ -558,11 +563,13 @@ The rate selects (CTRL bits 0 and 1) do not go through the transfer. They
 drive the clock muxes directly and are reset only at block power-on (section
 Clock mux power-on).
 
-Counters are 32 bits wide and wrap. The packet counts and PACKET_GAP count in
-core_clk, and the drop counts and the alignment errors in ls_clk. A counter
-clears on the reset of the domain that counts it. A write of 1 to SNAPSHOT
-asks both domains to copy their counters into held copies, and the readable
-copies in hclk are updated from a domain when it answers. A SNAPSHOT written
+Counters are 32 bits wide and wrap. The packet counts and the gap count of
+PACKET_GAP run in core_clk, and the drop counts and the alignment errors in
+ls_clk. A counter clears on the reset of the domain that counts it, and so do
+the gap count and its running largest value. A write of 1 to SNAPSHOT asks
+both domains to copy their counters into held copies, and the readable copies
+in hclk are updated from a domain when it answers. The core's capture also
+restarts the running largest value of the gap count. A SNAPSHOT written
 while one is in progress is ignored. A domain that is in reset answers once it
 leaves reset, and SNAPSHOT reads 1 until then. A snapshot never holds a write.
 
@@ -1069,8 +1076,9 @@ Core (``core_rst_n``)
    per path, the credits sent and returned. The scheduler re-baselines from
    them (section Re-baselining), so the available credits are the initial
    credits less those outstanding. The committed configuration is sent to the
-   core again, and grants start after both. The packet counts and PACKET_GAP
-   clear.
+   core again, and grants start after both. The packet counts clear, and so
+   do the gap count and its running largest value, which ends the open
+   PACKET_GAP interval without a report.
 
 ls (``ls_rst_n``)
    The queues run the handshake. The core finishes the packet it is reading
@@ -1093,11 +1101,14 @@ tp (``tp_rst_n``)
 hclk (``hresetn``)
    The registers return to their reset values, except the rate selects. The
    other domains keep their last committed configuration, and the committed
-   copy is kept. A configuration transfer or a snapshot in progress is
-   cleared without a capture. While ``hresetn`` is low, AHB transfers
-   complete at once with no effect. A transfer accepted after ``hresetn``
-   rises but before the internal reset has ended is held with wait states and
-   performed after it (section Configuration and counters).
+   copy is kept. A configuration transfer in progress is cleared without a
+   capture. A snapshot in progress is cleared without a copy into hclk, and a
+   snapshot request that has already left hclk is still captured in the
+   core. The capture restarts the running largest value of the gap count, so
+   that interval of PACKET_GAP is lost. While ``hresetn`` is low, AHB
+   transfers complete at once with no effect. A transfer accepted after
+   ``hresetn`` rises but before the internal reset has ended is held with
+   wait states and performed after it (section Configuration and counters).
 
 No port accepts a transfer while the logic behind it is in reset. What each
 port does during and after each reset is given in the interface
@@ -1158,12 +1169,35 @@ Budgets
        stands in
 
 The workload run measures ``packet_cycles`` over at least 20 bursts at high
-rate. Each burst is two 256-byte packets queued on one path with credits,
-starting from an empty lane FIFO. The figure is the largest number of core
-cycles between the first beats of the two packets of a burst entering the
-lane FIFO. The run fails when a burst stalls or fewer than 20 are measured. The
-same run asserts that, in sustained traffic, no tp cycle passes idle on a lane
-while a whole packet is queued with credits and ready is high.
+rate. The figure is the largest number of core cycles between the first beats
+of the two packets of a burst entering the lane FIFO, and the testbench reads
+it from PACKET_GAP at the ports.
+
+- Each burst is k = 2 packets of 256 bytes, queued on one path with credits
+  for both while the scheduler is off. The lanes have been idle for more than
+  255 core cycles, so the gap count is saturated and the lane FIFO is empty.
+- A commit enables the scheduler. From 0, 3 or 6 hclk cycles after the COMMIT
+  write the testbench writes SNAPSHOT on twelve hclk cycles in a row. The
+  transfer holds the first write until it ends, the writes that meet the
+  first snapshot are ignored, and the first write after its end starts a
+  second snapshot. The captures of the two lie R = 18 to 20 core cycles apart
+  in the own simulation with probes (Vryheid-DPIN verification, section
+  Throughput figure).
+- The burst is sent once for each of the three delays, and its value is the
+  smallest of the three readings.
+
+When the first capture falls after the first first beat and the second
+within one spacing g after the second first beat, the interval between them
+reads exactly g. An earlier interval reads the saturated count, and a later
+one the open count after the second first beat, which is larger. A misplaced
+reading is therefore too high, never too low, and the smallest reading equals
+the spacing when R is at most k x g (34 at Gen4). The first capture follows
+the first first beat by 12 to 15 cycles at every delay, because the transfer
+holds the SNAPSHOT write, so the second falls 13 to 18 cycles after the second
+first beat. The run fails when a burst stalls, when a burst's value is not 17
+or when fewer than 20 bursts are measured. The same run asserts that, in
+sustained traffic, no tp cycle passes idle on a lane while a whole packet is
+queued with credits and ready is high.
 
 
 Four-stream cell dpin4

@@ -5,7 +5,10 @@ Vryheid-DPIN verification
 The testbench ``dpin_tb`` drives ``dpin`` at its ports only, as the display
 engine, the transport layer and the AHB master would, and checks every packet
 against a reference model. It was written from the Vryheid-DPIN specification
-and the Vryheid-DPIN interface specification, not from the RTL.
+and the Vryheid-DPIN interface specification, not from the RTL. The gap count
+of PACKET_GAP follows events that no port shows. The bench holds it to what
+the ports allow, and the cases that need its exact cycles run in an own
+simulation of the same bench built with probes (section PACKET_GAP).
 
 The released cell ``dpin`` is built with three streams. The cell ``dpin4``
 is built from the same RTL with four, and the define ``DPIN4`` selects it. The
@@ -28,7 +31,9 @@ Structure
      - Reference model: register image, tunnel header and HEC, slot table
        with active and pending copy, word classification, packet close
        rules, an upper bound of each packer's word ring, SDP assembly and the
-       rule-based SDP drops, and a credit pool per credit path
+       rule-based SDP drops, a credit pool per credit path, and the gap
+       count of PACKET_GAP with its running largest value and copies, also
+       in closed form over given cycles
    * - ``tb/dpin_tb_pkg.sv``
      - Traffic knobs, the display source of each stream, the scoreboard and
        the environment that the bench modules share
@@ -37,7 +42,9 @@ Structure
        random valid drops and lane skew, ACT, error injection
    * - ``tb/dpin_router.sv``
      - Transport layer: random ready per lane from ``tl_tp_clk``, beat
-       pairing, header checks, credit pool per path, credit returns
+       pairing, header checks, credit pool per path, credit returns at
+       random and on the bench's request, and the idle tp cycles before
+       each header
    * - ``tb/dpin_ahb_master.sv``
      - Pipelined AHB-Lite master with the protocol assertions
    * - ``tb/dpin_clock_monitor.sv``
@@ -103,7 +110,9 @@ Every run makes these checks all the time:
   PKT_COUNT[3] and DROP_COUNT[3] must read 0. The counters are read through 16 snapshots, one
   started at each phase of hclk modulo 16 cycles, which is one whole period of
   hclk against core_clk and the UHBR20 ls_clk, so the held copies are taken at
-  every phase of their crossing.
+  every phase of their crossing,
+- PACKET_GAP lies in the range that the ports allow at each of those 16
+  snapshots (section PACKET_GAP).
 
 The grant to first beat bound of 7 core cycles is an assertion inside the
 packetizer. The bench fails when it fires, because the simulator is built with
@@ -172,18 +181,17 @@ i mod 4, the three codes are 5, 6 and 7, and every stream has 14 slots.
        and control words, half of which repeat the bits of the data word
        before them. The packets and SDPs that each stream delivered are then
        printed, and every stream must have delivered at least 10 of each.
-       Then 20 bursts follow.
-       For each, a commit disables the scheduler, two 256-byte packets are
-       queued on stream 0 while the lane FIFO is empty and all credits are
-       home, a commit enables the scheduler, and PACKET_GAP is read through a
-       SNAPSHOT.
-       A burst fails if it does not finish within 2 us or its gap is not 17.
-       Prints ``FIGURE packet_cycles N`` (largest gap).
+       Then 20 bursts of two 256-byte packets on stream 0, each sent three
+       times, with the snapshots placed 0, 3 and 6 hclk cycles after the
+       enabling commit (section Throughput figure). A burst fails if it does
+       not finish within 2 us, if it sends other than two packets or if the
+       smallest of its three readings is not 17. Prints ``FIGURE
+       packet_cycles N``, the largest of the smallest readings.
      - R7, S1, S2, S4
    * - low_rate
      - Gen3 and UHBR10. Sustained traffic (6 us), then 20 bursts on stream 1
-       whose gaps are printed but not limited, since the specification sets
-       no target at Gen3.
+       sent as in workload. The largest reading is printed but not limited,
+       since the specification sets no target at Gen3.
      - R7
    * - rate_switch
      - Switches the ls mux, then the tp mux, to low and back, then both
@@ -200,10 +208,13 @@ i mod 4, the three codes are 5, 6 and 7, and every stream has 14 slots.
        has been sent, so that the packet is cut while it is written into its
        queue and closes while the queue is not ready. The next packet of that
        stream starts after the loss window and must arrive. A SNAPSHOT is
-       written in the first hclk cycle after each release. A last core reset
-       with nothing in flight must clear PKT_COUNT and PACKET_GAP, and
-       PKT_COUNT must then count every packet. Ends with the credit probe on
-       every stream and SDP path.
+       written in the first hclk cycle after each release. Then the PACKET_GAP
+       core resets: one 240 cycles into a gap, one before the capture of a
+       SNAPSHOT write, and eight swept from 6.5 to 13.5 ns after the hclk
+       edge that takes such a write (section PACKET_GAP). A last core reset
+       with nothing in flight must clear PKT_COUNT, and PKT_COUNT must then
+       count every packet. Ends with the credit probe on every stream and SDP
+       path.
      - R4, S6
    * - reset_ls
      - ls resets after one commit and after two (with a second slot table),
@@ -240,15 +251,21 @@ i mod 4, the three codes are 5, 6 and 7, and every stream has 14 slots.
        write right behind it, in the first cycle after the internal reset
        ends. The first must take wait states, and both must read back. Registers must read their reset
        values except the rate selects, traffic must go on without loss, and
-       an ACT after the reset must keep the committed table.
+       an ACT after the reset must keep the committed table. The first reset
+       falls after the core capture of a SNAPSHOT write and the second as its
+       request leaves hclk, and PACKET_GAP must read 0 after each. Then one
+       more hresetn after a capture with the lanes idle but for one packet
+       (section PACKET_GAP).
      - R5, R6, S5
    * - credits
      - All four queues on credit path 0 with a 34-credit window, returns of
        9, 17 or 31 credits at random tp cycles, two starvations of 800 ns
        (without control words, whose short packets could rightly fill eight
-       descriptors), the credit probe on path 0. Then eight holds of path 0 of six MTPs
-       each with traffic at 25%, in which stream 1 queues seven packets of
-       36 beats and starts a 256-byte packet 0 to 175 ns after the release.
+       descriptors), the first of them stretched with the sources quiet and
+       six snapshots 280 ns apart (section PACKET_GAP), the credit probe on
+       path 0. Then eight holds of path 0 of six MTPs each with traffic at
+       25%, in which stream 1 queues seven packets of 36 beats and starts a
+       256-byte packet 0 to 175 ns after the release.
        No queue may overflow. Then the paths are restored and only the SDP
        paths starve while the streams must keep flowing.
      - R1, R3, S2
@@ -271,7 +288,8 @@ i mod 4, the three codes are 5, 6 and 7, and every stream has 14 slots.
        sizes. At low rate with traffic: a write just after COMMIT must take
        wait states and the transfer must carry the old table; then twice a
        COMMIT followed by writes on the next four hclk cycles, where the ACT
-       must bring the committed table and not the later writes.
+       must bring the committed table and not the later writes. Then the
+       PACKET_GAP cases at Gen4 (section PACKET_GAP).
      - R5, R9
    * - lanes
      - Random ready on each lane independently (70% and 55% at Gen4, then
@@ -301,8 +319,483 @@ are then released and the third packet must arrive. The SDP paths follow in
 the same way. Each gets seven SDPs of 16 words (5 beats), and exactly six (30
 of 34 credits) must arrive within 1.5 us.
 
+PACKET_GAP
+==========
+
+In release 1.3 PACKET_GAP reads the largest gap count of the snapshot
+interval (Vryheid-DPIN interface specification, section PACKET_GAP). The count
+follows the first beats written into the lane FIFO, and each interval ends at
+a capture in the core. Neither shows at a port. The bench therefore holds each
+reading to the range that the ports allow, and the cases that need the exact
+cycles run in an own simulation of the same bench with probes (section Own
+simulation). The bench that sign-off builds never refers to anything inside
+the design.
+
+Spans at the ports
+------------------
+
+The bench counts core cycles on its own core_clk and places each event that
+PACKET_GAP depends on in a span of cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Span
+   * - End of a core reset
+     - The second core_clk edge after ``core_rst_n`` rises (interface
+       specification, section Resets)
+   * - First beat of a packet whose header the router takes after at least
+       one tp cycle with both lanes idle
+     - 4 or 5 cycles before the cycle in which the router takes the header
+       at Gen4, 8 to 12 at Gen3
+   * - First beat of a packet behind other beats, or of any packet within
+       1 us of a rate change
+     - After the first beat before it, and at least 4 cycles (8 at Gen3)
+       before its header
+   * - Capture of a SNAPSHOT write that starts a snapshot
+     - 7 to 9 cycles after the hclk edge that takes the write
+   * - Capture of a snapshot that a core reset met
+     - After the end of the reset, and before the read that sees SNAPSHOT
+       at 0
+
+Behind idle lanes the lane FIFO is empty, so a first beat reaches the lanes
+after the pointer synchronizer alone. The SNAPSHOT request leaves hclk on the
+second edge after the write and crosses two core_clk flops. A tp_clk edge can
+fall on a core_clk edge at Gen3, which widens that span by a cycle. Around a
+rate change the lanes can stand idle with beats in the FIFO, which is why such
+headers get the wide span. A SNAPSHOT written again before the bench has read
+SNAPSHOT at 0 may have started another snapshot, so the last capture is then
+only known to lie up to that write's capture, and the bench does not hold the
+reading of such an interval to a range. The own simulation checks every span
+against the probes in each of its runs.
+
+The reference model gives the rule of the interface specification in closed
+form as well (``dpin_gap_model::interval_largest``). For a reading the bench
+places every first beat and both captures at each cycle of their spans, keeps
+the placements that leave the events in order, and takes the smallest and the
+largest result as the allowed range. Where a stretch of 255 cycles without a
+first beat lies inside the interval in every placement, the range is 255. The
+check fails when a span is missing or when it would need more than 65,536
+placements, so it is never skipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Case at the ports
+     - Run
+     - Held to
+   * - Idle link, second of two snapshots 300 ns apart
+     - registers
+     - 255
+   * - Each of the 16 snapshots of the final counter check
+     - all but credits
+     - The range
+   * - Three packets of stream 0 with the credits of one packet on path 0,
+       which the router returns when the bench asks, so that their first
+       beats are about 80 and 50 cycles apart, each into an empty lane
+       FIFO. One snapshot follows the first header and one the third
+     - registers
+     - The range, inside the span of the first gap and outside the span of
+       the last
+   * - The closing snapshot of that case, with SNAPSHOT and PACKET_GAP read
+       in turn until SNAPSHOT reads 0
+     - registers
+     - Each read gives the old or the new copy, the read right behind the
+       SNAPSHOT read that gave 0 gives the new one, and the two differ
+   * - Credit stall of every queue with the sources quiet, six snapshots
+       280 ns apart
+     - credits
+     - 255 once the capture lies 255 or more cycles after the last first
+       beat. At least three whole intervals after the first 255 cycles, and
+       a capture 1,000 or more cycles into the stall
+   * - Lone packet, a core reset once 240 cycles have passed since its first
+       beat, then a packet on each of streams 1 and 2
+     - reset_core
+     - The range from the end of the reset, which must not hold 240
+   * - Core reset 2.5 ns after the hclk edge that takes a SNAPSHOT write, so
+       before the capture
+     - reset_core
+     - The count from the end of the reset, 0 up to the cycle of the read
+       that sees SNAPSHOT at 0
+   * - Core resets 6.5 to 13.5 ns after that edge in steps of 1 ns
+     - reset_core
+     - The range of the interval that the capture closed, or the count from
+       the end of the reset, and both in the sweep
+   * - Core reset with nothing in flight, SNAPSHOT in the first hclk cycle
+       after the release
+     - reset_core
+     - The count from the end of the reset
+   * - hresetn 9.5 ns after the hclk edge that takes a SNAPSHOT write, with
+       one packet ahead and idle lanes
+     - reset_hclk
+     - 0 after the reset, then the range of the interval from that capture,
+       which must not overlap the range from the capture before
+   * - hresetn in traffic 9.5 ns after that edge and 5.2 ns after it, as the
+       request rises
+     - reset_hclk
+     - 0 after the reset
+
+A capture comes at most 9 cycles after the edge that takes the write, and so
+at most 9 ns after it, so a reset 9.5 ns after that edge falls after the
+capture. The core resets of the sweep are asserted for 10 ns, and SNAPSHOT is
+polled at once, so that the read that sees it at 0 follows a capture that was
+sent again closely.
+
+Throughput figure
+-----------------
+
+A single snapshot cannot give the spacing of an isolated burst, because the
+idle time before it counts too. The bench places the interval between two
+captures on the burst instead.
+
+- Each burst is k = 2 packets of 256 bytes on one stream, queued while the
+  scheduler is off, after more than 255 idle cycles, so that the gap count is
+  saturated and the lane FIFO is empty. CREDIT_INIT of the stream's path is
+  set to the burst's 34 beats.
+- A COMMIT lets the burst go. From 0, 3 or 6 hclk cycles after it the bench
+  writes SNAPSHOT on twelve hclk cycles in a row. The transfer holds
+  the first write with wait states until the scheduler is enabled, the
+  writes that meet the first snapshot are ignored, and the first write after
+  its end starts the second, which the last writes still meet.
+- PACKET_GAP is read once SNAPSHOT reads 0.
+
+The two captures lie R = 18 to 20 core cycles apart (own simulation, workload
+and low_rate of both cells). If the first capture falls after the first first
+beat and the second within one spacing g after the second first beat, the
+interval reads exactly g. A first capture before the burst reads the
+saturated count, and a later interval reads the open count after the second
+first beat, which is larger, so a misplaced reading is only ever too high.
+The burst is sent once for each delay, the smallest of the three readings is
+its value, and ``packet_cycles`` is the largest of the 20. This holds when R
+is at most k x g, here 34 at Gen4, and the first capture follows the first
+first beat by 12 to 15 cycles at every delay.
+
+Earlier versions of the bench showed, with the probes, why the method takes
+this form. Polling SNAPSHOT between the two writes gave R = 27 or 28. Since
+the transfer holds the first write, the first capture cannot come earlier than
+12 cycles after the first first beat, so the interval then ended 21 or 22
+cycles after the second first beat and read that. Bursts of three did not
+help, because at Gen4 the third packet waits for room for a whole packet in
+the lane FIFO and follows the second by 25 or 26 cycles. A credit return in
+place of the COMMIT moved the first beat by up to 13 cycles with the phase of
+the credit handshake, and a sweep of nine delays then missed the spacing in
+one burst of 20.
+
+At Gen3 the spacing changes from burst to burst with the grant's phase
+against tp_clk (19 to 22 cycles in the own simulation), so the smallest
+reading of a sweep can come from another burst than the largest spacing. The
+low_rate run prints the largest reading over all its bursts, which is an
+upper bound of the largest spacing and equals it when every burst is placed,
+as in the own simulation, and the smallest reading of a sweep next to it.
+No target limits the figure at Gen3.
+
+Own simulation
+--------------
+
+The bench built with ``+define+GAP_PROBES`` reads these signals inside the
+design. No line that reads one is compiled without the define, so sign-off's
+design check and its netlist runs never see them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Signal
+     - Use
+   * - ``u_packetizer.lf_wr_valid`` and ``lf_wr_first``
+     - First beats, for the exact model
+   * - ``u_regs.u_core_counters.capture``
+     - Capture cycles, for the exact model and to place stimulus against
+       them
+   * - ``u_regs.core_snapshot_req``
+     - Places an hresetn as a SNAPSHOT request rises
+   * - ``u_regs.core_snapshot_done`` and ``u_regs.ls_snapshot_done``
+     - The hclk edges at which the core and ls answer, to confirm where a
+       read or a reset fell
+
+In every core cycle the exact model takes whether the cycle is in reset,
+whether a first beat was written and whether the core captured. It keeps the
+gap count and its running largest value and takes the held copy at each
+capture. A SNAPSHOT write opens a request. When SNAPSHOT reads 0 again, the
+readable copy takes the held value if a capture answered the request, and
+``hresetn`` clears the readable copy. With the probes the bench also
+
+- compares every PACKET_GAP read after a snapshot with the exact model, in
+  every case at the ports as well,
+- checks at every capture that the closed form gives the model's held value,
+- checks at the end of the run that every span at the ports held its probed
+  first beat or capture,
+- checks that each burst interval that the probes show placed on the burst
+  reads the burst's largest spacing,
+- runs the placed cases below.
+
+``make gap-sim`` builds this bench on the patched RTL of each cell, as
+``make eco-source`` leaves it, and runs registers, reset_core, reset_hclk,
+credits, workload and low_rate in the four-state simulator. A run passes when
+the simulator exits 0, the bench printed ``BENCH PASS`` and no line reports a
+failure, and the target fails for a missing log or exit status.
+``make gap-sim-bad`` runs the same on a copy of the patched RTL whose held
+copy also takes the capture cycle's own count, so that the interval that a
+capture closes takes in that cycle. The target passes only when the runs fail
+and the registers run of each cell reports a placed snapshot that reads one
+more than the model.
+
+Placing gaps and captures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gaps are made on stream 0 at Gen4 with CREDIT_INIT[0] at 102, so that
+four 256-byte packets fit in the credits. The packets are queued while the
+scheduler is off, and a commit lets them go. The first two leave back to back
+from an empty lane FIFO. From the second first beat the bench holds both lane
+readies low for a number of tp cycles, which holds the third packet back
+until the lane FIFO has room again. Each tp cycle of the hold adds 1.6 core
+cycles to the gap, and the bench takes the rest of the gap from the trial
+before.
+
+A SNAPSHOT is posted on the hclk edge whose capture is predicted nearest to
+the wanted cycle. The bench learns the lag from that edge to the capture for
+each of the two phases of hclk against core_clk, which alternate and lie 2
+and 3 core cycles apart. A first beat that the enabling commit lets go keeps
+the same phases, so it lies 0, 2 or 3 cycles from any capture modulo 5. For
+the gap of 256 the readies are therefore also held low from the start, one
+more packet leads, and the gap starts at a first beat that follows tp_clk.
+
+Each placement is tried again until it is hit, up to 16 trials for the three
+placements of the gap of about 100, 10 for the gap of 256 and 6 for the gap
+of 1,000. The run fails at the limit. Every trial checks every reading
+against the model, so a trial that misses its placement still tests.
+
+The placed resets follow the probes too. In reset_core a core reset falls as
+the request rises, and six more 0.4 to 4.4 ns after a capture in steps of
+0.8 ns, where both outcomes must occur. In reset_hclk the traffic resets fall
+0.5 ns after a capture and as the request rises, and hclk must not have
+copied the captured value before either.
+
+Cases
+-----
+
+The readings at the ports are those of the sign-off bench check of each
+cell's ECO configuration (``build/signoff/h12_dpin`` and
+``build/signoff/h12_dpin4``). A range in parentheses is the one the ports
+allowed.
+
+.. list-table:: Cases at the ports
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Case
+     - Run
+     - ``dpin``
+     - ``dpin4``
+   * - Idle link, second of two snapshots 300 ns apart
+     - registers
+     - 255
+     - 255
+   * - Gaps of about 80 and 50 cycles between three first beats,
+       snapshots after the first and the third header. The spans of both
+       gaps, the reading and its range
+     - registers
+     - gaps 76 to 78 and 50 to 52, reading 77 (76 to 78)
+     - gaps 81 to 83 and 50 to 52, reading 81 (81 to 83)
+   * - PACKET_GAP read in turn with SNAPSHOT through that closing
+       snapshot, the last read right behind the SNAPSHOT read that gave 0
+     - registers
+     - 2 reads, 255 then 77
+     - 2 reads, 255 then 81
+   * - Credit stall of every queue, snapshots 280 ns apart
+     - credits
+     - captures 661 to 2,091 cycles into the stall, each 255, 5 whole
+       intervals after the first 255 cycles
+     - captures 342 to 1,772 cycles into the stall, each 255, 4 whole
+       intervals after the first 255 cycles
+   * - Core reset 240 to 241 cycles after the first beat of a lone
+       packet, then a packet on streams 1 and 2
+     - reset_core
+     - next first beat 102 to 103 cycles after the reset, reading 102
+       (101 to 102)
+     - next first beat 143 to 144 cycles after the reset, reading 142
+       (142 to 143)
+   * - Core reset 2.5 ns after the hclk edge that takes a SNAPSHOT write
+     - reset_core
+     - 9 (0 to 23)
+     - 9 (0 to 23)
+   * - Core resets 6.5 to 13.5 ns after that edge, in steps of 1 ns
+     - reset_core
+     - sent again at 6.5 and 8.5 ns, 8 and 8. Captured value at the 6
+       others, 255
+     - sent again at 6.5 and 8.5 ns, 8 and 8. Captured value at the 6
+       others, 255
+   * - Core reset with nothing in flight, SNAPSHOT in the first hclk
+       cycle after the release
+     - reset_core
+     - 8 (0 to 9)
+     - 8 (0 to 9)
+   * - hresetn 9.5 ns after the hclk edge that takes a SNAPSHOT write,
+       one packet ahead, then a snapshot
+     - reset_hclk
+     - 0, then 78 (76 to 79)
+     - 0, then 75 (74 to 77)
+   * - hresetn in traffic 9.5 ns and 5.2 ns after that edge, then a
+       snapshot
+     - reset_hclk
+     - 0, then 77, and 0, then 84
+     - 0, then 75, and 0, then 82
+   * - Bursts of workload, three sends each
+     - workload
+     - 60 sends, each 17, packet_cycles 17
+     - 60 sends, each 17, packet_cycles 17
+   * - Bursts of low_rate, three sends each
+     - low_rate
+     - 60 sends, readings 19 to 22, smallest of each sweep 19 to 22
+     - 60 sends, readings 19 to 22, smallest of each sweep 19 to 22
+   * - Each of the 16 snapshots of the final counter check
+     - all but credits
+     - within the range in every run
+     - within the range in every run
+
+The readings of the own simulation are those of ``make gap-sim``
+(``build/checks/gap_sim``). Each also equals the exact model.
+
+.. list-table:: Cases of the own simulation
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Case
+     - Run
+     - ``dpin``
+     - ``dpin4``
+   * - Gap after a gap of 17, its last first beat one cycle before the
+       capture cycle, then the next interval
+     - registers
+     - gap 101: 101, then 45
+     - gap 99: 99, then 45
+   * - The same, last first beat in the capture cycle
+     - registers
+     - gap 98: 97, then 98
+     - gap 102: 101, then 102
+   * - The same, last first beat one cycle after the capture cycle
+     - registers
+     - gap 101: 99, then 101
+     - gap 101: 99, then 101
+   * - PACKET_GAP read back to back through those snapshots, the read
+       sampled in the first hclk cycle after the snapshot completed
+     - registers
+     - 5 reads, each the new value
+     - 4 reads, each the new value
+   * - Several gaps in one interval, the largest not the last
+     - registers
+     - gaps 70 and 27, 34 open: 70
+     - gaps 69 and 28, 32 open: 69
+   * - Gap of 256 whose last first beat falls in the capture cycle
+     - registers
+     - 255, then 255
+     - 255, then 255
+   * - Gap of 1,000 with captures in its cycles 100, 370, 640 and 910 and 20
+       cycles after its end
+     - registers
+     - 99, 255, 255, 255, 255
+     - 99, 255, 255, 255, 255
+   * - Core reset 240 cycles into a gap, then a packet on streams 1 and 2
+     - reset_core
+     - count 101 at the next first beat, then a gap of 17: 101
+     - count 139 at the next first beat, then a gap of 17: 139
+   * - Core reset as a SNAPSHOT request rises, before its capture
+     - reset_core
+     - sent again: 7
+     - sent again: 9
+   * - Core resets 0.4 to 4.4 ns after a capture, in steps of 0.8 ns
+     - reset_core
+     - sent again at 0.4, 1.2 and 2.8 ns: 7, 8 and 7. Captured value copied
+       at 2.0, 3.6 and 4.4 ns: 255
+     - sent again at 0.4 and 2.0 ns: 7 and 8. Captured value copied at 1.2,
+       2.8, 3.6 and 4.4 ns: 255
+   * - hresetn in traffic 0.5 ns after a capture, then a snapshot
+     - reset_hclk
+     - 0, then 94
+     - 0, then 79
+   * - hresetn in traffic as a SNAPSHOT request rises, then a snapshot
+     - reset_hclk
+     - 0, then 109
+     - 0, then 100
+   * - Bursts of workload, three sends each, with the spacing and the
+       captures taken from the probes
+     - workload
+     - 60 sends, spacing 17, R 18 or 20, first capture 12 to 15 cycles after
+       the first first beat: each reading 17
+     - the same
+   * - Bursts of low_rate, taken the same way
+     - low_rate
+     - 60 sends, spacing 19 to 22, R 18 or 20: each reading its spacing
+     - 60 sends, spacing 19 to 22, R 18 or 20: each reading its spacing
+   * - Spans at the ports against the probes, the first beats after idle
+       lanes and the snapshots that the ports place
+     - all six
+     - 857 first beats and 166 of 305 snapshots, none outside
+     - 880 first beats and 161 of 300 snapshots, none outside
+
 Results
 =======
+
+Release 1.3
+-----------
+
+The patched bench ran on the patched RTL in sign-off's checks of each cell's
+ECO configuration, one cell after the other on a machine shared with layout
+runs: ``signoff run signoff/dpin_eco.toml --only
+lock,design,bench,coverage,mutants,gatesim --out build/signoff/h12_dpin -j 4``
+and the same for ``dpin4`` in ``build/signoff/h12_dpin4``. Every check passed
+in both cells. The simulation times depend on the load of the machine, which
+was lower during the ``dpin`` run.
+
+.. list-table:: Sign-off checks of release 1.3
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - ``dpin``
+     - ``dpin4``
+   * - design
+     - 14 of 14 items, no place where the bench reaches inside the design
+     - the same
+   * - bench
+     - 12 of 12 runs pass in 10.6 s of simulation against the 40 s allowed,
+       the longest reset_core at 2.1 s. ``packet_cycles`` 17
+     - 12 of 12 runs pass in 18.6 s, the longest reset_core at 3.7 s.
+       ``packet_cycles`` 17
+   * - coverage
+     - lines 99.2% (1,393 of 1,404), branches 98.6% (493 of 500)
+     - lines 99.2% (1,394 of 1,405), branches 98.6% (493 of 500)
+   * - mutants
+     - 30 of 30 over all modules (1 more proved equivalent, 1 set aside),
+       18 of 20 in control logic (2 more proved equivalent). Survivors 91
+       and 111
+     - 29 of 30 over all modules (1 more proved equivalent, 1 set aside),
+       18 of 20 in control logic (1 more proved equivalent). Survivors 17,
+       91 and 106
+   * - gatesim
+     - 24 of 24, every run from three random starts and from all ones on
+       the synthesis and the final netlist
+     - the same
+
+Mutants 91 and 111 of the three-stream draw survive as in release 1.2, and
+no test at the ports can catch them (section Mutants). Mutants 17, 91 and
+106 of the four-stream draw survive as on the layouts of release 1.2, for the
+reasons of section Coverage and mutants, and the proof again did not decide
+106, which is equivalent. No mutant in the PACKET_GAP logic survived in
+either cell. The seven branches that coverage leaves are those of release
+1.2, and every line and branch of the PACKET_GAP logic is reached.
+
+``make gap-sim`` passed all six runs in both cells, and ``make gap-sim-bad``
+failed as it must, first with ``PACKET_GAP is 47 after a placed snapshot,
+expected 46`` at three streams and ``PACKET_GAP is 46 after a placed
+snapshot, expected 45`` at four. With the bad copy, registers, reset_core,
+reset_hclk and workload fail in both cells, while credits and low_rate pass.
+
+Release 1.2
+-----------
 
 The runs below were made on the RTL at three streams in the sign-off bench
 check (``signoff run signoff/dpin.toml --only design,bench --out
@@ -621,6 +1114,49 @@ options.
      - ``stream 3 delivered 0 packets in sustained traffic``, then the same
        for its SDPs
 
+For release 1.3 we made six wrong versions of the PACKET_GAP logic in
+copies of the patched RTL outside the repository, and ran the bench on each
+in the four-state simulator at three streams, in workload, low_rate,
+reset_core, reset_hclk, credits and registers, once as sign-off builds it and
+once with the probes. The first failure of the registers run is given, or of
+the first run that failed. Two of the six pass every run at the ports and fail
+only in the own simulation, because they move the reading by one cycle at the
+edge of an interval.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Wrong version
+     - At the ports
+     - With the probes
+   * - Release 1.2 logic, the last gap
+     - registers, ``PACKET_GAP is 7 on an idle link, the ports allow 255 to
+       255``, and every other run
+     - registers, ``PACKET_GAP is 7 on an idle link, expected 255``
+   * - Gap count wraps instead of saturating
+     - registers, ``PACKET_GAP is 247 at hclk phase 1, the ports allow 255
+       to 255``, and all but credits
+     - registers, ``PACKET_GAP is 43 after a placed snapshot, expected 255``
+   * - A capture restarts the running value at 0, not at the capture
+       cycle's count
+     - passes every run
+     - registers, ``PACKET_GAP is 44 after a placed snapshot, expected 98``
+   * - A capture does not restart the running value
+     - registers, ``PACKET_GAP read 255 before and after a snapshot with
+       reads``, and workload and reset_hclk
+     - registers, ``PACKET_GAP is 255 after a snapshot with reads, expected
+       83``
+   * - A core reset does not clear the running value
+     - reset_core, ``PACKET_GAP is 241 after a core reset inside a gap, the
+       ports allow 99 to 100``
+     - reset_core, ``PACKET_GAP is 241 after a core reset inside a gap,
+       expected 105``
+   * - The held copy also takes the capture cycle's own count
+     - passes every run
+     - registers, ``PACKET_GAP is 47 after a placed snapshot, expected 46``
+       (``make gap-sim-bad``)
+
 Before the RTL existed, a behavioural stand-in of the design (not kept) made
 the idle lane check, the interrupt watch and the packet order checks fire.
 
@@ -756,6 +1292,29 @@ format of the printed counts.
 Limits and open points
 ======================
 
+- At the ports PACKET_GAP is held to a range, so a fault that moves a
+  reading by a cycle at the edge of an interval passes the sign-off bench.
+  Two of the six wrong versions of section Checks seen to fail do so, and
+  only the own simulation catches them. The own simulation runs on the RTL
+  alone, and neither the mutant check nor the gate-level check runs its
+  cases.
+- The spans at the ports rest on the latencies of the lane FIFO and of the
+  snapshot request. The own simulation checks them against the probes, and
+  the sign-off bench cannot. A design change that moves them fails the own
+  simulation and can fail the sign-off bench on a correct design.
+- With the probes the exact model takes the first beats and the captures
+  from the design, so a first beat written a cycle early or late, or a
+  capture in the wrong cycle, moves the model with the design. The spans at
+  the ports bound such a move to their width.
+- The interval that the twelve SNAPSHOT writes after a burst leave open is
+  read without a range, because the ports do not show which write started
+  the last snapshot. Only the burst's own check holds it.
+- At Gen3 the burst readings bound the largest spacing from above, and they
+  equal it only where the probes show the placement (section Throughput
+  figure).
+- The placements of the own simulation are found by trial, within a limit of
+  trials per case. A change of timing elsewhere can use up the limit, which
+  fails the run without a fault in PACKET_GAP.
 - The held count of the credit sync (R1) is not visible at the ports. The
   bench covers R1 only through returns of 9, 17 and 31 credits at random
   phase and the router's pool check.

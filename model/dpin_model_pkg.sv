@@ -528,4 +528,93 @@ package dpin_model_pkg;
     endfunction
   endclass
 
+  // PACKET_GAP
+  // The gap count, its largest value since the last capture, the copy held at each
+  // capture and the readable copy in hclk. A snapshot copies the held value only when
+  // the core captured after its request, and an hclk reset clears the readable copy.
+  class dpin_gap_model;
+    int count;
+    int largest;
+    int held;
+    int readable;
+    bit requested;
+    bit captured;
+
+    function new();
+      count     = 0;
+      largest   = 0;
+      held      = 0;
+      readable  = 0;
+      requested = 1'b0;
+      captured  = 1'b0;
+    endfunction
+
+    // One core cycle. A capture takes the largest count of the cycles before it, and
+    // the capture cycle's own count opens the next interval.
+    function void core_cycle(bit in_reset, bit first_beat, bit capture);
+      if (capture) begin
+        held    = largest;
+        largest = count;
+        if (requested) captured = 1'b1;
+      end else if (count > largest) begin
+        largest = count;
+      end
+      if (in_reset) begin
+        count   = 0;
+        largest = 0;
+      end else if (first_beat) begin
+        count = 1;
+      end else if (count < 255) begin
+        count++;
+      end
+    endfunction
+
+    // A SNAPSHOT write, which is ignored while one is in progress.
+    function void request();
+      if (!requested) begin
+        requested = 1'b1;
+        captured  = 1'b0;
+      end
+    endfunction
+
+    // SNAPSHOT reads 0 again. False when no capture answered the request.
+    function bit complete();
+      bit answered = !requested || captured;
+      if (requested && captured) readable = held;
+      requested = 1'b0;
+      return answered;
+    endfunction
+
+    function void hclk_reset();
+      readable  = 0;
+      requested = 1'b0;
+    endfunction
+
+    // The same rule over given cycles: the count in cycle t, and the value that a
+    // capture in cycle closing copies after a capture in cycle opening. reset_last is
+    // the last cycle of the last core reset, and first_beats are in order.
+    static function int count_at(longint reset_last, longint first_beats[$], longint t);
+      longint origin = reset_last + 1;
+      foreach (first_beats[i]) begin
+        if (first_beats[i] < t && first_beats[i] > origin) origin = first_beats[i];
+      end
+      return (t - origin > 255) ? 255 : int'(t - origin);
+    endfunction
+
+    static function int interval_largest(longint reset_last, longint first_beats[$], longint opening,
+                                         longint closing);
+      longint start = (reset_last >= opening) ? reset_last + 1 : opening;
+      int     largest = 0;
+      if (closing <= start) return 0;
+      largest = count_at(reset_last, first_beats, closing - 1);
+      foreach (first_beats[i]) begin
+        if (first_beats[i] >= start && first_beats[i] < closing) begin
+          int count = count_at(reset_last, first_beats, first_beats[i]);
+          if (count > largest) largest = count;
+        end
+      end
+      return largest;
+    endfunction
+  endclass
+
 endpackage

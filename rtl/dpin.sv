@@ -205,6 +205,7 @@ module dpin #(
   logic                         sched_enable;
   logic [4:0]                   packet_granted;
   logic [7:0]                   packet_gap;
+  logic                         gap_capture;
 
   dpin_regs #(
     .NUM_STREAMS (NUM_STREAMS)
@@ -250,7 +251,8 @@ module dpin #(
     .core_sched_enable        (sched_enable),
     .core_config_valid        (),
     .core_packet_granted      (packet_granted),
-    .core_packet_gap          (packet_gap)
+    .core_packet_gap          (packet_gap),
+    .core_gap_capture         (gap_capture)
   );
 
   // INGRESS
@@ -537,6 +539,7 @@ module dpin #(
     .lf_wr_path    (lf_wr_path),
     .lf_wr_first   (lf_wr_first),
     .lf_wr_beats   (lf_wr_beats),
+    .gap_capture   (gap_capture),
     .packet_gap    (packet_gap)
   );
 

@@ -12,11 +12,11 @@ module dpin_counter_snapshot #(
   input  logic                                  req,
   output logic                                  ack,
   output logic                                  armed,
+  output logic                                  capture,
   output logic [COUNT-1:0][31:0]                held,
   output logic [(LEVELS > 0 ? LEVELS : 1)-1:0][LEVEL_WIDTH-1:0] held_level
 );
 
-  logic                   capture;
   logic [COUNT-1:0][31:0] count;
 
   dpin_transfer_receiver u_receiver (

@@ -33,7 +33,8 @@ module dpin_packetizer #(
   output logic                        lf_wr_first,
   output logic [4:0]                  lf_wr_beats,
 
-  // core cycles between the last two first beats written, for PACKET_GAP
+  // largest gap count since the last snapshot capture, for PACKET_GAP
+  input  logic                        gap_capture,
   output logic [7:0]                  packet_gap
 );
 
@@ -266,20 +267,25 @@ module dpin_packetizer #(
   end
 
   // PACKET SPACING
+  // The capture cycle's own count opens the next interval, since the held
+  // copy takes packet_gap as it stands in that cycle.
   logic [7:0] gap_count;
-  logic       gap_armed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gap_count  <= '0;
-      gap_armed  <= 1'b0;
-      packet_gap <= '0;
+      gap_count <= '0;
     end else if (lf_wr_valid && lf_wr_first) begin
-      gap_count  <= 8'd1;
-      gap_armed  <= 1'b1;
-      packet_gap <= gap_armed ? gap_count : 8'd0;
+      gap_count <= 8'd1;
     end else if (gap_count != 8'hFF) begin
-      gap_count  <= gap_count + 8'd1;
+      gap_count <= gap_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_gap <= '0;
+    end else if (gap_capture || gap_count > packet_gap) begin
+      packet_gap <= gap_count;
     end
   end
 

@@ -46,7 +46,8 @@ module dpin_regs #(
   output logic                          core_sched_enable,
   output logic                          core_config_valid,
   input  logic [4:0]                    core_packet_granted,
-  input  logic [7:0]                    core_packet_gap
+  input  logic [7:0]                    core_packet_gap,
+  output logic                          core_gap_capture
 );
 
   // Word addresses (byte offset / 4)
@@ -650,6 +651,7 @@ module dpin_regs #(
     .req        (ls_snapshot_req),
     .ack        (ls_snapshot_ack),
     .armed      (ls_snapshot_armed),
+    .capture    (),
     .held       (ls_held),
     .held_level ()
   );
@@ -665,6 +667,7 @@ module dpin_regs #(
     .req        (core_snapshot_req),
     .ack        (core_snapshot_ack),
     .armed      (core_snapshot_armed),
+    .capture    (core_gap_capture),
     .held       (core_held),
     .held_level (core_gap_held)
   );

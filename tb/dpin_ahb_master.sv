@@ -40,6 +40,7 @@ module dpin_ahb_master (
     if (ready_sampled) begin
       if (data_op != null) begin
         if (!data_op.write) data_op.data = read_capture;
+        data_op.end_time = $realtime;
         data_op.done = 1'b1;
       end
       data_op    = address_op;

@@ -31,6 +31,8 @@ module dpin_router (
   realtime queue_settle;
   realtime credit_settle;
   int      max_lane_lead;
+  int      give_path;                  // one return that the bench asks for, or -1
+  int      give_count;
 
   // STATE
   logic [63:0]    half0[$];
@@ -49,6 +51,9 @@ module dpin_router (
   bit             zero_return_pending;
   longint         headers_seen;
   longint         packets_seen;
+  int             header_idle[$];      // tp cycles with both lanes idle before each header
+  int             idle_run;
+  int             idle_before;
   int             idle_failures;
 
   initial begin
@@ -60,6 +65,9 @@ module dpin_router (
     queue_settle    = 200.0;
     credit_settle   = 100.0;
     max_lane_lead   = 3;
+    give_path       = -1;
+    give_count      = 0;
+    idle_run        = 0;
     lane0_ready     = 1'b0;
     lane1_ready     = 1'b0;
     credit_valid    = 1'b0;
@@ -113,6 +121,7 @@ module dpin_router (
       header = beat[31:0];
       length = header[20:12];
       headers_seen++;
+      header_idle.push_back(idle_before);
       if (header[7:0] !== header_hec(header[31:8])) begin
         fail($sformatf("header %08h has HEC %02h, expected %02h", header, header[7:0],
                        header_hec(header[31:8])));
@@ -164,6 +173,15 @@ module dpin_router (
   function automatic void drive_return();
     int candidates[$];
     credit_valid = 1'b0;
+    if (give_path >= 0) begin
+      credit_valid = 1'b1;
+      credit_path  = 3'(give_path);
+      credit_count = 5'(give_count);
+      env.credits.give_back(give_path, give_count);
+      recent.push_back('{when: $realtime, path: give_path, count: give_count});
+      give_path = -1;
+      return;
+    end
     if (zero_return_pending) begin
       zero_return_pending = 1'b0;
       credit_valid = 1'b1;
@@ -244,6 +262,9 @@ module dpin_router (
       end
       while (recent.size() > 0 && $realtime - recent[0].when > credit_settle) void'(recent.pop_front());
 
+      idle_before = idle_run;
+      idle_run = (lane0_valid || lane1_valid) ? 0 : idle_run + 1;
+
       ready_next[0] = ($urandom_range(0, 99) < ready_pct[0]);
       ready_next[1] = ($urandom_range(0, 99) < ready_pct[1]);
       check_idle();
@@ -278,6 +299,22 @@ module dpin_router (
   task automatic wait_headers(longint count);
     longint target = headers_seen + count;
     while (headers_seen < target) @(negedge tl_tp_clk);
+  endtask
+
+  // Returns count credits of path from the next falling edge on, at most 31 an edge,
+  // even while the path is held.
+  task automatic give_credits(int path, int count);
+    if (count > env.credits.consumed[path]) begin
+      fail($sformatf("asked to return %0d credits of path %0d with %0d consumed", count, path,
+                     env.credits.consumed[path]));
+      return;
+    end
+    while (count > 0) begin
+      give_path  = path;
+      give_count = (count > 31) ? 31 : count;
+      count -= give_count;
+      while (give_path >= 0) @(negedge tl_tp_clk);
+    end
   endtask
 
 endmodule

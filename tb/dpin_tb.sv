@@ -202,6 +202,321 @@ module dpin_tb;
     end
   end
 
+  // PACKET GAP AT THE PORTS
+  // Core cycles are counted on the bench's own core_clk. The core reset ends at the
+  // second core_clk edge after core_rst_n rises.
+  longint  core_cycle;
+  realtime core_edge_time;
+  longint  reset_ends[$];                 // last core cycle of each core reset
+  bit      core_reset_fell;
+  int      core_release_edges;
+  bit      in_core_reset;
+
+`ifdef GAP_PROBES
+  // PROBES
+  // Read at mid-cycle inside the design: the lane FIFO write port and the core snapshot
+  // capture, which feed the exact PACKET_GAP model and place stimulus against the
+  // capture cycle, and the hclk edges at which the core and ls answer a snapshot.
+  dpin_gap_model gap_model;
+  longint        first_beats[$];          // core cycle of each first beat written into the lane FIFO
+  longint        captures[$];             // core cycle of each core snapshot capture
+  bit            first_probe;
+  bit            capture_probe;
+  realtime       core_answers[$];
+  realtime       ls_answers[$];
+  int            closed_form_misses;
+
+  always @(negedge core_clk) begin
+    first_probe   = dut.u_packetizer.lf_wr_valid && dut.u_packetizer.lf_wr_first;
+    capture_probe = dut.u_regs.u_core_counters.capture;
+  end
+
+  always @(negedge hclk) begin
+    if (dut.u_regs.core_snapshot_done) core_answers.push_back($realtime + 1.25);
+    if (dut.u_regs.ls_snapshot_done) ls_answers.push_back($realtime + 1.25);
+  end
+
+  // The closed form that the port ranges use must give the model's held value at
+  // every capture after the first.
+  function automatic void check_closed_form();
+    longint reset_last = -1000;
+    longint recent[$];
+    int     value;
+    if (captures.size() < 2) return;
+    foreach (reset_ends[i]) if (reset_ends[i] < captures[$]) reset_last = reset_ends[i];
+    for (int i = first_beats.size() - 1; i >= 0 && first_beats[i] >= captures[$ - 1] - 256; i--) begin
+      recent.push_front(first_beats[i]);
+    end
+    value = dpin_gap_model::interval_largest(reset_last, recent, captures[$ - 1], captures[$]);
+    if (value != gap_model.held && closed_form_misses < 3) begin
+      closed_form_misses++;
+      fail($sformatf("closed form gives %0d for the capture in cycle %0d, the model %0d", value, captures[$],
+                     gap_model.held));
+    end
+  endfunction
+`endif
+
+  always @(negedge core_rst_n) core_reset_fell = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) core_release_edges = 0;
+    else if (core_reset_fell) core_release_edges = 1;
+    else if (core_release_edges < 3) core_release_edges++;
+    core_reset_fell = 1'b0;
+    in_core_reset = core_release_edges <= 2;
+    core_cycle++;
+    core_edge_time = $realtime;
+    if (in_core_reset && core_release_edges == 2) reset_ends.push_back(core_cycle);
+`ifdef GAP_PROBES
+    if (first_probe) first_beats.push_back(core_cycle);
+    if (capture_probe) captures.push_back(core_cycle);
+    if (gap_model != null) begin
+      gap_model.core_cycle(in_core_reset, first_probe, capture_probe);
+      if (capture_probe) check_closed_form();
+    end
+`endif
+  end
+
+  // Headers at the lane ports, in core cycles. With both lanes idle before a header the
+  // lane FIFO was empty when its first beat was written, and at Gen4 the beat was
+  // written 4 or 5 core cycles before the router took the header. Behind other beats
+  // it lies anywhere after the first beat before it, and so it does for 1 us after a
+  // rate change, while the lanes can stand idle with beats in the FIFO. A tp_clk edge
+  // can fall on a core_clk edge at Gen3, which widens that span by a cycle.
+  localparam int LANE_LAG_MIN    = 4;
+  localparam int LANE_LAG_MAX    = 5;
+  localparam int SLOW_LAG_MIN    = 8;     // the same at Gen3
+  localparam int SLOW_LAG_MAX    = 12;
+  localparam int CAPTURE_LAG_MIN = 7;     // from the hclk edge that takes the SNAPSHOT write
+  localparam int CAPTURE_LAG_MAX = 9;
+
+  typedef struct {
+    longint lo;
+    longint hi;
+  } span_t;                               // core cycles, both ends included
+
+  longint  header_cycles[$];
+  int      header_idle[$];
+  span_t   beat_spans[$];                 // where the first beat of each header lies
+  realtime rates_set_at = -1.0e9;
+
+  always @(u_router.headers_seen) begin
+    span_t span;
+    span.hi = core_cycle - (env.work.tp_high ? LANE_LAG_MIN : SLOW_LAG_MIN);
+    if (u_router.header_idle[$] > 0 && $realtime - rates_set_at > 1000.0) begin
+      span.lo = core_cycle - (env.work.tp_high ? LANE_LAG_MAX : SLOW_LAG_MAX);
+    end else begin
+      span.lo = (beat_spans.size() > 0) ? beat_spans[$].lo + 1 : 0;
+    end
+    header_cycles.push_back(core_cycle);
+    header_idle.push_back(u_router.header_idle[$]);
+    beat_spans.push_back(span);
+  end
+
+  // A SNAPSHOT write that starts a snapshot is captured CAPTURE_LAG_MIN to
+  // CAPTURE_LAG_MAX cycles after the hclk edge that takes it. A core reset that meets
+  // the request can withdraw it and send it again, and hresetn clears it, so such a
+  // capture is only known to lie before the read that saw SNAPSHOT clear. The bench
+  // sees a snapshot end only when it reads SNAPSHOT, so a write before that may have
+  // started another one, and the last capture then lies up to that write's capture.
+  typedef struct {
+    span_t  capture;
+    longint written;                      // core cycle of the hclk edge that took the write
+    realtime taken;                       // time of that edge
+    bit     core_reset_met;
+    bit     hclk_reset_met;
+    bit     written_again;
+  } snapshot_t;
+
+  snapshot_t snapshots[$];
+  bit        snapshot_busy;
+  bit        snapshot_write;
+  bit        snapshot_read;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      if (snapshot_busy) snapshots[$].hclk_reset_met = 1'b1;
+      snapshot_busy  = 1'b0;
+      snapshot_write = 1'b0;
+      snapshot_read  = 1'b0;
+    end else if (ahb_hreadyout) begin
+      if (snapshot_write && ahb_hwdata[0]) begin
+`ifdef GAP_PROBES
+        if (gap_model != null) gap_model.request();
+`endif
+        if (!snapshot_busy) begin
+          snapshot_t started;
+          started.capture        = '{core_cycle + CAPTURE_LAG_MIN, core_cycle + CAPTURE_LAG_MAX};
+          started.written        = core_cycle;
+          started.taken          = $realtime;
+          started.core_reset_met = in_core_reset || !core_rst_n;
+          started.hclk_reset_met = 1'b0;
+          started.written_again  = 1'b0;
+          snapshots.push_back(started);
+          snapshot_busy = 1'b1;
+        end else begin
+          snapshots[$].written_again = 1'b1;
+          snapshots[$].capture.hi    = core_cycle + CAPTURE_LAG_MAX;
+        end
+      end
+      if (snapshot_read && !ahb_hrdata[0] && snapshot_busy) begin
+        snapshot_busy = 1'b0;
+        if (snapshots[$].core_reset_met) snapshots[$].capture.hi = core_cycle;
+      end
+      snapshot_write = ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == REG_SNAPSHOT;
+      snapshot_read  = ahb_hsel && ahb_htrans[1] && !ahb_hwrite && ahb_haddr == REG_SNAPSHOT;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    if (snapshot_busy) snapshots[$].core_reset_met = 1'b1;
+  end
+
+  // The readings that the interval between two snapshots allows: the rule of the
+  // reference model over every place of the first beats and captures within their
+  // spans. False, with the reason, where the ports do not bound them.
+  localparam longint RANGE_PLACEMENTS = 1 << 16;
+
+  function automatic bit gap_range(int opening, int closing, output int lo, output int hi, output string why);
+    lo  = 256;
+    hi  = -1;
+    why = "";
+    if (closing < 0 || closing >= snapshots.size()) begin
+      why = "no such snapshot";
+      return 1'b0;
+    end
+    if (snapshots[closing].core_reset_met || snapshots[closing].hclk_reset_met) begin
+      why = "its capture met a reset";
+      return 1'b0;
+    end
+    if (snapshots[closing].written_again) begin
+      why = "SNAPSHOT was written again before it was seen to end";
+      return 1'b0;
+    end
+    if (opening >= 0 && snapshots[opening].hclk_reset_met) begin
+      why = "the capture before it met an hclk reset";
+      return 1'b0;
+    end
+    return gap_range_spans(opening >= 0, (opening >= 0) ? snapshots[opening].capture : '{0, 0},
+                           snapshots[closing].capture, lo, hi, why);
+  endfunction
+
+  // The same for given capture spans. Without an opening capture the interval starts at
+  // the end of the last core reset.
+  function automatic bit gap_range_spans(bit opened, span_t open_span, span_t close_span, output int lo,
+                                         output int hi, output string why);
+    span_t  beats[$];
+    longint reset_last = -1000;
+    longint placement[$];
+    longint combinations = 1;
+    lo  = 256;
+    hi  = -1;
+    why = "";
+    foreach (reset_ends[i]) if (reset_ends[i] < close_span.lo) reset_last = reset_ends[i];
+    if (!opened && reset_last < 0) begin
+      why = "no capture or reset opens it";
+      return 1'b0;
+    end
+
+    // First beats more than 255 cycles before the interval leave the count saturated.
+    foreach (beat_spans[i]) begin
+      if (beat_spans[i].hi <= reset_last || beat_spans[i].lo >= close_span.hi) continue;
+      if (opened && beat_spans[i].hi < open_span.lo - 256) continue;
+      beats.push_back(beat_spans[i]);
+    end
+
+    // A stretch of 255 cycles without a first beat that lies inside the interval for
+    // every placement saturates the reading.
+    begin
+      longint origin = (opened && reset_last < open_span.lo - 256) ? open_span.lo - 256 : reset_last + 1;
+      longint first_inside = (opened && reset_last < open_span.hi) ? open_span.hi : reset_last + 1;
+      foreach (beats[i]) begin
+        longint reach = (beats[i].lo < close_span.lo - 1) ? beats[i].lo : close_span.lo - 1;
+        if (reach >= first_inside && reach - origin >= 255) begin
+          lo = 255;
+          hi = 255;
+          return 1'b1;
+        end
+        origin = beats[i].hi;
+      end
+      if (close_span.lo - 1 >= first_inside && close_span.lo - 1 - origin >= 255) begin
+        lo = 255;
+        hi = 255;
+        return 1'b1;
+      end
+    end
+
+    foreach (beats[i]) combinations *= beats[i].hi - beats[i].lo + 1;
+    combinations *= (open_span.hi - open_span.lo + 1) * (close_span.hi - close_span.lo + 1);
+    if (combinations > RANGE_PLACEMENTS) begin
+      why = $sformatf("%0d placements of %0d first beats and two captures are too many", combinations,
+                      beats.size());
+      return 1'b0;
+    end
+
+    foreach (beats[i]) placement.push_back(beats[i].lo);
+    for (longint n = 0; n < combinations; n++) begin
+      longint rest = n;
+      longint open_at;
+      longint close_at;
+      bit     ordered = 1'b1;
+      int     reading;
+      foreach (beats[i]) begin
+        placement[i] = beats[i].lo + rest % (beats[i].hi - beats[i].lo + 1);
+        rest /= beats[i].hi - beats[i].lo + 1;
+        if (i > 0 && placement[i] <= placement[i - 1]) ordered = 1'b0;
+      end
+      open_at = open_span.lo + rest % (open_span.hi - open_span.lo + 1);
+      rest /= open_span.hi - open_span.lo + 1;
+      close_at = close_span.lo + rest;
+      if (!ordered || (opened && close_at <= open_at)) continue;
+      reading = dpin_gap_model::interval_largest(reset_last, placement, opened ? open_at : reset_last + 1, close_at);
+      if (reading < lo) lo = reading;
+      if (reading > hi) hi = reading;
+    end
+    if (hi < 0) begin
+      why = "no placement keeps the events in order";
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+`ifdef GAP_PROBES
+  // The spans that the port ranges take must hold every probed first beat and capture.
+  task automatic check_spans();
+    int header_misses = 0;
+    int capture_misses = 0;
+    int checked = 0;
+    int placed = 0;
+    int next = 0;
+    foreach (beat_spans[i]) begin
+      longint last = -1;
+      while (next < first_beats.size() && first_beats[next] <= beat_spans[i].hi) next++;
+      if (next > 0) last = first_beats[next - 1];
+      if (beat_spans[i].hi - beat_spans[i].lo > SLOW_LAG_MAX - SLOW_LAG_MIN) continue;
+      checked++;
+      if ((last < beat_spans[i].lo || last > beat_spans[i].hi) && header_misses++ < 3) begin
+        fail($sformatf("header in cycle %0d after %0d idle tp cycles: first beat in cycle %0d, outside %0d to %0d",
+                       header_cycles[i], header_idle[i], last, beat_spans[i].lo, beat_spans[i].hi));
+      end
+    end
+    foreach (snapshots[i]) begin
+      int hits = 0;
+      if (snapshots[i].core_reset_met || snapshots[i].hclk_reset_met || snapshots[i].written_again) continue;
+      placed++;
+      foreach (captures[j]) begin
+        if (captures[j] >= snapshots[i].capture.lo && captures[j] <= snapshots[i].capture.hi) hits++;
+      end
+      if (hits != 1 && capture_misses++ < 3) begin
+        fail($sformatf("snapshot written in cycle %0d: %0d captures in %0d to %0d", snapshots[i].written, hits,
+                       snapshots[i].capture.lo, snapshots[i].capture.hi));
+      end
+    end
+    $display("[%0t] spans: %0d first beats after idle lanes and %0d of %0d snapshots checked, %0d and %0d outside",
+             $realtime, checked, placed, snapshots.size(), header_misses, capture_misses);
+  endtask
+`endif
+
   // REGISTER ACCESS
   task automatic reg_write(logic [11:0] addr, logic [31:0] data);
     int waits;
@@ -217,11 +532,20 @@ module dpin_tb;
     end
   endtask
 
+  function automatic void snapshot_cleared(string what);
+`ifdef GAP_PROBES
+    if (!gap_model.complete()) fail($sformatf("%s ended without a core capture", what));
+`endif
+  endfunction
+
   task automatic poll_clear(logic [11:0] addr, string what);
     logic [31:0] value;
     for (int i = 0; i < 2000; i++) begin
       reg_read(addr, value);
-      if (value[0] == 1'b0) return;
+      if (value[0] == 1'b0) begin
+        if (addr == REG_SNAPSHOT) snapshot_cleared(what);
+        return;
+      end
     end
     fail($sformatf("%s still in progress after 2000 polls", what));
   endtask
@@ -235,6 +559,49 @@ module dpin_tb;
   task automatic snapshot();
     reg_write(REG_SNAPSHOT, 32'h1);
     poll_clear(REG_SNAPSHOT, "counter snapshot");
+  endtask
+
+  // Reads PACKET_GAP. With the probes the exact model must agree.
+  task automatic check_gap(string where, output int value);
+    logic [31:0] data;
+    reg_read(REG_PACKET_GAP, data);
+    value = int'(data);
+`ifdef GAP_PROBES
+    if (data !== 32'(gap_model.readable)) begin
+      fail($sformatf("PACKET_GAP is %0d %s, expected %0d", data, where, gap_model.readable));
+    end
+`endif
+  endtask
+
+  // Reads PACKET_GAP and holds it to the range of the given capture spans.
+  task automatic check_gap_spans(string where, bit opened, span_t open_span, span_t close_span, output int value,
+                                 output int lo, output int hi);
+    string why;
+    check_gap(where, value);
+    while (core_cycle < close_span.hi + 64) @(posedge core_clk);
+    if (!gap_range_spans(opened, open_span, close_span, lo, hi, why)) begin
+      fail($sformatf("PACKET_GAP %s: no range at the ports, %s", where, why));
+    end else if (value < lo || value > hi) begin
+      fail($sformatf("PACKET_GAP is %0d %s, the ports allow %0d to %0d", value, where, lo, hi));
+    end
+  endtask
+
+  // Reads PACKET_GAP after the last snapshot and holds it to the range that the ports
+  // allow for the interval that the snapshot before it opened.
+  task automatic check_gap_range(string where, output int value);
+    int    lo;
+    int    hi;
+    string why;
+    int    closing = snapshots.size() - 1;
+    check_gap(where, value);
+
+    // A first beat written just before the capture reaches the lane port later.
+    if (closing >= 0) while (core_cycle < snapshots[closing].capture.hi + 64) @(posedge core_clk);
+    if (!gap_range(closing - 1, closing, lo, hi, why)) begin
+      fail($sformatf("PACKET_GAP %s: no range at the ports, %s", where, why));
+    end else if (value < lo || value > hi) begin
+      fail($sformatf("PACKET_GAP is %0d %s, the ports allow %0d to %0d", value, where, lo, hi));
+    end
   endtask
 
   task automatic write_config();
@@ -285,6 +652,7 @@ module dpin_tb;
 
   // BRING-UP
   task automatic set_rates(bit ls_high, bit tp_high);
+    rates_set_at = $realtime;
     env.work.ls_high = ls_high;
     env.work.tp_high = tp_high;
     u_ls_monitor.expected_period = 0.0;
@@ -422,6 +790,10 @@ module dpin_tb;
           end
         end
       end
+      begin
+        int gap;
+        check_gap_range($sformatf("at hclk phase %0d", phase), gap);
+      end
       if (align) begin
         reg_read(REG_ALIGN_ERRORS, value);
         if (value != 0) begin
@@ -498,56 +870,126 @@ module dpin_tb;
   endtask
 
   // THROUGHPUT BURSTS
-  int packet_cycles;
+  // PACKET_GAP also counts the idle time before a burst, so two snapshots place an
+  // interval on each burst. A COMMIT lets the burst go, and SNAPSHOT is written on
+  // each hclk cycle from a stepped delay after it. The transfer holds the first
+  // write until the scheduler is enabled. The writes that meet the first snapshot are
+  // ignored, and the first write after its end starts the second, which the last
+  // writes still meet. Polling SNAPSHOT between the two would leave 27 or 28 core
+  // cycles between the captures instead of 18 to 20, which is too many for the
+  // second capture to fall within one spacing after the second first beat.
+  int packet_cycles;                      // largest of the smallest readings of each sweep
+  int largest_reading;
   int bursts_measured;
+  int burst_delays[$] = '{0, 3, 6};
 
-  // At Gen3 the second grant waits for lane FIFO room, which no target restricts, so
-  // only the Gen4 bursts must be back to back.
-  task automatic bursts(int count, int stream, bit back_to_back);
-    logic [31:0] gap;
+  // Packets of one stream queued while the scheduler is off, from an empty lane FIFO
+  // after more than 255 idle cycles. The phase of the grant against tp_clk moves with
+  // phase_cycles.
+  task automatic burst_once(int stream, int packets, int phase_cycles, int delay, output int reading);
+    realtime start;
+    longint  headers;
+    ahb_op   enable_op;
+`ifdef GAP_PROBES
+    int      beats = first_beats.size();
+    int      caps = captures.size();
+`endif
+    env.work.sched_enable = 1'b0;
+    reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
+    commit();
+
+    env.traffic.quota[stream]    = packets * PACKET_WORDS;
+    env.traffic.data_pct[stream] = 100;
+    env.traffic.enable[stream]   = 1'b1;
+    start = $realtime;
+    while ((env.traffic.quota[stream] != 0 || env.scoreboard.awaiting_port.size() > 0) &&
+           $realtime - start < 5000.0) #10;
+    #150;
+    env.traffic.enable[stream] = 1'b0;
+    env.traffic.quota[stream]  = -1;
+    if (env.scoreboard.outstanding() != packets) begin
+      fail($sformatf("burst queued %0d packets, not %0d", env.scoreboard.outstanding(), packets));
+    end
+
+    repeat (phase_cycles) @(posedge hclk);
+    headers = u_router.headers_seen;
+    env.work.sched_enable = 1'b1;
+    reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
+    enable_op = u_ahb.post(1'b1, REG_COMMIT, 32'h1);
+    u_ahb.wait_done(enable_op);
+    repeat (delay) @(posedge hclk);
+    begin
+      ahb_op writes[$];
+      repeat (12) writes.push_back(u_ahb.post(1'b1, REG_SNAPSHOT, 32'h1));
+      foreach (writes[i]) u_ahb.wait_done(writes[i]);
+    end
+    poll_clear(REG_SNAPSHOT, "snapshots after a burst");
+    check_gap("after a burst", reading);
+    poll_clear(REG_COMMIT, "configuration transfer");
+    env.take_committed();
+
+    start = $realtime;
+    while (env.scoreboard.outstanding() > 0 && $realtime - start < 2000.0) #10;
+    if (env.scoreboard.outstanding() > 0) fail("burst stalled");
+    else if (u_router.headers_seen - headers != packets) begin
+      fail($sformatf("burst sent %0d packets, not %0d", u_router.headers_seen - headers, packets));
+    end
+`ifdef GAP_PROBES
+    if (first_beats.size() == beats + packets && captures.size() >= caps + 2) begin
+      int spacing[$];
+      int largest = 0;
+      for (int i = 1; i < packets; i++) begin
+        spacing.push_back(int'(first_beats[beats + i] - first_beats[beats + i - 1]));
+        if (spacing[$] > largest) largest = spacing[$];
+      end
+      $display("[%0t] burst delay %0d: first beats %p apart, %0d captures, the first two %0d and %0d after the first beat, R %0d, PACKET_GAP %0d",
+               $realtime, delay, spacing, captures.size() - caps, captures[caps] - first_beats[beats],
+               captures[caps + 1] - first_beats[beats], captures[caps + 1] - captures[caps], reading);
+      if (captures.size() != caps + 2) fail($sformatf("SNAPSHOT written on each cycle after a burst met %0d captures",
+                                                      captures.size() - caps));
+      if (captures[caps] > first_beats[beats] && captures[caps] <= first_beats[beats + 1] &&
+          captures[caps + 1] - 1 - first_beats[beats + packets - 1] <= largest && reading != largest) begin
+        fail($sformatf("a burst interval placed on the burst read %0d, its largest spacing is %0d", reading, largest));
+      end
+    end else begin
+      fail($sformatf("burst wrote %0d first beats and met %0d captures", first_beats.size() - beats,
+                     captures.size() - caps));
+    end
+`endif
+    wait_credits_home();
+  endtask
+
+  task automatic bursts(int count, int stream, int packets, bit back_to_back);
+    int path;
+    int credit_init;
     drain();
+    path = env.committed.path[stream];
+    credit_init = env.work.credit_init[path];
+    env.work.credit_init[path] = 10'(packets * beats_of(4 * PACKET_WORDS));
+    reg_write(REG_CREDIT_INIT + 12'(4 * path), env.work.read_value(REG_CREDIT_INIT + 12'(4 * path)));
+    commit();
     wait_credits_home();
     for (int b = 0; b < count; b++) begin
-      realtime start;
-      env.work.sched_enable = 1'b0;
-      reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
-      commit();
-
-      env.traffic.quota[stream]    = 2 * PACKET_WORDS;
-      env.traffic.data_pct[stream] = 100;
-      env.traffic.enable[stream]   = 1'b1;
-      start = $realtime;
-      while ((env.traffic.quota[stream] != 0 || env.scoreboard.awaiting_port.size() > 0) &&
-             $realtime - start < 5000.0) #10;
-      #150;
-      env.traffic.enable[stream] = 1'b0;
-      env.traffic.quota[stream]  = -1;
-      if (env.scoreboard.outstanding() != 2) begin
-        fail($sformatf("burst %0d queued %0d packets, not two", b, env.scoreboard.outstanding()));
+      int readings[$];
+      int smallest = 256;
+      foreach (burst_delays[i]) begin
+        int reading;
+        burst_once(stream, packets, b % 8, burst_delays[i], reading);
+        readings.push_back(reading);
+        if (reading < smallest) smallest = reading;
+        if (reading > largest_reading) largest_reading = reading;
       end
-
-      // Phase of the grant against tp_clk moves with the hclk cycle of this write.
-      repeat (b % 8) @(posedge hclk);
-      env.work.sched_enable = 1'b1;
-      reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
-      commit();
-      start = $realtime;
-      while (env.scoreboard.outstanding() > 0 && $realtime - start < 2000.0) #10;
-      if (env.scoreboard.outstanding() > 0) begin
-        fail($sformatf("burst %0d stalled", b));
-        continue;
-      end
-
-      snapshot();
-      reg_read(REG_PACKET_GAP, gap);
-      $display("[%0t] burst %0d: %0d core cycles between the two first beats", $realtime, b, gap);
-      if (back_to_back && gap != 17) begin
-        fail($sformatf("burst %0d: PACKET_GAP %0d, expected back to back (17)", b, gap));
-      end
-      if (int'(gap) > packet_cycles) packet_cycles = gap;
+      $display("[%0t] burst %0d of %0d packets: PACKET_GAP %p over delays %p, smallest %0d", $realtime, b, packets,
+               readings, burst_delays, smallest);
+      if (back_to_back && smallest != 17) fail($sformatf("burst %0d: smallest PACKET_GAP %0d, expected back to back (17)",
+                                                         b, smallest));
+      if (smallest > packet_cycles) packet_cycles = smallest;
       bursts_measured++;
-      wait_credits_home();
     end
+    env.work.credit_init[path] = 10'(credit_init);
+    reg_write(REG_CREDIT_INIT + 12'(4 * path), env.work.read_value(REG_CREDIT_INIT + 12'(4 * path)));
+    commit();
+    wait_credits_home();
   endtask
 
   // RESETS
@@ -579,6 +1021,9 @@ module dpin_tb;
       default: begin
         hresetn = 1'b0;
         env.work.set_reset_values(1'b0);
+`ifdef GAP_PROBES
+        gap_model.hclk_reset();
+`endif
       end
     endcase
     #(width);
@@ -677,7 +1122,7 @@ module dpin_tb;
       end
     end
 
-    bursts(20, 0, 1'b1);
+    bursts(20, 0, 2, 1'b1);
     $display("FIGURE packet_cycles %0d", packet_cycles);
     if (bursts_measured < 20) fail($sformatf("only %0d bursts measured", bursts_measured));
     check_counters(1'b1, 1'b1, 1'b1);
@@ -688,8 +1133,9 @@ module dpin_tb;
     traffic(1'b1);
     #6000;
     drain();
-    bursts(20, 1, 1'b0);
-    $display("low rate: largest PACKET_GAP %0d over %0d bursts", packet_cycles, bursts_measured);
+    bursts(20, 1, 2, 1'b0);
+    $display("low rate: PACKET_GAP after a burst at most %0d, the smallest of a sweep at most %0d, over %0d bursts",
+             largest_reading, packet_cycles, bursts_measured);
     if (bursts_measured < 20) fail($sformatf("only %0d bursts measured", bursts_measured));
     check_counters(1'b1, 1'b1, 1'b1);
   endtask
@@ -776,8 +1222,18 @@ module dpin_tb;
       env.traffic.quota[s] = -1;
     end
 
-    // With nothing in flight, a core reset clears PKT_COUNT and PACKET_GAP, and the
-    // count then follows every packet.
+    // PACKET_GAP across core resets, before PKT_COUNT is taken up again below.
+    gap_port_reset_in_gap();
+    gap_port_reset_before_capture();
+    gap_port_reset_after_capture();
+`ifdef GAP_PROBES
+    gap_reset_in_gap();
+    gap_reset_before_capture();
+    gap_reset_after_capture();
+`endif
+
+    // With nothing in flight, a core reset clears PKT_COUNT, and the count then follows
+    // every packet. PACKET_GAP then holds the cycles from the reset to the capture.
     wait_credits_home();
     domain_reset("core", 20.0, REG_SNAPSHOT, 32'h1, waits);
     for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -787,9 +1243,15 @@ module dpin_tb;
       packet_offset[q] = env.scoreboard.received[q];
     end
     begin
-      logic [31:0] gap;
-      reg_read(REG_PACKET_GAP, gap);
-      if (gap != 0) fail($sformatf("PACKET_GAP reads %0d after a core reset", gap));
+      int    gap;
+      span_t allowed = resent_range();
+      check_gap("after a core reset with nothing in flight", gap);
+      $display("[%0t] PACKET_GAP %0d after a core reset with nothing in flight, the ports allow %0d to %0d", $realtime,
+               gap, allowed.lo, allowed.hi);
+      if (gap < allowed.lo || gap > allowed.hi) begin
+        fail($sformatf("PACKET_GAP is %0d after a core reset with nothing in flight, the ports allow %0d to %0d", gap,
+                       allowed.lo, allowed.hi));
+      end
     end
 
     u_router.return_permille = 300;
@@ -798,6 +1260,274 @@ module dpin_tb;
     credit_probe(all);
     check_counters(1'b1, 1'b0, 1'b1);
   endtask
+
+  // PACKET_GAP AROUND CORE RESETS
+  // A lone packet from idle lanes, a core reset once 240 cycles have passed since its
+  // first beat, then a packet on each of streams 1 and 2. The reset clears the running
+  // value, so the reading holds the count from the end of the reset on, never the cut gap.
+  task automatic gap_port_reset_in_gap();
+    int      first = header_cycles.size();
+    int      reading;
+    int      lo;
+    int      hi;
+    string   why;
+    realtime start;
+    span_t   beat;
+    longint  cut;
+    env.traffic.quota[0]    = PACKET_WORDS;
+    env.traffic.data_pct[0] = 100;
+    env.traffic.enable[0]   = 1'b1;
+    start = $realtime;
+    while (header_cycles.size() <= first && $realtime - start < 5000.0) @(negedge core_clk);
+    env.traffic.enable[0] = 1'b0;
+    env.traffic.quota[0]  = -1;
+    if (header_cycles.size() <= first) begin
+      fail("no packet before the core reset inside a gap");
+      return;
+    end
+    beat = beat_spans[first];
+    if (beat.hi - beat.lo > LANE_LAG_MAX - LANE_LAG_MIN) fail("the lanes were busy before the packet ahead of the core reset");
+    snapshot();
+    check_gap_range("before a core reset inside a gap", reading);
+    while (core_cycle < beat.hi + 240) @(negedge core_clk);
+    cut = core_cycle;
+
+    env.scoreboard.mark_pending_losable(1'b1);
+    env.scoreboard.loss_window = 1'b1;
+    env.scoreboard.pad_window  = 1'b1;
+    core_rst_n = 1'b0;
+    #20;
+    core_rst_n = 1'b1;
+    if (header_cycles.size() != first + 1) fail("a packet left between the gap's start and the core reset");
+    for (int s = 1; s <= 2; s++) begin
+      env.traffic.quota[s]    = PACKET_WORDS;
+      env.traffic.data_pct[s] = 100;
+      env.traffic.enable[s]   = 1'b1;
+    end
+    start = $realtime;
+    while (header_cycles.size() < first + 3 && $realtime - start < 5000.0) @(negedge core_clk);
+    if (header_cycles.size() < first + 3) fail("the packets after the core reset did not arrive");
+    snapshot();
+    check_gap_range("after a core reset inside a gap", reading);
+    if (gap_range(snapshots.size() - 2, snapshots.size() - 1, lo, hi, why)) begin
+      $display("[%0t] core reset from %0d to %0d cycles into a gap, next first beat %0d to %0d cycles after it: PACKET_GAP %0d, the ports allow %0d to %0d",
+               $realtime, cut - beat.hi, cut - beat.lo, beat_spans[first + 1].lo - reset_ends[$],
+               beat_spans[first + 1].hi - reset_ends[$], reading, lo, hi);
+      if (hi >= 240 && lo <= 240) fail("the ports do not tell a reading of the cut gap from the allowed ones");
+    end
+    if (reading == 240) fail("PACKET_GAP still holds the gap of 240 cut by a core reset");
+    for (int s = 1; s <= 2; s++) begin
+      env.traffic.enable[s] = 1'b0;
+      env.traffic.quota[s]  = -1;
+    end
+    #(reset_settle);
+    env.scoreboard.loss_window = 1'b0;
+    env.scoreboard.pad_window  = 1'b0;
+    drain();
+    wait_credits_home();
+  endtask
+
+  // A core reset of 10 ns with idle lanes, and SNAPSHOT polled at once, so that the
+  // read that sees it clear comes soon after a capture sent again.
+  task automatic core_reset_and_poll(string what);
+    env.scoreboard.mark_pending_losable(1'b1);
+    env.scoreboard.loss_window = 1'b1;
+    env.scoreboard.pad_window  = 1'b1;
+    core_rst_n = 1'b0;
+    #10;
+    core_rst_n = 1'b1;
+    poll_clear(REG_SNAPSHOT, what);
+    #(reset_settle);
+    env.scoreboard.loss_window = 1'b0;
+    env.scoreboard.pad_window  = 1'b0;
+  endtask
+
+  // Without first beats after a core reset, a capture in cycle c reads c - 2 cycles
+  // after the reset's last cycle, and a capture somewhere up to the cycle of the
+  // read that saw SNAPSHOT clear reads at most that less 2.
+  function automatic span_t resent_range();
+    longint r = reset_ends[$];
+    return '{0, snapshots[$].capture.hi - r - 2};
+  endfunction
+
+  // A core reset that falls before the capture of a SNAPSHOT request that has been
+  // written. The request is withdrawn and sent again, so the reading counts from the
+  // end of the reset, with idle lanes.
+  task automatic gap_port_reset_before_capture();
+    int      waits;
+    int      reading;
+    span_t   allowed;
+    realtime asserted;
+    ahb_op   op = u_ahb.post(1'b1, REG_SNAPSHOT, 32'h1);
+    u_ahb.wait_done(op);
+    asserted = $realtime;
+    core_reset_and_poll("snapshot that met a core reset before its capture");
+    check_gap("after a core reset before the capture", reading);
+    allowed = resent_range();
+    $display("[%0t] core reset %0.1f ns after the hclk edge that took SNAPSHOT: PACKET_GAP %0d, the ports allow %0d to %0d",
+             $realtime, asserted - snapshots[$].taken, reading, allowed.lo, allowed.hi);
+    if (reading < allowed.lo || reading > allowed.hi) begin
+      fail($sformatf("PACKET_GAP is %0d after a core reset before the capture, the ports allow %0d to %0d", reading,
+                     allowed.lo, allowed.hi));
+    end
+  endtask
+
+  // Core resets swept from before to after the capture and the copy into hclk. The
+  // reading is the captured value of the interval, when hclk saw the acknowledge
+  // first, or the count from the end of the reset when the request was sent again.
+  task automatic gap_port_reset_after_capture();
+    int kept = 0;
+    int sent_again = 0;
+    for (int k = 0; k < 8; k++) begin
+      int      waits;
+      int      reading;
+      int      lo;
+      int      hi;
+      string   why;
+      span_t   resent;
+      bit      in_kept;
+      bit      in_resent;
+      ahb_op   op = u_ahb.post(1'b1, REG_SNAPSHOT, 32'h1);
+      snapshot_t started;
+      realtime offset = 6.5 + 1.0 * k;
+      u_ahb.wait_done(op);
+      started = snapshots[$];
+      #(started.taken + offset - $realtime);
+      core_reset_and_poll("snapshot that met a core reset near its capture");
+      check_gap("after a core reset near the capture", reading);
+      resent = resent_range();
+      if (!gap_range_spans(1'b1, snapshots[$ - 1].capture, started.capture, lo, hi, why)) begin
+        fail($sformatf("PACKET_GAP after a core reset near the capture: no range at the ports, %s", why));
+        continue;
+      end
+      in_kept   = reading >= lo && reading <= hi;
+      in_resent = reading >= resent.lo && reading <= resent.hi;
+      if (in_kept && !in_resent) kept++;
+      if (in_resent && !in_kept) sent_again++;
+      $display("[%0t] core reset %0.1f ns after the hclk edge that took SNAPSHOT: PACKET_GAP %0d, captured %0d to %0d or sent again %0d to %0d",
+               $realtime, offset, reading, lo, hi, resent.lo, resent.hi);
+      if (!in_kept && !in_resent) begin
+        fail($sformatf("PACKET_GAP is %0d after a core reset near the capture, the ports allow %0d to %0d or %0d to %0d",
+                       reading, lo, hi, resent.lo, resent.hi));
+      end
+    end
+    if (kept == 0 || sent_again == 0) begin
+      fail($sformatf("core resets near the capture: %0d copies of the captured value, %0d sent again", kept,
+                     sent_again));
+    end
+  endtask
+
+`ifdef GAP_PROBES
+  // PLACED CORE RESETS
+  // A lone packet, a core reset 240 cycles after its first beat, then a packet on each
+  // of streams 1 and 2. The reset clears the running value, so the reading holds only
+  // the count from the end of the reset to the next first beat and what follows.
+  task automatic gap_reset_in_gap();
+    int      base = first_beats.size();
+    longint  first;
+    int      before_reset;
+    int      reading;
+    env.traffic.quota[0]    = PACKET_WORDS;
+    env.traffic.data_pct[0] = 100;
+    env.traffic.enable[0]   = 1'b1;
+    wait_first_beats(base + 1, "packet before the core reset");
+    env.traffic.enable[0] = 1'b0;
+    env.traffic.quota[0]  = -1;
+    if (first_beats.size() < base + 1) return;
+    first = first_beats[base];
+    snapshot();
+    check_gap("before a core reset", reading);
+    while (core_cycle < first + 240) @(negedge core_clk);
+    if (first_beats.size() != base + 1) fail("a first beat fell in the gap before the core reset");
+    before_reset = gap_model.largest;
+
+    env.scoreboard.mark_pending_losable(1'b1);
+    env.scoreboard.loss_window = 1'b1;
+    env.scoreboard.pad_window  = 1'b1;
+    core_rst_n = 1'b0;
+    #20;
+    core_rst_n = 1'b1;
+    base = first_beats.size();
+    for (int s = 1; s <= 2; s++) begin
+      env.traffic.quota[s]    = PACKET_WORDS;
+      env.traffic.data_pct[s] = 100;
+      env.traffic.enable[s]   = 1'b1;
+    end
+    wait_first_beats(base + 2, "packets after the core reset");
+    snapshot();
+    check_gap("after a core reset inside a gap", reading);
+    if (first_beats.size() >= base + 2) begin
+      $display("[%0t] core reset %0d cycles into a gap: count %0d at the next first beat, then a gap of %0d, PACKET_GAP %0d",
+               $realtime, before_reset, first_beats[base] - reset_ends[$] - 1, first_beats[base + 1] - first_beats[base],
+               reading);
+    end
+    if (reading >= before_reset) fail($sformatf("PACKET_GAP %0d still holds the gap of %0d cut by a core reset", reading,
+                                                before_reset));
+    for (int s = 1; s <= 2; s++) begin
+      env.traffic.enable[s] = 1'b0;
+      env.traffic.quota[s]  = -1;
+    end
+    #(reset_settle);
+    env.scoreboard.loss_window = 1'b0;
+    env.scoreboard.pad_window  = 1'b0;
+    drain();
+    wait_credits_home();
+  endtask
+
+  // A core reset between the SNAPSHOT request and the core capture. The request is
+  // withdrawn and sent again, so the reading starts at the end of the reset.
+  task automatic gap_reset_before_capture();
+    int waits;
+    int reading;
+    int caps;
+    void'(u_ahb.post(1'b1, REG_SNAPSHOT, 32'h1));
+    @(posedge dut.u_regs.core_snapshot_req);   // probe: the request has left hclk
+    caps = captures.size();
+    domain_reset("core", 10.0, REG_SNAPSHOT, 32'h1, waits, 1'b0);
+    poll_clear(REG_SNAPSHOT, "snapshot that met a core reset before its capture");
+    check_gap("after a core reset between request and capture", reading);
+    $display("[%0t] core reset between request and capture: PACKET_GAP %0d", $realtime, reading);
+    if (captures.size() != caps + 1 || captures[$] <= reset_ends[$]) begin
+      fail($sformatf("a core reset before the capture left %0d captures, the last at %0d after the reset's end",
+                     captures.size() - caps, captures[$] - reset_ends[$]));
+    end
+  endtask
+
+  // Core resets between the capture and the hclk copy, swept from the capture. Either
+  // hclk has seen the acknowledge and copies the captured value, or the request is
+  // withdrawn and sent again after the reset.
+  task automatic gap_reset_after_capture();
+    int waits;
+    int reading;
+    int caps;
+    int kept = 0;
+    int sent_again = 0;
+    for (int k = 0; k < 6; k++) begin
+      caps = captures.size();
+      void'(u_ahb.post(1'b1, REG_SNAPSHOT, 32'h1));
+      @(posedge dut.u_regs.u_core_counters.capture);   // probe: place the reset after the capture
+      #(0.4 + 0.8 * k);
+      domain_reset("core", 10.0, REG_SNAPSHOT, 32'h1, waits, 1'b0);
+      poll_clear(REG_SNAPSHOT, "snapshot that met a core reset after its capture");
+      check_gap("after a core reset between capture and copy", reading);
+      if (captures.size() == caps + 1) kept++;
+      else if (captures.size() == caps + 2 && captures[$] > reset_ends[$]) sent_again++;
+      else fail($sformatf("a core reset after the capture left %0d captures", captures.size() - caps));
+      if (captures.size() == caps + 1) begin
+        $display("[%0t] core reset %0.1f ns after the capture: captured value copied, PACKET_GAP %0d", $realtime,
+                 0.4 + 0.8 * k, reading);
+      end else begin
+        $display("[%0t] core reset %0.1f ns after the capture: request sent again, PACKET_GAP %0d", $realtime,
+                 0.4 + 0.8 * k, reading);
+      end
+    end
+    if (kept == 0 || sent_again == 0) begin
+      fail($sformatf("core resets after the capture: %0d copies of the captured value, %0d sent again", kept,
+                     sent_again));
+    end
+  endtask
+
+`endif
 
   // Eight one-word packets of alternating kind in two slots that follow each other.
   // The four beats of the first slot still wait in the packer ring at the second,
@@ -961,16 +1691,49 @@ module dpin_tb;
     commit();
     #800;
 
-    // After two commits, then after one.
+    // After two commits, then after one. The first reset follows a core capture, and
+    // the second comes as the request leaves hclk, which the core still captures. Either
+    // way hclk may lose that interval, and the next one starts at the capture.
     for (int r = 0; r < 2; r++) begin
       dpin_config kept = env.work.copy();
+      int         gap;
+      string      placed;
+      ahb_op      op = u_ahb.post(1'b1, REG_SNAPSHOT, 32'h1);
+`ifdef GAP_PROBES
+      int         answers = core_answers.size();
+      int         caps = captures.size();
+      if (r == 0) begin
+        @(posedge dut.u_regs.u_core_counters.capture);
+        #0.5;
+        placed = "0.5 ns after a capture";
+      end else begin
+        @(posedge dut.u_regs.core_snapshot_req);
+        placed = "as a SNAPSHOT request rose";
+      end
+`else
+      // The request rises on the second hclk edge after the one that takes the write.
+      u_ahb.wait_done(op);
+      #(snapshots[$].taken + ((r == 0) ? 9.5 : 5.2) - $realtime);
+      placed = $sformatf("%0.1f ns after the hclk edge that took SNAPSHOT", (r == 0) ? 9.5 : 5.2);
+`endif
       domain_reset("hclk", 10.0 + 15 * r, REG_IRQ_ENABLE, 32'h7F, waits);
+`ifdef GAP_PROBES
+      if (core_answers.size() != answers || captures.size() != caps + 1) begin
+        fail($sformatf("hresetn after a snapshot request met %0d hclk copies and %0d captures",
+                       core_answers.size() - answers, captures.size() - caps));
+      end
+`endif
+      check_gap("after hresetn", gap);
+      if (gap != 0) fail($sformatf("PACKET_GAP is %0d after hresetn, not its reset value", gap));
       if (waits < 1) fail("access in the first cycle after hresetn was not held with wait states");
       reg_read(REG_IRQ_ENABLE, value);
       if (value != env.work.read_value(REG_IRQ_ENABLE)) begin
         fail($sformatf("access in the first cycle after hresetn was lost (%08h)", value));
       end
       check_reset_image();
+      snapshot();
+      check_gap("at the first snapshot after hresetn", gap);
+      $display("[%0t] hresetn %s: PACKET_GAP 0, then %0d", $realtime, placed, gap);
       u_driver.activate();
       #800;
       env.work = kept;
@@ -978,8 +1741,98 @@ module dpin_tb;
       commit();
       #800;
     end
+    gap_port_hclk_reset();
     drain();
     check_counters(1'b1, 1'b1, 1'b1);
+  endtask
+
+  // hresetn after a capture, with the lanes idle but for one packet ahead of it. The
+  // next snapshot reads the interval from that capture, which the packet keeps below
+  // 255, and an interval from the capture before would read 255.
+  task automatic gap_port_hclk_reset();
+    dpin_config kept = env.work.copy();
+    int         first;
+    int         waits;
+    int         gap;
+    int         lo;
+    int         hi;
+    int         older_lo;
+    int         older_hi;
+    string      why;
+    realtime    start;
+    ahb_op      op;
+    snapshot_t  earlier;
+    snapshot_t  started;
+    traffic(1'b0);
+    drain();
+    snapshot();
+    earlier = snapshots[$];
+    first = header_cycles.size();
+    env.traffic.quota[0]    = PACKET_WORDS;
+    env.traffic.data_pct[0] = 100;
+    env.traffic.enable[0]   = 1'b1;
+    start = $realtime;
+    while (header_cycles.size() <= first && $realtime - start < 5000.0) @(negedge core_clk);
+    env.traffic.enable[0] = 1'b0;
+    env.traffic.quota[0]  = -1;
+    if (header_cycles.size() <= first) fail("no packet ahead of the hresetn after a capture");
+
+    op = u_ahb.post(1'b1, REG_SNAPSHOT, 32'h1);
+    u_ahb.wait_done(op);
+    started = snapshots[$];
+    #(started.taken + 9.5 - $realtime);
+    domain_reset("hclk", 10.0, REG_IRQ_ENABLE, 32'h7F, waits);
+    check_gap("after hresetn", gap);
+    if (gap != 0) fail($sformatf("PACKET_GAP is %0d after hresetn, not its reset value", gap));
+    snapshot();
+    check_gap_spans("at the first snapshot after hresetn", 1'b1, started.capture, snapshots[$].capture, gap, lo, hi);
+    if (!gap_range_spans(1'b1, earlier.capture, snapshots[$].capture, older_lo, older_hi, why)) begin
+      fail($sformatf("no range at the ports from the capture before the hresetn, %s", why));
+    end else if (older_lo <= hi && lo <= older_hi) begin
+      fail($sformatf("the ports do not tell the interval from the capture (%0d to %0d) from the one before (%0d to %0d)",
+                     lo, hi, older_lo, older_hi));
+    end
+    $display("[%0t] hresetn 9.5 ns after the hclk edge that took SNAPSHOT: PACKET_GAP 0, then %0d, the ports allow %0d to %0d",
+             $realtime, gap, lo, hi);
+    env.work = kept;
+    write_config();
+    commit();
+    traffic(1'b1);
+    #800;
+  endtask
+
+  // Snapshots through a stall of every queue, with the sources quiet so that no queue
+  // fills meanwhile. The stall starts at the last first beat that the lane ports show,
+  // and an interval that ends 255 cycles or more after it reads 255.
+  task automatic stall_snapshots();
+    int      reading;
+    int      whole = 0;
+    longint  longest = 0;
+    realtime start = $realtime;
+    #200;
+    env.traffic.set_all(1'b0);
+    u_driver.wait_mtps(2);
+    while (core_cycle - header_cycles[$] < 100 && $realtime - start < 2000.0) @(negedge core_clk);
+    snapshot();
+    check_gap_range("as a credit stall begins", reading);
+    repeat (5) begin
+      longint last;
+      longint stall;
+      #280;
+      snapshot();
+      check_gap_range("in a credit stall", reading);
+      last  = beat_spans[$].hi;
+      stall = snapshots[$].capture.lo - 1 - last;
+      if (snapshots[$ - 1].capture.lo - last >= 255) whole++;
+      if (stall > longest) longest = stall;
+      $display("[%0t] credit stall of at least %0d cycles at the capture: PACKET_GAP %0d", $realtime, stall, reading);
+      if (stall >= 255 && reading != 255) fail($sformatf("PACKET_GAP %0d after %0d cycles of a credit stall", reading,
+                                                         stall));
+    end
+    $display("[%0t] %0d snapshot intervals in a credit stall after its first 255 cycles", $realtime, whole);
+    if (whole < 3) fail($sformatf("%0d snapshot intervals in a credit stall after its first 255 cycles, not three", whole));
+    if (longest < 1000) fail($sformatf("the credit stall lasted %0d cycles at the last capture, not 1,000", longest));
+    env.traffic.set_all(1'b1);
   endtask
 
   task automatic test_credits();
@@ -1005,7 +1858,8 @@ module dpin_tb;
     for (int r = 0; r < 2; r++) begin
       note("credit path 0 starves");
       u_router.hold[0] = 1'b1;
-      #800;
+      if (r == 0) stall_snapshots();
+      else #800;
       packets_earlier = u_router.packets_seen;
       u_router.hold[0] = 1'b0;
       #500;
@@ -1095,6 +1949,448 @@ module dpin_tb;
     drain();
     check_counters(1'b1, 1'b1, 1'b1);
   endtask
+
+  // PACKET_GAP CASES AT THE PORTS
+  // Starts a snapshot and reads SNAPSHOT and PACKET_GAP in turn until SNAPSHOT reads 0.
+  // Each PACKET_GAP read gives the old or the new copy, and the one right behind the
+  // SNAPSHOT read that gave 0 gives the new copy.
+  task automatic snapshot_with_reads(int previous, output int reading);
+    ahb_op status;
+    ahb_op gap;
+    int    values[$];
+    void'(u_ahb.post(1'b1, REG_SNAPSHOT, 32'h1));
+    for (int i = 0; i < 400; i++) begin
+      status = u_ahb.post(1'b0, REG_SNAPSHOT, '0);
+      gap    = u_ahb.post(1'b0, REG_PACKET_GAP, '0);
+      u_ahb.wait_done(status);
+      u_ahb.wait_done(gap);
+      values.push_back(int'(gap.data));
+      if (!status.data[0]) break;
+    end
+    if (status.data[0]) begin
+      fail("snapshot with reads still in progress after 400 polls");
+      return;
+    end
+    snapshot_cleared("snapshot with reads");
+    check_gap("after a snapshot with reads", reading);
+    $display("[%0t] PACKET_GAP read %0d times while a snapshot ran: %p, then %0d", $realtime, values.size(), values,
+             reading);
+    if (values[$] != reading) begin
+      fail($sformatf("PACKET_GAP read right behind the SNAPSHOT read that gave 0 is %0d, not %0d", values[$], reading));
+    end
+    foreach (values[i]) begin
+      if (values[i] != previous && values[i] != reading) begin
+        fail($sformatf("PACKET_GAP read during a snapshot gave %0d, neither %0d nor %0d", values[i], previous, reading));
+      end
+    end
+    if (previous == reading) fail($sformatf("PACKET_GAP read %0d before and after a snapshot with reads", reading));
+  endtask
+
+  // Three packets of stream 0 with one packet's credits on path 0, which the bench
+  // returns itself, so that their first beats are about 80 and then 50 cycles apart
+  // and each reaches an empty lane FIFO. One snapshot follows the first header and
+  // another the third, so the interval holds both gaps and a shorter open count.
+  localparam int RETURN_LEAD = 25;        // core cycles from a credit return to the first beat, roughly
+
+  task automatic gap_port_gaps();
+    int      first;
+    int      previous;
+    int      reading;
+    int      lo;
+    int      hi;
+    string   why;
+    span_t   gaps[2];
+    realtime start;
+    int      credit_init = env.work.credit_init[0];
+    env.work.credit_init[0] = 10'd17;
+    env.work.sched_enable   = 1'b0;
+    reg_write(REG_CREDIT_INIT, env.work.read_value(REG_CREDIT_INIT));
+    reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
+    commit();
+    wait_credits_home();
+    u_router.hold[0] = 1'b1;
+
+    env.traffic.quota[0]    = 3 * PACKET_WORDS;
+    env.traffic.data_pct[0] = 100;
+    env.traffic.enable[0]   = 1'b1;
+    start = $realtime;
+    while ((env.traffic.quota[0] != 0 || env.scoreboard.awaiting_port.size() > 0) && $realtime - start < 5000.0) #10;
+    #150;
+    env.traffic.enable[0] = 1'b0;
+    env.traffic.quota[0]  = -1;
+    if (env.scoreboard.outstanding() != 3) fail($sformatf("gap case queued %0d packets, not three",
+                                                          env.scoreboard.outstanding()));
+
+    first = header_cycles.size();
+    env.work.sched_enable = 1'b1;
+    reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
+    commit();
+    start = $realtime;
+    while (header_cycles.size() <= first && $realtime - start < 5000.0) @(negedge core_clk);
+    snapshot();
+    check_gap("after the first of three packets", previous);
+    for (int g = 0; g < 2 && header_cycles.size() > first + g; g++) begin
+      while (core_cycle < beat_spans[first + g].hi + ((g == 0) ? 80 : 45) - RETURN_LEAD) @(negedge core_clk);
+      while (env.credits.consumed[0] < 17 && $realtime - start < 5000.0) @(negedge core_clk);
+      u_router.give_credits(0, 17);
+      while (header_cycles.size() <= first + g + 1 && $realtime - start < 5000.0) @(negedge core_clk);
+    end
+    if (header_cycles.size() < first + 3) begin
+      fail($sformatf("gap case sent %0d of three packets", header_cycles.size() - first));
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        if (beat_spans[first + g + 1].hi - beat_spans[first + g + 1].lo > LANE_LAG_MAX - LANE_LAG_MIN) begin
+          fail($sformatf("the lanes were busy before packet %0d of the gap case", g + 2));
+        end
+        gaps[g] = '{beat_spans[first + g + 1].lo - beat_spans[first + g].hi,
+                    beat_spans[first + g + 1].hi - beat_spans[first + g].lo};
+      end
+      snapshot_with_reads(previous, reading);
+      if (gap_range(snapshots.size() - 2, snapshots.size() - 1, lo, hi, why)) begin
+        $display("[%0t] gaps of %0d to %0d and %0d to %0d cycles: PACKET_GAP %0d, the ports allow %0d to %0d",
+                 $realtime, gaps[0].lo, gaps[0].hi, gaps[1].lo, gaps[1].hi, reading, lo, hi);
+        if (reading < lo || reading > hi) begin
+          fail($sformatf("PACKET_GAP is %0d after two gaps, the ports allow %0d to %0d", reading, lo, hi));
+        end
+      end else begin
+        fail($sformatf("PACKET_GAP after two gaps: no range at the ports, %s", why));
+      end
+      if (reading < gaps[0].lo || reading > gaps[0].hi) begin
+        fail($sformatf("PACKET_GAP is %0d after gaps of %0d to %0d and %0d to %0d cycles", reading, gaps[0].lo,
+                       gaps[0].hi, gaps[1].lo, gaps[1].hi));
+      end
+      if (reading >= gaps[1].lo && reading <= gaps[1].hi) begin
+        fail($sformatf("PACKET_GAP %0d is not told from the last gap of %0d to %0d cycles", reading, gaps[1].lo,
+                       gaps[1].hi));
+      end
+    end
+
+    u_router.hold[0] = 1'b0;
+    env.work.credit_init[0] = 10'(credit_init);
+    reg_write(REG_CREDIT_INIT, env.work.read_value(REG_CREDIT_INIT));
+    commit();
+    wait_credits_home();
+  endtask
+
+  task automatic gap_port_cases();
+    int reading;
+    traffic(1'b0);
+    drain();
+    set_rates(1'b1, 1'b1);
+
+    // Idle link
+    snapshot();
+    check_gap_range("on an idle link", reading);
+    #300;
+    snapshot();
+    check_gap_range("on an idle link", reading);
+    $display("[%0t] PACKET_GAP %0d on an idle link", $realtime, reading);
+    if (reading != 255) fail($sformatf("PACKET_GAP reads %0d on an idle link, not 255", reading));
+
+    gap_port_gaps();
+  endtask
+
+`ifdef GAP_PROBES
+  // PLACED PACKET_GAP CASES
+  task automatic wait_first_beats(int count, string what);
+    realtime start = $realtime;
+    while (first_beats.size() < count && $realtime - start < 5000.0) @(negedge core_clk);
+    if (first_beats.size() < count) fail($sformatf("%s: %0d of %0d first beats within 5 us", what, first_beats.size(), count));
+  endtask
+
+  // Core cycles from a SNAPSHOT posted on an hclk edge to its capture, by the phase of
+  // that edge against core_clk.
+  int capture_lag[2] = '{10, 10};
+
+  // Posts a SNAPSHOT on the hclk edge whose capture is predicted nearest to target,
+  // completes it and reads PACKET_GAP. With stream_reads, PACKET_GAP is read back
+  // to back meanwhile, and each read must give the old or the new copy while the
+  // snapshot runs and the new one after it.
+  int first_cycle_reads;
+  int trial_id;
+
+  task automatic snapshot_at(longint target, bit stream_reads, output longint capture, output int reading);
+    int      phase;
+    longint  posted;
+    int      caps = captures.size();
+    int      core_before = core_answers.size();
+    int      ls_before = ls_answers.size();
+    int      previous = gap_model.readable;
+    ahb_op   reads[$];
+    // hclk edges alternate between two phases against core_clk, 2 and 3 core cycles apart.
+    forever begin
+      longint now_capture;
+      longint next_capture;
+      @(posedge hclk);
+      phase = ($realtime - core_edge_time) > 0.5;
+      now_capture = core_cycle + capture_lag[phase];
+      next_capture = core_cycle + (phase ? 3 : 2) + capture_lag[1 - phase];
+      if (now_capture >= target || next_capture - target > target - now_capture) break;
+    end
+    posted = core_cycle;
+    void'(u_ahb.post(1'b1, REG_SNAPSHOT, 32'h1));
+    if (stream_reads) begin
+      repeat (1 + trial_id % 2) @(posedge hclk);
+      for (int i = 0; i < 14; i++) reads.push_back(u_ahb.post(1'b0, REG_PACKET_GAP, '0));
+      foreach (reads[i]) u_ahb.wait_done(reads[i]);
+    end
+    poll_clear(REG_SNAPSHOT, "placed snapshot");
+    if (captures.size() != caps + 1) begin
+      fail($sformatf("placed snapshot met %0d core captures, not one", captures.size() - caps));
+      capture = -1;
+    end else begin
+      capture = captures[caps];
+      capture_lag[phase] = int'(capture - posted);
+    end
+    check_gap("after a placed snapshot", reading);
+
+    // Reads sampled from the hclk edge after both answers on see the new copy.
+    if (stream_reads && core_answers.size() > core_before && ls_answers.size() > ls_before) begin
+      realtime complete = (core_answers[$] > ls_answers[$]) ? core_answers[$] : ls_answers[$];
+      foreach (reads[i]) begin
+        realtime sample = reads[i].end_time - 3.75;
+        int      after = $rtoi((sample - complete) / 2.5 + 100.5) - 100;
+        if (after > 0 && reads[i].data != 32'(reading)) begin
+          fail($sformatf("PACKET_GAP read %0d hclk cycles after a snapshot completed gave %0d, not %0d", after,
+                         reads[i].data, reading));
+        end else if (after <= 0 && reads[i].data != 32'(reading) && reads[i].data != 32'(previous)) begin
+          fail($sformatf("PACKET_GAP read during a snapshot gave %0d, neither %0d nor %0d", reads[i].data, previous,
+                         reading));
+        end
+        if (after == 1 && previous != reading) first_cycle_reads++;
+      end
+    end else if (stream_reads) begin
+      fail("a placed snapshot with reads was not answered by both domains");
+    end
+  endtask
+
+  // Stream 0 queues its packets while the scheduler is off. The first two then leave
+  // back to back from an empty lane FIFO, and from the second first beat the lane
+  // readies are held low for hold_tp transport cycles, which holds the third packet
+  // back. Snapshots follow at once and at the given core cycles after the second first
+  // beat. CREDIT_INIT[0] must cover the packets.
+  // With first_hold_tp, one more packet leads, and the readies are low from the start
+  // until first_hold_tp transport cycles after the second first beat. The third packet
+  // then waits for lane FIFO room and the gap starts at its first beat, which follows
+  // tp_clk rather than the hclk edge of the enable. The first packet alone does not
+  // hold the second back, since three of its beats move on into the lane buffers.
+  longint trial_start;             // core cycle of the first first beat
+  longint trial_first;             // core cycle of the second first beat
+  longint trial_ends[$];           // first beats after it
+  longint trial_captures[$];
+  int     trial_readings[$];
+
+  task automatic gap_trial(int packets, int hold_tp, longint offsets[$], bit stream_last, int first_hold_tp = 0);
+    int      base;
+    int      gap_start;
+    int      id;
+    realtime start;
+    longint  capture;
+    int      reading;
+    trial_id++;
+    id = trial_id;
+    trial_ends.delete();
+    trial_captures.delete();
+    trial_readings.delete();
+    env.work.sched_enable = 1'b0;
+    reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
+    commit();
+
+    env.traffic.quota[0]    = packets * PACKET_WORDS;
+    env.traffic.data_pct[0] = 100;
+    env.traffic.enable[0]   = 1'b1;
+    start = $realtime;
+    while ((env.traffic.quota[0] != 0 || env.scoreboard.awaiting_port.size() > 0) && $realtime - start < 5000.0) #10;
+    #150;
+    env.traffic.enable[0] = 1'b0;
+    env.traffic.quota[0]  = -1;
+    if (env.scoreboard.outstanding() != packets) begin
+      fail($sformatf("gap trial queued %0d packets, not %0d", env.scoreboard.outstanding(), packets));
+    end
+
+    base = first_beats.size();
+    gap_start = base + ((first_hold_tp > 0) ? 2 : 1);
+    if (first_hold_tp > 0) u_router.ready_pct = '{0, 0};
+    fork
+      begin
+        if (first_hold_tp > 0) begin
+          while (first_beats.size() < base + 2 && trial_id == id) @(negedge core_clk);
+          repeat (first_hold_tp) @(negedge tl_tp_clk);
+          u_router.ready_pct = '{100, 100};
+        end
+        while (first_beats.size() < gap_start + 1 && trial_id == id) @(negedge core_clk);
+        if (trial_id == id) begin
+          u_router.ready_pct = '{0, 0};
+          repeat (hold_tp) @(negedge tl_tp_clk);
+          u_router.ready_pct = '{100, 100};
+        end
+      end
+    join_none
+
+    // The hclk cycle of the enable moves the burst's phase against hclk and tp_clk.
+    repeat (id % 4) @(posedge hclk);
+    env.work.sched_enable = 1'b1;
+    reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
+    commit();
+    wait_first_beats(gap_start + 1, "gap trial");
+    if (first_beats.size() < gap_start + 1) return;
+    trial_start = first_beats[gap_start - 1];
+    trial_first = first_beats[gap_start];
+
+    snapshot_at(0, 1'b0, capture, reading);
+    trial_captures.push_back(capture);
+    trial_readings.push_back(reading);
+    foreach (offsets[i]) begin
+      snapshot_at(trial_first + offsets[i], stream_last && i == offsets.size() - 1, capture, reading);
+      trial_captures.push_back(capture);
+      trial_readings.push_back(reading);
+    end
+
+    start = $realtime;
+    while (env.scoreboard.outstanding() > 0 && $realtime - start < 5000.0) #10;
+    if (env.scoreboard.outstanding() > 0) fail("gap trial stalled");
+    for (int i = gap_start + 1; i < first_beats.size(); i++) trial_ends.push_back(first_beats[i]);
+    if (trial_ends.size() != packets - (gap_start - base + 1)) begin
+      fail($sformatf("gap trial wrote %0d first beats after the gap's start, not %0d", trial_ends.size(),
+                     packets - (gap_start - base + 1)));
+    end
+    wait_credits_home();
+  endtask
+
+  // Gap lengths follow lead + 1.6 x hold_tp, with the lead of each kind of trial taken
+  // from its last one.
+  real gap_lead[2] = '{24.0, 24.0};
+
+  function automatic int hold_for(int gap, bit tp_start = 1'b0);
+    return $rtoi((gap - gap_lead[tp_start]) / 1.6 + 0.5);
+  endfunction
+
+  function automatic int gap_for(int hold_tp, bit tp_start = 1'b0);
+    return $rtoi(gap_lead[tp_start] + 1.6 * hold_tp + 0.5);
+  endfunction
+
+  function automatic void learn_lead(int hold_tp, bit tp_start = 1'b0);
+    if (trial_ends.size() > 0) gap_lead[tp_start] = real'(trial_ends[0] - trial_first) - 1.6 * hold_tp;
+  endfunction
+
+  task automatic gap_cases();
+    int     reading;
+    int     hits[3] = '{0, 0, 0};
+    int     gap;
+    int     hold;
+    int     end_lag;
+    bit     done;
+
+    // At Gen4 the first two packets of a burst leave back to back.
+    traffic(1'b0);
+    drain();
+    set_rates(1'b1, 1'b1);
+    env.work.credit_init[0] = 10'd102;
+    reg_write(REG_CREDIT_INIT, env.work.read_value(REG_CREDIT_INIT));
+    commit();
+    wait_credits_home();
+
+    // Idle link
+    snapshot();
+    check_gap("on an idle link", reading);
+    #300;
+    snapshot();
+    check_gap("on an idle link", reading);
+    if (reading != 255) fail($sformatf("PACKET_GAP reads %0d on an idle link, not 255", reading));
+
+    // A gap of about 100 cycles that ends one cycle before the capture, in it and one
+    // cycle after it. The second snapshot follows at once and streams reads.
+    for (int t = 0; t < 16 && (hits[0] == 0 || hits[1] == 0 || hits[2] == 0); t++) begin
+      int target = (hits[1] == 0) ? 0 : (hits[0] == 0) ? -1 : 1;   // gap end minus capture
+      hold = hold_for(100) + t % 3 - 1;
+      gap = gap_for(hold);
+      gap_trial(3, hold, '{gap - target, gap - target + 1}, 1'b1);
+      if (trial_ends.size() == 0 || trial_captures.size() < 3 || trial_captures[1] < 0) continue;
+      learn_lead(hold);
+      gap  = int'(trial_ends[0] - trial_first);
+      end_lag = int'(trial_ends[0] - trial_captures[1]);
+      $display("[%0t] gap trial: %0d then %0d cycles, the second ending %0d cycles after the capture, readings %p",
+               $realtime, trial_first - trial_start, gap, end_lag, trial_readings);
+      if (end_lag < -1 || end_lag > 1) continue;
+      hits[end_lag + 1]++;
+      case (end_lag)
+        -1: done = trial_readings[1] == gap && trial_readings[2] != gap;
+        0:  done = trial_readings[1] == gap - 1 && trial_readings[2] == gap;
+        1:  done = trial_readings[1] == gap - 2 && trial_readings[2] == gap;
+      endcase
+      if (!done) fail($sformatf("a gap of %0d ending %0d cycles after the capture read %0d and %0d", gap, end_lag,
+                                trial_readings[1], trial_readings[2]));
+    end
+    if (hits[0] == 0 || hits[1] == 0 || hits[2] == 0) begin
+      fail($sformatf("gap end against the capture: %0d, %0d and %0d trials one before, in and one after", hits[0],
+                     hits[1], hits[2]));
+    end
+    if (first_cycle_reads == 0) fail("no PACKET_GAP read fell in the first hclk cycle after a snapshot");
+    $display("[%0t] %0d PACKET_GAP reads in the first hclk cycle after a snapshot", $realtime, first_cycle_reads);
+
+    // Several gaps in one interval, the largest not the last.
+    hold = hold_for(70);
+    gap_trial(4, hold, '{gap_for(hold) + 60}, 1'b0);
+    if (trial_ends.size() == 2 && trial_captures.size() == 2) begin
+      int first_gap = int'(trial_ends[0] - trial_first);
+      int last_gap = int'(trial_ends[1] - trial_ends[0]);
+      int open_gap = int'(trial_captures[1] - 1 - trial_ends[1]);
+      learn_lead(hold);
+      $display("[%0t] gaps of %0d and %0d, %0d open at the capture, PACKET_GAP %0d", $realtime, first_gap, last_gap,
+               open_gap, trial_readings[1]);
+      if (trial_captures[1] <= trial_ends[1] || first_gap <= last_gap || first_gap <= open_gap) begin
+        fail("several gaps: the interval did not end with a smaller last gap");
+      end else if (trial_readings[1] != first_gap) begin
+        fail($sformatf("gaps of %0d then %0d read %0d", first_gap, last_gap, trial_readings[1]));
+      end
+    end
+
+    // A gap of 256 cycles that ends in the capture cycle, where a wrapping count would
+    // read 0. Captures follow hclk edges, and so does a first beat that the enable lets
+    // go, so the two lie 0, 2 or 3 cycles apart modulo 5 and never 256. The gap here
+    // therefore starts at a first beat that follows tp_clk.
+    done = 1'b0;
+    for (int t = 0; t < 10 && !done; t++) begin
+      hold = hold_for(256, 1'b1);
+      gap_trial(4, hold, '{256, 257}, 1'b0, 4 + t % 5);
+      if (trial_ends.size() == 0 || trial_captures.size() < 3) continue;
+      learn_lead(hold, 1'b1);
+      gap = int'(trial_ends[0] - trial_first);
+      end_lag = int'(trial_captures[1] - trial_first);
+      $display("[%0t] gap trial: %0d cycles, captured in its cycle %0d, readings %p", $realtime, gap, end_lag,
+               trial_readings);
+      done = gap == 256 && end_lag == 256;
+      if (done && (trial_readings[1] != 255 || trial_readings[2] != 255)) begin
+        fail($sformatf("a gap of %0d captured in its cycle 256 read %0d and %0d", gap, trial_readings[1],
+                       trial_readings[2]));
+      end
+    end
+    if (!done) fail("no gap of 256 cycles ended in a capture cycle");
+
+    // A gap of 1,000: a stall across three whole intervals after its first 255 cycles, and
+    // an interval from cycle 910 of it to past its end, where a wrapping count reads 232.
+    done = 1'b0;
+    for (int t = 0; t < 6 && !done; t++) begin
+      hold = hold_for(1000);
+      gap_trial(3, hold, '{100, 370, 640, 910, gap_for(hold) + 20}, 1'b0);
+      if (trial_ends.size() == 0 || trial_captures.size() < 6) continue;
+      learn_lead(hold);
+      gap = int'(trial_ends[0] - trial_first);
+      $display("[%0t] gap trial: %0d cycles, captures %p after its start, readings %p", $realtime, gap,
+               trial_captures, trial_readings);
+      done = gap == 1000;
+      if (trial_captures[5] <= trial_ends[0]) fail("the last interval of a gap of 1,000 did not reach past its end");
+      if (trial_readings[1] != trial_captures[1] - 1 - trial_first) begin
+        fail($sformatf("a stall of %0d cycles read %0d", trial_captures[1] - 1 - trial_first, trial_readings[1]));
+      end
+      for (int i = 2; i < 6; i++) begin
+        if (trial_readings[i] != 255) fail($sformatf("interval %0d of a gap of %0d read %0d", i, gap, trial_readings[i]));
+      end
+    end
+    if (!done) fail("no gap of 1,000 cycles");
+  endtask
+
+`endif
 
   task automatic test_registers();
     logic [31:0] value;
@@ -1213,6 +2509,10 @@ module dpin_tb;
     snapshot();
     reg_read(REG_SNAPSHOT, value);
     if (value[0]) fail("SNAPSHOT still busy after it was seen clear");
+    gap_port_cases();
+`ifdef GAP_PROBES
+    gap_cases();
+`endif
     drain();
     check_counters(1'b1, 1'b1, 1'b1);
   endtask
@@ -1390,6 +2690,9 @@ module dpin_tb;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     void'($urandom(seed));
     env = new();
+`ifdef GAP_PROBES
+    gap_model = new();
+`endif
     env.scoreboard.trace = $test$plusargs("trace");
 
     fork
@@ -1446,6 +2749,9 @@ module dpin_tb;
     $display("SDPs received per stream %p", env.scoreboard.received_sdp);
     $display("credits per path since the last tp reset: received %p, returned %p", env.credits.received,
              env.credits.returned);
+`ifdef GAP_PROBES
+    check_spans();
+`endif
     if (failures == 0) $display("BENCH PASS");
     else $error("BENCH FAIL (%0d failures)", failures);
     $finish;

@@ -24,6 +24,7 @@ package dpin_tb_pkg;
     logic [2:0]  size;
     int          waits;
     bit          done;
+    realtime     end_time;            // falling edge after the data phase ends
   endclass
 
   // TRAFFIC KNOBS
