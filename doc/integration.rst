@@ -141,8 +141,8 @@ There are four asynchronous active-low resets, one per domain: ``core_rst_n``,
 - Any one reset may be asserted alone at any time, also in mid-traffic. What
   each port does during and after is given in the interface specification,
   section Resets.
-- Asserting ``ls_rst_n`` together with ``hresetn`` counts as power-on for the
-  ls mux and returns it to UHBR10. The same holds for ``tp_rst_n`` with
+- Asserting ``ls_rst_n`` together with ``hresetn`` (both low at once, at any
+  time) counts as power-on for the ls mux and returns it to UHBR10. The same holds for ``tp_rst_n`` with
   ``hresetn`` and Gen3. Assert these pairs together only when the rate is
   meant to be reset.
 - ``tp_rst_n`` must also reset the transport layer's lane receiver and its
@@ -184,7 +184,8 @@ Credits.
 
 A COMMIT toward a domain that is held in reset completes for that domain
 when it leaves reset, and COMMIT reads 1 until then. Writes are not held by a
-domain in reset, so software can go on programming the registers.
+domain in reset, beyond up to two wait states for a write within two hclk
+cycles after the COMMIT, so software can go on programming the registers.
 
 
 Transport layer

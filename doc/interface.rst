@@ -360,7 +360,8 @@ is in ``data[7:0]``.
      - Stream control word, carried as control payload
 
 The lanes may be skewed from each other by up to 7 words, and each lane may
-drop valid for a cycle independently. A slot is one word on each lane, and 64
+drop valid for a cycle independently. At no time may one lane have delivered
+more than 7 words beyond another, valid drops included. A slot is one word on each lane, and 64
 slots form an MTP. How the ingress aligns the lanes, applies the slot table
 and sorts the words into packets is given in the specification, sections
 Display lane framing and Packets.
@@ -478,7 +479,8 @@ The slave decodes a 4 KB window of 32-bit registers.
      - [5]
      - sdp_drop
      - W1C
-     - 0. An SDP was dropped, for any reason
+     - 0. A counted SDP drop: any cause except an SDP queue that is not
+       ready
    * -
      -
      - [6]
@@ -561,7 +563,8 @@ The slave decodes a 4 KB window of 32-bit registers.
      - drops
      - RO
      - 0. For q = 0 to 2, packets of stream q dropped for want of room in
-       the queue or in the packer. For q = 4, SDP drops of every cause. As of
+       the queue or in the packer. For q = 4, counted SDP drops (every cause
+       except an SDP queue that is not ready). As of
        the last snapshot
    * - 0x240
      - ALIGN_ERRORS
@@ -705,7 +708,9 @@ order.
        from the working registers as they are then.
    * - COMMIT or SNAPSHOT while a receiving domain (core or ls) is in reset
      - The part for that domain waits until it leaves reset, and COMMIT or
-       SNAPSHOT reads 1 until then. Writes are not held by it. That domain
+       SNAPSHOT reads 1 until then. Writes are not held by it, except that
+       a write within two hclk cycles after a COMMIT is held for up to two
+       wait states while the transfer starts. That domain
        then gets the latest committed copy, and its counters as they are
        after its reset.
    * - SNAPSHOT while a snapshot is in progress
@@ -721,7 +726,7 @@ order.
        bit is enabled.
    * - A COMMIT of a new slot table and an ACT from the display engine
      - The table made active is the pending copy that the ingress holds at
-       the MTPH carrying the ACT. Whether a COMMIT close to the ACT is in it
+       the header of the MTP after the one that carries the ACT. Whether a COMMIT close to the ACT is in it
        is free. Software sees COMMIT read 0 before the ACT is sent.
    * - A credit return on path p and a grant charged to p in the same core
        cycle

@@ -153,7 +153,9 @@ updated, in three cases:
 - an MTPH appears in slots 1 to 63,
 - a deskew FIFO overflows.
 
-Words are lost until the lanes are aligned again.
+Words are lost until the lanes are aligned again, and the whole slot in which
+an error is found is lost on every lane. A deskew FIFO overflow while the
+lanes are not aligned restarts the search and is not counted.
 
 Slot table
 ----------
@@ -167,7 +169,8 @@ copy in the registers, and a COMMIT carries it to the ls configuration
 receiver (section Configuration and counters). The copy that the receiver
 holds from one transfer to the next is the pending copy. An MTPH with ACT set
 arms a change, and the header of the next MTP copies the pending copy into the
-active copy, which routes from slot 1 of that MTP on.
+active copy, which routes from slot 1 of that MTP on. An ACT while
+``ingress_enable`` is 0 is ignored.
 
 The first configuration that the receiver takes after an ls reset loads the
 active copy at the same time, since no ACT will follow it. Power-on resets the
@@ -271,10 +274,14 @@ the SDP drop interrupt bit.
    * - The SDP queue has no room when the writer offers the first beat
      - The SDP is dropped and counted, and the overflow bit of queue 4 is set
        as well
+   * - Alignment is lost, or ``ingress_enable`` falls, while an SDP without
+       payload is open
+     - The SDP is closed without a count
    * - The SDP queue is not ready (reset)
      - The SDP is dropped without a count
 
-DROP_COUNT[4] therefore counts every SDP drop, whatever the cause.
+DROP_COUNT[4] and the SDP drop bit therefore count every SDP drop except
+those of a queue that is not ready.
 
 
 Tunnel packets
@@ -444,10 +451,13 @@ A decision is made in every cycle, also right after a replenish, a
 re-baselining of the credits or a fall of CREDIT_INIT + returned. Only a grant
 is never followed by a grant in the next cycle, because the packetizer holds
 one tunnel header at a time and its ``pkt_ready`` does not yet count the grant
-in the grant register. Grants are therefore at least max(B, 2) cycles apart.
-This costs nothing for packets of 2 beats or more, since the packetizer takes
-a new packet only every B cycles, but one-beat packets leave at most every
-other cycle.
+in the grant register. Grants are therefore at least max(B, 2) cycles apart,
+and the grants of one queue at least three, because of its hold-off. Packets
+of 3 beats or more run back to back, since the packetizer takes a new packet
+only every B cycles. Two-beat packets run back to back while two or more
+queues send them, but the two-beat packets of one queue alone enter the lane
+FIFO every third core cycle, and one-beat packets leave at most every other
+cycle.
 
 The rule is work conserving. While a queue is a candidate, a replenish adds at
 least the smallest weight to every candidate, so some queue is ready after at
@@ -544,8 +554,10 @@ request and acknowledge transfer to the receivers.
   initial credits and ``sched_enable``.
 
 The committed copy stays frozen until the receivers have acknowledged. A
-register write, COMMIT included, is held with wait states only while a
-receiver that is out of reset has a transfer open. A receiving domain that is
+register write, COMMIT included, is held with wait states while a receiver
+that is out of reset has a transfer open. A write within two hclk cycles
+after a COMMIT is also held, for up to two wait states, while the transfer
+starts, even when no receiver is out of reset. A receiving domain that is
 held in reset keeps its transfer pending, so COMMIT reads 1, but it does not
 hold the bus. When the domain leaves reset it receives the committed copy as
 it is then, which is the latest COMMIT.
@@ -553,11 +565,12 @@ it is then, which is the latest COMMIT.
 An hclk reset clears the handshake without a capture, and the receivers keep
 what they had. A receiving domain that is reset itself returns to its reset
 values (ingress and scheduler disabled) and, when it leaves reset, is sent the
-committed copy again without a COMMIT. The ls receiver's first copy after its
+committed copy again without a COMMIT. This is a transfer like a COMMIT's, so
+COMMIT reads 1 and writes are held until that domain has acknowledged. The ls receiver's first copy after its
 reset also loads the active slot table (section Slot table). The committed
 copy toward a domain is kept through an hclk reset alone and through a reset
 of that domain alone. It takes its reset values only when ``hresetn`` and that
-domain's reset are asserted together.
+domain's reset are asserted together, which is any time both are low at once.
 
 The rate selects (CTRL bits 0 and 1) do not go through the transfer. They
 drive the clock muxes directly and are reset only at block power-on (section
@@ -1020,7 +1033,8 @@ Power-on reset turns each mux toward its low-rate input, so ls_clk and tp_clk
 run while their domains are in reset. The mux request and its rate select bit
 in CTRL are reset only at block power-on, which for the ls mux is ``ls_rst_n`` and
 ``hresetn`` asserted together, and for the tp mux ``tp_rst_n`` and ``hresetn``
-together. The combined reset is synchronized in each source clock inside the
+together. Any time both resets of a pair are low at once counts as together.
+The combined reset is synchronized in each source clock inside the
 mux. A reset of one domain alone therefore keeps the running rate.
 
 Two-clock FIFO reset handshake
