@@ -413,21 +413,23 @@ Spare cells and metal-only changes
 Both cells carry clusters of spare cells for changes in the metal layers
 after hand-off (specification, section Spare cells). ``make views`` writes
 a table of every spare cell (``spares.rst``: instance, function, master,
-location, cluster, clock domain, chain, and whether release 1.3 uses it)
-beside the other views, and the routed DEF of the released layout
-(``NAME.def``), which is the start of any later metal-only change.
+location, cluster, clock domain, chain, and whether it is used) beside the
+other views, and the routed DEF of the released layout (``NAME.def``), which
+is the start of any later metal-only change.
 
-Release 1.3 made the first such change (specification, section Release
-1.3), and its procedure replaces the one of release 1.2. Each cell's ECO
-configuration (``signoff/dpin_eco.toml``, ``signoff/dpin4_eco.toml``) is the
-form for a later change: the cell's limits and modes, ``[frozen]`` from the
-released route DEF with the base layers, pins, pin order, outline and the
-layers above M4 kept, the patched RTL and bench, and the synthesis of the
-patched RTL. A change is made as follows:
+Release 1.3 made such a change, PACKET_GAP's largest gap, on the layouts of
+release 1.2. Its scripts (``eco/``, ``flow/packet_gap_eco.tcl`` and
+``flow/wire_edit.tcl``) stay in the tree and run at commit 036dde1, where
+``make eco-layout`` applies them; from release 1.4 the change is part of
+the RTL. A later change takes the same steps on the released layout, with
+a configuration of its own like that release's ``signoff/dpin_eco.toml``:
+the cell's limits and modes, ``[frozen]`` from the released route DEF with
+the base layers, pins, pin order, outline and the layers above M4 kept, the
+changed RTL and bench, and the synthesis of the changed RTL.
 
 1. Write the change as a patch to a copy of the RTL, the reference model,
-   the testbench and the register text (``eco/``), and run the patched
-   bench with mutants and coverage on the ECO configuration.
+   the testbench and the register text, and run the patched bench with
+   mutants and coverage on the change's configuration.
 2. Synthesize the changed cone from the patched RTL on the spare gates'
    masters alone. Where the release layout already has the right cells in
    the cone, keep them and give them new inputs.
@@ -440,15 +442,18 @@ patched RTL. A change is made as follows:
    whose wiring lies on M4 and below. Route the new nets on M2 to M4. Hold
    every other wire as it is, and put back any neighbour that the router
    moved. Nothing is added, removed, moved or resized in the base layers.
-5. Extract the parasitics and run the ECO configuration,
+5. Extract the parasitics and run the change's configuration,
    ``--only frozen,equiv,rtl,structure,constrained,clocks,slack`` first and
    then in full. ``frozen`` fails when a cell, tap or fill of the base
    layers, a pin, the pin order, the outline or any shape of M5 to M9 and V4
    to V9 differs from the release.
 
-Release 1.3 also shows how PACKET_GAP reads on an idle link: the gap count
-runs from the last first beat, or from the end of the core reset, and
-saturates, so a link that has sent nothing for 255 core cycles reads 255 in
+The cell's metal-only configuration (``signoff/dpin_metal.toml``,
+``signoff/dpin4_metal.toml``) runs ``frozen`` alone against the released
+route DEF (``make metal-check``).
+
+On an idle link PACKET_GAP reads 255. The gap count runs from the last first
+beat, or from the end of the core reset, and saturates, so a link that has sent nothing for 255 core cycles reads 255 in
 every snapshot. Software that looks for stalls must read 255 together with
 the packet counts, which do not move on an idle link.
 

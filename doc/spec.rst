@@ -1458,92 +1458,9 @@ clock and its place in the chain stay as built. Sign-off judges such a
 change with the cell's metal-only configuration (``signoff/dpin_metal.toml``
 and ``signoff/dpin4_metal.toml``), which starts from the released route DEF
 and keeps the base layers (every cell, tap and fill in its place), the pins,
-the pin order and the outline. Release 1.3 made the first such change and
-replaced this form with each cell's ECO configuration (section Release 1.3).
-
-
-Release 1.3: PACKET_GAP as the largest gap
-==========================================
-
-Release 1.2 loads PACKET_GAP with the last gap between the first beats of
-two packets written into the lane FIFO. A stall between two snapshots is
-missed, and a stall in progress never shows, yet finding stalls is what the
-register is for. In release 1.3 PACKET_GAP reads the largest value that the
-gap count reached during the snapshot interval, saturating at 255. The gap
-count is the number of core cycles since the last first beat, or since the
-end of the last core reset when no first beat has followed it. A stall in
-progress therefore reads 255 once it has lasted 255 cycles, and so does an
-idle link. The 1.2 cells keep the meaning of section Configuration and
-counters.
-
-The change is written as a patch (``eco/packet_gap.patch``) to a copy of the
-RTL, the reference model, the testbench and the register text, which
-``make eco-source`` applies in ``build/eco/src``. The committed RTL and
-bench stay those of release 1.2, so ``make`` still builds the 1.2 layouts
-from them. The patched interface specification gives the exact rule and the
-results of resets during a snapshot.
-
-Function
---------
-
-The core keeps the running largest value in the gap register of the
-packetizer (``packet_gap``). In every cycle the register takes the gap count
-when the count is above it or when the core snapshot captures, and holds
-otherwise. The snapshot copy still takes the register as it stands in the
-capture cycle, so the nets from the gap register to the copy are those of
-1.2. The interval that a capture closes therefore ends with the count of the
-cycle before the capture, and the capture cycle's own count opens the next
-interval. A core reset clears the count and the register, which ends the
-open interval without a report. The first-beat term and the flop
-``gap_armed`` of 1.2 have no load in the function any more.
-
-Implementation on the spare cells
----------------------------------
-
-The change is a metal-only ECO on each cell's release 1.2 layout as
-``make`` rebuilds it (``make eco-layout``). The stage stops unless the
-route DEF has release 1.2's SHA-256.
-
-- 1.2 loads each bit of ``packet_gap`` through an AO32 that selects the gap
-  count under a load select (an AND3 of first beat, ``gap_armed`` and not
-  reset) and the register's own value under a hold select (the inverse of
-  first beat or reset). The ECO keeps these nine cells and gives them new
-  selects: the AND3 takes ``take`` on the two inputs that carried first
-  beat and ``gap_armed``, and the AO32s take ``hold`` on their hold inputs.
-- ``take`` and ``hold`` are the outputs of a small cone
-  (``eco/packet_gap_select.sv``), synthesized on the masters of the spare
-  gates alone: the capture or a gap count above the register, and neither
-  of them nor reset. Its 27 gates become 19 in ``dpin`` and 18 in
-  ``dpin4``, because an inverter on an input is left out wherever a net on
-  M4 and below already carries the complement.
-- Each gate goes on the nearest free spare of its master to the mean point
-  of what it joins. The script finds the registers, the mux cells, the
-  capture gate and every net that carries a signal or its complement
-  through buffers and inverters by query, and checks the 1.2 structure
-  before it changes anything.
-- Routing. A net that gains or loses a pin is edited, not routed again. The
-  wiring that served only a removed pin is cut on M4 and below, and a new
-  pin is joined to the nearest wiring of its net. Only nets whose 1.2
-  wiring lies on M4 and below are tapped, and the nets that gain pins and
-  the new nets are held to M2 to M4. The router may move a neighbour to
-  make way for a new branch. Each neighbour that moved is put back as it
-  was and held, and the branches are routed again, up to three attempts.
-- ``packet_gap`` is loaded through its own muxes and sits behind no clock
-  gate, so no register that loads on a first beat shares its clock or its
-  enable, and no spare clock gate is needed. The clock trees are untouched,
-  and the own clock check and the hold figures of the ECO layouts equal
-  1.2's (run 028).
-- No cell is added, removed, moved or resized, and M5 and above and V4 and
-  above stay as in 1.2, so the change costs the masks of M1 to M4 and V0 to
-  V3 at most. It changed M1 to M4 and V1 to V3, and V0 stays (run 028).
-
-Each cell's ECO configuration (``signoff/dpin_eco.toml``,
-``signoff/dpin4_eco.toml``) includes the cell's limits and modes and adds
-``[frozen]`` from the release 1.2 route DEF, keeping the base layers, pins,
-pin order and outline, with M5 to M9 and V4 to V9 frozen. It names the
-patched RTL and bench and the synthesis of the patched RTL as the netlist
-that equivalence compares with the layout. The figures of the change are in
-runs 028 and 029.
+the pin order and the outline. The steps of such a change, as the PACKET_GAP
+change of release 1.3 took them on the layouts of release 1.2, are in the
+integration notes, section Spare cells and metal-only changes.
 
 
 References
