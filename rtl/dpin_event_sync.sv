@@ -47,12 +47,16 @@ module dpin_event_sync #(
     .q   (dst_req_sync)
   );
 
+  // No reset on the acknowledge. It follows the request through a reset too,
+  // so a request that is open or opens meanwhile is taken up without an event.
+  always_ff @(posedge dst_clk) begin
+    dst_ack <= dst_req_sync;
+  end
+
   always_ff @(posedge dst_clk) begin
     if (dst_rst) begin
-      dst_ack <= '0;
       dst_event <= '0;
     end else begin
-      dst_ack <= dst_req_sync;
       dst_event <= dst_req_sync & ~dst_ack;
     end
   end

@@ -758,6 +758,7 @@ module dpin_tb;
   int packet_offset[NUM_QUEUES];
 
   longint hclk_edges;
+  int     align_expected = 0;   // alignment errors that the bench caused on purpose
 
   always @(posedge hclk) hclk_edges++;
 
@@ -796,9 +797,9 @@ module dpin_tb;
       end
       if (align) begin
         reg_read(REG_ALIGN_ERRORS, value);
-        if (value != 0) begin
-          fail($sformatf("ALIGN_ERRORS is %0d in a run without alignment faults, snapshot at hclk phase %0d",
-                         value, phase));
+        if (value != align_expected) begin
+          fail($sformatf("ALIGN_ERRORS is %0d, expected %0d, snapshot at hclk phase %0d", value, align_expected,
+                         phase));
         end
       end
     end
@@ -995,12 +996,25 @@ module dpin_tb;
   // RESETS
   realtime reset_settle = 600.0;
 
-  // Asserts one domain reset alone, then releases it half an hclk after an AHB access was
-  // posted, so that the access is sampled in the first hclk cycle after the release.
+  task automatic hclk_reset_begin();
+    hresetn = 1'b0;
+    env.work.set_reset_values(1'b0);
+`ifdef GAP_PROBES
+    gap_model.hclk_reset();
+`endif
+  endtask
+
+  // Asserts one domain reset alone, then releases it release_after past an hclk edge,
+  // with an AHB access posted at that edge, so that the access is sampled in the first
+  // hclk cycle after the release. For hclk a write and a read go ahead of it and meet
+  // the two edges on which the domain is still in reset, which leaves the access as the
+  // first one after the reset has ended.
   task automatic domain_reset(string domain, realtime width, logic [11:0] addr, logic [31:0] data,
-                              output int waits, input bit with_access = 1'b1);
+                              output int waits, input bit with_access = 1'b1,
+                              input realtime release_after = 1.45);
     ahb_op op;
-    ahb_op second;
+    ahb_op early;
+    ahb_op probe;
     case (domain)
       "core": begin
         env.scoreboard.mark_pending_losable(1'b1);
@@ -1018,13 +1032,7 @@ module dpin_tb;
         env.scoreboard.mark_pending_losable(1'b0);
         tp_rst_n = 1'b0;
       end
-      default: begin
-        hresetn = 1'b0;
-        env.work.set_reset_values(1'b0);
-`ifdef GAP_PROBES
-        gap_model.hclk_reset();
-`endif
-      end
+      default: hclk_reset_begin();
     endcase
     #(width);
     if (!with_access) begin
@@ -1045,10 +1053,12 @@ module dpin_tb;
     end
 
     @(posedge hclk);
+    if (domain == "hclk") begin
+      early = u_ahb.post(1'b1, REG_CREDIT_INIT + 12'h1C, 32'd40);
+      probe = u_ahb.post(1'b0, REG_ID, '0);
+    end
     op = u_ahb.post(1'b1, addr, data);
-    if (domain == "hclk") second = u_ahb.post(1'b1, REG_CREDIT_INIT + 12'h1C, 32'd40);
-    @(negedge hclk);
-    #0.2;
+    #(release_after);
     case (domain)
       "core": core_rst_n = 1'b1;
       "ls":   ls_rst_n   = 1'b1;
@@ -1057,13 +1067,21 @@ module dpin_tb;
     endcase
     u_ahb.wait_done(op);
     waits = op.waits;
-    if (second != null) begin
+
+    // In reset the write is dropped and the read returns 0, both with no wait state.
+    if (domain == "hclk") begin
       logic [31:0] value;
-      u_ahb.wait_done(second);
-      env.work.write_value(second.addr, second.data);
-      reg_read(second.addr, value);
-      if (value != second.data) begin
-        fail($sformatf("write in the first cycle after the internal reset was lost (%08h)", value));
+      reg_read(early.addr, value);
+      $display("[%0t] hresetn released %0.2f ns after an hclk edge: in reset a write took %0d wait states and left %08h, a read of ID took %0d and gave %08h",
+               $realtime, release_after, early.waits, value, probe.waits, probe.data);
+      if (early.waits != 0 || probe.waits != 0) begin
+        fail($sformatf("write and read while the hclk domain was in reset took %0d and %0d wait states",
+                       early.waits, probe.waits));
+      end
+      if (probe.data != 0) fail($sformatf("read of ID while the hclk domain was in reset gave %08h", probe.data));
+      if (value != env.work.read_value(early.addr)) begin
+        fail($sformatf("write of %0d to %03h while the hclk domain was in reset took effect (%08h)", early.data,
+                       early.addr, value));
       end
     end
     $display("[%0t] %s reset released, first access to %03h took %0d wait states", $realtime, domain,
@@ -1672,7 +1690,7 @@ module dpin_tb;
     reset_image.tp_high = env.work.tp_high;
     for (int addr = 0; addr < 'h120; addr += 4) begin
       logic [31:0] mask = reset_image.field_mask(12'(addr));
-      if (mask == 0 || addr == REG_IRQ_ENABLE || addr == REG_CREDIT_INIT + 'h1C) continue;
+      if (mask == 0 || addr == REG_IRQ_ENABLE) continue;
       reg_read(12'(addr), value);
       if ((value & mask) != (reset_image.read_value(12'(addr)) & mask)) begin
         fail($sformatf("register %03h reads %08h after hresetn, expected %08h", addr, value,
@@ -1716,7 +1734,7 @@ module dpin_tb;
       #(snapshots[$].taken + ((r == 0) ? 9.5 : 5.2) - $realtime);
       placed = $sformatf("%0.1f ns after the hclk edge that took SNAPSHOT", (r == 0) ? 9.5 : 5.2);
 `endif
-      domain_reset("hclk", 10.0 + 15 * r, REG_IRQ_ENABLE, 32'h7F, waits);
+      domain_reset("hclk", 10.0 + 15 * r, REG_IRQ_ENABLE, 32'h7F, waits, 1'b1, (r == 0) ? 2.3 : 0.2);
 `ifdef GAP_PROBES
       if (core_answers.size() != answers || captures.size() != caps + 1) begin
         fail($sformatf("hresetn after a snapshot request met %0d hclk copies and %0d captures",
@@ -1725,7 +1743,7 @@ module dpin_tb;
 `endif
       check_gap("after hresetn", gap);
       if (gap != 0) fail($sformatf("PACKET_GAP is %0d after hresetn, not its reset value", gap));
-      if (waits < 1) fail("access in the first cycle after hresetn was not held with wait states");
+      if (waits != 0) fail($sformatf("write in the first cycle after the hclk reset took %0d wait states", waits));
       reg_read(REG_IRQ_ENABLE, value);
       if (value != env.work.read_value(REG_IRQ_ENABLE)) begin
         fail($sformatf("access in the first cycle after hresetn was lost (%08h)", value));
@@ -1741,9 +1759,86 @@ module dpin_tb;
       commit();
       #800;
     end
+    hclk_reset_events();
     gap_port_hclk_reset();
     drain();
     check_counters(1'b1, 1'b1, 1'b1);
+  endtask
+
+  // An alignment error raises its request to hclk on the fourth ls edge after the last
+  // lane has sent the spoilt header, and hclk takes it on its third edge after that, so
+  // a fall on the fifth ls edge at the high rate meets the request open.
+  localparam int OPEN_REQUEST_EDGES = 5;
+
+  // Events while hresetn is low leave IRQ_STATUS clear once it rises. An alignment error
+  // and an SDP drop raise their requests in the reset, and a second alignment error has
+  // its request open, and not yet taken by hclk, when hresetn falls.
+  task automatic hclk_reset_events();
+    dpin_config  kept = env.work.copy();
+    logic [31:0] value;
+    longint      header;
+    int          drops = env.model.sdp_drops;
+    realtime     start;
+
+    traffic(1'b0);
+    u_driver.wait_mtps(3);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 0) fail($sformatf("IRQ_STATUS reads %08h ahead of the events in hresetn", value));
+
+    // REQUESTS RAISED IN THE RESET
+    hclk_reset_begin();
+    #50;
+    env.traffic.corrupt_mtph_lane = 2;
+    align_expected++;
+    u_driver.wait_mtps(3);
+    traffic(1'b1);
+    env.traffic.long_sdp[1] = 1'b1;
+    env.source[1].start_sdp = 1'b1;
+    start = $realtime;
+    while (env.model.sdp_drops == drops && $realtime - start < 2000.0) @(negedge dp_ls_clk);
+    if (env.model.sdp_drops == drops) fail("no SDP of more than 16 words was sent in hresetn");
+    #500;
+    hresetn = 1'b1;
+    repeat (3) @(posedge hclk);
+    reg_read(REG_IRQ_STATUS, value);
+    $display("[%0t] alignment error and SDP drop in hresetn, released 500 ns later: IRQ_STATUS %08h", $realtime,
+             value);
+    if (value != 0) begin
+      fail($sformatf("IRQ_STATUS reads %08h after an alignment error and an SDP drop during hresetn", value));
+    end
+    env.work = kept.copy();
+    write_config();
+    commit();
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+
+    // REQUEST OPEN AT THE RESET
+    traffic(1'b0);
+    u_driver.wait_mtps(3);
+    env.traffic.corrupt_mtph_lane = 2;
+    align_expected++;
+    while (env.traffic.corrupt_mtph_lane >= 0) @(posedge dp_ls_clk);
+    header = u_driver.generated - 1;
+    while (u_driver.slowest_lane() <= header) @(posedge dp_ls_clk);
+    repeat (OPEN_REQUEST_EDGES) @(posedge dp_ls_clk);
+`ifdef GAP_PROBES
+    if (dut.u_regs.u_event_sync.src_req[NUM_STREAMS + 2] !== 1'b1 ||
+        dut.u_regs.u_event_sync.dst_ack[NUM_STREAMS + 2] !== 1'b0) begin
+      fail("the alignment error's request was not open and untaken as hresetn fell");
+    end
+`endif
+    hclk_reset_begin();
+    #100;
+    hresetn = 1'b1;
+    repeat (3) @(posedge hclk);
+    reg_read(REG_IRQ_STATUS, value);
+    $display("[%0t] alignment error with its request open as hresetn fell: IRQ_STATUS %08h", $realtime, value);
+    if (value != 0) fail($sformatf("IRQ_STATUS reads %08h after an event whose request was open at hresetn", value));
+    env.work = kept.copy();
+    write_config();
+    commit();
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+    traffic(1'b1);
+    #800;
   endtask
 
   // hresetn after a capture, with the lanes idle but for one packet ahead of it. The
