@@ -41,14 +41,6 @@ workload = "$power_run"
 mode = "$power_mode"
 
 # CROSSINGS
-# The AHB front end takes hresetn as a synchronous reset. Every other use of
-# a reset port goes through a reset synchronizer.
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["u_regs.hreadyout_q", "u_regs.phase_valid", "u_regs.phase_write", "u_regs.phase_addr", "u_regs.wr_go", "u_regs.wr_addr", "u_regs.wr_data", "u_regs.rdata_q"]
-reason = "AHB-Lite releases HRESETn on a rising edge of HCLK (AMBA 3 AHB-Lite Protocol Specification, Reset), so the AHB front end uses it as a synchronous reset"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn", "ls_rst_n", "tp_rst_n"]
