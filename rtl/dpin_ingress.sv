@@ -119,12 +119,13 @@ module dpin_ingress #(
     lost = aligned & (error | ~ingress_enable);
     search_overflow = ~aligned & ingress_enable & ~lock & (|(write & full & head_header));
 
-    // All lanes restart the search from empty FIFOs. Lanes that waited on a header
-    // while others discarded would otherwise hold more words than the skew allows.
-    flush = ~ingress_enable | error | search_overflow;
+    // A header error pops its slot on every lane and leaves the words behind it, since
+    // a leading lane may already hold the next MTPH. An overflow restarts the search
+    // from empty FIFOs, because the lanes then hold more words than the skew allows.
+    flush = ~ingress_enable | overflow_error | search_overflow;
 
     for (int l = 0; l < 4; l++) begin
-      pop[l] = lock | (advance & ~error) | (~aligned & ingress_enable & not_empty[l] & ~head_header[l]);
+      pop[l] = lock | advance | (~aligned & ingress_enable & not_empty[l] & ~head_header[l]);
     end
   end
 

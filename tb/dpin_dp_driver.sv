@@ -41,6 +41,11 @@ module dpin_dp_driver (
   bit         reset_marker;              // an ls reset reaches the model at the next slot
   int         act_sent;                  // MTP headers sent with ACT
   bit         junk_in_free_slots;        // unallocated slots carry random words, else FILL
+  longint     stray_mtp;                 // MTP with a stray MTPH, or -1
+  int         stray_slot;
+  logic [3:0] stray_lanes;
+  int         stray_stream;              // given a data quota in the MTP after it
+  int         stray_quota;
 
   initial begin
     running      = 1'b0;
@@ -50,6 +55,11 @@ module dpin_dp_driver (
     slot_in_mtp  = 0;
     act_sent     = 0;
     junk_in_free_slots = 1'b0;
+    stray_mtp    = -1;
+    stray_slot   = 0;
+    stray_lanes  = '0;
+    stray_stream = 0;
+    stray_quota  = 0;
     foreach (lane_index[l]) lane_index[l] = 0;
     lane_valid = '0;
     lane_ctrl  = '0;
@@ -87,6 +97,7 @@ module dpin_dp_driver (
         env.traffic.corrupt_mtph_lane = -1;
       end
       env.model.mtp_header(act);
+      if (stray_mtp >= 0 && mtp_count == stray_mtp + 1) env.traffic.quota[stray_stream] = stray_quota;
     end else begin
       int s = env.model.stream_of_slot(slot_in_mtp);
       foreach (data[l]) begin
@@ -98,6 +109,17 @@ module dpin_dp_driver (
         end
       end
       env.model.slot_words(slot_in_mtp, data, ctrl);
+
+      // The model keeps the words that the sources sent. The design drops the rest of
+      // the MTP after a stray MTPH, so the cases send no packet words there.
+      if (mtp_count == stray_mtp && slot_in_mtp == stray_slot) begin
+        foreach (data[l]) begin
+          if (stray_lanes[l]) begin
+            data[l] = {24'h0, CODE_MTPH};
+            ctrl[l] = 1'b1;
+          end
+        end
+      end
     end
 
     foreach (data[l]) lanes.push(l, '{data: data[l], ctrl: ctrl[l]});
@@ -117,6 +139,13 @@ module dpin_dp_driver (
     return low;
   endfunction
 
+  // Lowest word count less the lead, over the lanes. Only lanes at it send.
+  function automatic longint lagging_schedule();
+    longint low = lane_index[0] - env.traffic.lead[0];
+    foreach (lane_index[l]) if (lane_index[l] - env.traffic.lead[l] < low) low = lane_index[l] - env.traffic.lead[l];
+    return low;
+  endfunction
+
   // LANE OUTPUT
   // Lanes change on the falling edge of the forwarded clock, so the design samples
   // settled values on the rising edge whatever the delta order of the two clock nets.
@@ -125,11 +154,14 @@ module dpin_dp_driver (
       lane_valid <= '0;
     end else begin
       longint low;
+      longint schedule;
       low = slowest_lane();
+      schedule = lagging_schedule();
       for (int l = 0; l < NUM_LANES; l++) begin
         bit send;
         send = 1'b1;
-        if (env.traffic.stall_cycles == 0 && lane_index[l] - low >= env.traffic.max_skew) send = 1'b0;
+        if (env.traffic.fixed_leads) send = (lane_index[l] - env.traffic.lead[l] == schedule);
+        else if (env.traffic.stall_cycles == 0 && lane_index[l] - low >= env.traffic.max_skew) send = 1'b0;
         else if ($urandom_range(0, 99) < env.traffic.drop_pct) send = 1'b0;
         if (env.traffic.stall_lane == l && env.traffic.stall_cycles > 0) send = 1'b0;
         if (send) begin
@@ -163,6 +195,18 @@ module dpin_dp_driver (
     longint target = mtp_count + count;
     while (mtp_count < target) @(negedge dp_ls_clk);
   endtask
+
+  // An MTPH on the given lanes in one slot of the MTP after the one being generated,
+  // and a data quota for one stream from the header of the MTP after that. Returns
+  // the MTP of the stray header.
+  function automatic longint stray_mtph(int slot, logic [3:0] lanes, int stream, int quota);
+    stray_mtp    = mtp_count + 1;
+    stray_slot   = slot;
+    stray_lanes  = lanes;
+    stray_stream = stream;
+    stray_quota  = quota;
+    return stray_mtp;
+  endfunction
 
   // Sends ACT in the next MTP header and returns once the new table is in use.
   task automatic activate();

@@ -2531,6 +2531,79 @@ module dpin_tb;
     check_counters(1'b1, 1'b1, 1'b1);
   endtask
 
+  // STRAY MTP HEADERS
+  // Stream 0 owns slots 1 to 63 and the lanes keep fixed leads. An MTPH on some lanes
+  // in one slot of MTP a+1 costs the rest of that MTP, and MTP a+2 carries data in every
+  // word and must arrive whole. In the late slots the leading lane already holds the
+  // MTPH of a+2 when the stray slot reaches the heads.
+  task automatic stray_mtph_cases();
+    int          slots[7]           = '{57, 62, 60, 63, 55, 1, 32};
+    logic [3:0]  lanes[7]           = '{4'b0011, 4'b1001, 4'b0110, 4'b1000, 4'b0100, 4'b0100, 4'b1111};
+    int          leads[7][NUM_LANES] = '{'{0, 1, 6, 5}, '{3, 2, 1, 1}, '{0, 0, 0, 7}, '{0, 0, 0, 7},
+                                        '{0, 1, 6, 5}, '{0, 1, 6, 5}, '{7, 0, 0, 0}};
+    logic [31:0] value;
+    logic [31:0] align_before;
+
+    for (int i = 1; i < NUM_SLOTS; i++) env.work.slot[i] = 3'd1;
+    write_slot_table();
+    commit();
+    u_driver.activate();
+    env.traffic.enable[0]   = 1'b1;
+    env.traffic.data_pct[0] = 100;
+    env.traffic.quota[0]    = 0;
+    env.traffic.fixed_leads = 1'b1;
+
+    foreach (slots[c]) begin
+      longint  stray;
+      int      closed_before = env.scoreboard.total_expected;
+      int      arrived_before = env.scoreboard.received[0];
+      realtime start;
+      string   what;
+
+      foreach (env.traffic.lead[l]) env.traffic.lead[l] = leads[c][l];
+      u_driver.wait_mtps(1);
+      snapshot();
+      reg_read(REG_ALIGN_ERRORS, align_before);
+      stray = u_driver.stray_mtph(slots[c], lanes[c], 0, 4 * (NUM_SLOTS - 1));
+      what = $sformatf("MTPH on lanes %04b in slot %0d of MTP %0d, leads %0d %0d %0d %0d", lanes[c], slots[c], stray,
+                       leads[c][0], leads[c][1], leads[c][2], leads[c][3]);
+
+      // The last packet of MTP a+2 closes at the header of a+4.
+      while (u_driver.mtp_count < stray + 3 || u_driver.slot_in_mtp == 0) @(negedge dp_ls_clk);
+      if (env.scoreboard.total_expected - closed_before != (4 * (NUM_SLOTS - 1) + PACKET_WORDS - 1) / PACKET_WORDS) begin
+        fail($sformatf("%s: the model closed %0d packets in MTP %0d", what, env.scoreboard.total_expected - closed_before,
+                       stray + 1));
+      end
+      start = $realtime;
+      while (env.scoreboard.outstanding_strict() > 0 && $realtime - start < 2000.0) #50;
+      if (env.scoreboard.outstanding_strict() > 0) begin
+        fail($sformatf("%s: %0d of the %0d packets of MTP %0d arrived", what,
+                       env.scoreboard.received[0] - arrived_before, env.scoreboard.total_expected - closed_before,
+                       stray + 1));
+        foreach (env.scoreboard.expected[hop]) begin
+          dpin_packet kept[$];
+          foreach (env.scoreboard.expected[hop][i]) begin
+            if (env.scoreboard.expected[hop][i].losable) kept.push_back(env.scoreboard.expected[hop][i]);
+          end
+          env.scoreboard.expected[hop] = kept;
+        end
+      end
+
+      snapshot();
+      reg_read(REG_ALIGN_ERRORS, value);
+      if (value != align_before + 1) fail($sformatf("%s: ALIGN_ERRORS went from %0d to %0d", what, align_before, value));
+      $display("[%0t] %s: %0d packets arrived, ALIGN_ERRORS %0d", $realtime, what,
+               env.scoreboard.received[0] - arrived_before, value);
+    end
+
+    env.traffic.fixed_leads = 1'b0;
+    env.traffic.quota[0]    = -1;
+    table_spread(NUM_STREAMS);
+    write_slot_table();
+    commit();
+    u_driver.activate();
+  endtask
+
   task automatic test_errors();
     int          burst_words[8] = '{64, 5, 1, 38, 1, 18, 1, 64};   // one word alone is a control packet
     logic [31:0] value;
@@ -2655,6 +2728,7 @@ module dpin_tb;
     if (value <= align_earlier) fail("deskew overflow did not count an alignment error");
     reg_read(REG_IRQ_STATUS, value);
     if (!value[IRQ_ALIGN_ERROR]) fail($sformatf("IRQ_STATUS %08h has no alignment error", value));
+    stray_mtph_cases();
     traffic(1'b1, 50);
     #1500;
 

@@ -44,6 +44,8 @@ package dpin_tb_pkg;
     int max_skew;
     int stall_lane;
     int stall_cycles;
+    bit fixed_leads;                      // lanes hold lead words ahead, with no random drops
+    int lead[NUM_LANES];
 
     function new();
       for (int s = 0; s < NUM_STREAMS; s++) begin
@@ -63,6 +65,8 @@ package dpin_tb_pkg;
       max_skew          = 3;
       stall_lane        = -1;
       stall_cycles      = 0;
+      fixed_leads       = 1'b0;
+      foreach (lead[l]) lead[l] = 0;
     endfunction
 
     function void set_all(bit on);
