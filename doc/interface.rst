@@ -787,7 +787,9 @@ The transport layer must reset its lane receiver and its credit pool with
 credits and neither expects the rest of a packet that was cut.
 
 A domain's reset ends at the second rising edge of its clock after its reset
-port rises. Its two-clock FIFO ports take traffic again only when their reset
+port rises. A low pulse of any width on a reset port resets its domain in
+full, because the domain's reset synchronizers clear at once and hold the
+domain in reset up to that edge. Its two-clock FIFO ports take traffic again only when their reset
 handshake has completed, which can take longer after a short reset. A reset
 held low for at least 1 us, with both lane readies high, lets every handshake
 complete while the reset is still asserted.
@@ -827,9 +829,12 @@ complete while the reset is still asserted.
      - Both sides start from CREDIT_INIT. The first beat sent is the header
        of a whole packet.
    * - ``hresetn``
-     - ``ahb_hreadyout`` is high, each transfer completes OKAY with no
-       effect, ``ahb_hrdata`` is 0 and ``ahb_irq`` is low. Traffic goes on
-       with the last committed configuration and the selected rates.
+     - From the first rising edge of hclk after ``hresetn`` falls, and up to
+       the end of the reset, ``ahb_hreadyout`` is high, each transfer
+       completes OKAY with no wait state and no effect, ``ahb_hrdata`` is 0
+       and ``ahb_irq`` is low. A read or a held write that is in a wait state
+       at that edge completes there in the same way. Traffic goes on with the
+       last committed configuration and the selected rates.
      - Registers read their reset values, except CTRL bits 0 and 1, which
        keep the running rates. Events during the reset are not recorded, and
        the counters read 0 until the next snapshot.
@@ -843,6 +848,6 @@ An access in the first cycle after a reset ends:
 - tp. A credit return is counted. Valid is low on both lanes, and ready has
   no effect.
 - hclk. An access is performed as usual (a write with no wait state, a read
-  with one). An access accepted after ``hresetn`` rises but before the reset
-  ends is held with one or two wait states, by the edge on which it arrives,
-  and performed after it.
+  with one). An access whose address phase is sampled at the first or second
+  rising edge after ``hresetn`` rises is still in the reset: it completes
+  OKAY with no wait state and no effect.

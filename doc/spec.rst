@@ -153,9 +153,11 @@ updated, in three cases:
 - an MTPH appears in slots 1 to 63,
 - a deskew FIFO overflows.
 
-Words are lost until the lanes are aligned again, and the whole slot in which
-an error is found is lost on every lane. A deskew FIFO overflow while the
-lanes are not aligned restarts the search and is not counted.
+The whole slot in which an error is found is lost on every lane, and the words
+behind it stay in the FIFOs, so the lanes align again at the next MTPH that
+is on all four lanes. Words are lost until then. An overflow empties all four
+FIFOs, and the search starts again from there. An overflow while the lanes
+are not aligned restarts the search in the same way and is not counted.
 
 Slot table
 ----------
@@ -591,12 +593,11 @@ through a synchronizer. An event sets its bit even in the cycle in which a
 write clears it. ``ahb_irq`` is the OR of the status bits that are enabled,
 from a register.
 
-The AHB front end (address phase, HREADYOUT and read data registers) is reset
-by ``hresetn`` directly, synchronously to hclk, and not through the reset
-synchronizer. HREADYOUT is therefore high while ``hresetn`` is low, and the
-front end leaves reset two hclk edges before the registers behind it. An
-access accepted in that window is held with wait states, one or two by the edge
-on which it arrives, and then performed. ``ahb_hsize`` is ignored, so every
+The AHB front end (address phase, HREADYOUT and read data registers) takes
+the synchronized hclk reset like the registers behind it, since ``hresetn``
+may be released at any time against hclk. While the domain is in reset,
+HREADYOUT is high and no address phase is taken, so every access completes
+OKAY at once with no effect, and a read returns 0. ``ahb_hsize`` is ignored, so every
 access acts as a word access, and HRESP is tied to OKAY.
 
 
