@@ -136,10 +136,13 @@ described in the verification notes.
    * - S5
      - AHB writes in the reset window are acknowledged and lost.
      - medium
-     - HREADYOUT high while ``hresetn`` is low, and a write in the window is
-       held, then performed.
-     - ``test=reset_hclk`` (writes in the first cycle after ``hresetn``
-       rises and after the internal reset ends).
+     - The AHB front end takes the synchronized hclk reset, so every one of
+       its flops leaves reset on the same timed edge. HREADYOUT is high in
+       reset, a transfer before the reset ends completes OKAY with no effect,
+       and the integration notes give the first edge a master may use.
+     - ``test=reset_hclk`` (a write and a read sampled at the first and
+       second edges after ``hresetn`` rises, released 0.2 ns before and after
+       an edge and mid-cycle, and a write after the reset ends).
    * - S6
      - Clearing a FIFO pointer in reset can send a phantom packet.
      - high

@@ -136,8 +136,12 @@ There are four asynchronous active-low resets, one per domain: ``core_rst_n``,
 - At power-on, assert all four together while the clocks run, for at least
   1 us. This also resets both clock muxes to the low rate and clears the rate
   selects and the committed configuration.
-- They can be released in any order. Each domain catches up with the others
-  through the handshakes.
+- They can be released in any order and at any time against their clocks.
+  Each domain catches up with the others through the handshakes.
+- The AHB master must start its first transfer after a reset no earlier than
+  the third rising edge of hclk after ``hresetn`` rises, or the fourth where
+  ``hresetn`` is released asynchronously to hclk. A transfer before that
+  completes OKAY with no effect.
 - Any one reset may be asserted alone at any time, also in mid-traffic. What
   each port does during and after is given in the interface specification,
   section Resets.
