@@ -322,7 +322,7 @@ of 34 credits) must arrive within 1.5 us.
 PACKET_GAP
 ==========
 
-In release 1.3 PACKET_GAP reads the largest gap count of the snapshot
+PACKET_GAP reads the largest gap count of the snapshot
 interval (Vryheid-DPIN interface specification, section PACKET_GAP). The count
 follows the first beats written into the lane FIFO, and each interval ends at
 a capture in the core. Neither shows at a port. The bench therefore holds each
@@ -532,12 +532,11 @@ readable copy takes the held value if a capture answered the request, and
   reads the burst's largest spacing,
 - runs the placed cases below.
 
-``make gap-sim`` builds this bench on the patched RTL of each cell, as
-``make eco-source`` leaves it, and runs registers, reset_core, reset_hclk,
+``make gap-sim`` builds this bench on the RTL of each cell and runs registers, reset_core, reset_hclk,
 credits, workload and low_rate in the four-state simulator. A run passes when
 the simulator exits 0, the bench printed ``BENCH PASS`` and no line reports a
 failure, and the target fails for a missing log or exit status.
-``make gap-sim-bad`` runs the same on a copy of the patched RTL whose held
+``make gap-sim-bad`` runs the same on a copy of the RTL whose held
 copy also takes the capture cycle's own count, so that the interval that a
 capture closes takes in that cycle. The target passes only when the runs fail
 and the registers run of each cell reports a placed snapshot that reads one
@@ -1349,33 +1348,3 @@ Limits and open points
 - The specification (section Slot table) lets the first COMMIT after power-on
   load the active copy. The bench still sends FILL in unallocated slots until
   the first ACT after power-on, so that load is checked only after ls resets.
-
-
-Release 1.3
-===========
-
-Release 1.3 changes PACKET_GAP to the largest gap of the snapshot interval
-(specification, section Release 1.3). Its bench is the copy of this bench
-that ``eco/packet_gap.patch`` changes, and the verification notes of that
-copy give its cases, their readings and the figures of its runs. In short:
-
-- The sign-off bench checks PACKET_GAP from the ports alone, since sign-off
-  refuses a bench that reaches inside the design and runs it on netlists for
-  mutants, gates and power. It covers an idle link, stalls of 256 and 1,000
-  cycles, a stall across three snapshots, several gaps with the largest not
-  the last, a core reset after a long gap, both in-flight core resets, an
-  hclk reset after a capture and a read in the first hclk cycle after a
-  snapshot, each against the range that the ports allow. ``packet_cycles``
-  is taken from PACKET_GAP by a sweep of snapshot placements over repeated
-  bursts, whose smallest reading is the burst's largest spacing.
-- The cases that need the capture cycle itself (a long gap ending one cycle
-  before, in and one cycle after the capture, with both intervals read, and
-  resets placed against the capture) run in an own simulation of the same
-  bench with probes inside the design (``make gap-sim``, both cells). A copy
-  of the RTL whose held copy also takes the capture cycle's count must fail
-  it (``make gap-sim-bad``).
-- Mutants and coverage run on the patched RTL in both ECO configurations
-  (run 029, and again in the release runs of run 030 with the same
-  figures). ``dpin`` leaves release 1.2's survivors (mutants 91 and
-  111), and ``dpin4`` leaves 17, 91 and 106, the last of which release
-  1.2's layouts had proved equivalent.
