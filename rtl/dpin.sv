@@ -471,6 +471,7 @@ module dpin #(
   logic         grant;
   logic [4:0]   grant_beats;
   logic [2:0]   grant_path;
+  logic [6:0]   grant_hop_id;
   logic [8:0]   grant_length;
   logic         grant_kind;
   logic [1:0]   grant_stream;
@@ -490,8 +491,10 @@ module dpin #(
     .sdp_desc_valid    (sdp_desc_valid),
     .sdp_desc          (sdp_desc),
     .sched_enable      (sched_enable),
+    .stream_hop_id     (stream_hop_id),
     .stream_path       (stream_credit_path),
     .stream_weight     (stream_weight),
+    .sdp_hop_id        (sdp_hop_id),
     .sdp_path          (sdp_credit_path),
     .sdp_weight        (sdp_queue_weight),
     .credit_init       (credit_init),
@@ -509,27 +512,25 @@ module dpin #(
     .grant_queue       (),
     .grant_beats       (grant_beats),
     .grant_path        (grant_path),
+    .grant_hop_id      (grant_hop_id),
     .grant_length      (grant_length),
     .grant_kind        (grant_kind),
     .grant_stream      (grant_stream)
   );
 
-  dpin_packetizer #(
-    .NUM_STREAMS (NUM_STREAMS)
-  ) u_packetizer (
+  dpin_packetizer u_packetizer (
     .clk           (core_clk_i),
     .rst           (core_rst),
     .grant         (grant),
     .pkt_granted   (packet_granted),
     .grant_beats   (grant_beats),
     .grant_path    (grant_path),
+    .grant_hop_id  (grant_hop_id),
     .grant_length  (grant_length),
     .grant_kind    (grant_kind),
     .grant_stream  (grant_stream),
     .pkt_ready     (pkt_ready),
     .slot_done     (slot_done),
-    .stream_hop_id (stream_hop_id),
-    .sdp_hop_id    (sdp_hop_id),
     .rd_start      (rd_start),
     .rd_beat_valid (rd_beat_valid),
     .rd_beat_data  (rd_beat_data),

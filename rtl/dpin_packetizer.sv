@@ -1,7 +1,5 @@
 // Reads the granted queue, puts the tunnel header in front and writes the lane FIFO.
-module dpin_packetizer #(
-  parameter int NUM_STREAMS = 4
-) (
+module dpin_packetizer (
   input  logic                        clk,
   input  logic                        rst,
 
@@ -10,15 +8,12 @@ module dpin_packetizer #(
   input  logic [4:0]                  pkt_granted,
   input  logic [4:0]                  grant_beats,
   input  logic [2:0]                  grant_path,
+  input  logic [6:0]                  grant_hop_id,
   input  logic [8:0]                  grant_length,
   input  logic                        grant_kind,
   input  logic [1:0]                  grant_stream,
   output logic                        pkt_ready,
   output logic                        slot_done,
-
-  // configuration
-  input  logic [NUM_STREAMS-1:0][6:0] stream_hop_id,
-  input  logic [NUM_STREAMS-1:0][6:0] sdp_hop_id,
 
   // queue read ports
   output logic [4:0]                  rd_start,
@@ -86,24 +81,15 @@ module dpin_packetizer #(
   end
 
   // HEADER
-  logic [3:0][6:0] sdp_hop_full;
-  logic [3:0][6:0] stream_hop_full;
-  logic [3:0]      pdf;
-  logic [6:0]      hop_id;
+  // The HopID comes with the grant, from the configuration that chose the
+  // packet's credit path.
+  logic [3:0] pdf;
 
   always_comb begin
-    sdp_hop_full    = '0;
-    stream_hop_full = '0;
-    for (int s = 0; s < NUM_STREAMS; s++) begin
-      sdp_hop_full[s]    = sdp_hop_id[s];
-      stream_hop_full[s] = stream_hop_id[s];
-    end
     if (pkt_granted[SDP]) begin
-      pdf    = 4'h3;
-      hop_id = sdp_hop_full[grant_stream];
+      pdf = 4'h3;
     end else begin
-      pdf    = grant_kind ? 4'h2 : 4'h1;
-      hop_id = stream_hop_full[grant_stream];
+      pdf = grant_kind ? 4'h2 : 4'h1;
     end
   end
 
@@ -119,7 +105,7 @@ module dpin_packetizer #(
     end else begin
       header_pending <= grant;
       if (grant) begin
-        header_fields <= {pdf, hop_id, grant_length, grant_stream, 2'b00};
+        header_fields <= {pdf, grant_hop_id, grant_length, grant_stream, 2'b00};
       end
       if (header_pending) begin
         header <= {header_fields, hec(header_fields)};

@@ -15,8 +15,10 @@ module dpin_scheduler #(
 
   // configuration
   input  logic                        sched_enable,
+  input  logic [NUM_STREAMS-1:0][6:0] stream_hop_id,
   input  logic [NUM_STREAMS-1:0][2:0] stream_path,
   input  logic [NUM_STREAMS-1:0][7:0] stream_weight,
+  input  logic [NUM_STREAMS-1:0][6:0] sdp_hop_id,
   input  logic [NUM_STREAMS-1:0][2:0] sdp_path,
   input  logic [7:0]                  sdp_weight,
   input  logic [7:0][9:0]             credit_init,
@@ -40,6 +42,7 @@ module dpin_scheduler #(
   output logic [2:0]                  grant_queue,
   output logic [4:0]                  grant_beats,
   output logic [2:0]                  grant_path,
+  output logic [6:0]                  grant_hop_id,
   output logic [8:0]                  grant_length,
   output logic                        grant_kind,
   output logic [1:0]                  grant_stream
@@ -52,13 +55,18 @@ module dpin_scheduler #(
 
   // QUEUE HEADS AND CONFIGURATION
   // The credit path and the enable are registered beside each head, so the
-  // decision below starts from registers alone.
+  // decision below starts from registers alone. The HopID is registered with
+  // the path and goes out with the grant. Taken any later, a COMMIT could give
+  // a packet the HopID of one configuration and the credit charge of another.
   logic [3:0][2:0] sdp_path_full;
+  logic [3:0][6:0] sdp_hop_full;
 
   always_comb begin
     sdp_path_full = '0;
+    sdp_hop_full  = '0;
     for (int s = 0; s < NUM_STREAMS; s++) begin
       sdp_path_full[s] = sdp_path[s];
+      sdp_hop_full[s]  = sdp_hop_id[s];
     end
   end
 
@@ -67,6 +75,7 @@ module dpin_scheduler #(
   logic [QUEUES-1:0]            head_kind;
   logic [QUEUES-1:0][1:0]       head_stream;
   logic [QUEUES-1:0][PATHS-1:0] head_path_hit;
+  logic [QUEUES-1:0][6:0]       head_hop_id;
   logic [QUEUES-1:0][7:0]       weight;
   logic [QUEUES-1:0]            enabled;        // scheduling on and weight not 0
 
@@ -77,6 +86,7 @@ module dpin_scheduler #(
       head_kind     <= '0;
       head_stream   <= '0;
       head_path_hit <= '0;
+      head_hop_id   <= '0;
       weight        <= '0;
       enabled       <= '0;
     end else begin
@@ -86,6 +96,7 @@ module dpin_scheduler #(
         head_kind[q]     <= 1'b0;
         head_stream[q]   <= 2'(q);
         head_path_hit[q] <= '0;
+        head_hop_id[q]   <= '0;
         weight[q]        <= '0;
         enabled[q]       <= 1'b0;
         if (q < NUM_STREAMS) begin
@@ -93,6 +104,7 @@ module dpin_scheduler #(
           head_length[q]   <= stream_desc[q][8:0];
           head_kind[q]     <= stream_desc[q][9];
           head_path_hit[q] <= PATHS'(1) << stream_path[q];
+          head_hop_id[q]   <= stream_hop_id[q];
           weight[q]        <= stream_weight[q];
           enabled[q]       <= sched_enable && (stream_weight[q] != '0);
         end
@@ -101,6 +113,7 @@ module dpin_scheduler #(
       head_length[SDP]   <= {2'b00, sdp_desc[6:0]};
       head_stream[SDP]   <= sdp_desc[8:7];
       head_path_hit[SDP] <= PATHS'(1) << sdp_path_full[sdp_desc[8:7]];
+      head_hop_id[SDP]   <= sdp_hop_full[sdp_desc[8:7]];
       weight[SDP]        <= sdp_weight;
       enabled[SDP]       <= sched_enable && (sdp_weight != '0);
     end
@@ -397,6 +410,7 @@ module dpin_scheduler #(
   logic [2:0] pick_queue;
   logic [4:0] pick_beats;
   logic [2:0] pick_path;
+  logic [6:0] pick_hop_id;
   logic [8:0] pick_length;
   logic       pick_kind;
   logic [1:0] pick_stream;
@@ -405,6 +419,7 @@ module dpin_scheduler #(
     pick_queue  = '0;
     pick_beats  = '0;
     pick_path   = '0;
+    pick_hop_id = '0;
     pick_length = '0;
     pick_kind   = 1'b0;
     pick_stream = '0;
@@ -412,6 +427,7 @@ module dpin_scheduler #(
       pick_queue  = pick_queue | (3'(q) & {3{pick[q]}});
       pick_beats  = pick_beats | (head_beats[q] & {5{pick[q]}});
       pick_path   = pick_path | (head_path[q] & {3{pick[q]}});
+      pick_hop_id = pick_hop_id | (head_hop_id[q] & {7{pick[q]}});
       pick_length = pick_length | (head_length[q] & {9{pick[q]}});
       pick_kind   = pick_kind | (head_kind[q] & pick[q]);
       pick_stream = pick_stream | (head_stream[q] & {2{pick[q]}});
@@ -425,6 +441,7 @@ module dpin_scheduler #(
       grant_queue  <= '0;
       grant_beats  <= '0;
       grant_path   <= '0;
+      grant_hop_id <= '0;
       grant_length <= '0;
       grant_kind   <= 1'b0;
       grant_stream <= '0;
@@ -435,6 +452,7 @@ module dpin_scheduler #(
         grant_queue  <= pick_queue;
         grant_beats  <= pick_beats;
         grant_path   <= pick_path;
+        grant_hop_id <= pick_hop_id;
         grant_length <= pick_length;
         grant_kind   <= pick_kind;
         grant_stream <= pick_stream;

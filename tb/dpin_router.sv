@@ -134,7 +134,7 @@ module dpin_router (
         return;
       end
       beats_needed = beats_of(length);
-      path = env.committed.path_of_hop(header[27:21]);
+      path = env.scoreboard.path_of_hop(header[27:21]);
       if (path < 0) begin
         fail($sformatf("header %08h names HopID %0d that no queue owns", header, header[27:21]));
         framing_lost = 1'b1;

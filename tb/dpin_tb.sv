@@ -551,6 +551,7 @@ module dpin_tb;
   endtask
 
   task automatic commit();
+    env.scoreboard.offer(env.work);
     reg_write(REG_COMMIT, 32'h1);
     poll_clear(REG_COMMIT, "configuration transfer");
     env.take_committed();
@@ -733,13 +734,13 @@ module dpin_tb;
     #1000;
     env.scoreboard.forget_losable();
     if (env.scoreboard.outstanding() > 0) begin
-      foreach (env.scoreboard.expected[hop]) begin
-        foreach (env.scoreboard.expected[hop][i]) begin
-          fail($sformatf("never arrived: %s", env.scoreboard.expected[hop][i].describe()));
+      foreach (env.scoreboard.expected[flow]) begin
+        foreach (env.scoreboard.expected[flow][i]) begin
+          fail($sformatf("never arrived: %s", env.scoreboard.expected[flow][i].describe()));
           break;
         end
       end
-      foreach (env.scoreboard.expected[hop]) env.scoreboard.expected[hop].delete();
+      foreach (env.scoreboard.expected[flow]) env.scoreboard.expected[flow].delete();
     end
   endtask
 
@@ -867,6 +868,135 @@ module dpin_tb;
       u_router.hold[path] = 1'b0;
       drain();
     end
+  endtask
+
+  // CREDIT PATH MOVES
+  // Stream 1 and the SDPs of stream 2 each move round three credit paths while they
+  // flow. Each COMMIT follows a header after a delay that steps through more than a
+  // packet time, so the moves meet grants of both flows at many phases. The router
+  // charges a packet to the path of its HopID, so a packet that the block charged to
+  // one path and labelled for another leaves one path short and the other over. A
+  // round of three paths, rather than two paths in turn, keeps most such errors from
+  // cancelling out. Every path then takes a probe with its returns held.
+  localparam int MOVES               = 60;
+  localparam int MOVE_STREAM         = 1;
+  localparam int MOVE_SDPS           = 2;
+  localparam int STREAM_PATH_CREDITS = 34;
+  localparam int SDP_PATH_CREDITS    = 10;
+
+  int         move_path[3]     = '{1, 2, 3};
+  logic [6:0] move_hop[3]      = '{7'd9, 7'd57, 7'd33};
+  int         move_sdp_path[3] = '{6, 7, 5};
+  logic [6:0] move_sdp_hop[3]  = '{7'd18, 7'd90, 7'd101};
+
+  task automatic place_moving(int side);
+    env.work.hop[MOVE_STREAM]    = move_hop[side];
+    env.work.path[MOVE_STREAM]   = 3'(move_path[side]);
+    env.work.sdp_hop[MOVE_SDPS]  = move_sdp_hop[side];
+    env.work.sdp_path[MOVE_SDPS] = 3'(move_sdp_path[side]);
+    reg_write(REG_STREAM_CFG + 12'(4 * MOVE_STREAM), env.work.read_value(REG_STREAM_CFG + 12'(4 * MOVE_STREAM)));
+    reg_write(REG_SDP_CFG + 12'(4 * MOVE_SDPS), env.work.read_value(REG_SDP_CFG + 12'(4 * MOVE_SDPS)));
+    commit();
+  endtask
+
+  // One SDP of the given payload words, with FILL behind it for the SDP writer.
+  function automatic void script_sdp(int stream, int words, int fill = 16);
+    dpin_stream_source source = env.source[stream];
+    source.script.push_back({1'b1, 32'(CODE_SS)});
+    for (int w = 0; w < words; w++) source.script.push_back({1'b0, $urandom()});
+    source.script.push_back({1'b1, 32'(CODE_SE)});
+    repeat (fill) source.script.push_back({1'b1, 32'(CODE_FILL)});
+  endfunction
+
+  // A data packet of the given words closed by a one-word control packet. The FILL
+  // behind them keeps the stream's queue far from its eight descriptors.
+  function automatic void script_cut_packet(int stream, int words, int fill);
+    dpin_stream_source source = env.source[stream];
+    for (int w = 0; w < words; w++) source.script.push_back({1'b0, $urandom()});
+    source.script.push_back({1'b1, $urandom() & 32'hFFFF_FF00 | 32'(CODE_BS)});
+    repeat (fill) source.script.push_back({1'b1, 32'(CODE_FILL)});
+  endfunction
+
+  task automatic wait_delivered(realtime limit = 2000.0);
+    realtime start = $realtime;
+    while (env.scoreboard.outstanding() > 0 && $realtime - start < limit) #20;
+    wait_credits_home();
+  endtask
+
+  // Packets that fill CREDIT_INIT exactly, and one beat more behind them. A path
+  // that lost credits sends less, and the extra beat overfills the router's buffer
+  // of a path that gained some.
+  task automatic probe_moved_paths(int side);
+    int stream_path = move_path[side];
+    int sdp_path    = move_sdp_path[side];
+    place_moving(side);
+    u_router.hold[stream_path] = 1'b1;
+    u_router.hold[sdp_path]    = 1'b1;
+    script_cut_packet(MOVE_STREAM, STREAM_PATH_CREDITS / beats_of(4 * PACKET_WORDS) * PACKET_WORDS, 0);
+    for (int p = 0; p < SDP_PATH_CREDITS / beats_of(4 * SDP_WORDS); p++) script_sdp(MOVE_SDPS, SDP_WORDS);
+    script_sdp(MOVE_SDPS, 1);
+    #600;
+    if (env.credits.held[stream_path] != STREAM_PATH_CREDITS) begin
+      fail($sformatf("stream path %0d took %0d beats with returns held, its CREDIT_INIT is %0d", stream_path,
+                     env.credits.held[stream_path], STREAM_PATH_CREDITS));
+    end
+    if (env.credits.held[sdp_path] != SDP_PATH_CREDITS) begin
+      fail($sformatf("SDP path %0d took %0d beats with returns held, its CREDIT_INIT is %0d", sdp_path,
+                     env.credits.held[sdp_path], SDP_PATH_CREDITS));
+    end
+    u_router.hold[stream_path] = 1'b0;
+    u_router.hold[sdp_path]    = 1'b0;
+    wait_delivered();
+  endtask
+
+  // Short packets give both flows a grant every few slots.
+  function automatic void script_moving();
+    while (env.source[MOVE_STREAM].script.size() < 200) script_cut_packet(MOVE_STREAM, $urandom_range(4, 40), 12);
+    while (env.source[MOVE_SDPS].script.size() < 200) script_sdp(MOVE_SDPS, $urandom_range(1, 8), 8);
+  endfunction
+
+  task automatic path_moves();
+    int received[2];
+    traffic(1'b0);
+    for (int s = 0; s < NUM_STREAMS; s++) env.traffic.sdp_permille[s] = 0;
+    for (int side = 0; side < 3; side++) begin
+      env.work.credit_init[move_path[side]]     = 10'(STREAM_PATH_CREDITS);
+      env.work.credit_init[move_sdp_path[side]] = 10'(SDP_PATH_CREDITS);
+    end
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      if (i == 0) env.work.slot[i] = 3'd0;
+      else if (i % 2 == 1) env.work.slot[i] = 3'(MOVE_STREAM + 1);
+      else if (i % 8 == 0) env.work.slot[i] = 3'd1;
+      else env.work.slot[i] = 3'(MOVE_SDPS + 1);
+    end
+    write_config();
+    place_moving(0);
+    u_driver.activate();
+    u_router.return_permille = 1000;
+    env.traffic.enable[0]   = 1'b1;
+    env.traffic.data_pct[0] = 40;
+    script_moving();
+    #300;
+
+    // moves under traffic
+    received = '{env.scoreboard.received[MOVE_STREAM], env.scoreboard.received_sdp[MOVE_SDPS]};
+    for (int k = 0; k < MOVES; k++) begin
+      script_moving();
+      u_router.wait_headers(1);
+      #(0.7 * (k % 40));
+      place_moving((k + 1) % 3);
+    end
+    $display("[%0t] %0d moves of stream 1 and of the SDPs of stream 2 over %0d packets and %0d SDPs", $realtime,
+             MOVES, env.scoreboard.received[MOVE_STREAM] - received[0],
+             env.scoreboard.received_sdp[MOVE_SDPS] - received[1]);
+    traffic(1'b0);
+    while (env.source[MOVE_STREAM].script.size() > 0 || env.source[MOVE_SDPS].script.size() > 0) #20;
+    u_driver.wait_mtps(3);
+    wait_delivered();
+
+    // credits home on every path
+    for (int side = 0; side < 3; side++) probe_moved_paths(side);
+    drain();
   endtask
 
   // THROUGHPUT BURSTS
@@ -1909,6 +2039,7 @@ module dpin_tb;
     for (int s = 0; s < NUM_STREAMS; s++) u_router.hold[env.committed.sdp_path[s]] = 1'b0;
     #1000;
     drain();
+    path_moves();
   endtask
 
   task automatic test_slot_table();

@@ -175,8 +175,13 @@ package dpin_tb_pkg;
   endclass
 
   // SCOREBOARD
+  // Packets are matched in order per flow: the packets of each stream queue, then the
+  // SDPs of each stream. A COMMIT can land on a packet at any time between the close
+  // that the model sees and its grant, so a packet may carry the HopID of the
+  // configuration committed at its close or of any configuration sent since, and a
+  // flow never goes back to an older one.
   class dpin_scoreboard;
-    dpin_packet expected[128][$];          // by HopID
+    dpin_packet expected[2*MAX_STREAMS][$];
     dpin_packet awaiting_port[$];          // closed, last slot still in the driver
     bit         loss_window;
     bit         pad_window;
@@ -187,12 +192,61 @@ package dpin_tb_pkg;
     int         padded;
     int         total_expected;
     bit         trace;                    // +trace prints every packet
+    dpin_config configs[$];               // committed or in transfer, oldest first
+    int         settled;                  // the last one seen committed
+    int         first_config[int];        // by packet id
+    int         flow_config[2*MAX_STREAMS];
+
+    static function int flow_of(int queue, int stream);
+      return (queue == SDP_QUEUE) ? MAX_STREAMS + stream : stream;
+    endfunction
+
+    static function int header_flow(logic [31:0] header);
+      return (header[31:28] == PDF_SDP) ? MAX_STREAMS + int'(header[11:10]) : int'(header[11:10]);
+    endfunction
+
+    static function bit same_routes(dpin_config a, dpin_config b);
+      return a.hop == b.hop && a.path == b.path && a.sdp_hop == b.sdp_hop && a.sdp_path == b.sdp_path;
+    endfunction
+
+    // A configuration on its way to the core, or one that has reached it.
+    function void offer(dpin_config incoming);
+      if (configs.size() == 0 || !same_routes(configs[$], incoming)) configs.push_back(incoming.copy());
+    endfunction
+
+    function void settle(dpin_config committed);
+      offer(committed);
+      settled = configs.size() - 1;
+    endfunction
+
+    // The first configuration left to the packet whose header matches, or -1.
+    function int header_config(dpin_packet packet, logic [31:0] header);
+      int flow = flow_of(packet.queue, packet.stream);
+      int first = first_config.exists(packet.id) ? first_config[packet.id] : 0;
+      if (flow_config[flow] > first) first = flow_config[flow];
+      for (int c = first; c < configs.size(); c++) begin
+        logic [6:0] hop = (packet.queue == SDP_QUEUE) ? configs[c].sdp_hop[packet.stream] :
+                                                        configs[c].hop[packet.stream];
+        if (make_header(packet.pdf, hop, packet.length_bytes(), packet.stream) === header) return c;
+      end
+      return -1;
+    endfunction
+
+    // Credit path of a HopID in the newest configuration that names it, or -1.
+    function int path_of_hop(logic [6:0] hop_id);
+      for (int c = configs.size() - 1; c >= 0; c--) begin
+        int path = configs[c].path_of_hop(hop_id);
+        if (path >= 0) return path;
+      end
+      return -1;
+    endfunction
 
     function void add(dpin_packet packet);
+      first_config[packet.id] = settled;
       packet.losable     = loss_window || loss_queue[packet.queue] || packet.may_drop;
       if (trace) $display("[%0t] model closes %s", $realtime, packet.describe());
       packet.pad_allowed = pad_window;
-      expected[packet.hop].push_back(packet);
+      expected[flow_of(packet.queue, packet.stream)].push_back(packet);
       awaiting_port.push_back(packet);
       total_expected++;
     endfunction
@@ -211,25 +265,25 @@ package dpin_tb_pkg;
     endfunction
 
     function void mark_pending_losable(bit pad);
-      foreach (expected[hop]) begin
-        foreach (expected[hop][i]) begin
-          expected[hop][i].losable = 1'b1;
-          if (pad) expected[hop][i].pad_allowed = 1'b1;
+      foreach (expected[flow]) begin
+        foreach (expected[flow][i]) begin
+          expected[flow][i].losable = 1'b1;
+          if (pad) expected[flow][i].pad_allowed = 1'b1;
         end
       end
     endfunction
 
     function int outstanding();
       int count = 0;
-      foreach (expected[hop]) count += expected[hop].size();
+      foreach (expected[flow]) count += expected[flow].size();
       return count;
     endfunction
 
     function int outstanding_strict();
       int count = 0;
-      foreach (expected[hop]) begin
-        foreach (expected[hop][i]) begin
-          if (!expected[hop][i].losable) count++;
+      foreach (expected[flow]) begin
+        foreach (expected[flow][i]) begin
+          if (!expected[flow][i].losable) count++;
         end
       end
       return count;
@@ -237,13 +291,13 @@ package dpin_tb_pkg;
 
     // Losable packets that were never delivered are written off.
     function void forget_losable();
-      foreach (expected[hop]) begin
+      foreach (expected[flow]) begin
         dpin_packet kept[$];
-        foreach (expected[hop][i]) begin
-          if (expected[hop][i].losable) lost[expected[hop][i].queue]++;
-          else kept.push_back(expected[hop][i]);
+        foreach (expected[flow][i]) begin
+          if (expected[flow][i].losable) lost[expected[flow][i].queue]++;
+          else kept.push_back(expected[flow][i]);
         end
-        expected[hop] = kept;
+        expected[flow] = kept;
       end
     endfunction
 
@@ -276,50 +330,55 @@ package dpin_tb_pkg;
 
     function void check(logic [31:0] header, logic [31:0] payload[$], realtime now);
       logic [6:0] hop = header[27:21];
+      int flow = header_flow(header);
       if (trace) $display("[%0t] router takes %08h", now, header);
       while (1) begin
         dpin_packet front;
-        bit header_ok;
-        if (expected[hop].size() == 0) begin
+        int used;
+        if (expected[flow].size() == 0) begin
           fail($sformatf("packet on HopID %0d that the model never made (header %08h) at %0t", hop,
                          header, now));
           return;
         end
-        front = expected[hop][0];
-        header_ok = (front.header() === header);
-        if (header_ok && same_words(payload, front.words)) begin
+        front = expected[flow][0];
+        used = header_config(front, header);
+        if (used >= 0 && same_words(payload, front.words)) begin
           count_arrival(front);
-          void'(expected[hop].pop_front());
+          flow_config[flow] = used;
+          void'(expected[flow].pop_front());
           return;
         end
-        if (header_ok && front.pad_allowed && padded_words(payload, front.words)) begin
+        if (used >= 0 && front.pad_allowed && padded_words(payload, front.words)) begin
           count_arrival(front);
+          flow_config[flow] = used;
           padded++;
           $display("[%0t] padded packet accepted: %s", now, front.describe());
-          void'(expected[hop].pop_front());
+          void'(expected[flow].pop_front());
           return;
         end
         if (front.losable) begin
           lost[front.queue]++;
-          void'(expected[hop].pop_front());
+          void'(expected[flow].pop_front());
           continue;
         end
         // Resynchronise on a later exact match so that one loss is reported once.
-        for (int k = 1; k < expected[hop].size(); k++) begin
-          if (expected[hop][k].header() === header && same_words(payload, expected[hop][k].words)) begin
+        for (int k = 1; k < expected[flow].size(); k++) begin
+          int later = header_config(expected[flow][k], header);
+          if (later >= 0 && same_words(payload, expected[flow][k].words)) begin
             fail($sformatf("%0d packets on HopID %0d missing before %s at %0t, the first %s closed at %0t",
-                           k, hop, expected[hop][k].describe(), now, front.describe(), front.port_time));
-            for (int i = 0; i < k; i++) lost[expected[hop][0].queue]++;
-            repeat (k) void'(expected[hop].pop_front());
-            count_arrival(expected[hop][0]);
-            void'(expected[hop].pop_front());
+                           k, hop, expected[flow][k].describe(), now, front.describe(), front.port_time));
+            for (int i = 0; i < k; i++) lost[expected[flow][0].queue]++;
+            repeat (k) void'(expected[flow].pop_front());
+            count_arrival(expected[flow][0]);
+            flow_config[flow] = later;
+            void'(expected[flow].pop_front());
             return;
           end
         end
         fail($sformatf("packet on HopID %0d differs from the model: header %08h, expected %s (header %08h)%s at %0t",
                        hop, header, front.describe(), front.header(),
-                       header_ok ? first_difference(payload, front.words) : "", now));
-        void'(expected[hop].pop_front());
+                       (used >= 0) ? first_difference(payload, front.words) : "", now));
+        void'(expected[flow].pop_front());
         return;
       end
     endfunction
@@ -365,10 +424,12 @@ package dpin_tb_pkg;
       work       = new();
       committed  = new();
       for (int s = 0; s < NUM_STREAMS; s++) source[s] = new(s, traffic);
+      scoreboard.settle(committed);
     endfunction
 
     function void take_committed();
       committed = work.copy();
+      scoreboard.settle(committed);
       model.core_config = committed;
       model.pending     = committed.slot;
       for (int p = 0; p < NUM_PATHS; p++) credits.window[p] = committed.credit_init[p];
