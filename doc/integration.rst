@@ -203,6 +203,9 @@ The transport layer must:
   per beat that it passes on,
 - take a packet's length from its header, since the lanes carry no framing
   signal,
+- while software moves a queue to another HopID, route both the old and the
+  new HopID to their own credit paths, since packets on the old HopID can
+  still arrive after COMMIT reads 0,
 - accept that one lane can run up to three half beats ahead of the other.
 
 It gets the block's full throughput only when it takes both lanes at the full

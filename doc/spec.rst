@@ -357,6 +357,11 @@ so a packet costs B credits. Credits are counted per credit path. There are
 eight paths, numbered as ``tl_credit_path``. Each stream queue names its credit
 path in its configuration, and each stream names the path of its SDPs. Several
 queues may share one path. A granted packet is charged to the path of its queue.
+Its HopID and its credit path are taken together, from the configuration
+that the core holds when the queue's head is registered, one cycle before
+the decision, so a packet's header and its charge always come from one
+committed copy. A committed STREAM_CFG or SDP_CFG applies to every packet
+granted after the core loads it, packets already queued included.
 
 The counts are kept as follows.
 

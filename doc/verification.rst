@@ -57,9 +57,13 @@ queues the slot's words for the lanes, so the model sees exactly the symbol
 stream on the ports. The model closes packets by the rules of the
 specification, section Packets, and hands them to the scoreboard with the
 HopID and credit path of the committed configuration. The scoreboard keeps
-one queue of expected packets per HopID. Packets of different HopIDs may
-arrive in any order, packets of one HopID must arrive in order, whole and
-once.
+one queue of expected packets per flow (each stream queue, and the SDPs of
+each stream). Packets of different flows may arrive in any order, and the
+packets of one flow must arrive in order, whole and once. A COMMIT can land
+between a packet's close and its grant, so a packet may carry the HopID of
+the configuration committed at its close or of any configuration committed
+since, and a flow never goes back to an older one. The router model routes a
+HopID by the newest configuration that names it.
 
 The packer drops a packet whose first word finds more than 3 beats waiting in
 its word ring (the specification, section Stream packets). The ring is not
@@ -86,8 +90,8 @@ Every run makes these checks all the time:
   configuration owns,
 - every packet has the number of beats its length gives, and the words after
   its payload are zero,
-- header and payload equal the model's next packet on that HopID (no loss,
-  duplication or reordering per path), and every expected packet arrives by
+- header and payload equal the model's next packet of that flow (no loss,
+  duplication or reordering per flow), and every expected packet arrives by
   the end of the run,
 - a packet never arrives unless the router's pool for its credit path holds
   its beats, so charged minus returned never exceeds CREDIT_INIT,
@@ -246,16 +250,21 @@ i mod 4, the three codes are 5, 6 and 7, and every stream has 14 slots.
      - R6, S3, S6
    * - reset_hclk
      - hclk resets in traffic after two commits and after one, with HopIDs
-       and a slot table that differ from the reset values. An IRQ_ENABLE
-       write is sent in the first cycle after hresetn rises and a CREDIT_INIT
-       write right behind it, in the first cycle after the internal reset
-       ends. The first must take wait states, and both must read back. Registers must read their reset
-       values except the rate selects, traffic must go on without loss, and
+       and a slot table that differ from the reset values. hresetn rises
+       0.2 ns before an hclk edge, 0.2 ns after one, or mid-cycle. A write to
+       CREDIT_INIT[7] sampled at the first edge after the release and a read
+       of ID at the second must complete with no wait state and no effect
+       (the read returns 0), and a write in the first cycle after the
+       internal reset ends must be performed with no wait state. Registers
+       must read their reset values except the rate selects, traffic must go on without loss, and
        an ACT after the reset must keep the committed table. The first reset
        falls after the core capture of a SNAPSHOT write and the second as its
        request leaves hclk, and PACKET_GAP must read 0 after each. Then one
        more hresetn after a capture with the lanes idle but for one packet
-       (section PACKET_GAP).
+       (section PACKET_GAP). Last, an alignment error and an SDP drop while
+       hresetn is low, released 500 ns after the drop, and an alignment error
+       whose event is still on its way when hresetn falls: IRQ_STATUS must
+       read 0 after each release.
      - R5, R6, S5
    * - credits
      - All four queues on credit path 0 with a 34-credit window, returns of
@@ -267,7 +276,11 @@ i mod 4, the three codes are 5, 6 and 7, and every stream has 14 slots.
        25%, in which stream 1 queues seven packets of 36 beats and starts a
        256-byte packet 0 to 175 ns after the release.
        No queue may overflow. Then the paths are restored and only the SDP
-       paths starve while the streams must keep flowing.
+       paths starve while the streams must keep flowing. Last, 60 COMMITs
+       move stream 1 round stream paths 1, 2 and 3 and the SDPs of stream 2
+       round SDP paths 6, 7 and 5 while short packets flow, each COMMIT 0 to
+       27.3 ns after a header reaches the router. Each moved path is then
+       probed with its returns held and must take exactly its CREDIT_INIT.
      - R1, R3, S2
    * - slot_table
      - A new table waits in the pending copy for 1 us before its ACT, two
@@ -306,7 +319,11 @@ i mod 4, the three codes are 5, 6 and 7, and every stream has 14 slots.
        paths held (IRQ bits 4 and 5), a
        spoilt MTP header on lane 2 (ALIGN_ERRORS up by exactly one) and lane
        1 stalled for 20 cycles (deskew overflow, at least one more), then
-       traffic again.
+       traffic again. Last, with stream 0 on slots 1 to 63 and fixed lane
+       leads of up to 7 words (0 1 6 5, 3 2 1 1, 0 0 0 7, 7 0 0 0), an MTPH on
+       some lanes in slot 1, 32, 55, 57, 60, 62 or 63 of one MTP: every
+       packet of the MTP after it must arrive, and ALIGN_ERRORS must rise by
+       exactly one.
      - S2
 
 The credit probe drains all traffic and takes the paths under test one at a
