@@ -1308,6 +1308,39 @@ format of the printed counts.
 Limits and open points
 ======================
 
+- The credits run's path moves catch a HopID taken from another
+  configuration than the charge only where the errors do not cancel before
+  the probe. On the RTL before the mend, stream moves failed in every one of
+  12 seeds per cell, and SDP moves passed once (``dpin4``, seed 2), where
+  three SDPs of equal size went round the three paths and cancelled out.
+- To accept HopIDs of any configuration committed since a packet closed, the
+  scoreboard lets a flow that has gone back to an older HopID (A to B to A)
+  take an older configuration out of order, and the router model routes a
+  stale HopID of any earlier configuration (the scoreboard still fails a
+  packet that is not the flow's next). The idle lane check still takes the
+  path that the model gave a packet at its close.
+- The credits run fails with seed 3 in ``dpin`` at 5.49 us (``PACKET_GAP as
+  a credit stall begins: no range at the ports``), on this RTL and on the
+  RTL before the mends alike. Sign-off runs seed 1, and the cause was not
+  found.
+- The alignment cases of the errors run use fixed lane leads without valid
+  drops, at UHBR20 and seed 1, with stream 0 idle in the MTPs around the
+  error, so a packet or SDP cut by the error is not checked there. Two
+  errors in neighbouring MTPs, a stray MTPH while the lanes search, and
+  stray MTPHs on one lane in consecutive slots are not run. An overflow
+  still empties the FIFOs, so a leading lane's next MTPH can be lost and
+  the lanes align one MTP later, which the specification allows and no run
+  checks.
+- The reset_hclk cases check that an event during ``hresetn`` is not
+  recorded. An event within about two ls and two hclk cycles before the
+  reset ends can still be recorded, and no run places one there. The
+  event's acknowledge flop has no reset and is unknown in simulation until
+  the first request after power-on has come through; the four-state reset
+  simulation passes with it. The open-request case places the fall of
+  ``hresetn`` five ls edges after the spoilt header, and only the probe
+  build shows that the request is then open.
+- Simulation cannot show metastability. The asynchronous release cases
+  check the behaviour once the synchronizer has taken an edge.
 - At the ports PACKET_GAP is held to a range, so a fault that moves a
   reading by a cycle at the edge of an interval passes the sign-off bench.
   Two of the six wrong versions of section Checks seen to fail do so, and
