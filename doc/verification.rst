@@ -1335,8 +1335,8 @@ Limits and open points
   recorded. An event within about two ls and two hclk cycles before the
   reset ends can still be recorded, and no run places one there. The
   event's acknowledge flop has no reset and is unknown in simulation until
-  the first request after power-on has come through; the four-state reset
-  simulation passes with it. The open-request case places the fall of
+  the source's reset has cleared the request and two hclk edges have
+  passed. The four-state reset simulation passes with it. The open-request case places the fall of
   ``hresetn`` five ls edges after the spoilt header, and only the probe
   build shows that the request is then open.
 - Simulation cannot show metastability. The asynchronous release cases
