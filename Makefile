@@ -58,7 +58,8 @@ $(eval $(call stage_key,$(BUILD)/place/.placed.key,flow/detail_place.tcl,$(BUILD
 $(eval $(call stage_key,$(BUILD)/cts/.key,flow/cts.tcl,$(BUILD)/place/.placed.key))
 $(eval $(call stage_key,$(BUILD)/forward/.key,flow/forward.tcl,$(BUILD)/cts/.key))
 $(eval $(call stage_key,$(BUILD)/route/.key,flow/route.tcl,$(BUILD)/forward/.key))
-$(eval $(call stage_key,$(BUILD)/gds/.key,scripts/gds_merge.py,$(BUILD)/route/.key))
+$(eval $(call stage_key,$(BUILD)/eco/.key,flow/eco.tcl,$(BUILD)/route/.key))
+$(eval $(call stage_key,$(BUILD)/gds/.key,scripts/gds_merge.py,$(BUILD)/eco/.key))
 
 # SYNTHESIS
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -110,20 +111,20 @@ $(BUILD)/place/placed.png: $(BUILD)/place/placed.odb scripts/layout_image.tcl
 		openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/place/image.log 2>&1
 
 # The routed picture for the README.
-route-image: $(BUILD)/route/route.png
+route-image: $(BUILD)/eco/route.png
 
-$(BUILD)/route/route.png: $(BUILD)/route/.key scripts/layout_image.tcl
+$(BUILD)/eco/route.png: $(BUILD)/eco/.key scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" \
-		IMAGE_DEF=$(BUILD)/route/route.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 IMAGE_ROUTES=1 \
-		openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/route/image.log 2>&1
+		IMAGE_DEF=$(BUILD)/eco/eco.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 IMAGE_ROUTES=1 \
+		openroad -exit -no_splash scripts/layout_image.tcl > $(BUILD)/eco/image.log 2>&1
 
 # The floorplan picture for the README, drawn from a copy of the routed DEF
 # with the routing left out.
 floorplan-image: $(BUILD)/picture/floorplan.png
 
-$(BUILD)/picture/floorplan.png: $(BUILD)/route/route.odb scripts/floorplan_image.py flow/settings.tcl
+$(BUILD)/picture/floorplan.png: $(BUILD)/eco/eco.odb scripts/floorplan_image.py flow/settings.tcl
 	mkdir -p $(@D)
-	cp $(BUILD)/route/route.def $(@D)/route.def
+	cp $(BUILD)/eco/eco.def $(@D)/route.def
 	$(PYTHON) scripts/floorplan_image.py $(@D)/route.def $@ $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MACRO_LEFS)
 
@@ -145,26 +146,25 @@ route: $(BUILD)/route/route.odb
 $(BUILD)/route/route.odb: $(BUILD)/route/.key $(BUILD)/forward/forward.odb
 	$(call layout,flow/route.tcl,$(BUILD)/forward/forward.odb,$(BUILD)/route,route)
 
-# A round of timing repair on the routed layout, with sign-off's extraction
-# when ECO_SPEF names it.
-ECO_SPEF ?=
-export ECO_SPEF
+# The last round of timing repair, on the routed layout with its extracted
+# wires. Its layout is the one that sign-off reads and the views come from.
+eco: $(BUILD)/eco/eco.odb
 
-eco: $(BUILD)/route/route.odb
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/.key $(BUILD)/route/route.odb
 	$(call layout,flow/eco.tcl,$(BUILD)/route/route.odb,$(BUILD)/eco,eco)
 
 gds: $(BUILD)/gds/$(DESIGN).gds
 
-$(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/.key $(BUILD)/route/route.odb
+$(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/.key $(BUILD)/eco/eco.odb
 	mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/gds_merge.py $(BUILD)/route/route.def $@ > $(@D)/gds.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" $(PYTHON) scripts/gds_merge.py $(BUILD)/eco/eco.def $@ > $(@D)/gds.log 2>&1
 
 # HAND-OFF VIEWS
 # Every view comes from the routed database that sign-off reads. The timing
 # views are written one corner a session, in the high and the low mode.
-HANDOFF_ODB  = $(BUILD)/route/route.odb
-HANDOFF_DEF  = $(BUILD)/route/route.def
-HANDOFF_SPEF = $(BUILD)/route/route.spef
+HANDOFF_ODB  = $(BUILD)/eco/eco.odb
+HANDOFF_DEF  = $(BUILD)/eco/eco.def
+HANDOFF_SPEF = $(BUILD)/eco/eco.spef
 HANDOFF_GDS  = $(BUILD)/gds/$(DESIGN).gds
 VIEWS        := $(BUILD)/views
 VIEW_WORK    := $(BUILD)/viewgen
@@ -384,8 +384,7 @@ ci:
 # SIGN-OFF
 # Every stage whose key has changed is rebuilt, up to the GDS and the views,
 # then the own checks and the full sign-off run follow, in that order, since
-# the own checks read the layout without rebuilding it. The timing repair
-# round (make eco) is left out. With make -k the sign-off run still follows a
+# the own checks read the layout without rebuilding it. With make -k the sign-off run still follows a
 # failed own check.
 # The run is kept out of any recipe line that calls make, because make -n runs
 # such lines.
@@ -415,10 +414,10 @@ signoff-run: views
 # the cycle-exact PACKET_GAP cases.
 .PHONY: layout-checks
 
-layout-checks: $(BUILD)/route/route.odb
+layout-checks: $(BUILD)/eco/eco.odb
 	@status=0; \
-	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/route/route.def || status=1; \
-	$(PYTHON) scripts/vt_share.py $(BUILD)/route/route.v || status=1; \
+	$(MAKE) --no-print-directory fpcheck FPCHECK_DEF=$(BUILD)/eco/eco.def || status=1; \
+	$(PYTHON) scripts/vt_share.py $(BUILD)/eco/eco.v || status=1; \
 	$(MAKE) --no-print-directory gap-sim || status=1; \
 	exit $$status
 
@@ -429,16 +428,16 @@ layout-checks: $(BUILD)/route/route.odb
 # is given as a copy that differs by one DEF comment line.
 METAL_WORK := build/metal/$(DESIGN)
 
-metal-check: $(BUILD)/route/route.odb
+metal-check: $(BUILD)/eco/eco.odb
 	mkdir -p $(METAL_WORK)
-	sed '/^DESIGN /a # copy of the released layout, no change' $(BUILD)/route/route.def > $(METAL_WORK)/unchanged.def
-	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only frozen -D layout_def=$(METAL_WORK)/unchanged.def -D released_def=$(BUILD)/route/route.def \
+	sed '/^DESIGN /a # copy of the released layout, no change' $(BUILD)/eco/eco.def > $(METAL_WORK)/unchanged.def
+	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only frozen -D layout_def=$(METAL_WORK)/unchanged.def -D released_def=$(BUILD)/eco/eco.def \
 		--out build/signoff/$(DESIGN)_metal.unchanged
 
-metal-check-bad: $(BUILD)/route/route.odb
+metal-check-bad: $(BUILD)/eco/eco.odb
 	mkdir -p $(METAL_WORK)
-	$(PYTHON) tests/cases/metal_spare_moved/make_case.py $(BUILD)/route/route.def $(METAL_WORK)/moved.def
-	! $(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only frozen -D layout_def=$(METAL_WORK)/moved.def -D released_def=$(BUILD)/route/route.def \
+	$(PYTHON) tests/cases/metal_spare_moved/make_case.py $(BUILD)/eco/eco.def $(METAL_WORK)/moved.def
+	! $(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only frozen -D layout_def=$(METAL_WORK)/moved.def -D released_def=$(BUILD)/eco/eco.def \
 		--out build/signoff/$(DESIGN)_metal.moved > $(METAL_WORK)/moved.log 2>&1
 	cat $(METAL_WORK)/moved.log
 	grep -q "^FAIL  *frozen" $(METAL_WORK)/moved.log

@@ -6,13 +6,13 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # PARASITICS
-# Sign-off's own extraction, one file a corner, when a round follows a
-# sign-off run; else the layout is extracted here.
-if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  read_spef $::env(ECO_SPEF)
-} else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-}
+# The routed wires, not the global route's estimate. Hold repair at the route
+# stage aims 10 ps clear on the estimate, and a few port paths end within a
+# few ps of zero once routed (scan_in[2] at -1.6 ps in sign-off's shift FF
+# run of dpin), so the repair is made again on the extracted layout.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/routed.spef
+read_spef $out_dir/routed.spef
 
 # REPAIR
 # Cells that were there before the repair are locked while the placement is
@@ -23,8 +23,6 @@ foreach inst [$block getInsts] {
   set before($inst) 1
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 
 set locked {}
@@ -48,5 +46,27 @@ global_connect
 check_placement
 
 save_stage -netlist
+
+set faults 0
+if {[file exists $out_dir/eco_drc.rpt]} {
+  set handle [open $out_dir/eco_drc.rpt]
+  set faults [regexp -all {violation type:} [read $handle]]
+  close $handle
+}
+if {$faults > 0} {
+  error "$faults router faults left, see $out_dir/eco_drc.rpt"
+}
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/$out_name.spef
+read_spef $out_dir/$out_name.spef
+set reports $out_dir/$out_name
+report_checks -path_delay max -group_path_count 1 -format end > $reports.clocks.txt
+report_checks -path_delay min -group_path_count 1 -format end > $reports.hold.txt
+report_tns > $reports.tns.txt
+report_worst_slack -max >> $reports.tns.txt
+report_worst_slack -min >> $reports.tns.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.drv.txt
 
 flow_hook after_eco

@@ -4,9 +4,9 @@
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 CHECKS        := build/checks/$(DESIGN)
 CELL_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
-CHECK_NETLIST ?= $(BUILD)/route/route.v
-CHECK_DEF     ?= $(BUILD)/route/route.def
-CHECK_SPEF    ?= $(BUILD)/route/route.spef
+CHECK_NETLIST ?= $(BUILD)/eco/eco.v
+CHECK_DEF     ?= $(BUILD)/eco/eco.def
+CHECK_SPEF    ?= $(BUILD)/eco/eco.spef
 CHECK_CHAINS  ?= $(BUILD)/place/chains.txt
 OPENROAD      ?= openroad
 CLOCK_JOBS    ?= 3

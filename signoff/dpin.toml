@@ -4,7 +4,7 @@ design = "design.json"
 [vars]
 power_run = "test=workload"
 power_mode = "high"
-layout_def = "build/dpin/route/route.def"     # a metal-only change names its own layout here
+layout_def = "build/dpin/eco/eco.def"     # a metal-only change names its own layout here
 
 [files]
 synth = "build/dpin/synth/dpin.v"

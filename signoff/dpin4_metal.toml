@@ -5,7 +5,7 @@ include = "signoff/dpin4.toml"
 # else. Its layout is given as -D layout_def=FILE and is compared with the
 # released route DEF, named by -D released_def=FILE when it is kept apart.
 [vars]
-released_def = "build/dpin4/route/route.def"
+released_def = "build/dpin4/eco/eco.def"
 
 [frozen]
 start = "$released_def"
