@@ -20,7 +20,7 @@ Scan shift
 ==========
 
 ``scripts/scan_shift.py`` writes a testbench for the routed netlist
-(``route.v``, written with ``route.def`` by the route stage) from the chain
+(``eco.v``, written with ``eco.def`` by the last stage of the layout) from the chain
 list of the stitch step (``place/chains.txt``). The simulator runs it from X
 with the PDK's cell models where they lie. The PDK models only its RVT cells,
 so the script also writes a module for each LVT and SLVT cell used, holding
@@ -144,7 +144,7 @@ Clock skew and insertion
 
 ``scripts/clock_check.tcl`` reads the routed DEF, one corner of the PDK
 libraries (SS, FF or TT, with the macros' typical view), the mode's
-constraints and the route stage's SPEF in one openroad session, with
+constraints and the last layout stage's SPEF in one openroad session, with
 propagated clocks. ``scripts/clock_check.py`` runs one session for each
 corner and mode (high, low and shift, nine sessions, three at a time on one
 thread each), prints the table and fails on a miss.
@@ -166,7 +166,7 @@ The targets are judged on the corner's own cell and wire delays, without the
 built. The arrivals with the derates are read in the same session and
 printed beside them. The check also fails on a sink without an arrival, on a
 missing clock, and on any driver with loads that the SPEF does not annotate.
-The route stage's SPEF leaves 54 drivers unannotated, all unused full adder
+The layout's SPEF leaves 54 drivers unannotated, all unused full adder
 outputs (CON) with no net.
 
 Note that in shift the timer takes the ICG's unconditional clock arc as
@@ -432,20 +432,17 @@ Make targets
 ========================  ===================================================
 Target                    Runs
 ========================  ===================================================
-``scan-sim``              scan shift simulation on ``route.v``
+``scan-sim``              scan shift simulation on ``eco.v``
 ``reset-xcheck``          four-state reset simulation of the RTL
 ``clock-mux-sim``         ``tests/clock_mux/run.sh``
 ``clock-check``           skew, insertion and forwarded clocks, nine sessions
-``spare-report``          spare cell report on ``route.def``
+``spare-report``          spare cell report on ``eco.def``
 ``own-checks``            the five above, each run even when one fails
 ``*-bad``                 the bad input of each, which passes only when the
                           check fails with the expected message
 ``own-checks-bad``        the five bad-input targets
-``eco-checks``            the five on the release 1.3 ECO layout, with the
-                          floorplan and scan check and the SLVT share
-``eco-slack``             worst slack per clock group and mode of the ECO
-                          layout against release 1.2
-``eco-unread-instances``  unread instances of the ECO layout proof by kind
+``layout-checks``         floorplan and scan check and SLVT share on the
+                          routed layout, and ``gap-sim``
 ``shift-power``           shift activity and power at TT, outside make signoff
 ``ir-calibrate``          own IR analysis against sign-off's figure
 ``shift-ir``              own IR analysis in shift, behind a passed calibration
