@@ -4,15 +4,12 @@ Vryheid-DPIN hand-off views
 
 The block is handed to chip integration as one hard macro, ``dpin``, laid out
 flat on ASAP7 with an L-shaped outline, and its four-stream cell ``dpin4``
-the same way (section The four-stream cell). Every view is written from the routed
-database that sign-off reads, by ``make views``, into ``build/dpin/views``.
-``make signoff`` builds them too, after the layout and before the own checks
-and the sign-off run. The views of release 1.1 come from run 022: a clean
-checkout of commit ea77910 built both cells' layouts and views, checked them
-and signed both off. ``dpin``'s layout, and so its views, are those of
-release 1.0 (run 015). The views of release 1.2, with the spare cells, are
-written the same way from the layouts of run 026 and checked against them
-in the clean build of run 027.
+the same way (section The four-stream cell). Every view is written from the
+database of the last layout stage (``eco``), which sign-off reads, by ``make
+views``, into ``build/dpin/views``. ``make signoff`` builds them too, after
+the layout and before the own checks and the sign-off run. The views of
+release 1.4 come from run 031, in which a clean clone built both cells'
+layouts and views, checked the views and signed both cells off.
 
 Views
 =====
@@ -148,7 +145,10 @@ hand-off SPEF, whereas sign-off extracts its own.
 once in run 015's clean checkout and once in run 022's, with the same
 result. Every file was read without a warning, and the timer wrote
 back the same constraints from it as from the project's mode file. The worst
-port group slacks below are those of both sessions.
+port group slacks below are those of both sessions. On the layouts of
+release 1.4 (run 031) the same checks passed for both cells, each file read
+back with a largest slack difference of 0.000 ps, and the worst port groups
+were not tabulated again.
 
 =====  ======  ========  =========================  =====================  ==========
 Mode   Corner  Commands  Worst port setup (ps)      Worst port hold (ps)   Difference

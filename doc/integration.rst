@@ -5,8 +5,8 @@ Vryheid-DPIN integration notes
 The block is one flat hard macro with an L-shaped outline whose northeast
 quarter is left to the router's transport layer. It comes as two cells from
 the same RTL: ``dpin`` (three streams, eight register files) and ``dpin4``
-(four streams, ten register files, on a larger L), both in release 1.1. Both have the
-same ports, pin order, clocks, modes, register map and budgets, so these
+(four streams, ten register files, on a larger L), both in release 1.4.
+Both have the same ports, pin order, clocks, modes, register map and budgets, so these
 notes hold for both except where a cell is named. It connects to the
 display engine on its west side, to the transport layer on the two faces of
 the notch, and to the fabric, clocks, resets and scan on its south side. These
