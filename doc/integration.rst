@@ -311,16 +311,15 @@ average load is lighter than the workload's. The register files count with
 their typical views' internal power and, on top, the 4 mW (128x64) and
 2.5 mW (64x64) that the specification assigns to each, so every row is an
 estimate. The table is of the layouts of release 1.1. On the layouts of
-release 1.2, with the spare cells, sign-off's high rows are 77.4 mW for
-``dpin`` and 95.7 mW for ``dpin4`` (run 026); the low rows were not measured
-again.
+release 1.4 sign-off's high rows are 77.17 mW for ``dpin`` and 95.59 mW for
+``dpin4`` (run 031); the low rows were not measured again.
 
 Sign-off's testbench runs hold ``scan_en`` and ``scan_mode`` at 0, so shift
 power is our own measurement (``make shift-power``): the routed netlist is
 simulated in shift with the port values of section Shift conditions and
 random scan data, over two loads of the longest chain after one fill, and
-timed for power at TT with the flow's extraction. On the layouts of release
-1.2 (run 026) it gives 12.72 mW on average and 12.88 mW in the highest
+timed for power at TT with the flow's extraction. It was last run on the
+layouts of release 1.2 (run 026), not on those of release 1.4, and gives 12.72 mW on average and 12.88 mW in the highest
 single scan_clk cycle for ``dpin`` (registers 3.73, combinational 1.32,
 clock 2.34, register files 5.34 mW), and 15.19 and 15.35 mW for ``dpin4``.
 In shift the register files are clocked by scan_clk and their enables follow
@@ -329,8 +328,8 @@ the chain data; their figure is the kit's typical view alone.
 The block holds its static IR drop within 2% per rail, measured from its
 supply pins at the high-rate power: 1.15% on VDD and 1.13% on VSS in ``dpin``,
 and 0.98% on VDD and 1.08% on VSS in ``dpin4``, whose worst points are the
-SDP queue's macros (run 026). In shift, our own analysis, held first to
-sign-off's high-rate figures on the same layouts, gives 0.51% on VDD and
+SDP queue's macros (run 031). In shift, our own analysis, held first to
+sign-off's high-rate figures on the layouts of release 1.2 (run 026), gives 0.51% on VDD and
 0.50% on VSS in ``dpin``, and 0.46% and 0.51% in ``dpin4``. The drop of the SoC grid down to those pins adds to it, so the
 SoC must keep its own share within the chip's limit less the block's 2%.
 
@@ -356,60 +355,60 @@ and the forwarded clocks carry scan_clk. Chain k runs from ``scan_in[k]`` to
      - Inverts
    * - 0
      - core
-     - 2,410
-     - no
-     - 2,518
-     - no
+     - 2,423
+     - yes
+     - 2,533
+     - yes
    * - 1
      - core
-     - 2,410
-     - no
-     - 2,518
-     - no
+     - 2,423
+     - yes
+     - 2,533
+     - yes
    * - 2
      - core
-     - 2,408
-     - no
-     - 2,516
-     - no
+     - 2,421
+     - yes
+     - 2,531
+     - yes
    * - 3
      - ls
-     - 2,911
+     - 2,915
      - yes
-     - 3,616
+     - 3,612
      - no
    * - 4
      - ls
-     - 2,911
+     - 2,915
      - yes
-     - 3,616
+     - 3,612
      - no
    * - 5
      - ls
-     - 2,911
+     - 2,913
      - yes
-     - 3,614
+     - 3,610
      - no
    * - 6
      - tp
-     - 882
+     - 878
      - no
      - 876
      - no
    * - 7
      - hclk
-     - 1,197
+     - 1,193
      - yes
-     - 1,319
+     - 1,317
      - yes
 
-The counts are those of release 1.2 (run 026), with the spare flops, which
+The counts are those of release 1.4 (run 031), with the spare flops, which
 sit on the chain of the domain that clocks them.
 
 ASAP7's scan flop has an inverted output, so a chain with an odd number of
 flops delivers its input inverted. The reset synchronizers and the clock mux
 select flops are on no chain. The own scan shift simulation of the routed
-netlist shifts a marker and a pattern through every chain (run 026). No test
+netlist shifts a marker and a pattern through every chain (run 031). No test
 patterns are delivered: the block is handed over ready for the SoC's own ATPG
 on the scan-inserted netlist.
 
@@ -482,14 +481,14 @@ Size
 ====
 
 ``dpin`` is built with three streams and eight register file macros.
-Synthesis gives 48,865 cells, and the routed layout of release 1.2 holds
-57,822 placed cells, 986 of them spare cells (run 026). The die is the L in a 209.952 x 131.220 um box
+Synthesis gives 48,711 cells, and the routed layout of release 1.4 holds
+58,028 placed cells, 986 of them spare cells (run 031). The die is the L in a 209.952 x 131.220 um box
 (27,549.9 um2), with the notch beyond x = 104.976 um and y = 65.610 um.
 
 ``dpin4`` is built with four streams and ten register file macros. Synthesis
-gives 55,195 standard cells besides the ten macros (run 021), the routed
-layout of release 1.2 holds 66,720 placed cells, 1,229 of them spare cells
-(run 026), and the die is the L in a 226.476 x 141.480 um box (32,041.8 um2), with the notch beyond x = 113.238 um and y = 70.740 um.
+gives 55,461 standard cells besides the ten macros, the routed layout of
+release 1.4 holds 66,689 placed cells, 1,161 of them spare cells (run 031),
+and the die is the L in a 226.476 x 141.480 um box (32,041.8 um2), with the notch beyond x = 113.238 um and y = 70.740 um.
 Its register files are the eight 128x64 and two 64x64 views above, with the
 same conditions.
 

@@ -755,6 +755,49 @@ The readings of the own simulation are those of ``make gap-sim``
 Results
 =======
 
+Release 1.4
+-----------
+
+The bench ran in sign-off's checks of each cell in run 031 (``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit 78a2582, both cells side
+by side at ``-j 8``). Every check passed in both cells.
+
+.. list-table:: Sign-off checks of release 1.4
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - ``dpin``
+     - ``dpin4``
+   * - bench
+     - 12 of 12 runs pass in 30.9 s of simulation against the 40 s allowed.
+       ``packet_cycles`` 17
+     - 12 of 12 runs pass in 28.9 s. ``packet_cycles`` 17
+   * - coverage
+     - lines 99.2% (1,396 of 1,407), branches 98.6% (491 of 498)
+     - lines 99.2% (1,397 of 1,408), branches 98.6% (491 of 498)
+   * - mutants
+     - 30 of 30 over all modules (1 more proved equivalent, 1 set aside),
+       18 of 20 in control logic (2 more proved equivalent). Survivors 91
+       and 95
+     - 29 of 30 over all modules (1 more proved equivalent, 1 set aside),
+       16 of 20 in control logic. Survivors 17, 91, 94, 95 and 107
+   * - gatesim
+     - 24 of 24
+     - 24 of 24
+
+Mutants 91 (both cells) and 17 (``dpin4``) survive as before (section
+Mutants, section Coverage and mutants). ``dpin``'s 95 and ``dpin4``'s 94 hold
+the deskew FIFOs' flush off on a disable or an overflow. After an overflow
+the search discards heads until it meets an MTPH, so the packets at the
+ports are the same unless a leading lane holds the next MTPH when the
+overflow comes, which no run places. ``dpin4``'s 95 (a queue's discard of an
+open packet on a clear held off, on a line that coverage finds unreached in
+both cells) and 107 (the scheduler's credit update made
+while it is not running) are new draws of the changed RTL. None of the three
+has a better test yet, and they stay listed. The simulation times depend on
+the load of the machine. ``make gap-sim`` passed all six runs in both cells.
+
 Release 1.3
 -----------
 

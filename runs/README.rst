@@ -8,7 +8,8 @@ layouts, run 022 builds and releases both cells, and runs 023 to 025 build
 both cells with spare cells for release 1.2, run 026 builds them again
 with the grid fixed at the notch face, and run 027 releases them. Run 028
 makes the first ECO layouts of release 1.3 on both cells, run 029 signs
-them off, and run 030 releases them. Runs 002
+them off, and run 030 releases them. Run 031 builds both cells of release
+1.4 from RTL and releases them. Runs 002
 to 007 lay out four streams and ten register file macros, and runs 008 and
 009 the three streams and eight macros that the design has since.
 
@@ -17,46 +18,49 @@ setup uncertainty of each clock, in ps; before the clock tree the clocks are
 ideal. Timing through the macros rests on their typical-only views and is an
 estimate.
 
-===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
-Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold       Overflow  DRC    Area (um2)
-===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
-001  first synthesis       synthesis       -45 (estimate, all clocks)  n/a  n/a        n/a       n/a    12,293
-002  first placement       placement       +43 / +215 / +274 / +692    0    n/a        0.099     n/a    14,339
-003  timing aim            sign-off slack  +127 / +176 / +226 / +679   0    -62 (FF)   n/a       2,817  n/a
-004  equivalence           global place    n/a                         n/a  n/a        n/a       n/a    n/a
-005  clock tree and route  sign-off slack  +99 / +227 / +269 / +743    0    +4.7 (FF)  n/a       2,847  n/a
-006  macro view            sign-off slack  +90 / +265 / +268 / +739    0    -0.8 (FF)  0.099     0      n/a
-007  chain order and hold  sign-off slack  +113 / +147 / +308 / +725   0    +9.2 (FF)  0.099     0      14,319
-008  three streams         sign-off slack  +139 / +295 / +301 / +741   0    +9.8 (FF)  0.099     0      12,297
-009  scheduler loop        sign-off slack  +50 / +256 / +262 / +754    0    +8.5 (FF)  0.099     0      12,389
-010  power grid            sign-off IR     +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
-011  full sign-off         sign-off PASS   +49 (core)                  0    +7.5 (FF)  0.099     0      12,389
-012  LVT clock tree        sign-off PASS   +43 (core)                  0    +7.0 (FF)  0.099     0      n/a
-013  forwarded clocks      route           +16 (core, flow)            0    +4.6       0.098     0      n/a
-014  kit macro view        sign-off route  n/a                         n/a  n/a        n/a       126    n/a
-015  closure               sign-off PASS   +22 (core)                  0    +6.0 (FF)  0.098     0      n/a
-016  mux gating            sign-off slack  n/a                         n/a  n/a        n/a       n/a    n/a
-017  release 1.0           sign-off PASS   +22 (core)                  0    +6.0 (FF)  0.098     0      n/a
-018  ls insertion cause    analysis        n/a                         n/a  n/a        n/a       n/a    n/a
-019  dpin4 first pass      placement       +72 / -29 / +193 / +763     -31  n/a        0.099     n/a    14,447
-020  dpin4 clock plan      route           +35 (core, flow)            0    +8.8       0.099     0      14,447
-021  dpin4 closure         sign-off PASS   +42 (core)                  0    +4.3 (FF)  0.099     0      14,447
-022  release 1.1, dpin     sign-off PASS   +22 (core)                  0    +6.0 (FF)  0.098     0      n/a
-022  release 1.1, dpin4    sign-off PASS   +42 (core)                  0    +4.3 (FF)  0.099     0      n/a
-023  spare cells, dpin     sign-off early  +38 (core)                  0    +8.5 (FF)  0.098     0      n/a
-023  spare cells, dpin4    sign-off early  +21 (core)                  0    +5.3 (FF)  0.099     0      n/a
-024  release 1.2, dpin     sign-off PASS   +32 (core)                  0    +5.4 (FF)  0.098     0      12,562
-024  release 1.2, dpin4    sign-off PASS   +67 (core)                  0    +9.4 (FF)  0.099     0      14,621
-025  release 1.2 build     sign-off PASS   as 024 (same route DEFs)    0    as 024     0.098     0      n/a
-026  notch straps, dpin    sign-off PASS   +33 (core)                  0    +9.4 (FF)  0.100     0      12,540
-026  notch straps, dpin4   sign-off PASS   +50 (core)                  0    +9.8 (FF)  0.100     0      14,559
-027  release 1.2           sign-off PASS   as 026 (same route DEFs)    0    as 026     as 026    0      n/a
-028  ECO layouts, dpin     sign-off slack  +33 (core)                  0    +9.3 (FF)  n/a       0      n/a
-028  ECO layouts, dpin4    sign-off slack  +50 (core)                  0    +9.8 (FF)  n/a       0      n/a
-029  1.3 sign-off, dpin    sign-off PASS   +33 (core)                  0    +9.3 (FF)  n/a       0      n/a
-029  1.3 sign-off, dpin4   sign-off PASS   +50 (core)                  0    +9.8 (FF)  n/a       0      n/a
-030  release 1.3           sign-off PASS   as 029 (same route DEFs)    0    as 029     n/a       0      n/a
-===  ====================  ==============  ==========================  ===  =========  ========  =====  ==========
+===  ====================  ==============  ==========================  ===  ==========  ========  =====  ==========
+Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold        Overflow  DRC    Area (um2)
+===  ====================  ==============  ==========================  ===  ==========  ========  =====  ==========
+001  first synthesis       synthesis       -45 (estimate, all clocks)  n/a  n/a         n/a       n/a    12,293
+002  first placement       placement       +43 / +215 / +274 / +692    0    n/a         0.099     n/a    14,339
+003  timing aim            sign-off slack  +127 / +176 / +226 / +679   0    -62 (FF)    n/a       2,817  n/a
+004  equivalence           global place    n/a                         n/a  n/a         n/a       n/a    n/a
+005  clock tree and route  sign-off slack  +99 / +227 / +269 / +743    0    +4.7 (FF)   n/a       2,847  n/a
+006  macro view            sign-off slack  +90 / +265 / +268 / +739    0    -0.8 (FF)   0.099     0      n/a
+007  chain order and hold  sign-off slack  +113 / +147 / +308 / +725   0    +9.2 (FF)   0.099     0      14,319
+008  three streams         sign-off slack  +139 / +295 / +301 / +741   0    +9.8 (FF)   0.099     0      12,297
+009  scheduler loop        sign-off slack  +50 / +256 / +262 / +754    0    +8.5 (FF)   0.099     0      12,389
+010  power grid            sign-off IR     +49 (core)                  0    +7.5 (FF)   0.099     0      12,389
+011  full sign-off         sign-off PASS   +49 (core)                  0    +7.5 (FF)   0.099     0      12,389
+012  LVT clock tree        sign-off PASS   +43 (core)                  0    +7.0 (FF)   0.099     0      n/a
+013  forwarded clocks      route           +16 (core, flow)            0    +4.6        0.098     0      n/a
+014  kit macro view        sign-off route  n/a                         n/a  n/a         n/a       126    n/a
+015  closure               sign-off PASS   +22 (core)                  0    +6.0 (FF)   0.098     0      n/a
+016  mux gating            sign-off slack  n/a                         n/a  n/a         n/a       n/a    n/a
+017  release 1.0           sign-off PASS   +22 (core)                  0    +6.0 (FF)   0.098     0      n/a
+018  ls insertion cause    analysis        n/a                         n/a  n/a         n/a       n/a    n/a
+019  dpin4 first pass      placement       +72 / -29 / +193 / +763     -31  n/a         0.099     n/a    14,447
+020  dpin4 clock plan      route           +35 (core, flow)            0    +8.8        0.099     0      14,447
+021  dpin4 closure         sign-off PASS   +42 (core)                  0    +4.3 (FF)   0.099     0      14,447
+022  release 1.1, dpin     sign-off PASS   +22 (core)                  0    +6.0 (FF)   0.098     0      n/a
+022  release 1.1, dpin4    sign-off PASS   +42 (core)                  0    +4.3 (FF)   0.099     0      n/a
+023  spare cells, dpin     sign-off early  +38 (core)                  0    +8.5 (FF)   0.098     0      n/a
+023  spare cells, dpin4    sign-off early  +21 (core)                  0    +5.3 (FF)   0.099     0      n/a
+024  release 1.2, dpin     sign-off PASS   +32 (core)                  0    +5.4 (FF)   0.098     0      12,562
+024  release 1.2, dpin4    sign-off PASS   +67 (core)                  0    +9.4 (FF)   0.099     0      14,621
+025  release 1.2 build     sign-off PASS   as 024 (same route DEFs)    0    as 024      0.098     0      n/a
+026  notch straps, dpin    sign-off PASS   +33 (core)                  0    +9.4 (FF)   0.100     0      12,540
+026  notch straps, dpin4   sign-off PASS   +50 (core)                  0    +9.8 (FF)   0.100     0      14,559
+027  release 1.2           sign-off PASS   as 026 (same route DEFs)    0    as 026      as 026    0      n/a
+028  ECO layouts, dpin     sign-off slack  +33 (core)                  0    +9.3 (FF)   n/a       0      n/a
+028  ECO layouts, dpin4    sign-off slack  +50 (core)                  0    +9.8 (FF)   n/a       0      n/a
+029  1.3 sign-off, dpin    sign-off PASS   +33 (core)                  0    +9.3 (FF)   n/a       0      n/a
+029  1.3 sign-off, dpin4   sign-off PASS   +50 (core)                  0    +9.8 (FF)   n/a       0      n/a
+030  release 1.3           sign-off PASS   as 029 (same route DEFs)    0    as 029      n/a       0      n/a
+031  1.4 first try, dpin   sign-off slack  n/a                         0    -1.6 (FF)   n/a       0      n/a
+031  1.4, dpin             sign-off PASS   +92 (core)                  0    +12.5 (FF)  n/a       0      n/a
+031  1.4, dpin4            sign-off PASS   +80 (core)                  0    +11.2 (FF)  n/a       0      n/a
+===  ====================  ==============  ==========================  ===  ==========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
 ``report_design_area`` after placement for the others. From run 003 on, WNS
@@ -175,3 +179,10 @@ Records
   for both cells to the same route DEFs, ``make signoff`` and the release
   runs of the ECO configurations pass; a first try failed the base runs on
   a missing GDS.
+- ``031-release-1.4.rst``: a clean clone builds both cells of release 1.4
+  from RTL; the first sign-off of ``dpin`` misses hold by 1.6 ps in shift at
+  FF on a scan input, a hold repair on the extracted routed layout becomes
+  the last layout stage, and the second try passes for both cells with the
+  figures recorded, then the release runs; the pictures are
+  ``031-dpin-floorplan.png``, ``031-dpin4-floorplan.png``,
+  ``031-dpin-layout.png`` and ``031-dpin4-layout.png``.

@@ -1,32 +1,32 @@
 name,figure,value
 dpin,bench_packet_cycles,17
-dpin,cell_area_um2,10863.1
+dpin,cell_area_um2,10979.1
 dpin,core_area_um2,26817.6
 dpin,die_area_um2,27549.9
-dpin,excepted_endpoints,7496
+dpin,excepted_endpoints,6992
 dpin,exceptions,58
-dpin,hold_slack_ns,0.009373
+dpin,hold_slack_ns,0.01248
 dpin,max_delays_ns,12.3
 dpin,period_ns,1
-dpin,power_mw,77.4435
-dpin,setup_slack_ns,0.033189
-dpin,synth_cells,48865
-dpin,timed_endpoints,110953
-dpin,wire_length_um,443684
+dpin,power_mw,77.171
+dpin,setup_slack_ns,0.092397
+dpin,synth_cells,48711
+dpin,timed_endpoints,111178
+dpin,wire_length_um,441956
 dpin4,bench_packet_cycles,17
-dpin4,cell_area_um2,12572.5
+dpin4,cell_area_um2,12564.6
 dpin4,core_area_um2,31251.7
 dpin4,die_area_um2,32041.8
-dpin4,excepted_endpoints,8012
+dpin4,excepted_endpoints,7508
 dpin4,exceptions,58
-dpin4,hold_slack_ns,0.009838
+dpin4,hold_slack_ns,0.01121
 dpin4,max_delays_ns,12.3
 dpin4,period_ns,1
-dpin4,power_mw,95.7437
-dpin4,setup_slack_ns,0.04999
-dpin4,synth_cells,55195
-dpin4,timed_endpoints,126895
-dpin4,wire_length_um,517019
+dpin4,power_mw,95.592
+dpin4,setup_slack_ns,0.080026
+dpin4,synth_cells,55461
+dpin4,timed_endpoints,127111
+dpin4,wire_length_um,517543
 dpin4_eco,bench_packet_cycles,17
 dpin4_eco,cell_area_um2,12572.5
 dpin4_eco,core_area_um2,31251.7
