@@ -140,7 +140,25 @@ outputs is still absent (16 lines a cell), so the pending row stays.
 Release runs
 ------------
 
-The release runs of both cells were started in the same clone after each cell's ``make signoff`` ended; their results follow in a later commit of this record.
+In the same clone, once each cell's ``make signoff`` had ended::
+
+  signoff run signoff/dpin.toml --release -j 8 --out build/signoff/release-dpin
+  signoff run signoff/dpin4.toml --release -j 8 --out build/signoff/release-dpin4
+
+``dpin`` (64 minutes, beside ``dpin4``'s sign-off)::
+
+  PASS  equiv        6 of 6 items passed, 458 s
+  PASS  slack        63 of 63 items passed, 1044 s
+  PASS  bench        21 of 21 items passed, 2394 s
+  PASS  drc          3 of 3 items passed, 3417 s
+  PASS  gatesim      24 of 24 items passed, 3529 s
+  PASS  mutants      2 of 2 items passed, 3805 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS dpin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``dpin4``'s release run was stopped before it ended, without a result.
+Its ``make signoff`` run had passed, and the release run is still to be
+made.
 
 Not run
 -------
