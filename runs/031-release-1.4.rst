@@ -156,9 +156,17 @@ In the same clone, once each cell's ``make signoff`` had ended::
   PASS  record       16 of 16 items passed, 0 s
   SIGNOFF PASS dpin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``dpin4``'s release run was stopped before it ended, without a result.
-Its ``make signoff`` run had passed, and the release run is still to be
-made.
+``dpin4`` (74 minutes, beside ``dpin``'s for its first 34)::
+
+  PASS  slack        63 of 63 items passed, 1677 s
+  PASS  drc          3 of 3 items passed, 3767 s
+  PASS  gatesim      24 of 24 items passed, 4156 s
+  PASS  mutants      2 of 2 items passed, 4429 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS dpin4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both record checks compare the 16 figures that ``runs/signoff.csv`` holds
+for each cell with the release runs' own.
 
 Not run
 -------
