@@ -212,6 +212,7 @@ module dpin #(
   ) u_regs (
     .hclk                     (hclk_i),
     .hclk_rst                 (hclk_rst),
+    .hresetn                  (hresetn),
     .ls_por_n                 (ls_por_n),
     .tp_por_n                 (tp_por_n),
     .core_por_n               (core_por_n),

@@ -4,6 +4,7 @@ module dpin_regs #(
 ) (
   input  logic                          hclk,
   input  logic                          hclk_rst,
+  input  logic                          hresetn,
   input  logic                          ls_por_n,
   input  logic                          tp_por_n,
   input  logic                          core_por_n,
@@ -151,15 +152,16 @@ module dpin_regs #(
   assign phase_commit = phase_valid & phase_write & (phase_addr == ADDR_COMMIT);
   assign wr_commit = wr_go & (wr_addr == ADDR_COMMIT);
   assign commit_queued = phase_commit | wr_commit;
-  assign write_held = config_busy | wr_commit;
-  assign read_done = phase_valid & ~phase_write & ~hreadyout_q;
+  assign write_held = hclk_rst | config_busy | wr_commit;
+  assign read_done = phase_valid & ~phase_write & ~hreadyout_q & ~hclk_rst;
 
-  // The front end takes the synchronized reset like the rest of hclk, because
-  // hresetn may be released at any time against hclk. An access while the
-  // domain is in reset meets HREADYOUT high and no open phase, so it completes
-  // OKAY at once. A write is dropped there and a read returns 0.
+  // The front end is reset by hresetn itself, which AHB-Lite releases just
+  // after a rising edge of hclk and the constraints time like the other AHB
+  // inputs. It leaves reset two edges ahead of the synchronized reset, so an
+  // access in between is taken and held with wait states until the registers
+  // behind it are out of reset.
   always_ff @(posedge hclk) begin
-    if (hclk_rst) begin
+    if (!hresetn) begin
       hreadyout_q <= 1'b1;
       phase_valid <= 1'b0;
       wr_go <= 1'b0;
@@ -171,13 +173,13 @@ module dpin_regs #(
       end else if (phase_end) begin
         phase_valid <= 1'b0;
       end else if (phase_valid) begin
-        hreadyout_q <= ~(phase_write & write_held);
+        hreadyout_q <= phase_write ? ~write_held : ~hclk_rst;
       end
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (hclk_rst) begin
+    if (!hresetn) begin
       phase_write <= 1'b0;
       phase_addr <= '0;
       wr_addr <= '0;

@@ -19,18 +19,20 @@ module dpin_ahb_master (
   ahb_op   address_op;
   ahb_op   data_op;
   bit      ready_sampled;             // HREADY at the last rising edge
+  bit      response_sampled;          // HRESP at the same edge
   logic [31:0] read_capture;
   longint  accesses;
 
   initial begin
-    hsel          = 1'b0;
-    haddr         = '0;
-    htrans        = 2'b00;
-    hwrite        = 1'b0;
-    hsize         = 3'b010;
-    hwdata        = '0;
-    ready_sampled = 1'b1;
-    accesses      = 0;
+    hsel             = 1'b0;
+    haddr            = '0;
+    htrans           = 2'b00;
+    hwrite           = 1'b0;
+    hsize            = 3'b010;
+    hwdata           = '0;
+    ready_sampled    = 1'b1;
+    response_sampled = 1'b0;
+    accesses         = 0;
   end
 
   // PIPELINE
@@ -40,6 +42,7 @@ module dpin_ahb_master (
     if (ready_sampled) begin
       if (data_op != null) begin
         if (!data_op.write) data_op.data = read_capture;
+        data_op.error    = response_sampled;
         data_op.end_time = $realtime;
         data_op.done = 1'b1;
       end
@@ -62,8 +65,9 @@ module dpin_ahb_master (
     end
     if (data_op != null && data_op.write) hwdata = data_op.data;
 
-    ready_sampled = hready;
-    read_capture  = hrdata;
+    ready_sampled    = hready;
+    response_sampled = hresp;
+    read_capture     = hrdata;
   end
 
   // ACCESSES

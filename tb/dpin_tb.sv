@@ -299,6 +299,7 @@ module dpin_tb;
   int      header_idle[$];
   span_t   beat_spans[$];                 // where the first beat of each header lies
   realtime rates_set_at = -1.0e9;
+  int      hop_headers[128];              // headers seen on each HopID
 
   always @(u_router.headers_seen) begin
     span_t span;
@@ -310,6 +311,7 @@ module dpin_tb;
     end
     header_cycles.push_back(core_cycle);
     header_idle.push_back(u_router.header_idle[$]);
+    hop_headers[u_router.header[27:21]]++;
     beat_spans.push_back(span);
   end
 
@@ -605,17 +607,18 @@ module dpin_tb;
     end
   endtask
 
-  task automatic write_config();
+  // A register named by skip is left as it stands.
+  task automatic write_config(logic [11:0] skip = '1);
+    logic [11:0] order[$];
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      reg_write(REG_STREAM_CFG + 12'(4*s), env.work.read_value(REG_STREAM_CFG + 12'(4*s)));
-      reg_write(REG_SDP_CFG + 12'(4*s), env.work.read_value(REG_SDP_CFG + 12'(4*s)));
+      order.push_back(REG_STREAM_CFG + 12'(4*s));
+      order.push_back(REG_SDP_CFG + 12'(4*s));
     end
-    reg_write(REG_SDP_QUEUE_CFG, env.work.read_value(REG_SDP_QUEUE_CFG));
-    for (int p = 0; p < NUM_PATHS; p++) begin
-      reg_write(REG_CREDIT_INIT + 12'(4*p), env.work.read_value(REG_CREDIT_INIT + 12'(4*p)));
-    end
-    write_slot_table();
-    reg_write(REG_CTRL, env.work.read_value(REG_CTRL));
+    order.push_back(REG_SDP_QUEUE_CFG);
+    for (int p = 0; p < NUM_PATHS; p++) order.push_back(REG_CREDIT_INIT + 12'(4*p));
+    for (int i = 0; i < 8; i++) order.push_back(REG_SLOT_TABLE + 12'(4*i));
+    order.push_back(REG_CTRL);
+    foreach (order[i]) if (order[i] != skip) reg_write(order[i], env.work.read_value(order[i]));
   endtask
 
   task automatic write_slot_table();
@@ -1134,17 +1137,29 @@ module dpin_tb;
 `endif
   endtask
 
+  // The latest hresetn release is placed 10 ps inside the 1.25 ns budget. At 1.25 ns it
+  // meets the falling edge of hclk on which the master drives the bus, and the
+  // simulator was seen to skip the master's falling-edge process there.
+  localparam realtime LATEST_RELEASE = 1.24;
+
+  task automatic hclk_reset_end(realtime release_after = 0.3);
+    @(posedge hclk);
+    #(release_after);
+    hresetn = 1'b1;
+  endtask
+
   // Asserts one domain reset alone, then releases it release_after past an hclk edge,
   // with an AHB access posted at that edge, so that the access is sampled in the first
-  // hclk cycle after the release. For hclk a write and a read go ahead of it and meet
-  // the two edges on which the domain is still in reset, which leaves the access as the
-  // first one after the reset has ended.
+  // hclk cycle after the release. For hclk a write and a read are sampled while
+  // hresetn is low, and the access meets the first edge after the release, which holds
+  // a write for two wait states.
   task automatic domain_reset(string domain, realtime width, logic [11:0] addr, logic [31:0] data,
                               output int waits, input bit with_access = 1'b1,
                               input realtime release_after = 1.45);
-    ahb_op op;
-    ahb_op early;
-    ahb_op probe;
+    realtime start = $realtime;
+    ahb_op   op;
+    ahb_op   reset_write;
+    ahb_op   reset_read;
     case (domain)
       "core": begin
         env.scoreboard.mark_pending_losable(1'b1);
@@ -1162,15 +1177,24 @@ module dpin_tb;
         env.scoreboard.mark_pending_losable(1'b0);
         tp_rst_n = 1'b0;
       end
-      default: hclk_reset_begin();
+      default: begin
+        if (release_after > 1.25) fail($sformatf("hresetn released %0.2f ns after an hclk edge, past 1.25 ns",
+                                                 release_after));
+        hclk_reset_begin();
+        if (with_access) begin
+          @(posedge hclk);
+          reset_write = u_ahb.post(1'b1, REG_CREDIT_INIT + 12'h1C, 32'd40);
+          reset_read  = u_ahb.post(1'b0, REG_ID, '0);
+        end
+      end
     endcase
-    #(width);
+    #(width - ($realtime - start));
     if (!with_access) begin
       case (domain)
         "core": core_rst_n = 1'b1;
         "ls":   ls_rst_n   = 1'b1;
         "tp":   tp_rst_n   = 1'b1;
-        default: hresetn   = 1'b1;
+        default: hclk_reset_end(release_after);
       endcase
       $display("[%0t] %s reset of %0.1f ns released", $realtime, domain, width);
       waits = 0;
@@ -1183,10 +1207,6 @@ module dpin_tb;
     end
 
     @(posedge hclk);
-    if (domain == "hclk") begin
-      early = u_ahb.post(1'b1, REG_CREDIT_INIT + 12'h1C, 32'd40);
-      probe = u_ahb.post(1'b0, REG_ID, '0);
-    end
     op = u_ahb.post(1'b1, addr, data);
     #(release_after);
     case (domain)
@@ -1201,17 +1221,18 @@ module dpin_tb;
     // In reset the write is dropped and the read returns 0, both with no wait state.
     if (domain == "hclk") begin
       logic [31:0] value;
-      reg_read(early.addr, value);
-      $display("[%0t] hresetn released %0.2f ns after an hclk edge: in reset a write took %0d wait states and left %08h, a read of ID took %0d and gave %08h",
-               $realtime, release_after, early.waits, value, probe.waits, probe.data);
-      if (early.waits != 0 || probe.waits != 0) begin
-        fail($sformatf("write and read while the hclk domain was in reset took %0d and %0d wait states",
-                       early.waits, probe.waits));
+      reg_read(reset_write.addr, value);
+      $display("[%0t] hresetn released %0.2f ns after an hclk edge: in reset a write took %0d wait states and left %08h, a read of ID took %0d and gave %08h, then a write at the first edge took %0d",
+               $realtime, release_after, reset_write.waits, value, reset_read.waits, reset_read.data, op.waits);
+      if (reset_write.waits != 0 || reset_read.waits != 0) begin
+        fail($sformatf("write and read while hresetn was low took %0d and %0d wait states", reset_write.waits,
+                       reset_read.waits));
       end
-      if (probe.data != 0) fail($sformatf("read of ID while the hclk domain was in reset gave %08h", probe.data));
-      if (value != env.work.read_value(early.addr)) begin
-        fail($sformatf("write of %0d to %03h while the hclk domain was in reset took effect (%08h)", early.data,
-                       early.addr, value));
+      if (reset_write.error || reset_read.error || op.error) fail("ERROR response around hresetn");
+      if (reset_read.data != 0) fail($sformatf("read of ID while hresetn was low gave %08h", reset_read.data));
+      if (value != env.work.read_value(reset_write.addr)) begin
+        fail($sformatf("write of %0d to %03h while hresetn was low took effect (%08h)", reset_write.data,
+                       reset_write.addr, value));
       end
     end
     $display("[%0t] %s reset released, first access to %03h took %0d wait states", $realtime, domain,
@@ -1864,7 +1885,7 @@ module dpin_tb;
       #(snapshots[$].taken + ((r == 0) ? 9.5 : 5.2) - $realtime);
       placed = $sformatf("%0.1f ns after the hclk edge that took SNAPSHOT", (r == 0) ? 9.5 : 5.2);
 `endif
-      domain_reset("hclk", 10.0 + 15 * r, REG_IRQ_ENABLE, 32'h7F, waits, 1'b1, (r == 0) ? 2.3 : 0.2);
+      domain_reset("hclk", 10.0 + 15 * r, REG_IRQ_ENABLE, 32'h7F, waits, 1'b1, (r == 0) ? LATEST_RELEASE : 0.2);
 `ifdef GAP_PROBES
       if (core_answers.size() != answers || captures.size() != caps + 1) begin
         fail($sformatf("hresetn after a snapshot request met %0d hclk copies and %0d captures",
@@ -1873,7 +1894,7 @@ module dpin_tb;
 `endif
       check_gap("after hresetn", gap);
       if (gap != 0) fail($sformatf("PACKET_GAP is %0d after hresetn, not its reset value", gap));
-      if (waits != 0) fail($sformatf("write in the first cycle after the hclk reset took %0d wait states", waits));
+      if (waits != 2) fail($sformatf("write at the first edge after hresetn took %0d wait states, not 2", waits));
       reg_read(REG_IRQ_ENABLE, value);
       if (value != env.work.read_value(REG_IRQ_ENABLE)) begin
         fail($sformatf("access in the first cycle after hresetn was lost (%08h)", value));
@@ -1889,10 +1910,102 @@ module dpin_tb;
       commit();
       #800;
     end
+
+    // FIRST ACCESS AFTER HRESETN
+    // Writes and then reads, at E2 and then E1, each released early and late.
+    for (int k = 0; k < 8; k++) begin
+      realtime release_after = (k % 2) ? LATEST_RELEASE : 0.1 + 0.001 * $urandom_range(0, 100);
+      hclk_release_access(release_after, k / 4, 2 - (k / 2) % 2, 7'(48 + k));
+    end
+
     hclk_reset_events();
     gap_port_hclk_reset();
     drain();
     check_counters(1'b1, 1'b1, 1'b1);
+  endtask
+
+  // STREAM_CFG[0] moves stream 0 to a new HopID as the first access after an hresetn of
+  // 100 to 300 ns in traffic, which rises release_after past an hclk edge (E0). The
+  // access is sampled at the next edge (E1) or, with the bus idle there, at the one
+  // after (E2). Where read_first is set, a read of STREAM_CFG[0] takes that place and
+  // the write follows it at once. The rest of the configuration is then committed
+  // without touching STREAM_CFG[0], so a lost write also shows in the packets.
+  task automatic hclk_release_access(realtime release_after, bit read_first, int first_edge, logic [6:0] hop);
+    dpin_config  kept = env.work.copy();
+    realtime     width = 100.0 + $urandom_range(0, 200);
+    realtime     start;
+    logic [31:0] reset_value;
+    logic [31:0] moved;
+    logic [31:0] value;
+    ahb_op       reset_write;
+    ahb_op       reset_read;
+    ahb_op       first;
+    ahb_op       update;
+    string       kind = read_first ? "read" : "write";
+    string       placed;
+
+    kept.hop[0] = hop;
+    moved = kept.read_value(REG_STREAM_CFG);
+
+    // IN RESET
+    @(posedge hclk);
+    #(0.1 * $urandom_range(1, 24));
+    start = $realtime;
+    hclk_reset_begin();
+    reset_value = env.work.read_value(REG_STREAM_CFG);
+    @(posedge hclk);
+    reset_write = u_ahb.post(1'b1, REG_STREAM_CFG, moved);
+    reset_read  = u_ahb.post(1'b0, REG_STREAM_CFG, '0);
+    #(width - ($realtime - start));
+
+    // RELEASE
+    @(posedge hclk);
+    fork
+      begin
+        #(release_after);
+        hresetn = 1'b1;
+      end
+    join_none
+    if (first_edge == 2) @(posedge hclk);
+    first  = u_ahb.post(!read_first, REG_STREAM_CFG, read_first ? '0 : moved);
+    update = read_first ? u_ahb.post(1'b1, REG_STREAM_CFG, moved) : first;
+    u_ahb.wait_done(update);
+    reg_read(REG_STREAM_CFG, value);
+    placed = $sformatf("%s at E%0d after hresetn of %0.0f ns released %0.2f ns past E0", kind, first_edge, width,
+                       release_after);
+    $display("[%0t] %s: %0d wait states%s, then STREAM_CFG[0] reads %08h; in reset a write and a read took %0d and %0d, the read gave %08h",
+             $realtime, placed, first.waits, read_first ? $sformatf(" giving %08h, the write behind it %0d",
+             first.data, update.waits) : "", value, reset_write.waits, reset_read.waits, reset_read.data);
+
+    // CHECKS AT THE PORT
+    if (reset_write.waits != 0 || reset_read.waits != 0) begin
+      fail($sformatf("write and read while hresetn was low took %0d and %0d wait states", reset_write.waits,
+                     reset_read.waits));
+    end
+    if (reset_read.data != 0) fail($sformatf("read while hresetn was low gave %08h", reset_read.data));
+    if (reset_write.error || reset_read.error || first.error || update.error) begin
+      fail($sformatf("ERROR response around the %s", placed));
+    end
+    if (first.waits != 3 - first_edge) fail($sformatf("%s took %0d wait states, not %0d", placed, first.waits,
+                                                      3 - first_edge));
+    if (read_first && first.data != reset_value) begin
+      fail($sformatf("%s gave %08h, not the reset value %08h", placed, first.data, reset_value));
+    end
+    if (read_first && update.waits != 0) begin
+      fail($sformatf("write behind the %s took %0d wait states", placed, update.waits));
+    end
+    if (value != moved) fail($sformatf("STREAM_CFG[0] reads %08h after the %s, written %08h", value, placed, moved));
+
+    // COMMIT AND TRAFFIC
+    env.work = kept;
+    write_config(REG_STREAM_CFG);
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+    commit();
+    start = $realtime;
+    while (hop_headers[hop] < 4 && $realtime - start < 3000.0) #20;
+    $display("[%0t] %0d packets of stream 0 on HopID %0d after the commit", $realtime, hop_headers[hop], hop);
+    if (hop_headers[hop] < 4) fail($sformatf("stream 0 sent %0d packets on HopID %0d in 3 us after the %s",
+                                             hop_headers[hop], hop, placed));
   endtask
 
   // An alignment error raises its request to hclk on the fourth ls edge after the last
@@ -1928,7 +2041,7 @@ module dpin_tb;
     while (env.model.sdp_drops == drops && $realtime - start < 2000.0) @(negedge dp_ls_clk);
     if (env.model.sdp_drops == drops) fail("no SDP of more than 16 words was sent in hresetn");
     #500;
-    hresetn = 1'b1;
+    hclk_reset_end();
     repeat (3) @(posedge hclk);
     reg_read(REG_IRQ_STATUS, value);
     $display("[%0t] alignment error and SDP drop in hresetn, released 500 ns later: IRQ_STATUS %08h", $realtime,
@@ -1958,7 +2071,7 @@ module dpin_tb;
 `endif
     hclk_reset_begin();
     #100;
-    hresetn = 1'b1;
+    hclk_reset_end();
     repeat (3) @(posedge hclk);
     reg_read(REG_IRQ_STATUS, value);
     $display("[%0t] alignment error with its request open as hresetn fell: IRQ_STATUS %08h", $realtime, value);
@@ -2006,7 +2119,7 @@ module dpin_tb;
     u_ahb.wait_done(op);
     started = snapshots[$];
     #(started.taken + 9.5 - $realtime);
-    domain_reset("hclk", 10.0, REG_IRQ_ENABLE, 32'h7F, waits);
+    domain_reset("hclk", 10.0, REG_IRQ_ENABLE, 32'h7F, waits, 1'b1, 0.9);
     check_gap("after hresetn", gap);
     if (gap != 0) fail($sformatf("PACKET_GAP is %0d after hresetn, not its reset value", gap));
     snapshot();

@@ -23,6 +23,7 @@ package dpin_tb_pkg;
     logic [31:0] data;
     logic [2:0]  size;
     int          waits;
+    bit          error;               // HRESP high as the transfer ended
     bit          done;
     realtime     end_time;            // falling edge after the data phase ends
   endclass
