@@ -47,7 +47,7 @@ endef
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/hooks.tcl $(wildcard flow/settings_$(DESIGN).tcl)
 
-$(eval $(call stage_key,$(BUILD)/synth/.key,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,,$(RTL_DEFINES)))
+$(eval $(call stage_key,$(BUILD)/synth/.key,$(RTL_FILES) $(FLOW_SDC) $(wildcard constraints/*.tcl) tools/synth.tcl,,$(RTL_DEFINES)))
 $(eval $(call stage_key,$(BUILD)/floorplan/.floorplan.key,$(FLOW_COMMON) flow/floorplan.tcl scripts/macro_lef.py,$(BUILD)/synth/.key))
 $(eval $(call stage_key,$(BUILD)/floorplan/.pdn.key,flow/pdn.tcl,$(BUILD)/floorplan/.floorplan.key))
 $(eval $(call stage_key,$(BUILD)/floorplan/.scan.key,flow/scan_swap.tcl,$(BUILD)/floorplan/.pdn.key))

@@ -6,7 +6,7 @@
 # check is cut on each, because the receiving side samples through a
 # synchronizer or only after one.
 
-set resets [get_ports {core_rst_n hresetn ls_rst_n tp_rst_n}]
+set resets [get_ports {core_rst_n ls_rst_n tp_rst_n}]
 
 if {$mode ne "shift"} {
   set core_link_bound [expr {min($core_period, $link_period)}]
@@ -93,10 +93,23 @@ set_max_delay $fast_link_period -ignore_clock_latency -from [get_clocks tp_clk_g
 set_false_path -hold -from [get_clocks tp_clk_gen3] -to [get_clocks tp_clk_gen4]   ;# synchronized in tp_clk_gen4
 
 # RESETS
-# The reset ports are asynchronous and reach only reset synchronizers, so they
-# are bounded like a crossing, within one core period, and have no hold check.
+# core_rst_n, ls_rst_n and tp_rst_n are asynchronous and reach only reset
+# synchronizers, so they are bounded like a crossing, within one core period,
+# and have no hold check.
 set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets   ;# release is synchronized in each domain
+if {$mode eq "shift"} {
+  # In shift the AHB front end shifts too, so hresetn is bounded like the other resets.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports hresetn]
+  set_false_path -hold -from [get_ports hresetn]   ;# not sampled in shift
+} else {
+  # hresetn is timed at the AHB front end as an AHB input. Into the reset
+  # synchronizers of every domain it is bounded like the other resets, one
+  # core period, counted from the end of its input budget, because the
+  # bound starts from the port's input delay.
+  set_max_delay [expr {1250 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -async_pins]
+  set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]   ;# release is synchronized in each domain
+}
 
 # SCAN PORTS IN FUNCTIONAL MODES
 if {$mode in {high low}} {

@@ -32,6 +32,12 @@ if {$mode ne "shift"} {
   set_input_delay {*}$ahb_edge -min 0 $ahb_inputs
   set_output_delay {*}$ahb_edge -max 1250 $ahb_outputs
   set_output_delay {*}$ahb_edge -min 0 $ahb_outputs
+
+  # hresetn rises just after a rising edge of hclk (AMBA 3 AHB-Lite Protocol
+  # Specification, Reset), and the AHB front end takes it as a synchronous
+  # reset, so it has the budget of the other AHB inputs with its hold check.
+  set_input_delay {*}$ahb_edge -max 1250 [get_ports hresetn]
+  set_input_delay {*}$ahb_edge -min 0 [get_ports hresetn]
 }
 
 # SCAN

@@ -40,7 +40,23 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 workload = "$power_run"
 mode = "$power_mode"
 
+# PORTS
+# hresetn has the AHB input budget, because the AHB front end takes it as a
+# synchronous reset.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["high", "low"]
+input_ns = [0.0, 1.25]
+
 # CROSSINGS
+# The AHB front end takes hresetn as a synchronous reset. Every other use of
+# a reset port goes through a reset synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.hreadyout_q", "u_regs.phase_valid", "u_regs.phase_write", "u_regs.phase_addr", "u_regs.wr_go", "u_regs.wr_addr", "u_regs.wr_data", "u_regs.rdata_q"]
+reason = "AHB-Lite releases HRESETn just after a rising edge of HCLK (AMBA 3 AHB-Lite Protocol Specification, Reset), so the AHB front end uses it as a synchronous reset, and the constraints time it there with the budget of the other AHB inputs"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn", "ls_rst_n", "tp_rst_n"]
