@@ -96,8 +96,10 @@ foreach size {x2 x3 x4 x5 x6f x8 x10 x12 x12f x16f} {
 
 # SPARE CELLS
 # A square grid of pitch P leaves no point further than P / sqrt(2) from a
-# grid point: 14.1 um at 20 um, and 9.9 um at 14 um over the control logic.
-set spare_pitch          20.0
+# grid point: 13.4 um at 19 um, and 9.9 um at 14 um over the control logic.
+# The reach is checked to the far corner of each 1 um bin (0.71 um more)
+# and aims 0.5 um inside 15 um, so the pitch must stay under 19.5 um.
+set spare_pitch          19.0
 set spare_control_pitch  14.0
 set spare_control_units  {u_scheduler u_packetizer u_credit_sync}
 set spare_search         4.0               ;# um round a grid point for the least crowded spot

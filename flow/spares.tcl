@@ -501,6 +501,17 @@ foreach point $points {
 # occupied 1 um bin of the region lies further than the reach from every
 # cluster, one more cluster goes next to the furthest. Cells in the pin
 # channels are served from beside them.
+# A bin is measured to its corner furthest from the cluster, not to its
+# centre, because a cell in it can lie 0.71 um from the centre.
+proc bin_distance {bx by centre} {
+  lassign $centre cx cy
+  set x0 [expr {$bx * $::bin}]
+  set y0 [expr {$by * $::bin}]
+  set dx [expr {max(abs($x0 - $cx), abs($x0 + $::bin - $cx))}]
+  set dy [expr {max(abs($y0 - $cy), abs($y0 + $::bin - $cy))}]
+  return [expr {hypot($dx, $dy)}]
+}
+
 proc furthest_bin {} {
   set worst 0
   set worst_bin {}
@@ -511,7 +522,7 @@ proc furthest_bin {} {
     if {[in_excluded $x $y] || ![inside $x $y [list [$::core xMin] [$::core yMin] [$::core xMax] [$::core yMax]]]} { continue }
     set nearest ""
     foreach centre $::centres {
-      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      set distance [bin_distance $bx $by $centre]
       if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
     }
     if {$nearest > $worst} {
@@ -531,7 +542,7 @@ for {set round 0} {$round < $spare_fill_limit} {incr round} {
     error "no spot for a cluster near [lmap value $worst_bin {expr {$value / double($dbu)}}] um"
   }
   set centre [lindex $centres end]
-  set served [expr {hypot([lindex $worst_bin 0] - [lindex $centre 0], [lindex $worst_bin 1] - [lindex $centre 1])}]
+  set served [bin_distance [expr {[lindex $worst_bin 0] / $bin}] [expr {[lindex $worst_bin 1] / $bin}] $centre]
   if {$served > $reach} {
     error [format "the nearest free spot is %.1f um from cells at %.1f %.1f um, more than %.1f um" \
       [expr {$served / double($dbu)}] {*}[lmap value $worst_bin {expr {$value / double($dbu)}}] [expr {$reach / double($dbu)}]]
