@@ -318,7 +318,7 @@ def source_net(net, design, drivers, pin_nets):
         if net not in drivers:
             return net
         driver, _ = drivers[net]
-        if not design["components"][driver][0].startswith(("BUF", "INV", "HB")):
+        if not design["components"][driver][0].startswith(("BUF", "INV", "CKINV", "HB")):
             return net
         net = pin_nets.get((driver, "A"))
     return net

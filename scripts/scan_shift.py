@@ -8,7 +8,7 @@ TAIL = 64                      # bits seen at each scan_out after its chain has 
 PERIOD_NS = 10.0               # scan_clk
 FLOP_MASTER = re.compile(r"SDFHx\d_ASAP7_75t_(R|L|SL)$")
 BUFFER_MASTER = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER_MASTER = re.compile(r"INV\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER_MASTER = re.compile(r"(CK)?INV\w*_ASAP7_75t_(R|L|SL)$")
 
 
 def plain(name):
