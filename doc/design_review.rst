@@ -136,13 +136,15 @@ described in the verification notes.
    * - S5
      - AHB writes in the reset window are acknowledged and lost.
      - medium
-     - The AHB front end takes the synchronized hclk reset, so every one of
-       its flops leaves reset on the same timed edge. HREADYOUT is high in
-       reset, a transfer before the reset ends completes OKAY with no effect,
-       and the integration notes give the first edge a master may use.
-     - ``test=reset_hclk`` (a write and a read sampled at the first and
-       second edges after ``hresetn`` rises, released 0.2 ns before and after
-       an edge and mid-cycle, and a write after the reset ends).
+     - The AHB front end is reset by ``hresetn`` itself, which AHB-Lite
+       releases just after an hclk edge and the constraints time like the
+       other AHB inputs. HREADYOUT is high while ``hresetn`` is low, and a
+       transfer taken before the synchronized reset ends is held with wait
+       states and performed.
+     - ``test=reset_hclk`` (writes and reads sampled at the first and second
+       edges after ``hresetn`` rises, with their wait states and read-back,
+       a HopID written there reaching the headers after a COMMIT, and
+       transfers while ``hresetn`` is low).
    * - S6
      - Clearing a FIFO pointer in reset can send a phantom packet.
      - high

@@ -8,8 +8,8 @@ the same way (section The four-stream cell). Every view is written from the
 database of the last layout stage (``eco``), which sign-off reads, by ``make
 views``, into ``build/dpin/views``. ``make signoff`` builds them too, after
 the layout and before the own checks and the sign-off run. The views of
-release 1.4 come from run 031, in which a clean clone built both cells'
-layouts and views, checked the views and signed both cells off.
+release 1.5 come from run 033, in which a clean clone built both cells'
+layouts and views, checked the views and ran sign-off on both cells.
 
 Views
 =====
@@ -106,9 +106,10 @@ same reference pins as the hand-off files. The top should not derate the
 ``dpin`` cell again.
 
 The model writer leaves out path exceptions given with ``-to`` or
-``-through``. In the functional modes these are the bounds on ``scan_out``,
-so the views time those outputs as ordinary clocked outputs, which is tighter
-than the block's constraints. No view is written for shift, whose paths are
+``-through``. In the functional modes these are the bounds on ``scan_out``
+and on ``hresetn`` into the reset synchronizers, so the views time those as
+ordinary clocked paths from and to hclk, which is tighter than the block's
+constraints. No view is written for shift, whose paths are
 judged on the block by sign-off.
 
 Constraints
@@ -146,9 +147,8 @@ once in run 015's clean checkout and once in run 022's, with the same
 result. Every file was read without a warning, and the timer wrote
 back the same constraints from it as from the project's mode file. The worst
 port group slacks below are those of both sessions. On the layouts of
-release 1.4 (run 031) the same checks passed for both cells, each file read
-back with a largest slack difference of 0.000 ps, and the worst port groups
-were not tabulated again.
+release 1.5 (run 033) the same checks passed for both cells, and the worst
+port groups were not tabulated again.
 
 =====  ======  ========  =========================  =====================  ==========
 Mode   Corner  Commands  Worst port setup (ps)      Worst port hold (ps)   Difference

@@ -5,7 +5,7 @@ Vryheid-DPIN integration notes
 The block is one flat hard macro with an L-shaped outline whose northeast
 quarter is left to the router's transport layer. It comes as two cells from
 the same RTL: ``dpin`` (three streams, eight register files) and ``dpin4``
-(four streams, ten register files, on a larger L), both in release 1.4.
+(four streams, ten register files, on a larger L), both in release 1.5.
 Both have the same ports, pin order, clocks, modes, register map and budgets, so these
 notes hold for both except where a cell is named. It connects to the
 display engine on its west side, to the transport layer on the two faces of
@@ -130,18 +130,21 @@ inputs.
 Resets
 ======
 
-There are four asynchronous active-low resets, one per domain: ``core_rst_n``,
-``ls_rst_n``, ``tp_rst_n`` and ``hresetn``.
+There are four active-low resets, one per domain: ``core_rst_n``,
+``ls_rst_n``, ``tp_rst_n`` and ``hresetn``. The first three are asynchronous,
+and ``hresetn`` is asserted asynchronously and released synchronously to hclk.
 
 - At power-on, assert all four together while the clocks run, for at least
   1 us. This also resets both clock muxes to the low rate and clears the rate
   selects and the committed configuration.
-- They can be released in any order and at any time against their clocks.
-  Each domain catches up with the others through the handshakes.
-- The AHB master must start its first transfer after a reset no earlier than
-  the third rising edge of hclk after ``hresetn`` rises, or the fourth where
-  ``hresetn`` is released asynchronously to hclk. A transfer before that
-  completes OKAY with no effect.
+- They can be released in any order. ``core_rst_n``, ``ls_rst_n`` and
+  ``tp_rst_n`` can be released at any time against their clocks. Each
+  domain catches up with the others through the handshakes.
+- ``hresetn`` must be released synchronously to hclk, as AHB-Lite requires,
+  within 1.25 ns after a rising edge, and a low pulse must hold over at least
+  one rising edge of hclk. The AHB master may start its first transfer at
+  the first rising edge after the release. A transfer in the first two
+  cycles is held with one or two wait states and performed.
 - Any one reset may be asserted alone at any time, also in mid-traffic. What
   each port does during and after is given in the interface specification,
   section Resets.
@@ -311,26 +314,27 @@ average load is lighter than the workload's. The register files count with
 their typical views' internal power and, on top, the 4 mW (128x64) and
 2.5 mW (64x64) that the specification assigns to each, so every row is an
 estimate. The table is of the layouts of release 1.1. On the layouts of
-release 1.4 sign-off's high rows are 77.17 mW for ``dpin`` and 95.59 mW for
-``dpin4`` (run 031); the low rows were not measured again.
+release 1.5 sign-off's high rows are 77.27 mW for ``dpin`` and 95.50 mW for
+``dpin4`` (run 033); the low rows were not measured again.
 
 Sign-off's testbench runs hold ``scan_en`` and ``scan_mode`` at 0, so shift
 power is our own measurement (``make shift-power``): the routed netlist is
 simulated in shift with the port values of section Shift conditions and
 random scan data, over two loads of the longest chain after one fill, and
-timed for power at TT with the flow's extraction. It was last run on the
-layouts of release 1.2 (run 026), not on those of release 1.4, and gives 12.72 mW on average and 12.88 mW in the highest
-single scan_clk cycle for ``dpin`` (registers 3.73, combinational 1.32,
-clock 2.34, register files 5.34 mW), and 15.19 and 15.35 mW for ``dpin4``.
+timed for power at TT with the flow's extraction. On the layouts of
+release 1.5 (run 033) it gives 12.65 mW on average and 12.78 mW in the
+highest single scan_clk cycle for ``dpin`` (registers 3.75, combinational
+1.37, clock 2.19, register files 5.34 mW), and 15.26 and 15.38 mW for
+``dpin4``.
 In shift the register files are clocked by scan_clk and their enables follow
 the chain data; their figure is the kit's typical view alone.
 
 The block holds its static IR drop within 2% per rail, measured from its
 supply pins at the high-rate power: 1.15% on VDD and 1.13% on VSS in ``dpin``,
 and 0.98% on VDD and 1.08% on VSS in ``dpin4``, whose worst points are the
-SDP queue's macros (run 031). In shift, our own analysis, held first to
-sign-off's high-rate figures on the layouts of release 1.2 (run 026), gives 0.51% on VDD and
-0.50% on VSS in ``dpin``, and 0.46% and 0.51% in ``dpin4``. The drop of the SoC grid down to those pins adds to it, so the
+SDP queue's macros (run 033). In shift, our own analysis, held first to
+sign-off's high-rate figures on the same layouts (run 033), gives 0.50% on
+VDD and 0.50% on VSS in ``dpin``, and 0.46% and 0.51% in ``dpin4``. The drop of the SoC grid down to those pins adds to it, so the
 SoC must keep its own share within the chip's limit less the block's 2%.
 
 
@@ -355,19 +359,19 @@ and the forwarded clocks carry scan_clk. Chain k runs from ``scan_in[k]`` to
      - Inverts
    * - 0
      - core
-     - 2,423
+     - 2,431
      - yes
      - 2,533
      - yes
    * - 1
      - core
-     - 2,423
+     - 2,431
      - yes
      - 2,533
      - yes
    * - 2
      - core
-     - 2,421
+     - 2,429
      - yes
      - 2,531
      - yes
@@ -375,40 +379,40 @@ and the forwarded clocks carry scan_clk. Chain k runs from ``scan_in[k]`` to
      - ls
      - 2,915
      - yes
-     - 3,612
-     - no
+     - 3,619
+     - yes
    * - 4
      - ls
      - 2,915
      - yes
-     - 3,612
-     - no
+     - 3,619
+     - yes
    * - 5
      - ls
      - 2,913
      - yes
-     - 3,610
+     - 3,618
      - no
    * - 6
      - tp
-     - 878
-     - no
      - 876
+     - no
+     - 874
      - no
    * - 7
      - hclk
-     - 1,193
+     - 1,197
      - yes
-     - 1,317
+     - 1,319
      - yes
 
-The counts are those of release 1.4 (run 031), with the spare flops, which
+The counts are those of release 1.5 (run 033), with the spare flops, which
 sit on the chain of the domain that clocks them.
 
 ASAP7's scan flop has an inverted output, so a chain with an odd number of
 flops delivers its input inverted. The reset synchronizers and the clock mux
 select flops are on no chain. The own scan shift simulation of the routed
-netlist shifts a marker and a pattern through every chain (run 031). No test
+netlist shifts a marker and a pattern through every chain (run 033). No test
 patterns are delivered: the block is handed over ready for the SoC's own ATPG
 on the scan-inserted netlist.
 
@@ -481,13 +485,13 @@ Size
 ====
 
 ``dpin`` is built with three streams and eight register file macros.
-Synthesis gives 48,711 cells, and the routed layout of release 1.4 holds
-58,028 placed cells, 986 of them spare cells (run 031). The die is the L in a 209.952 x 131.220 um box
+Synthesis gives 48,964 cells, and the routed layout of release 1.5 holds
+59,783 placed cells, 1,161 of them spare cells (run 033). The die is the L in a 209.952 x 131.220 um box
 (27,549.9 um2), with the notch beyond x = 104.976 um and y = 65.610 um.
 
 ``dpin4`` is built with four streams and ten register file macros. Synthesis
-gives 55,461 standard cells besides the ten macros, the routed layout of
-release 1.4 holds 66,689 placed cells, 1,161 of them spare cells (run 031),
+gives 55,360 standard cells besides the ten macros, the routed layout of
+release 1.5 holds 66,534 placed cells, 1,310 of them spare cells (run 033),
 and the die is the L in a 226.476 x 141.480 um box (32,041.8 um2), with the notch beyond x = 113.238 um and y = 70.740 um.
 Its register files are the eight 128x64 and two 64x64 views above, with the
 same conditions.

@@ -100,9 +100,11 @@ Ports
    * - ``hresetn``
      - in
      - 1
-     - async
-     -
-     - AHB domain reset, active low
+     - hclk
+     - in 1.25 ns
+     - AHB domain reset, active low. Asserted at any time and released within
+       its budget after a rising edge of hclk. Resets the AHB front end
+       directly
    * - ``dp_lane0_data`` to ``dp_lane3_data``
      - in
      - 32
@@ -269,7 +271,8 @@ straight from a flip-flop, with two exceptions. ``tl_lane0_ready`` and
 a sender on a valid and ready stream must know in the same cycle whether its
 beat was taken. ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite`` and
 ``ahb_hready`` feed the HREADYOUT and access-enable flops directly, so that
-writes need no wait state.
+writes need no wait state. ``hresetn`` is a reset and reaches many flops
+(section Resets).
 
 Forwarded clocks
 ----------------
@@ -787,12 +790,20 @@ The transport layer must reset its lane receiver and its credit pool with
 credits and neither expects the rest of a packet that was cut.
 
 A domain's reset ends at the second rising edge of its clock after its reset
-port rises. A low pulse of any width on a reset port resets its domain in
-full, because the domain's reset synchronizers clear at once and hold the
-domain in reset up to that edge. Its two-clock FIFO ports take traffic again only when their reset
+port rises. A low pulse of any width on ``core_rst_n``, ``ls_rst_n`` or
+``tp_rst_n`` resets its domain in full, because the domain's reset
+synchronizers clear at once and hold the domain in reset up to that edge.
+A domain's two-clock FIFO ports take traffic again only when their reset
 handshake has completed, which can take longer after a short reset. A reset
 held low for at least 1 us, with both lane readies high, lets every handshake
 complete while the reset is still asserted.
+
+``hresetn`` is released synchronously to hclk, as AHB-Lite requires (AMBA 3
+AHB-Lite Protocol Specification, Reset): it rises within the AHB input budget
+after a rising edge of hclk, here called E0, and the next rising edges are E1,
+E2 and E3. It may fall at any time. A low pulse must hold over at least one
+rising edge of hclk, where the AHB front end takes it. The registers behind
+the front end are reset through a synchronizer and stay in reset up to E2.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -829,12 +840,12 @@ complete while the reset is still asserted.
      - Both sides start from CREDIT_INIT. The first beat sent is the header
        of a whole packet.
    * - ``hresetn``
-     - From the first rising edge of hclk after ``hresetn`` falls, and up to
-       the end of the reset, ``ahb_hreadyout`` is high, each transfer
-       completes OKAY with no wait state and no effect, ``ahb_hrdata`` is 0
-       and ``ahb_irq`` is low. A read or a held write that is in a wait state
-       at that edge completes there in the same way. Traffic goes on with the
-       last committed configuration and the selected rates.
+     - From the first rising edge of hclk at which ``hresetn`` is low, and
+       while it stays low, ``ahb_hreadyout`` is high, each transfer completes
+       OKAY with no wait state and no effect, ``ahb_hrdata`` is 0 and
+       ``ahb_irq`` is low. A read or a held write that is in a wait state at
+       that edge completes at the next edge in the same way. Traffic goes on
+       with the last committed configuration and the selected rates.
      - Registers read their reset values, except CTRL bits 0 and 1, which
        keep the running rates. Events during the reset are not recorded, and
        the counters read 0 until the next snapshot.
@@ -847,7 +858,14 @@ An access in the first cycle after a reset ends:
   ingress is disabled until the configuration arrives.
 - tp. A credit return is counted. Valid is low on both lanes, and ready has
   no effect.
-- hclk. An access is performed as usual (a write with no wait state, a read
-  with one). An access whose address phase is sampled at the first or second
-  rising edge after ``hresetn`` rises is still in the reset: it completes
-  OKAY with no wait state and no effect.
+- hclk. An access whose address phase is sampled at E1 or E2 is held with
+  wait states until the registers are out of reset, and is then performed as
+  usual. From E3 on, accesses take their usual wait states.
+
+  ==============  ==============  ===============
+  Address phase   Write waits     Read waits
+  ==============  ==============  ===============
+  E1              2               2
+  E2              1               1
+  E3 and later    0               1
+  ==============  ==============  ===============

@@ -598,11 +598,15 @@ through a synchronizer. An event sets its bit even in the cycle in which a
 write clears it. ``ahb_irq`` is the OR of the status bits that are enabled,
 from a register.
 
-The AHB front end (address phase, HREADYOUT and read data registers) takes
-the synchronized hclk reset like the registers behind it, since ``hresetn``
-may be released at any time against hclk. While the domain is in reset,
-HREADYOUT is high and no address phase is taken, so every access completes
-OKAY at once with no effect, and a read returns 0. ``ahb_hsize`` is ignored, so every
+The AHB front end (address phase, HREADYOUT, write and read data registers)
+is reset by ``hresetn`` itself, as a synchronous reset. AHB-Lite releases
+``hresetn`` just after a rising edge of hclk, and the constraints time it at
+the front end like the other AHB inputs. While ``hresetn`` is low, HREADYOUT
+is high and no address phase is taken, so every access completes OKAY at
+once with no effect, and a read returns 0. The registers behind the front end
+take the synchronized hclk reset, which ends two edges later. An access taken
+in those two edges is held with wait states and performed when they are out
+of reset (interface specification, section Resets). ``ahb_hsize`` is ignored, so every
 access acts as a word access, and HRESP is tied to OKAY.
 
 
@@ -1009,9 +1013,11 @@ Scan and clock gating
 Resets
 ======
 
-Each domain has an asynchronous active-low reset port: ``core_rst_n``,
-``ls_rst_n``, ``tp_rst_n`` and ``hresetn``. A ``dpin_reset_sync`` in each
-domain asserts at once and releases on the second clock edge. Every other control
+Each domain has an active-low reset port: ``core_rst_n``, ``ls_rst_n``,
+``tp_rst_n`` and ``hresetn``. A ``dpin_reset_sync`` in each domain asserts at
+once and releases on the second clock edge. ``hresetn`` is released
+synchronously to hclk and also resets the AHB front end directly (section
+Configuration and counters). Every other control
 register has a synchronous reset, because ASAP7 has no scan flop with an
 asynchronous reset.
 
@@ -1126,9 +1132,11 @@ hclk (``hresetn``)
    snapshot request that has already left hclk is still captured in the
    core. The capture restarts the running largest value of the gap count, so
    that interval of PACKET_GAP is lost. While ``hresetn`` is low, AHB
-   transfers complete at once with no effect. A transfer accepted after
-   ``hresetn`` rises but before the internal reset has ended is held with
-   wait states and performed after it (section Configuration and counters).
+   transfers complete at once with no effect. A transfer taken after
+   ``hresetn`` rises but before the synchronized reset has ended is held
+   with wait states and performed after it, two wait states for an address
+   phase at the first edge and one at the second (section Configuration and
+   counters).
 
 No port accepts a transfer while the logic behind it is in reset. What each
 port does during and after each reset is given in the interface
@@ -1402,8 +1410,11 @@ input) and the write and read registers. Where a channel leaves less than a
 cluster's width beside its strip, as ``dpin``'s SDP channel does, the whole
 channel is left out.
 
-- A coarse grid of 20 um covers the L. A square grid of pitch P leaves no
-  point further than P / sqrt(2) from a grid point, 14.1 um here.
+- A coarse grid of 19 um covers the L. A square grid of pitch P leaves no
+  point further than P / sqrt(2) from a grid point, 13.4 um here, and
+  14.1 um to the far corner of a 1 um bin. The pitch must stay under
+  19.5 um, because the reach is checked to each bin's far corner and aims
+  0.5 um inside 15 um.
 - A fine grid of 14 um (9.9 um reach) covers the control logic: the
   scheduler, the packetizer with the queue read mux, and the credit sync.
   Each area is found from its unit's registers after global placement, as
@@ -1413,8 +1424,9 @@ channel is left out.
   function's cell area in 1 um bins after global placement, so the clusters
   displace as few of the scheduler loop's cells as the grid allows.
 - Points that move off a macro leave gaps in the channels. The stage then adds
-  a cluster beside the furthest occupied bin until every cell of the region
-  lies within 14.5 um of a cluster, and fails if that cannot be reached. The
+  a cluster beside the furthest occupied bin until the far corner of every
+  occupied bin of the region lies within 14.5 um of a cluster, and fails if
+  that cannot be reached. The
   0.5 um margin inside the 15 um reach covers the moves of legalization, the
   clock trees and repair, which took cells up to 0.31 um further out in the
   first layouts (run 023).
@@ -1423,14 +1435,14 @@ channel is left out.
   both cells) is served from across its neighbouring column, about 21 um
   away.
 
-On the layouts of release 1.2 (run 026) this gives 73 clusters (986 cells,
-141.7 um2) in ``dpin`` and 91 clusters (1,229 cells, 176.6 um2) in
-``dpin4``, 1.32% and 1.42% of the function's standard-cell area, against
+On the layouts of release 1.5 (run 033) this gives 86 clusters (1,161
+cells, 166.8 um2) in ``dpin`` and 97 clusters (1,310 cells, 188.2 um2) in
+``dpin4``, 1.53% and 1.52% of the function's standard-cell area, against
 about 1% planned. The fine grid over the control logic and the clusters
-added to close the gaps account for the difference. Outside the pin strips
-no cell lies further than 14.8 um from a cluster. The clusters added to
-close the gaps follow the global placement, so their count moves from one
-layout to the next (78 and 89 clusters in run 024).
+added to close the gaps (15 and 18) account for the difference. Outside the
+pin strips no cell lies further than 14.1 um from a cluster. The clusters
+added to close the gaps follow the global placement, so their count moves
+from one layout to the next.
 
 Insertion and protection
 ------------------------

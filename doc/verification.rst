@@ -250,21 +250,28 @@ i mod 4, the three codes are 5, 6 and 7, and every stream has 14 slots.
      - R6, S3, S6
    * - reset_hclk
      - hclk resets in traffic after two commits and after one, with HopIDs
-       and a slot table that differ from the reset values. hresetn rises
-       0.2 ns before an hclk edge, 0.2 ns after one, or mid-cycle. A write to
-       CREDIT_INIT[7] sampled at the first edge after the release and a read
-       of ID at the second must complete with no wait state and no effect
-       (the read returns 0), and a write in the first cycle after the
-       internal reset ends must be performed with no wait state. Registers
+       and a slot table that differ from the reset values. Every release of
+       hresetn falls 0.1 to 1.24 ns after an hclk edge, inside the AHB input
+       budget. A write to CREDIT_INIT[7] and a read of ID sampled while
+       hresetn is low must complete with no wait state and no effect (the
+       read returns 0), and a write sampled at the first edge after the
+       release must take two wait states and be performed. Registers
        must read their reset values except the rate selects, traffic must go on without loss, and
        an ACT after the reset must keep the committed table. The first reset
        falls after the core capture of a SNAPSHOT write and the second as its
-       request leaves hclk, and PACKET_GAP must read 0 after each. Then one
-       more hresetn after a capture with the lanes idle but for one packet
-       (section PACKET_GAP). Last, an alignment error and an SDP drop while
-       hresetn is low, released 500 ns after the drop, and an alignment error
-       whose event is still on its way when hresetn falls: IRQ_STATUS must
-       read 0 after each release.
+       request leaves hclk, and PACKET_GAP must read 0 after each. Then eight
+       hresetn pulses of 100 to 300 ns in traffic, released early (0.10 to
+       0.20 ns) or late (1.24 ns) after an edge, place a write of a new HopID
+       to STREAM_CFG[0], or a read of it with the write behind, at the first
+       or the second edge after the release (the bus idle at the first). The
+       access must take two or one wait states, the read must return the
+       reset value, the write must read back, and after a COMMIT of the rest
+       of the configuration stream 0 must send four packets on the new HopID.
+       Then one more hresetn after a capture with the lanes idle but for one
+       packet (section PACKET_GAP). Last, an alignment error and an SDP drop
+       while hresetn is low, and an alignment error whose event is still on
+       its way when hresetn falls: IRQ_STATUS must read 0 after each
+       release.
      - R5, R6, S5
    * - credits
      - All four queues on credit path 0 with a 34-credit window, returns of
@@ -754,6 +761,46 @@ The readings of the own simulation are those of ``make gap-sim``
 
 Results
 =======
+
+Release 1.5
+-----------
+
+The bench ran in sign-off's checks of each cell in run 033 (``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit 8a61d18, both cells side
+by side at ``-j 8``). Every check passed in both cells.
+
+.. list-table:: Sign-off checks of release 1.5
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - ``dpin``
+     - ``dpin4``
+   * - bench
+     - 12 of 12 runs pass in 11.6 s of simulation against the 40 s allowed.
+       ``packet_cycles`` 17
+     - 12 of 12 runs pass in 14.1 s. ``packet_cycles`` 17
+   * - coverage
+     - lines 99.2% (1,396 of 1,407), branches 98.6% (493 of 500)
+     - lines 99.2% (1,397 of 1,408), branches 98.6% (493 of 500)
+   * - mutants
+     - 30 of 30 over all modules (1 more proved equivalent, 1 set aside),
+       18 of 20 in control logic (2 more proved equivalent). Survivors 91
+       and 95
+     - 29 of 30 over all modules (1 more proved equivalent, 1 set aside),
+       17 of 20 in control logic (1 more proved equivalent). Survivors 17,
+       91, 94 and 107
+   * - gatesim
+     - 24 of 24
+     - 24 of 24
+
+The new reset_hclk cases fail on the RTL of release 1.4 in both cells, in
+every one of their eight pulses (no wait state, the write lost, a read
+giving 0, stream 0 on HopID 8), and pass on release 1.5. The survivors are
+those of release 1.4 below, but for ``dpin4``'s 95, which did not survive
+this draw. ``make gap-sim`` passed all six runs in both cells. Run 032, on
+the same RTL and bench, gave the same results but for the simulation times
+(19.3 and 22.8 s) and one control mutant of ``dpin`` set aside there.
 
 Release 1.4
 -----------
@@ -1384,6 +1431,16 @@ Limits and open points
   build shows that the request is then open.
 - Simulation cannot show metastability. The asynchronous release cases
   check the behaviour once the synchronizer has taken an edge.
+- The hresetn release cases place the release 0.10 to 0.20 ns, 0.3 ns,
+  0.9 ns and 1.24 ns after an hclk edge, not at the budget's end of
+  1.25 ns, which meets the falling edge on which the bench's AHB master
+  drives the bus, where the sign-off simulator was seen to skip the
+  master's process once. No run places a COMMIT or SNAPSHOT write at the
+  first or second edge after the release, an hresetn that falls while a
+  transfer is held, or a second access straight behind a held write, and
+  none checks ``ahb_irq`` during the reset. HRESP is tied to OKAY, so the
+  bench's check of it at the end of every transfer has not been seen to
+  fail.
 - At the ports PACKET_GAP is held to a range, so a fault that moves a
   reading by a cycle at the edge of an interval passes the sign-off bench.
   Two of the six wrong versions of section Checks seen to fail do so, and
