@@ -9,7 +9,9 @@ both cells with spare cells for release 1.2, run 026 builds them again
 with the grid fixed at the notch face, and run 027 releases them. Run 028
 makes the first ECO layouts of release 1.3 on both cells, run 029 signs
 them off, and run 030 releases them. Run 031 builds both cells of release
-1.4 from RTL and releases them. Runs 002
+1.4 from RTL and releases them, run 032 builds and signs off release 1.5,
+and run 033 builds it again with the spare stage mended and releases it.
+Runs 002
 to 007 lay out four streams and ten register file macros, and runs 008 and
 009 the three streams and eight macros that the design has since.
 
@@ -60,6 +62,10 @@ Run  Record                Stage reached   WNS core / ls / tp / hclk   TNS  Hold
 031  1.4 first try, dpin   sign-off slack  n/a                         0    -1.6 (FF)   n/a       0      n/a
 031  1.4, dpin             sign-off PASS   +92 (core)                  0    +12.5 (FF)  n/a       0      n/a
 031  1.4, dpin4            sign-off PASS   +80 (core)                  0    +11.2 (FF)  n/a       0      n/a
+032  1.5, dpin             sign-off PASS   +108 (core)                 0    +12.4 (FF)  n/a       0      n/a
+032  1.5, dpin4            sign-off PASS   +70 (core)                  0    +9.5 (FF)   n/a       0      n/a
+033  1.5, dpin             sign-off PASS   +56 (core)                  0    +13.2 (FF)  n/a       0      n/a
+033  1.5, dpin4            sign-off PASS   +63 (core)                  0    +12.2 (FF)  n/a       0      n/a
 ===  ====================  ==============  ==========================  ===  ==========  ========  =====  ==========
 
 Area is the cell area with macros: the synthesis figure for 001 and
@@ -186,3 +192,19 @@ Records
   figures recorded, then the release runs; the pictures are
   ``031-dpin-floorplan.png``, ``031-dpin4-floorplan.png``,
   ``031-dpin-layout.png`` and ``031-dpin4-layout.png``.
+- ``032-release-1.5.rst``: a clean clone builds both cells of release 1.5,
+  whose AHB front end is reset by ``hresetn`` itself and timed as an AHB
+  input; both give SIGNOFF PASS with the figures recorded, every own check
+  passes but ``dpin4``'s spare reach (15.00 um against 15.00), and the
+  release runs follow; the pictures are ``032-dpin-floorplan.png``,
+  ``032-dpin4-floorplan.png``, ``032-dpin-layout.png`` and
+  ``032-dpin4-layout.png``. The commit that it was built from never
+  landed; its RTL and constraints are those of commits c71c0a9 and 375d374.
+- ``033-release-1.5.rst``: a clean clone builds both cells of release 1.5
+  again, with the spare stage measuring each bin to its far corner on a
+  19 um grid; both give SIGNOFF PASS with the figures recorded, the spare
+  reach is 14.1 and 14.0 um, the scan shift and floorplan checks learn that
+  a clock inverter is an inverter, shift power, shift IR drop and the
+  metal-only configuration are run again, and the release runs follow; the
+  pictures are ``033-dpin-floorplan.png``, ``033-dpin4-floorplan.png``,
+  ``033-dpin-layout.png`` and ``033-dpin4-layout.png``.
